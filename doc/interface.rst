@@ -1,0 +1,390 @@
+Gorget-L2S interface
+====================
+
+This page gives what you see at the ports and registers of the slice
+``l2s_slice`` and of its bank partition ``l2s_bank``. It is written so that a
+testbench and a home-agent model can be built from it alone. The
+specification (doc/spec.rst) gives the pipeline, floorplan and clocking.
+
+Conventions
+-----------
+
+Every port is sampled and driven on the rising edge of its clock. A
+valid/ready channel transfers in a cycle in which both are high. Once valid is
+high, the sender holds the payload and valid until the transfer. A credit
+channel transfers whenever valid is high, and the sender may raise valid only
+while it holds a credit. A credit input or output is a one-cycle pulse that
+returns one credit.
+
+Sector states are coded as follows.
+
+====== =====
+state  code
+====== =====
+I      0
+S      1
+E      2
+O      3
+M      4
+====== =====
+
+Addresses are 48-bit byte addresses. Bits [6:5] select the sector of a
+128-byte line, [8:7] the bank, [14:9] the set and [47:15] form the tag. Bits
+[4:0] of a request address are ignored. A line address is byte address bits
+[47:7] (41 bits).
+
+Slice ports
+-----------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================ === ===== =====================================================
+port             dir width function
+================ === ===== =====================================================
+core_clk         in  1     850 MHz core clock
+fabric_clk       in  1     400 MHz register clock, asynchronous to core_clk
+core_rst_n       in  1     core reset, active low, asynchronous assertion
+fabric_rst_n     in  1     register reset, active low, asynchronous assertion
+scan_en          in  1     scan shift enable, 0 in functional mode
+scan_in          in  64    scan chain inputs
+scan_out         out 64    scan chain outputs
+================ === ===== =====================================================
+
+Scan chain ``8B+c`` (0 to 31) is chain ``c`` of bank ``B``. Chains 32 to 62
+are core_clk chains of the top and chain 63 is the fabric_clk chain. Keep
+``scan_en`` low in functional mode. The chains are stitched in the layout.
+
+Upstream ports (P = 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= === ===== ================================================
+port              dir width function
+================= === ===== ================================================
+upP_req_valid     in  1     request valid
+upP_req_ready     out 1     request accepted in this cycle when valid is high
+upP_req_addr      in  48    byte address of the sector
+upP_req_opcode    in  2     0 read, 1 write, 2 and 3 are illegal
+upP_req_id        in  8     request identifier, returned in the response
+upP_req_data      in  256   write data, byte ``k`` in bits [8k+7:8k]
+upP_req_mask      in  32    write byte enables, ignored by a read
+upP_rsp_valid     out 1     response valid
+upP_rsp_ready     in  1     response accepted in this cycle when valid is high
+upP_rsp_opcode    out 2     0 read data, 1 write acknowledge, 2 error
+upP_rsp_id        out 8     identifier of the request
+upP_rsp_data      out 256   read data, 0 for an acknowledge or an error
+================= === ===== ================================================
+
+Every accepted request gets exactly one response on the same port. A read
+returns the 32-byte sector. A write stores the bytes whose mask bit is set and
+is acknowledged once it is visible to every later request. A request with
+opcode 2 or 3 is answered with an error and changes nothing.
+
+Memory-side port
+~~~~~~~~~~~~~~~~
+
+================== === ===== =================================================
+port               dir width function
+================== === ===== =================================================
+mem_active         out 1     the slice is out of reset and its banks are clear
+mem_req_valid      out 1     memory request
+mem_req_credit     in  1     returns a mem_req credit
+mem_req_opcode     out 3     0 ReadShared, 1 ReadUnique, 2 Upgrade,
+                             3 WriteBack, 4 CleanEvict
+mem_req_addr       out 41    line address
+mem_req_sector     out 2     sector
+mem_req_buf        out 7     merge entry (0 to 31) for opcodes 0 to 2,
+                             writeback slot (0 to 127) for opcode 3, 0 for 4
+mem_wb_valid       out 1     writeback or probe data beat
+mem_wb_credit      in  1     returns a mem_wb credit
+mem_wb_slot        out 7     writeback slot of the beat
+mem_wb_data        out 256   sector data
+mem_fill_valid     in  1     fill or grant
+mem_fill_credit    out 1     returns a mem_fill credit
+mem_fill_entry     in  5     merge entry named by the request
+mem_fill_sector    in  2     sector
+mem_fill_state     in  3     granted state (S, E or M)
+mem_fill_has_data  in  1     1 when mem_fill_data carries the sector
+mem_fill_data      in  256   sector data
+mem_prb_valid      in  1     probe
+mem_prb_credit     out 1     returns a mem_prb credit
+mem_prb_inval      in  1     1 invalidate, 0 shared
+mem_prb_addr       in  41    line address
+mem_prb_sectors    in  4     sectors probed (at least one bit set)
+mem_prb_id         in  8     probe identifier
+mem_prs_valid      out 1     probe response
+mem_prs_credit     in  1     returns a mem_prs credit
+mem_prs_id         out 8     identifier of the probe
+mem_prs_state      out 12    state after the probe, sector s in [3s+2:3s]
+mem_prs_data       out 4     sectors whose data is sent on mem_wb
+mem_prs_slot       out 7     first of four probe slots, sector s in slot+s
+================== === ===== =================================================
+
+Credits are counted per channel. When ``mem_active`` rises, the slice holds
+the credits of the first column and the home agent holds those of the second.
+Neither side pulses a credit for this initial count.
+
+=========== ===================================== ================================
+channel     credits held by the slice at start    credits held by the home agent
+=========== ===================================== ================================
+mem_req     8
+mem_wb      8
+mem_prs     4
+mem_fill                                          8
+mem_prb                                           4
+=========== ===================================== ================================
+
+The home agent must return mem_req, mem_wb and mem_prs credits without
+waiting for any message of the slice, and the slice returns mem_fill and
+mem_prb credits without waiting for any message of the home agent.
+
+AHB-Lite port
+~~~~~~~~~~~~~
+
+=============== === ===== ====================================================
+port            dir width function
+=============== === ===== ====================================================
+ahb_hsel        in  1     slave select
+ahb_haddr       in  12    byte address
+ahb_htrans      in  2     transfer type, NONSEQ (2) and SEQ (3) are transfers
+ahb_hwrite      in  1     1 write
+ahb_hsize       in  3     transfer size, only 2 (32 bits) is supported
+ahb_hwdata      in  32    write data, in the data phase
+ahb_hready      in  1     the previous transfer on the bus has ended
+ahb_hreadyout   out 1     this slave ends its data phase
+ahb_hresp       out 1     0 OKAY, 1 ERROR
+ahb_hrdata      out 32    read data
+=============== === ===== ====================================================
+
+Every transfer completes with zero wait states and OKAY. ``ahb_hreadyout``
+is low only while ``fabric_rst_n`` is low. A transfer of another size is
+treated as a 32-bit transfer to the word that contains its address.
+
+Client requests
+---------------
+
+Requests that name different sectors never affect each other's data. The
+outcomes where requests meet are as follows.
+
+============================================ ==================================
+case                                         outcome
+============================================ ==================================
+two ports, same sector, at least one write   the order is free: the bank serves
+                                             them in the order its request
+                                             arbiter grants them, and each read
+                                             returns the bytes of every write
+                                             served before it
+one port, same sector, write then read       the read returns the written bytes
+one port, same line, any two requests        served in the order sent
+one port, different lines                    the order of responses is free;
+                                             use the id
+read or write to a line with a pending       the request waits inside the
+transaction                                  bank and is served once the
+                                             transaction has ended
+full transaction table, no free merge entry  the request waits inside the
+or writeback slot of its bank, all four      bank; it is not answered until it
+ways of its set busy                         can be served
+zero memory-side credits                     new misses wait; hits are served
+illegal opcode                               error response, no other effect;
+                                             its order against the port's other
+                                             responses is free
+============================================ ==================================
+
+Memory-side protocol
+--------------------
+
+A miss names one sector. A read miss of a line whose tag is absent allocates
+a way of the set. The victim is chosen by tree-PLRU among the ways that no
+pending transaction uses. Each valid sector of the victim is evicted first:
+a sector in M or O gets a WriteBack, whose data is sent on mem_wb with the
+same slot, and a sector in E or S gets a CleanEvict. These requests leave
+before the request of the miss.
+
+============================== =========== ==================== ===============
+event at the bank              request     fill expected        final state
+============================== =========== ==================== ===============
+read, sector I                 ReadShared  S or E, with data    S or E
+write, sector I                ReadUnique  E or M, with data    M
+write, sector S or O           Upgrade     M, with or without   M
+                                           data
+write, sector E or M           none                             M
+read, sector S, E, O or M      none                             unchanged
+============================== =========== ==================== ===============
+
+A fill names the merge entry and sector of its request. The slice writes the
+fill into the merge buffer under the complement of the stored write mask, so
+the bytes of a pending write are kept, and then installs the sector. A fill
+without data (allowed only for an Upgrade) installs the stored write bytes
+over the sector that the bank holds. A fill whose entry has no pending
+request for that sector is dropped and its credit returned, with no other
+effect. The home agent must send an Upgrade's grant with data whenever it has
+invalidated the slice's copy of that sector since the slice sent the Upgrade.
+
+A probe names a line and a set of sectors. For each probed sector, the state
+changes as follows, and a sector in M or O sends its data.
+
+========== ==================== ====================
+state      probe shared         probe invalidate
+========== ==================== ====================
+M          O, data              I, data
+O          O, data              I, data
+E          S                    I
+S          S                    I
+I          I                    I
+========== ==================== ====================
+
+The slice answers every probe with one mem_prs message. Each data sector goes
+out on mem_wb in slot ``mem_prs_slot + s``. mem_prs and its mem_wb beats can
+arrive at the home agent in either order. A probe meets pending transactions
+of its own sector as follows.
+
+===================================== ==========================================
+pending at the slice                  probe outcome
+===================================== ==========================================
+ReadShared or ReadUnique, no fill yet the sector is I: the answer is I, no data
+Upgrade, no grant yet                 the sector state is used as above
+WriteBack not yet sent on mem_req,    the line is absent: the answer is I, no
+or its data not yet on mem_wb         data; the data arrives with the WriteBack
+===================================== ==========================================
+
+Fills and probes reach each bank in the order in which the home agent sent
+them. The home agent must therefore treat a probe as following every fill
+that it sent before. A WriteBack on mem_req and its mem_wb beat can arrive in
+either order, and a later request of the slice for the same line can arrive
+before the beat: the home agent must join them by slot before it serves that
+request.
+
+Registers
+---------
+
+The registers are on fabric_clk. The counters and error flags are kept on
+core_clk and are read through a snapshot, which is refreshed continuously. A
+read returns values at most 48 core_clk cycles plus 12 fabric_clk cycles old.
+Unmapped addresses read 0 and ignore writes.
+
+======= ========= ====== ============ ==========================================
+offset  name      access reset        content
+======= ========= ====== ============ ==========================================
+0x000   ID        RO     0x4C325301   identification
+0x004   CTRL      RW     0x00000001   [0] count enable
+0x008   STATUS    RO     0            [0] mem_active, [1] client ports ready
+0x00C   ERROR     W1C    0            [0] illegal opcode seen on any port
+0x010   REQS      RO     0            transfers on upP_req, all four ports
+0x014   HITS      RO     0            client requests answered without a
+                                      request on mem_req
+0x018   MEMREQS   RO     0            transfers on mem_req, all opcodes
+0x01C   FILLS     RO     0            transfers on mem_fill, dropped ones too
+0x020   PROBES    RO     0            transfers on mem_prb
+======= ========= ====== ============ ==========================================
+
+Counters are 32 bits, wrap, and count only while CTRL[0] is set. HITS counts
+every read and write answered from a bank without a ReadShared, ReadUnique
+or Upgrade of its own, so REQS = HITS + errors + those three requests once the
+slice is idle. A write of 1 to ERROR[0] clears it, and a read 32 fabric_clk
+cycles later returns the cleared value unless the flag was set again.
+
+Resets
+------
+
+================ ========================== =====================================
+reset            minimum length             effect
+================ ========================== =====================================
+core_rst_n       16 core_clk and 8          empties the banks, buffers, credit
+                 fabric_clk cycles          counters, counters and error flags;
+                                            CTRL and the AHB port keep working
+fabric_rst_n     8 fabric_clk and 16        resets CTRL and the register side
+                 core_clk cycles            of the status path; client and
+                                            memory traffic goes on
+================ ========================== =====================================
+
+While core_rst_n is low, every core_clk output valid, ``upP_req_ready`` and
+``mem_active`` are low, from the assertion on, without waiting for a clock
+edge. Requests and transactions in flight at the assertion are lost, with no
+response. After core_rst_n rises, each bank clears its 64 sets, and then
+``upP_req_ready`` and ``mem_active`` rise, within 80 core_clk cycles of the
+release. When ``mem_active`` falls, the home agent must drop every
+transaction with the slice and hold its credit counts at their initial
+values. Macro contents are not reset, and every line reads as absent after
+the clearing.
+
+While fabric_rst_n is low, ``ahb_hreadyout`` is low. After the release, the
+first transfer can start in the next fabric_clk cycle, and the register
+reads show the core's current counters within the snapshot age given above.
+Both resets may be asserted in any order and overlap.
+
+Bank partition ports
+--------------------
+
+``l2s_bank`` is placed four times. Its reset ``core_rst_n`` is a synchronous,
+active-low reset that the top has already synchronized. Merge entries and
+writeback slots are numbered within the bank: merge entry ``e`` (0 to 7) of
+bank B is slice entry ``8B+e``, and slot ``s`` (0 to 31) is slice slot
+``32B+s``. Slots 28 to 31 are the bank's probe slots, slot ``28+s`` for
+sector s.
+
+=================== === ===== ==================================================
+port                dir width function
+=================== === ===== ==================================================
+core_clk            in  1     core clock
+core_rst_n          in  1     synchronous reset, active low
+scan_en             in  1     scan shift enable
+scan_in             in  8     scan chain inputs
+scan_out            out 8     scan chain outputs
+req_valid           in  1     client request
+req_ready           out 1     accepted when valid is high
+req_port            in  2     upstream port
+req_id              in  8     identifier
+req_write           in  1     1 write, 0 read
+req_addr            in  43    byte address bits [47:5]
+req_data            in  256   write data
+req_mask            in  32    write byte enables
+home_valid          in  1     fill or probe
+home_ready          out 1     accepted when valid is high
+home_probe          in  1     1 probe, 0 fill
+home_txn            in  5     fill: transaction-table index
+home_sector         in  2     fill: sector
+home_state          in  3     fill: granted state
+home_mask           in  32    fill: bytes to install
+home_data           in  256   fill: data
+home_prb_inval      in  1     probe: 1 invalidate
+home_prb_addr       in  41    probe: line address
+home_prb_sectors    in  4     probe: sectors
+home_prb_id         in  8     probe: identifier
+home_slot_free      in  1     one writeback slot of this bank has drained
+home_slot_index     in  5     that slot
+rsp_valid           out 1     client response
+rsp_ready           in  1     accepted when valid is high
+rsp_port            out 2     upstream port
+rsp_id              out 8     identifier
+rsp_write           out 1     1 write acknowledge, 0 read data
+rsp_data            out 256   read data
+rsp_buf_valid       out 1     data for the merge or writeback buffer
+rsp_buf_ready       in  1     accepted when valid is high
+rsp_buf_wb          out 1     1 writeback buffer, 0 merge buffer
+rsp_buf_index       out 5     merge: {entry, sector}; writeback: slot
+rsp_buf_mask        out 32    merge: write byte enables
+rsp_buf_data        out 256   sector data
+rsp_prb_valid       out 1     probe response
+rsp_prb_ready       in  1     accepted when valid is high
+rsp_prb_id          out 8     identifier
+rsp_prb_state       out 12    states after the probe
+rsp_prb_data        out 4     sectors sent to the probe slots
+mreq_valid          out 1     memory request
+mreq_ready          in  1     accepted when valid is high
+mreq_opcode         out 3     as mem_req_opcode
+mreq_addr           out 41    line address
+mreq_sector         out 2     sector
+mreq_buf            out 5     merge entry (0 to 7) or writeback slot
+mreq_txn            out 5     transaction-table index, returned as home_txn
+=================== === ===== ==================================================
+
+A fill on home_ carries ``home_mask`` all ones, except for an Upgrade's grant
+without data, which carries the stored write mask. A merge entry of the bank
+is free again once its fill has entered on home_. A writeback slot is free
+again at its ``home_slot_free`` pulse. The bank sends a ReadUnique or Upgrade
+on mreq_ only after its write data has been accepted on rsp_buf_, and a
+WriteBack only after its data has been accepted there.
+
+The bank keeps ``home_ready`` low while it clears its sets after reset, and
+while it cannot take a probe because its previous probe has not finished.
+Fills are always taken after the clearing.
