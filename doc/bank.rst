@@ -1,0 +1,191 @@
+Gorget-L2S bank pipeline
+========================
+
+The bank partition ``l2s_bank`` takes one sector operation a cycle into a
+five-rank pipeline and keeps every coherence decision in one stage, B2. Its
+ports are those of Gorget-L2S interface, Bank partition ports. This page gives
+the decisions that the plan (Gorget-L2S architecture, Bank pipeline and
+Transactions and coherence) leaves to the bank, so that you can read the RTL
+and the bank testbench against it.
+
+Pipeline
+--------
+
+=========== ============================== ====================================
+stage       registers                      work
+=========== ============================== ====================================
+B0          request queue, home queue      choose one operation, drive the tag
+            (two entries each), replay     and state macro addresses, reserve
+            buffer, probe record           output space
+B1          tag and state macros, ``b1_``  macro read of the set
+            operation register
+B2          none (logic only)              bypass, tag compare, state decode,
+                                           table match, busy ways, victim,
+                                           next state, park decision
+B3          ``b3_`` register               state write (full word), tag write
+                                           on allocation, table write, data
+                                           macro read or full-sector write
+B4          data macros, ``b4_`` register  way multiplexer, byte-masked merge
+                                           and write of a partial sector
+out         client response queue, buffer  registered outputs with queues
+            data queue, probe answer
+=========== ============================== ====================================
+
+A read hit accepted on ``req_`` in cycle t is in the B0 queue in t+1, reads
+the tag and state macros at the end of t+1, is decided in B2 in t+2, reads
+the data macros at the end of t+3 and is in the output register in t+5.
+
+Nothing after B0 is held. B0 inserts a bubble in these cases:
+
+* The operation in B3 writes the tag. The tag macro has one port, so no
+  operation that reads the tag issues in that cycle. An eviction read does
+  not read the tag and may use the slot.
+* The operation in B2 writes part of a sector (a write hit or an Upgrade
+  grant whose mask is not all ones). It reads the sector in B3 and writes the
+  merged sector in B4, so the data macros are busy in its B4 cycle.
+* The output space that the operation may need is not free (see Output
+  queues).
+
+B0 issues, in this order: a probe operation, a fill, an eviction read, a
+parked request, a new request. A source that cannot issue does not block the
+ones after it, except that a fill waits while the probe record still has
+sectors to issue, because fills and probes keep their order from ``home_``.
+
+State loop
+----------
+
+B2 reads the tag and state words of the set from the macros, or from the
+``b3_`` register or the ``b4_`` copy when one of them holds the same set (the
+``b3_`` word is younger and wins). Every operation that reads the words
+writes the state word back in B3, changed or not, so the bypass needs no
+write flag. A tag word is written only when a way is allocated.
+
+The state word holds, for way w, the state of sector s in bits
+[13w+3s+2:13w+3s] and the way-valid bit in bit 13w+12. Bits [54:52] hold the
+tree-PLRU (bit 52 points to the victim half, 1 for ways 2 and 3, bit 53
+inside ways 0 and 1, bit 54 inside ways 2 and 3). The tag word holds the
+33-bit tag of way w in bits [64w+32:64w], the rest is written 0.
+
+A request is parked, and changes nothing, when one of these holds:
+
+============================================= ==================================
+condition                                     term
+============================================= ==================================
+a valid table entry or the B3 allocation      line term (and sector term, see
+names the line (fill, Upgrade or eviction)    below)
+an older parked request names the line        replay match
+a sector miss or Upgrade finds no free        fewer than 1 free entry, or 2
+table entry or merge entry                    when a way must be allocated
+the line is absent and every way of the set   busy-way mask
+is named by a table entry or the B3
+allocation
+the line is absent and fewer than 4           writeback slot count
+eviction slots are unpromised
+============================================= ==================================
+
+The table match is built only from registers (the ``b1_`` line against the
+entries and the ``b3_`` allocation), so it settles while the macros are read
+and joins the loop only at the final park gate. The per-entry sector term
+(pending sectors of the entry AND the requested sector) is kept beside the
+line term, and the conflict is their AND with the sector term forced true by
+one constant. The sector-granular ECO clears that constant, which adds about
+six gates per entry at the park gate, where the loop has its slack.
+
+The victim is the lowest free way that is not valid, else the tree-PLRU way
+among the free ways. An allocated way gets the new tag and all four sectors
+I. Each valid sector of the old line is evicted: an eviction entry in the
+table records the old line, way, the sectors in M or O and those in E or S.
+
+Transactions
+------------
+
+Each table entry is one of three kinds, and names one line and one way.
+
+========= ==================================== =================================
+kind      created by                           ends
+========= ==================================== =================================
+fill      read or write miss (ReadShared or    when its fill reaches B2
+          ReadUnique), one sector pending
+upgrade   write hit in S or O                  when its grant reaches B2
+eviction  allocation of a way holding valid    when its last WriteBack or
+          sectors                              CleanEvict is sent on ``mreq_``
+========= ==================================== =================================
+
+A miss that evicts writes both entries in B3, and its fill entry waits for the
+eviction entry to end before its own request goes on ``mreq_``. A later
+request to the old line parks on the eviction entry, so it can never overtake
+the WriteBack.
+
+B0 issues one eviction read per M or O sector of an eviction entry. It takes
+a free slot (0 to 27) at issue and sends the sector on ``rsp_buf_``. The
+WriteBack for that sector goes on ``mreq_`` once the beat is accepted. Clean
+sectors get a CleanEvict at any time. The sending order across entries is
+round-robin.
+
+A write miss or Upgrade sends its write data and mask on ``rsp_buf_`` to
+merge entry {entry, sector} from B4, and its request goes on ``mreq_`` once
+the beat is accepted. The fill or grant carries the merged sector (mask all
+ones), or, for a grant without data, the write bytes and mask, which take the
+partial-write path.
+
+A fill answers its waiting request: a read returns the fill data from the
+pipeline, without a data macro read, and a write is acknowledged. A read fill
+installs the granted state, and a write fill or grant installs M. The merge
+entry of a fill is free once the fill issues from B0.
+
+Probes
+------
+
+One probe is served at a time, from the probe record. The home queue hands a
+probe to the record when the record is free; ``home_ready`` is low while a
+probe waits in the home queue. B0 issues one operation per probed sector,
+each only while the probe slot of that sector (28 to 31) has drained. A
+probe operation never parks and never looks at the table: a sector with a
+ReadShared or ReadUnique pending is I, an Upgrade's sector is in S or O, and
+a line being evicted is absent, which gives the answers of Gorget-L2S
+interface, Memory-side protocol.
+
+The answer on ``rsp_prb_`` is sent once the last probe operation has passed
+B3. Sectors that were not probed read 0 in ``rsp_prb_state``. The record is
+free once the answer and every data beat are accepted.
+
+Replay
+------
+
+The replay buffer has four entries with an age order. A new request issues
+from B0 only if an entry is free beyond those reserved by new requests in B1
+and B2, so a parked request always has room. A parked request keeps its entry
+until it completes. An entry is tried again only when its retry bit is set.
+Every release of a table entry, merge entry, eviction slot or replay entry
+sets the retry bit of every entry, including an entry parked in that same
+cycle, so a release that meets a park is never lost. B0 replays the oldest
+entry whose bit is set.
+
+``req_ready`` is registered and falls when the two-entry request queue is
+full, which happens only when B0 stops issuing new requests for lack of
+replay room, output space or issue slots.
+
+Output queues
+-------------
+
+Each output is a register with a queue behind it, and a result goes straight
+into the register when the queue is empty.
+
+================== ======= ==================== ===================
+queue              entries bits per entry       flops
+================== ======= ==================== ===================
+client response    4 + 1   267                  1,335
+buffer data        3 + 1   303                  1,212
+================== ======= ==================== ===================
+
+B0 reserves a client response for reads and writes and fills, and a buffer
+beat for writes, probe operations and eviction reads. B3 returns a reservation
+that is not used. Five client credits cover the loop from issue to the
+output register, so read hits run at one a cycle while ``rsp_ready`` is high.
+
+Reset
+-----
+
+``core_rst_n`` clears every control flop. After its release the bank writes
+state 0 to the 64 sets, one a cycle, and raises ``req_ready`` and
+``home_ready`` after the last. Datapath registers are not reset.
