@@ -1,0 +1,139 @@
+// Writeback buffer
+
+module l2s_wb_buf (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Write register from the response crossbar
+  input  logic         wb_valid,
+  input  logic [6:0]   wb_slot,
+  input  logic [255:0] wb_data,
+
+  // Drain toward mem_wb
+  input  logic         credit_ok,
+  output logic         issue,
+  output logic         beat_valid,
+  output logic [6:0]   beat_slot,
+  output logic [255:0] beat_data,
+
+  // Slot release to the banks
+  output logic [3:0]   slot_free,
+  output logic [4:0]   slot_index [4]
+);
+
+  // Slots written and not yet drained
+  logic [127:0] slot_full;
+  logic [4:0]   bank_pick  [4];
+  logic [3:0]   bank_any;
+  logic [3:0]   bank_grant;
+  logic [4:0]   pointer    [4];
+  logic [6:0]   issue_slot;
+
+  // Pick the next full slot of each bank, going round from its pointer
+  for (genvar b = 0; b < 4; b++) begin : g_pick
+    logic [31:0] full;
+    logic [31:0] after;
+    logic [31:0] ahead;
+    logic [31:0] first;
+
+    assign full  = slot_full[32*b +: 32];
+    assign after = full & ~((32'd1 << pointer[b]) - 32'd1);
+    assign ahead = (|after) ? after : full;
+    assign first = ahead & (~ahead + 32'd1);
+
+    always_comb begin
+      bank_pick[b] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (first[i])
+          bank_pick[b] = 5'(i);
+      end
+    end
+
+    assign bank_any[b] = |full;
+  end
+
+  l2s_rr_arbiter #(.N(4)) u_bank_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (bank_any),
+    .advance (issue),
+    .grant   (bank_grant)
+  );
+
+  assign issue = credit_ok & (|bank_any);
+
+  always_comb begin
+    issue_slot = '0;
+    for (int b = 0; b < 4; b++)
+      issue_slot = issue_slot | ({2'(b), bank_pick[b]} & {7{bank_grant[b]}});
+  end
+
+  // Set a slot when written, clear it when its read issues
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_full <= '0;
+    else
+      slot_full <= (slot_full & ~({127'd0, issue} << issue_slot)) | ({127'd0, wb_valid} << wb_slot);
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_pointer
+    logic [4:0] pointer_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        pointer_q <= '0;
+      else if (issue && bank_grant[b])
+        pointer_q <= bank_pick[b] + 5'd1;
+    end
+
+    assign pointer[b] = pointer_q;
+  end
+
+  // Buffer macros
+  for (genvar m = 0; m < 4; m++) begin : g_sram
+    l2s_sram_128x64 u_wb_sram (
+      .clk   (clk),
+      .ren   (issue),
+      .raddr (issue_slot),
+      .rdata (beat_data[64*m +: 64]),
+      .wen   (wb_valid),
+      .waddr (wb_slot),
+      .wdata (wb_data[64*m +: 64]),
+      .wmask ('1)
+    );
+  end
+
+  // Beat and slot release follow the read by one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      beat_slot <= issue_slot;
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_free
+    logic       free_q;
+    logic [4:0] index_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        free_q <= 1'b0;
+      else
+        free_q <= issue & bank_grant[b];
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue && bank_grant[b])
+        index_q <= bank_pick[b];
+    end
+
+    assign slot_free[b]  = free_q;
+    assign slot_index[b] = index_q;
+  end
+
+endmodule
