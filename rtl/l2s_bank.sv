@@ -269,6 +269,8 @@ module l2s_bank #(
   logic [1:0]   evict_read_way;
   logic [40:0]  evict_read_line;
   logic         release_entry;
+  logic         writeback_sent;
+  logic [4:0]   writeback_slot;
   logic         buf_accept;
   logic         buf_accept_table;
 
@@ -846,6 +848,8 @@ module l2s_bank #(
     .accept_index      (buf_out_txn),
     .accept_sector     (buf_out_sector),
     .release_entry     (release_entry),
+    .writeback_sent    (writeback_sent),
+    .writeback_slot    (writeback_slot),
     .mreq_valid        (mreq_valid),
     .mreq_ready        (mreq_ready),
     .mreq_opcode       (mreq_opcode),
@@ -873,6 +877,8 @@ module l2s_bank #(
     .slot_pick         (slot_pick),
     .slot_free_valid   (home_slot_free),
     .slot_free_index   (home_slot_index),
+    .slot_sent_valid   (writeback_sent),
+    .slot_sent_index   (writeback_slot),
     .slot_promise      (slot_promise),
     .slot_ok           (slot_ok),
     .release_resource  (release_resource),

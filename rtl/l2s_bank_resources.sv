@@ -17,6 +17,8 @@ module l2s_bank_resources #(
   output logic [4:0] slot_pick,
   input  logic       slot_free_valid,
   input  logic [4:0] slot_free_index,
+  input  logic       slot_sent_valid,
+  input  logic [4:0] slot_sent_index,
   input  logic [2:0] slot_promise,
   output logic       slot_ok,
   output logic       release_resource,
@@ -33,8 +35,14 @@ module l2s_bank_resources #(
   logic [7:0]  merge_free;
   logic [7:0]  merge_open;
   logic [27:0] slot_free;
+  logic [27:0] slot_drained;
+  logic [27:0] slot_sent;
+  logic [27:0] drained_next;
+  logic [27:0] sent_next;
   logic [4:0]  slot_credit;
   logic        eviction_slot_freed;
+  logic        drain_completes;
+  logic        send_completes;
   logic [2:0]  rsp_credit;
   logic [2:0]  buf_credit;
 
@@ -64,17 +72,34 @@ module l2s_bank_resources #(
     end
   end
 
-  assign slot_any            = |slot_free;
+  // Free a slot once it has drained and its WriteBack has been sent
   assign eviction_slot_freed = slot_free_valid && (slot_free_index < 5'd28);
-  assign slot_ok             = (6'(slot_credit) - 6'(slot_promise)) >= 6'd4;
-  assign release_resource    = merge_free_valid || eviction_slot_freed;
+
+  always_comb begin
+    drained_next = slot_drained;
+    sent_next    = slot_sent;
+    if (eviction_slot_freed)
+      drained_next[slot_free_index] = 1'b1;
+    if (slot_sent_valid)
+      sent_next[slot_sent_index] = 1'b1;
+  end
+
+  assign drain_completes = eviction_slot_freed && sent_next[slot_free_index];
+  assign send_completes  = slot_sent_valid && drained_next[slot_sent_index]
+                        && !(drain_completes && slot_sent_index == slot_free_index);
+
+  assign slot_any         = |slot_free;
+  assign slot_ok          = (6'(slot_credit) - 6'(slot_promise)) >= 6'd4;
+  assign release_resource = merge_free_valid || drain_completes || send_completes;
   assign rsp_credit_ok       = rsp_credit != 3'd0;
   assign buf_credit_ok       = buf_credit != 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merge_free  <= '1;
-      slot_free   <= '1;
+      merge_free   <= '1;
+      slot_free    <= '1;
+      slot_drained <= '0;
+      slot_sent    <= '0;
       slot_credit <= 5'd28;
       rsp_credit  <= 3'(RSP_CREDITS);
       buf_credit  <= 3'(BUF_CREDITS);
@@ -84,11 +109,21 @@ module l2s_bank_resources #(
       if (merge_free_valid)
         merge_free[merge_free_index] <= 1'b1;
 
+      slot_drained <= drained_next;
+      slot_sent    <= sent_next;
+      if (drain_completes) begin
+        slot_free[slot_free_index]    <= 1'b1;
+        slot_drained[slot_free_index] <= 1'b0;
+        slot_sent[slot_free_index]    <= 1'b0;
+      end
+      if (send_completes) begin
+        slot_free[slot_sent_index]    <= 1'b1;
+        slot_drained[slot_sent_index] <= 1'b0;
+        slot_sent[slot_sent_index]    <= 1'b0;
+      end
       if (slot_take)
         slot_free[slot_pick] <= 1'b0;
-      if (eviction_slot_freed)
-        slot_free[slot_free_index] <= 1'b1;
-      slot_credit <= slot_credit - 5'(slot_promise) + 5'(eviction_slot_freed);
+      slot_credit <= slot_credit - 5'(slot_promise) + 5'(drain_completes) + 5'(send_completes);
 
       rsp_credit <= rsp_credit - 3'(rsp_reserve) + 3'(rsp_return) + 3'(rsp_depart);
       buf_credit <= buf_credit - 3'(buf_reserve) + 3'(buf_return) + 3'(buf_depart);

@@ -56,6 +56,8 @@ module l2s_bank_table #(
   input  logic [1:0]  accept_sector,
 
   output logic        release_entry,
+  output logic        writeback_sent,
+  output logic [4:0]  writeback_slot,
 
   output logic        mreq_valid,
   input  logic        mreq_ready,
@@ -271,6 +273,8 @@ module l2s_bank_table #(
   assign evict_end   = send_load && (entry_kind[send_slot] == KIND_EVICTION) && send_last;
 
   assign release_entry  = end_valid || evict_end;
+  assign writeback_sent = send_load && (entry_kind[send_slot] == KIND_EVICTION) && entry_dirty[send_slot][send_sector];
+  assign writeback_slot = entry_slot[send_slot][send_sector];
   assign successor_slot = entry_successor[send_slot];
 
   always_ff @(posedge clk) begin
