@@ -1,0 +1,801 @@
+Gorget-L2S specification
+========================
+
+Gorget-L2S is one slice of a GPU L2 cache on ASAP7 at 850 MHz. It holds
+128 KB in four banks of 32 KB, keeps a MOESI state for every 32-byte sector,
+and connects four upstream clients to one home agent on the memory side. The
+client GPU carries 32 slices, which make 4 MB of L2.
+
+The slice is built at two levels. The bank partition ``l2s_bank`` is hardened
+once and placed four times (``u_bank0`` to ``u_bank3``). The top
+``l2s_slice`` holds the crossbars, the fill merge buffer, the writeback
+buffer, the memory-side port and the AHB-Lite registers. The design has 48
+SRAM macros and about 127,000 placed cells.
+
+This page gives the design, its floorplan and clocking, and derives the main
+sizes and margins. You find every port, register and ordering rule in the
+interface specification (Gorget-L2S interface), the bank's pipeline decisions
+in Gorget-L2S bank pipeline, and the protocol's model checks in Gorget-L2S
+protocol models.
+
+Targets
+-------
+
+All timing targets hold at the slow corner (SS, 0.63 V, 100 C), and hold is
+also checked at the fast corner.
+
+=============================== ===============================================
+item                            target
+=============================== ===============================================
+core_clk                        850 MHz (1.176 ns)
+fabric_clk                      400 MHz (2.5 ns), asynchronous to core_clk
+scan shift                      100 MHz on both clocks
+uncertainty                     setup 35 ps, hold 8 ps
+upstream port budget            640 ps (far side of the GPU crossbar)
+memory-side port budget         470 ps (adjacent home agent)
+AHB-Lite port budget            1.1 ns
+core insertion delay            at most 595 ps from the top clock pin
+core skew                       at most 100 ps
+SLVT share                      at most 28% of cells
+bank utilization                46% on the routed bank
+channel between banks           at most 12 um
+static IR drop                  3% per rail, both levels together
+read-hit latency                at most 10 cycles, port to port
+throughput                      one sector operation a cycle per bank
+modes                           ``func`` and ``shift``
+=============================== ===============================================
+
+Address map and line format
+---------------------------
+
+Addresses are 48-bit byte addresses. A line is 128 bytes in four sectors of
+32 bytes, and each sector has its own state. A request names one sector, and
+its 256-bit data and 32-bit byte mask cover that sector.
+
+=========== ======= ============================================
+bits        width   meaning
+=========== ======= ============================================
+[4:0]       5       byte in the sector (ignored by a request)
+[6:5]       2       sector
+[8:7]       2       bank (``u_bankB`` serves B)
+[14:9]      6       set (64 sets of 4 ways in each bank)
+[47:15]     33      tag
+[47:7]      41      line address on the memory side
+=========== ======= ============================================
+
+Memories
+--------
+
+All macros are ASAP7 fakeram views behind ``l2s_sram_*`` wrappers. Macro
+contents are never reset.
+
+================== ======================= ===== ===== ============= =========
+use                macro                   bank  top   size (um)     area (um2)
+================== ======================= ===== ===== ============= =========
+data               ``fakeram_256x128``     8           16.72 x 84    1,404.48
+tag                ``fakeram7_64x256``     1           33.25 x 46.8  1,556.10
+sector state       ``fakeregfile_64x64``   1           8.36 x 28     234.08
+fill merge buffer  ``fakeregfile_128x64``        4     8.36 x 33.6   280.90
+writeback buffer   ``fakeregfile_128x64``        4     8.36 x 33.6   280.90
+================== ======================= ===== ===== ============= =========
+
+Way W of a bank uses data macros 2W (bits 127:0) and 2W+1 (bits 255:128),
+with word address {set, sector}. The tag macro holds one word per set with
+64 bits per way. The state macro holds one word per set with four 3-bit
+MOESI codes and a valid bit per way and a 3-bit tree-PLRU. The merge and
+writeback buffers each hold 128 sectors, with macro M holding bits
+64M+63:64M. Every macro has its signal and supply pins on M4 along its left
+edge and blocks M1 to M4 over its whole outline.
+
+Bank pipeline
+-------------
+
+The bank takes one operation a cycle into B1. Fills and probes enter on
+``home_`` ahead of client requests on ``req_``, so a fill or probe never
+waits behind a client request.
+
+====== ==========================================================================
+stage  work
+====== ==========================================================================
+B0     input registers at the pin edge, replay buffer, probe record, choice of
+       the next operation, output space reserved
+B1     tag and state macro read of the set
+B2     same-set bypass, tag compare, state decode, table match, busy ways,
+       victim, next state, park decision
+B3     state write, tag write on allocation, table write, data macro access
+B4     way multiplexer, byte-masked merge, output register
+====== ==========================================================================
+
+Nothing after B0 is ever held. Every hold is a bubble inserted at B0, so an
+operation reaches B2 exactly one cycle after its macro read, and B2 takes the
+youngest state and tag word from the B3 register or the B4 copy. The state
+loop (set compare, bypass multiplexer, next-state logic and table match)
+stays in one cycle beside the state macro and is the bank's critical path.
+Reads and full-sector writes run at one a cycle. A partial write runs at one
+every two cycles because the data macros have no write mask.
+
+A read hit passes nine register ranks, which give 9 cycles port to port
+against the limit of 10.
+
+== ============================================ ==========
+#  rank                                         level
+== ============================================ ==========
+1  north-edge port register                     top
+2  request crossbar register                    top
+3  B0 input register                            bank
+4  tag and state macros                         bank
+5  B3 register                                  bank
+6  data macros                                  bank
+7  bank output register                         bank
+8  response crossbar register                   top
+9  north-edge output register                   top
+== ============================================ ==========
+
+Gorget-L2S bank pipeline gives the bubbles, the replay buffer, the output
+queues and the probe record in detail.
+
+Transactions and coherence
+--------------------------
+
+Each bank keeps ``TXN_DEPTH`` (16) transaction entries with per-sector
+pending bits. A request that meets a pending transaction of its line, a full
+table, a set with every way busy, or no free merge entry or writeback slot of
+its own bank is parked in the replay buffer and tried again after a release.
+Each bank owns 8 of the 32 merge entries and 32 of the 128 writeback slots,
+of which slots 28 to 31 carry probe data. No bank can therefore take the
+resources that another bank needs to drain.
+
+=============== ============== ============================================
+event           request        result
+=============== ============== ============================================
+read miss       ReadShared     fill with S or E
+write miss      ReadUnique     the write bytes wait in the merge entry, M
+write hit S, O  Upgrade        the grant returns the write as a masked fill
+dirty victim    WriteBack      one per M or O sector, before the miss
+clean victim    CleanEvict     one per E or S sector, before the miss
+=============== ============== ============================================
+
+Fills and probes reach each bank in the order in which the home agent sent
+them. The races between a probe and a pending fill, Upgrade or WriteBack are
+decided in the interface specification (Memory-side protocol), and Gorget-L2S
+protocol models checks them.
+
+Top units
+---------
+
+====================== ==========================================================
+unit                   function
+====================== ==========================================================
+``l2s_up_port`` (x4)   north-edge request and response registers with skid
+                       buffers, error response for an illegal opcode
+``l2s_req_xbar``       round-robin arbiter per bank over the four ports
+``l2s_rsp_xbar``       round-robin arbiter per port over the four banks, buffer
+                       data steered to the merge or writeback buffer
+``l2s_merge_buf``      merge-entry records, masked fill writes, ordered fill and
+                       probe queues into each bank's ``home_``
+``l2s_wb_buf``         writeback slots, drained to ``mem_wb_``
+``l2s_mem_port``       south-edge channel registers and credit counters
+``l2s_regs``           AHB-Lite registers on fabric_clk
+``l2s_status_sync``    core-to-fabric status snapshot and fabric-to-core clear,
+                       each a request and acknowledge handshake
+====================== ==========================================================
+
+Clocks
+------
+
+``core_clk`` enters on the west edge at the spine. The top drives a balanced
+trunk along the spine to one clock pin at the middle of each bank's pin edge
+and to the top's own leaf trees. SRAM clock pins are sinks and are balanced
+with the flops. ``fabric_clk`` reaches only the AHB registers and the
+synchronizers at the west end.
+
+Wide pipeline registers are gated by their stage valid through
+``l2s_clock_gate``, whose test enable is ``scan_en``. A clock gate carries
+only datapath registers, or its enable is forced on while the domain's reset
+is asserted, because a control flop behind a closed gate would miss its
+synchronous reset.
+
+The insertion limit of 595 ps is split between the levels.
+
+===================================== ========== ===========================
+part                                  limit (ps) estimate (ps)
+===================================== ========== ===========================
+top pin to each bank clock pin        230        225
+bank clock pin to every bank sink     330        300
+margin                                35         70
+total                                 595        525
+===================================== ========== ===========================
+
+The top estimate follows the trunk. From the west pin it runs 248 um to the
+spine's middle, 124 um to the middle of a bank column and 72 um to the bank
+pin, 444 um in all. An input buffer (about 35 ps) and four BUFx24 stages of
+about 110 um on M7 at double width (about 47 ps each with the wire) make
+about 225 ps. The bank estimate is about 275 um from the clock pin to the far
+data macros, with six buffer levels of about 40 ps, one clock gate of about
+45 ps and 15 ps of wire. Both are estimates from the slow Liberty tables, and
+the clock-tree runs of each level replace them. The trunk is the tightest
+part, so keep its segments on M7 and its repeaters large.
+
+Skew is planned at 70 ps against the limit of 100 ps.
+
+=========================================== =========
+part                                        ps
+=========================================== =========
+between the four bank clock pins            15
+among the sinks of one bank                 40
+top's own leaves against the bank sinks     15
+planned skew                                70
+limit                                       100
+=========================================== =========
+
+Every sink then arrives within 35 ps of the mean arrival at the slow corner.
+At the fast corner the insertion delays are about half as long, and the
+spread is taken as about 18 ps either side (estimate).
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides register at the boundary. The bank's inputs come from the top's
+crossbar and buffer registers in the spine, and its outputs go to top
+registers there. The bank is constrained with an input and output delay of
+500 ps (max) and 30 ps (min), relative to the mean clock arrival.
+
+The max budget leaves 1176 - 35 - 500 = 641 ps for the bank's side of each
+path. Both sides use well under their share, as the table shows (estimates
+from the slow Liberty tables and the platform's wire RC of 32 ohm and
+0.17 fF per um).
+
+========================================================== ======== ========
+step at the slow corner                                    into     out of
+                                                           bank     bank
+========================================================== ======== ========
+top register clock later than the mean                     35
+SDFHx1 clock to output, about 10 fF                        110
+two BUFx4f repeaters                                       80       80
+150 um of wire in three segments                           21       21
+top register setup                                                  56
+top register clock earlier than the mean                            35
+**top's part, against 500 ps**                             **246**  **192**
+bank register clock later than the mean                             35
+bank register clock earlier than the mean                  35
+bank output register clock to output                                110
+pin buffer and wire inside the bank                        42       45
+bank register setup                                        56
+**bank's part, against 641 ps**                            **133**  **190**
+========================================================== ======== ========
+
+150 um is the worst distance from a spine register to its pin: half the
+spine height plus the spread of a bus along the pin edge. The spare time on
+both sides covers detours around the buffer macros and extra repeaters.
+
+The min budget is met at the fast corner. At a bank input, the top's launch
+clock leads the mean by at most about 18 ps, its clock to output is at least
+35 ps, and one repeater or hold buffer adds at least 13 ps, so data changes
+no earlier than 30 ps after the mean arrival. The bank's input register, whose
+clock lags by at most 18 ps, needs 18 + 8 = 26 ps with its hold time of
+about 0. At a bank output, a 30 ps minimum output delay asks only that the
+output changes no earlier than 8 - 30 = -22 ps, which every registered output
+meets. The top's own hold repair works from the bank's timing model and its
+real clock to output, and adds a hold buffer where a spine register sits
+right at a pin.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` each pass through one ``l2s_reset_sync``
+in their own domain. It has two stages cleared asynchronously and then two
+plain flops. The second stage (``rst_n_async``) falls at once on assertion
+and gates the outputs, so no port accepts a transfer while the logic behind
+it is in reset. The second plain flop (``rst_n_sync``) drives every
+synchronous reset, so no asynchronous edge reaches a synchronous-reset flop.
+The bank takes its ``core_rst_n`` from the top's ``rst_n_sync``. Datapath
+flops are not reset.
+
+A reset of one domain alone clears that domain and its half of the status
+path. The other domain keeps working, as the interface specification
+(Resets) states. Its minimum length must cover three steps in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core reset
+     - fabric reset
+   * - assertion passes the two plain flops to ``rst_n_sync``
+     - 2 core
+     - 2 fabric
+   * - one edge with ``rst_n_sync`` low clears every control flop
+     - 1 core
+     - 1 fabric
+   * - the other half of the status path sees the reset values (next edge,
+       two synchronizer stages, its acknowledge registered low)
+     - 4 fabric
+     - 4 core
+   * - **needed**
+     - **3 core + 4 fabric**
+     - **3 fabric + 4 core**
+   * - **specified**
+     - **16 core and 8 fabric**
+     - **8 fabric and 16 core**
+
+The two clocks are asynchronous, so the length is given in cycles of both,
+and it covers the need at any ratio of the two periods. For the core reset,
+if Tf is at most 2 Tc, then 3 Tc + 4 Tf is at most 11 Tc, below 16 Tc. If Tf
+exceeds 2 Tc, then 3 Tc + 4 Tf is below 5.5 Tf, below 8 Tf. The fabric reset
+follows in the same way with the clocks exchanged. At the nominal clocks the
+need is 13.5 ns (core) and 12.2 ns (fabric) against 20 ns specified. The
+control flops of the bank pipelines, the transaction tables, the queues and
+the credit counters are all cleared by the one edge in the second step.
+
+When both resets are asserted, in any order and with any overlap, each
+domain clears its own half, and each half meets the other at its reset
+values. Each reset then needs only its own minimum.
+
+After ``core_rst_n`` is released, each bank clears its 64 sets before it
+raises ``req_ready`` and ``home_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - release passes the two synchronizer stages, plus up to one cycle to
+       the first edge
+     - 2 to 3
+   * - two plain flops
+     - 2
+   * - bank writes state I to sets 0 to 63
+     - 64
+   * - bank ready registers
+     - 1
+   * - top's all-banks-clear flag, ``mem_active`` and ``upP_req_ready``
+     - up to 3
+   * - **total**
+     - **73**
+   * - **specified**
+     - **80**
+
+``home_ready`` stays low while a bank clears, and the top returns no fill
+or probe credit to the home agent before ``mem_active``. No probe can
+therefore reach a bank whose state is not yet cleared.
+
+Test
+----
+
+Every flop but the first two stages of each reset synchronizer is a scan
+flop (SDFHx1). Chains stay inside one clock domain, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage. Each chain holds
+at most 700 flops. In the ``shift`` mode ``scan_en`` is 1 and both clocks
+run at 100 MHz.
+
+=============== ================ ============= ==================== ==========
+level           scan ports       chains        flops (estimate)     per chain
+=============== ================ ============= ==================== ==========
+bank            8 in, 8 out      8             8,700                1,090 (over)
+top, core_clk   chains 32 to 62  31            9,500                307
+top, fabric_clk chain 63         1             250                  250
+=============== ================ ============= ==================== ==========
+
+The interface specification gives each bank 8 chains, which hold 5,600 flops
+at most. The bank's RTL as first written counts about 8,700 flops at
+``TXN_DEPTH`` 16 (a generic Yosys count, an estimate), which needs 13 chains
+of at most 673. The bank's scan ports therefore stay open until first
+synthesis counts the flops, and the interface's chain numbering follows from
+that count.
+
+Bank floorplan
+--------------
+
+The bank is a rectangle near 1.5:1, routed on M1 to M6, with all signal pins
+and its clock pin on its south edge, which faces the spine. The eight data
+macros stand upright in a row along the north edge as four mirrored pairs.
+Each pair's pin edges face a shared channel, which holds the same half of
+two ways and does their 2:1 way selection locally.
+
+Outline
+~~~~~~~
+
+Utilization is standard cells, taps and macros over the core area, 46% on the
+routed bank.
+
+=========================================== ============================
+item                                        value
+=========================================== ============================
+8 data macros                               8 x 1,404.48 = 11,235.84 um2
+tag macro                                   1,556.10 um2
+state macro                                 234.08 um2
+macros                                      13,026.02 um2
+standard cells on the routed bank           4,300 um2 (estimate)
+taps and end caps                           250 um2 (estimate)
+total                                       17,576 um2
+core area at 46%                            17,576 / 0.46 = 38,209 um2
+width at 1.5:1                              sqrt(38,209 x 1.5) = 239.40 um
+width on the site grid                      4,433 x 0.054 = 239.382 um
+height on the row grid                      591 x 0.27 = 159.570 um
+core                                        239.382 x 159.570 um
+utilization                                 17,576 / 38,198 = 46.0%
+die (core plus 2.16 um on every side)       243.702 x 163.890 um
+=========================================== ============================
+
+The cell area is the estimate of Gorget-L2S architecture (Floorplan) and is
+corrected from the first synthesis, and then from the routed bank. Each 1,000
+um2 of cells adds 2,174 um2 of core, about 7 um of width and 5 um of height at
+1.5:1. Note that 8,700 scan flops alone take about 3,200 um2, so the estimate
+is more likely to grow than to shrink. The tap area follows from taps every 25
+um in alternate rows and end caps at every row break, and the first
+floorplan's tap count replaces it.
+
+The width fits the macro comb. Keep-out around every macro is 2.16 um.
+
+=============================================== ==========================
+item                                            width (um)
+=============================================== ==========================
+margin at the west and east core edge           2 x 4.32 = 8.64
+eight data macros                               8 x 16.72 = 133.76
+three gaps between the backs of two pairs       3 x 4.32 = 12.96
+four channels                                   4 x 21.006 = 84.02
+**core width**                                  **239.38**
+=============================================== ==========================
+
+A channel carries 128 bits of read data and 128 of write data per macro
+half, with about 12 address and control bits, down to the logic band. About
+280 wires at half the M3 and M5 tracks take about 12 um, and the rest of the
+21 um holds the way multiplexer and the write-data buffers.
+
+The height fits the comb and the logic band.
+
+=============================================== ==========================
+item                                            height (um)
+=============================================== ==========================
+north margin                                    2.13
+data macros                                     84.00
+keep-out below the macros                       2.16
+logic band                                      71.28
+**core height**                                 **159.57**
+=============================================== ==========================
+
+Macro positions are given in core coordinates. The floorplan script places
+the macros by query and snaps them to the site and row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+     - orientation
+   * - channel 0, way 0 and 1 low (macros 0 and 2)
+     - 4.32 and 42.066
+     - 73.44
+     - MY and R0
+   * - channel 1, way 2 and 3 low (macros 4 and 6)
+     - 63.072 and 100.818
+     - 73.44
+     - MY and R0
+   * - channel 2, way 0 and 1 high (macros 1 and 3)
+     - 121.824 and 159.57
+     - 73.44
+     - MY and R0
+   * - channel 3, way 2 and 3 high (macros 5 and 7)
+     - 180.63 and 218.322
+     - 73.44
+     - MY and R0
+   * - tag
+     - 71.442
+     - 10.80
+     - MY (pins east)
+   * - state
+     - 134.676
+     - 10.80
+     - R0 (pins west)
+
+The low halves of the four ways sit in the west half of the row and the high
+halves in the east half, so write data spans half the row per half-sector.
+The tag and state macros face each other across a 30 um region for the B2
+logic at the middle of the logic band. Leave whitespace there for the first
+ECO. The B0 input registers and the output registers sit in the 10.8 um below
+the macros, along the pin edge.
+
+The bank has 1,373 signal, clock and scan pins. On M5 at two tracks
+(0.096 um) they take 131.8 um, 55% of the core's south edge. Order them by
+bus, with ``req_`` and ``home_`` in front of the B0 registers and ``rsp_``
+and ``mreq_`` in front of the output registers.
+
+Top floorplan
+-------------
+
+The four banks sit 2x2 around a horizontal spine. Bank 0 (north-west) and
+bank 1 (north-east) are placed unmirrored above it, and bank 2 (south-west)
+and bank 3 (south-east) are mirrored about the x axis below it, so every pin
+edge faces the spine. The top routes up to M7, and upstream and memory-side
+wires cross the banks on M7, which the banks leave free.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's horizontal wires run on M4 and M6, because M2 serves its cells and
+the banks block M1 to M6. The spine is sized at its central cut for about 70%
+use of those tracks. Gorget-L2S architecture (Floorplan) counts the crossbar
+buses alone. Placing the merge buffer at the west end and the writeback buffer
+at the east end adds the buffer traffic of the far banks, which crosses the
+same cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires across the central cut
+     - count
+   * - request crossbar, four port buses of 347
+     - 1,388
+   * - response crossbar, four bank buses of 267
+     - 1,068
+   * - **crossbar**
+     - **2,456**
+   * - buffer data of the far banks, one arbitrated bus of 296 each way
+     - 592
+   * - merge buffer reads to ``home_`` of banks 1 and 3 (288 shared, 73 of
+       control each)
+     - 434
+   * - memory requests of banks 1 and 3 to the merge-entry records (58 each)
+     - 116
+   * - slot releases, status, reset and scan
+     - 50
+   * - **total**
+     - **3,648**
+
+============================================== ========== ==========
+item                                           crossbar   total
+============================================== ========== ==========
+M4 and M6 tracks per um (1/0.048 + 1/0.064)    36.46      36.46
+height at 70% (wires / 0.7 / 36.46)            96.2 um    142.9 um
+on the row grid                                357 rows   530 rows
+spine height                                   96.39 um   143.10 um
+tracks in that height (M4 + M6)                3,514      5,216
+use                                            69.9%      69.9%
+============================================== ========== ==========
+
+The spine is 143.10 um. The architecture's figure of about 100 um holds only
+for the crossbar: at 99.9 um the whole traffic would use 3,648 of 3,641 tracks
+(100%). The buffers' buses must be arbitrated on their own side of the cut, so
+that each direction crosses it once. The top's global route (overflow at the
+spine) and the congestion estimate of the chosen pin and macro order check the
+figure.
+
+No power strap runs on M4 or M6 in the spine. The spine's cells are fed by
+M1 and M2 rails, M5 straps and stacked vias up to the M8 straps, which take
+only small landing pads on M4 and M6.
+
+Die outline
+~~~~~~~~~~~
+
+=========================================== ================= ===============
+item                                        x (um)            y (um)
+=========================================== ================= ===============
+die                                         0 to 496.044      0 to 491.400
+core (2.16 um inside the die)               2.16 to 493.884   2.16 to 489.24
+south strip (memory-side registers)                           2.16 to 7.56
+bank 2 (MX) and bank 3 (MX)                 2.16 and 250.182  7.56 to 171.45
+spine                                                         171.45 to 314.55
+bank 0 (R0) and bank 1 (R0)                 2.16 and 250.182  314.55 to 478.44
+north strip (port registers)                                  478.44 to 489.24
+gap between west and east banks             245.862 to
+                                            250.182 (4.32)
+central cut                                 248.022
+merge buffer macros (west end)              10.5, 31.1, 60.5, 258.39 to 291.99
+                                            81.1
+writeback buffer macros (east end)          410.5, 431.1,     258.39 to 291.99
+                                            460.5, 481.1
+=========================================== ================= ===============
+
+The width is 2.16 + 243.702 + 4.32 + 243.702 + 2.16 = 496.044 um (9,186
+sites). The height is 2.16 + 5.4 + 163.89 + 143.10 + 163.89 + 10.8 + 2.16 =
+491.40 um (1,820 rows). The gap between the banks of a pair is 4.32 um
+against the limit of 12 um, and it holds no cells, only straps. Each buffer's
+four macros form two mirrored pairs with their pins facing a shared channel.
+
+The north strip holds the four ports' registers and skid buffers, about 4,900
+flops or 2,500 um2 with their multiplexers (estimate), at about 46% in
+491.7 x 10.8 um. The south strip holds about 700 memory-side channel and
+credit flops, and its 5.4 um is set by routing rather than area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - length at two tracks (0.096 um)
+   * - north (``up0_`` to ``up3_``)
+     - 2,464
+     - 236.5 um of 491.7 um
+   * - south (``mem_``)
+     - 679
+     - 65.2 um
+   * - west (``ahb_``, ``scan_``, clocks and resets)
+     - 219
+     - 21.0 um on M4
+
+The upstream wires drop over banks 0 and 1 on M7, 1,232 over each bank.
+Each bank is 243.7 um wide, which gives 3,807 M7 tracks, of which the M7
+straps take about 12%. The upstream wires use about 37% of the rest, and the
+679 memory-side wires over banks 2 and 3 use about 10%.
+
+Power plan
+----------
+
+================ ========================================================
+level            grid
+================ ========================================================
+bank             M1 and M2 rails on every row, M5 straps (0.12 um, each
+                 rail every 5.4 um), M6 straps (0.288 um, each rail every
+                 5.4 um), supply pins on all M6 straps
+top              M1 and M2 rails and M5 straps in the spine and strips, M7
+                 straps over the whole die (0.544 um, a pair every
+                 10.24 um), M8 and M9 straps (1.6 um, each rail every
+                 10 um), bumps on M9
+================ ========================================================
+
+The drop is analysed with the specification's assumed macro power.
+
+=========================== ========= ======= ======= ===========
+macro                       mW each   bank    top     mW
+=========================== ========= ======= ======= ===========
+``fakeram_256x128``         3.5       8               28.0 a bank
+``fakeram7_64x256``         4.0       1               4.0 a bank
+``fakeregfile_64x64``       1.5       1               1.5 a bank
+``fakeregfile_128x64``      2.5               8       20.0
+bank cells (estimate)                                 6 a bank
+top cells (estimate)                                  8
+**slice**                                             **186**
+=========================== ========= ======= ======= ===========
+
+The data macro row is the densest load: 28 mW over 239.4 x 84 um is
+1.39 W/mm2, or 2.21 A/mm2 at 0.63 V. The cell powers are estimates, and the
+power analysis with the activity of the sustained workload replaces them.
+
+The limit of 3% per rail is split as 0.5% inside a bank and 2.5% at the top,
+which add per rail. At 0.63 V these are 3.15 mV and 15.75 mV. Sheet
+resistance is taken from the platform's RC settings (M5 19.3, M6 11.9 and M7
+12.5 ohm per um at minimum width, about 0.4 ohm a square). M8 and M9 have no
+value there, and 0.4 ohm a square is assumed for them.
+
+Bank share
+~~~~~~~~~~
+
+The bank is fed over its whole M6 pin area, because the top's M7 straps cross
+every M6 strap about every 10 um. A strap segment fed at both ends with a
+uniform load w per um drops w L^2 r / 8.
+
+============================================ ==================================
+path over the data macro row                 drop (mV)
+============================================ ==================================
+M6 strap, 1.32 ohm/um, 11.9 uA/um, L 10.24   11.9e-6 x 10.24^2 x 1.32 / 8 = 0.21
+M5 strap, 3.86 ohm/um, 11.9 uA/um, L 5.4     11.9e-6 x 5.4^2 x 3.86 / 8 = 0.17
+M5 to M6 vias and M4 macro pins (estimate)   0.3
+rails to the cells of the logic band         0.1
+**bank**                                     **0.8 (0.12%), against 3.15**
+============================================ ==================================
+
+Top share
+~~~~~~~~~
+
+Bumps sit on a 50 um grid for each rail, with the VDD grid offset from the
+VSS grid by 25 um in x and y. The grid is assumed aligned to the slice's
+lower-left corner (VSS bumps at multiples of 50 um). Each bump is modelled as
+its pad footprint, 16 x 16 um on the M9 straps, which covers two straps of
+its rail, and not as one point.
+
+One rail's M8 and M9 straps form a sheet of 0.4 x 10 / 1.6 = 2.5 ohm a square
+in each direction. A bump cell of 2,500 um2 is taken as a disc of radius R =
+28.2 um and the pad as a disc of r0 = 4 um (a 16 um strap segment counts as a
+disc of a quarter of its length). A uniform load J then drops
+(Rs J / 2) (R^2 ln(R / r0) - (R^2 - r0^2) / 2) = (Rs J / 2) x 1,164 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump cell
+     - mA
+     - A/mm2
+     - mV
+   * - data macro row of a bank
+     - 5.5
+     - 2.21
+     - 3.2
+   * - two buffer macros and spine cells (2 x 3.97 + 0.6)
+     - 8.5
+     - 3.40
+     - 4.9
+   * - vias from M9 to M7 and from M7 to the bank's M6 pins (estimate)
+     -
+     -
+     - 0.5
+   * - **top, worst cell**
+     -
+     -
+     - **5.4 (0.86%)**
+
+The worst rail then drops about 0.8 + 5.4 = 6.2 mV, 1.0% against 3%. The
+model leaves out the bump's own resistance and the macros' internal grids,
+and the static drop analysis of each routed level replaces these estimates.
+Four buffer macros in one cell would read about 9.6 mV at the top, so the
+rule below keeps margin where the load is most concentrated.
+
+No 50 um bump cell holds more than two buffer macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros (x from, um)
+     - VDD cell x (um)
+     - VSS cells x (um)
+     - macros per cell
+   * - merge 0 (10.5) and 1 (31.1)
+     - 0 to 50
+     - -25 to 25 and 25 to 75
+     - at most 2
+   * - merge 2 (60.5) and 3 (81.1)
+     - 50 to 100
+     - 25 to 75 and 75 to 125
+     - at most 2
+   * - writeback 0 (410.5) and 1 (431.1)
+     - 400 to 450
+     - 375 to 425 and 425 to 475
+     - at most 2
+   * - writeback 2 (460.5) and 3 (481.1)
+     - 450 to 500
+     - 425 to 475 and 475 to 525
+     - at most 2
+
+Every buffer macro lies in y 258.39 to 291.99, inside the VDD cell row 250 to
+300 and across the VSS rows 225 to 275 and 275 to 325, so each VDD cell holds
+two macros and each VSS cell one or two. If chip integration places the
+slice on another phase of the bump grid, check the positions again.
+
+Size
+----
+
+============================ ============ ============ =========================
+level                        cells        flops        source
+============================ ============ ============ =========================
+bank at ``TXN_DEPTH`` 16     27,000       8,700        requirements (cells),
+                                                       RTL count (flops),
+                                                       estimates
+top, its own logic           19,000       9,500        requirements and
+                                                       architecture,
+                                                       estimates
+slice                        127,000      44,500       4 banks and the top
+============================ ============ ============ =========================
+
+First synthesis counts both levels and sets the planned figures. The
+architecture's list of the top's register ranks, with the crossbar
+multiplexers and the hold buffers at 1,152 buffer-macro inputs, may take the
+top to about 30,000 cells. A rank stays only where timing or the latency count
+needs it, and a level that stays off its estimate gets a corrected planned
+size here, without padding or removed function. ``TXN_DEPTH`` (8 to 24) moves
+the bank's size most, and after first synthesis it is set to bring the bank
+nearest 27,000 cells. Throughput per cycle does not change with it.
+
+=================================== ======================== ===============
+planned figure                      planned value            replaced by
+=================================== ======================== ===============
+bank cell area                      4,300 um2                first synthesis,
+                                                             then the routed
+                                                             bank
+cells and flops per level           table above              first synthesis
+bank scan chains                    8 (13 at 8,700 flops)    first synthesis
+clock insertion, top and bank       225 and 300 ps           clock-tree runs
+skew                                70 ps                    clock-tree runs
+spine use at the central cut        69.9%                    top global route
+static IR drop, bank and top        0.8 and 5.4 mV           routed grids
+cell power, bank and top            6 and 8 mW               workload power
+=================================== ======================== ===============
+
+ECO readiness
+-------------
+
+Both ECOs are applied by script to the frozen database. The clock tree,
+macros, pins and power grid stay frozen, and at most 400 cells may be added
+or moved in a bank and 150 at the top. The bank keeps whitespace and setup
+slack beside the state loop for the sector-overlap term of the first ECO. The
+top keeps whitespace beside the status path for the second ECO's flag, whose
+two flops join an existing clock leaf and an existing core_clk chain.
