@@ -91,6 +91,7 @@ module l2s_mem_port (
 
   // State and events
   output logic         active,
+  output logic         opening,
   output logic         memreq_event,
   output logic         miss_event,
   output logic         fill_event,
@@ -106,9 +107,11 @@ module l2s_mem_port (
       active     <= 1'b0;
     end else begin
       bank_clear <= bank_clear | bank_home_ready;
-      active     <= &bank_clear;
+      active     <= opening;
     end
   end
+
+  assign opening = &bank_clear;
 
   assign mem_active = active & rst_n_async;
 

@@ -224,7 +224,7 @@ module l2s_merge_buf (
       .push_older   (fill_keep & (fill_bank == 2'(b))),
       .data_older   ({1'b0, fill_entry[2:0], fill_sector, fill_state, fill_has_data}),
       .push_younger (probe_valid & (probe_bank == 2'(b))),
-      .data_younger ({8'd0, store_slot}),
+      .data_younger ({1'b1, 7'd0, store_slot}),
       .pop          (queue_pop[b]),
       .head_valid   (head_valid[b]),
       .head_data    (head_data[b])

@@ -248,8 +248,9 @@ module l2s_slice (
   logic [4:0]   bank_mreq_buf    [4];
   logic [4:0]   bank_mreq_txn    [4];
 
-  // Upstream ports
+  // Upstream ports, opened in the same cycle as mem_active
   logic         active;
+  logic         opening;
   logic [3:0]   head_valid;
   logic [1:0]   head_bank  [4];
   logic [7:0]   head_id    [4];
@@ -276,7 +277,7 @@ module l2s_slice (
       .rst_n         (core_rst_n_sync),
       .rst_n_async   (core_rst_n_async),
       .scan_en       (scan_en),
-      .open          (active),
+      .open          (opening),
       .up_req_valid  (port_req_valid[p]),
       .up_req_ready  (port_req_ready[p]),
       .up_req_addr   (port_req_addr[p]),
@@ -719,6 +720,7 @@ module l2s_slice (
     .wb_beat_slot      (wb_beat_slot),
     .wb_beat_data      (wb_beat_data),
     .active            (active),
+    .opening           (opening),
     .memreq_event      (memreq_event),
     .miss_event        (miss_event),
     .fill_event        (fill_event),
