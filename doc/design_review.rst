@@ -1,0 +1,174 @@
+Gorget-L2S design review
+========================
+
+The architecture (Gorget-L2S architecture) was reviewed against the
+requirements before any design work, and the bank pipeline was reviewed again
+once its stalls and queues were fixed. Each row gives a failing case that the
+review showed, its severity, what was changed, and the test or run that
+covers it. Tests are named by their bench run and directed case. No
+requirement was relaxed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A request held in B0 on a line match blocks the only bank input, so the
+       fill that would end the match (or a probe) can never enter.
+     - serious
+     - Fills and probes enter on ``home_`` with priority, and conflicting
+       requests wait in a replay buffer.
+     - ``test=directed``, case ``parked_line_fill_probe``; pipeline model
+       (deadlock)
+   * - 2
+     - Four sectors of one absent line in consecutive cycles allocate the line
+       twice, because the match in B0 cannot see allocations in B1 and B2.
+     - serious
+     - The match is made in B2 against the table and the B3 allocation, and
+       later requests to a parked line park behind it.
+     - ``test=directed``, cases ``four_sectors_absent_line`` and
+       ``write_miss_then_read``; pipeline model (order)
+   * - 3
+     - With all 32 merge entries held, a bank waiting on ``mreq_ready`` in B3
+       freezes, so the fills that would free entries cannot enter.
+     - serious
+     - Each bank owns 8 merge entries and 32 writeback slots and parks a
+       request that lacks one. The table queues memory requests.
+     - ``test=directed``, cases ``merge_entries_exhausted`` and
+       ``zero_credit_stall``
+   * - 4
+     - Two misses to one set in consecutive cycles write a tag word read
+       before the first write, which restores the evicted tag.
+     - serious
+     - The tag word takes the same-set bypass as the state word.
+     - ``test=directed``, case ``same_set_back_to_back_misses``
+   * - 5
+     - Holding B2 behind a partial write pushes an older operation out of the
+       bypass window, and a read hit rewrites M after a probe invalidate.
+     - serious
+     - Nothing after B1 is held. Every hold is a bubble at B0.
+     - ``test=directed``, case ``probe_partial_write_same_set``; pipeline model
+   * - 6
+     - The victim can be a way whose fill is pending, so a fill lands under
+       another line's tag and a read returns the wrong data.
+     - serious
+     - B2 masks the busy ways, and a request with all ways busy parks.
+     - ``test=directed``, case ``five_misses_one_set``
+   * - 7
+     - A fill that passes through the merge buffer reaches the bank after a
+       later probe, so the bank answers I and then installs M.
+     - serious
+     - Fills and probes reach ``home_`` in the order sent, and a probe waits
+       behind an older fill of its bank.
+     - ``test=directed``, case ``fill_then_probe_invalidate``; message model
+   * - 8
+     - Eight buffer macros on the spine's central cut leave 97% to 171% use of
+       the remaining tracks.
+     - serious
+     - The buffers sit at the two ends of the spine, and the spine height is
+       derived from the M4 and M6 tracks at the cut (Gorget-L2S
+       specification, Spine height).
+     - the top's global route (overflow at the spine) and the congestion
+       estimate of the pin and macro order, in runs/
+   * - 9
+     - A 1% bank and 2% top drop split fails at the top, about 2.4% over the
+       data macro rows with point feeds and 3.4% with all buffer macros at one
+       bump.
+     - serious
+     - 0.5% in the bank and 2.5% at the top, bumps modelled as pad footprints
+       on the M9 straps, and at most two buffer macros in a 50 um bump cell.
+     - static IR drop at both levels in sign-off, and the project's script
+       that adds the bank's and the top's drop per rail
+   * - 10
+     - The top's registers and multiplexers come to about 18,400 cells, and
+       about 30,000 with hold buffers, against 19,000 estimated.
+     - serious
+     - A rank stays only where needed, and first synthesis sets a corrected
+       planned size without padding or cuts. The chain count follows the
+       flop count.
+     - first-synthesis cell and flop counts of both levels, in runs/
+   * - 11
+     - A faulty fill to an allocated merge entry but another sector overwrites
+       a dirty sector.
+     - minor
+     - Each merge record keeps a pending-sector mask, and a fill for a sector
+       that is not pending is dropped and its credit returned.
+     - ``test=directed``, case ``fill_sector_not_pending``
+   * - 12
+     - The read-hit latency count is ambiguous between 9 and 10 cycles.
+     - minor
+     - The nine register ranks are listed, and one spare rank is allowed.
+     - ``test=workload``, figure ``read_hit_cycles`` (limit 10)
+   * - 13
+     - Partial-write hits run at one every two cycles.
+     - minor
+     - None. The data macros have no write mask, so a partial write reads and
+       writes one way, and the throughput target covers reads and full-sector
+       writes.
+     - ``test=workload``, figure ``partial_write_sectors_per_cycle``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A read parks in B2 at the same edge at which a fill ends the last
+       pending entry, and nothing wakes it again.
+     - serious
+     - Every release of a table entry, merge entry or writeback slot sets a
+       retry flag, also in the cycle of a park.
+     - ``test=directed``, cases ``wakeup_last_entry_fill`` and
+       ``parked_on_writeback_slot``; pipeline model (deadlock)
+   * - 2
+     - A response that cannot leave at once (client ``ready`` low, or four
+       banks at one buffer write port) has nowhere to wait.
+     - serious
+     - Each bank has a client-response queue and a buffer-data queue, and B0
+       issues only with space reserved for the outputs.
+     - ``test=directed``, cases ``response_backpressure`` and
+       ``four_write_misses``
+   * - 3
+     - A probe that finds the transaction table full waits for entries that
+       need a later fill, which waits behind the probe.
+     - serious
+     - Probes are served from a dedicated probe record, one probe at a time.
+     - ``test=directed``, case ``probe_full_table``
+   * - 4
+     - A victim with several dirty sectors has no pipeline slots to read them
+       out.
+     - serious
+     - B0 issues one eviction read per dirty sector, and the miss's request
+       leaves after the last one.
+     - ``test=directed``, case ``evict_four_dirty``
+   * - 5
+     - A probe arriving while the bank clears its sets after reset is served
+       from stale state.
+     - serious
+     - The home agent gets no credits before ``mem_active``, and ``home_``
+       stays closed while the bank clears.
+     - ``test=directed``, case ``probe_after_core_reset``
+   * - 6
+     - The release edge of an asynchronous reset reaches synchronous-reset
+       flops directly and can leave neighbouring flops in reset for different
+       cycles.
+     - serious
+     - Two plain flops after each reset synchronizer drive every synchronous
+       reset, and they are counted in the minimum reset length.
+     - ``test=directed``, case ``reset_minimum_length_sweep``; the
+       four-state reset simulation; the crossing check in sign-off
