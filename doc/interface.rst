@@ -3,8 +3,8 @@ Gorget-L2S interface
 
 This page gives what you see at the ports and registers of the slice
 ``l2s_slice`` and of its bank partition ``l2s_bank``. It is written so that a
-testbench and a home-agent model can be built from it alone. The
-specification (doc/spec.rst) gives the pipeline, floorplan and clocking.
+testbench and a home-agent model can be built from it alone. The Gorget-L2S
+specification gives the pipeline, floorplan and clocking.
 
 Conventions
 -----------
@@ -47,12 +47,13 @@ fabric_clk       in  1     400 MHz register clock, asynchronous to core_clk
 core_rst_n       in  1     core reset, active low, asynchronous assertion
 fabric_rst_n     in  1     register reset, active low, asynchronous assertion
 scan_en          in  1     scan shift enable, 0 in functional mode
-scan_in          in  64    scan chain inputs
-scan_out         out 64    scan chain outputs
+scan_in          in  96    scan chain inputs
+scan_out         out 96    scan chain outputs
 ================ === ===== =====================================================
 
-Scan chain ``8B+c`` (0 to 31) is chain ``c`` of bank ``B``. Chains 32 to 62
-are core_clk chains of the top and chain 63 is the fabric_clk chain. Keep
+Scan chain ``16B+c`` (0 to 63) is chain ``c`` of bank ``B``. Chains 64 to 94
+are core_clk chains of the top and chain 95 is the fabric_clk chain. Each
+chain holds at most 700 flops. Keep
 ``scan_en`` low in functional mode. The chains are stitched in the layout.
 
 Upstream ports (P = 0 to 3)
@@ -328,8 +329,8 @@ port                dir width function
 core_clk            in  1     core clock
 core_rst_n          in  1     synchronous reset, active low
 scan_en             in  1     scan shift enable
-scan_in             in  8     scan chain inputs
-scan_out            out 8     scan chain outputs
+scan_in             in  16    scan chain inputs
+scan_out            out 16    scan chain outputs
 req_valid           in  1     client request
 req_ready           out 1     accepted when valid is high
 req_port            in  2     upstream port
