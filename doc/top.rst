@@ -1,0 +1,313 @@
+Gorget-L2S slice top
+====================
+
+The top ``l2s_slice`` holds everything of the slice except the four bank
+partitions: the upstream ports and crossbars, the fill merge buffer, the
+writeback buffer, the memory-side port, the event counters and the AHB-Lite
+registers. Its ports are those of Gorget-L2S interface, and its units are
+those of Gorget-L2S architecture, Top units. This page gives the decisions
+that those two documents leave to the top, so that you can read the RTL
+against them.
+
+Units
+-----
+
+==================== ========= ==================================================
+module               instances function
+==================== ========= ==================================================
+``l2s_up_port``      4         request queue of two entries written from the
+                               pins, error answers for opcodes 2 and 3, output
+                               register with a skid register
+``l2s_req_xbar``     4         round-robin over the four port heads that name the
+                               bank, register that drives the bank's ``req_``
+``l2s_rsp_xbar``     1         round-robin per port over the four banks and the
+                               port's error answer, a register per port, and the
+                               write registers of the merge and writeback buffers
+``l2s_merge_buf``    1         merge entry records, four 128x64 macros, fill and
+                               probe intake, home queues, home registers
+``l2s_home_queue``   4         ordered queue of fills and probes of one bank
+``l2s_wb_buf``       1         128 slots in four 128x64 macros, drain to
+                               ``mem_wb_``, slot release to the banks
+``l2s_mem_port``     1         south-edge channel registers, credit counters,
+                               ``mem_req_`` and ``mem_prs_`` arbitration,
+                               ``mem_active``
+``l2s_counters``     1         event counters and the ERROR flag (core_clk)
+``l2s_status_sync``  1         snapshot from core_clk to fabric_clk, count enable
+                               and ERROR clear back to core_clk
+``l2s_regs``         1         AHB-Lite slave on fabric_clk
+``l2s_rr_arbiter``   14        round-robin arbiter
+==================== ========= ==================================================
+
+Every port input and output is a flop at the pin with no logic in between,
+except the valid inputs, which reach a clock gate's enable through one or two
+gates, and ``upP_rsp_ready``, which reaches the output register's enable the
+same way. The outputs that the interface requires to fall at once in a reset
+are gated with the asynchronous output of the reset synchronizer (see
+Resets).
+
+Request path
+------------
+
+A request accepted at ``upP_req_`` is written into one of two queue entries
+through a clock gate. ``upP_req_ready`` is a flop: it is high when an entry
+will be free whatever the crossbar does in the cycle, so the queue never
+overflows and a port still takes one request a cycle. The queue head goes to
+the crossbar of the bank named by address bits [8:7]. Each bank's crossbar
+grants one of the four heads round-robin and loads its register when the
+register is empty or the bank takes its request in the same cycle. The
+register drives the bank's ``req_`` directly.
+
+A head with opcode 2 or 3 never reaches a crossbar. It moves to the port's
+error register, which asks the port's response crossbar for a slot like a
+fifth bank. The answer has opcode 2 and zero data, and the event sets the
+ERROR flag.
+
+Response path
+-------------
+
+The response crossbar of port P grants, round-robin, one of the banks whose
+``rsp_port`` is P, or the port's error register, whenever its register is
+empty or the port takes the register's content. A write acknowledge and an
+error carry zero data. The port's output register is reloaded when it is
+empty or its content leaves in the cycle. When it cannot take the crossbar's
+beat, the beat goes to a skid register, and the crossbar's ready is the skid
+register's empty flag, so no ready depends on ``upP_rsp_ready`` beyond the
+output register itself.
+
+Read-hit latency
+~~~~~~~~~~~~~~~~
+
+===== =============================================== ===================
+cycle where the request or response is                  unit
+===== =============================================== ===================
+0     valid at ``upP_req_``
+1     port request queue                              ``l2s_up_port``
+2     request crossbar register, valid on ``req_``    ``l2s_req_xbar``
+3-6   bank ranks B0, macros, B3, data macros          ``l2s_bank``
+7     bank output register, valid on ``rsp_``         ``l2s_bank``
+8     response crossbar register                      ``l2s_rsp_xbar``
+9     port output register, valid at ``upP_rsp_``     ``l2s_up_port``
+===== =============================================== ===================
+
+The development bench measures 9 cycles on every port (run
+``tests/top/run.sh``). With one stream of read hits per port, each to its own
+bank, it measures 4.00 sectors a cycle.
+
+Merge buffer
+------------
+
+The top keeps one record per merge entry (32): the transaction index, a
+pending bit per sector and the 32-bit byte mask of the stored write. The bank
+of an entry is its number divided by 8, so it is not stored.
+
+==================================== ======================================
+event                                record change
+==================================== ======================================
+``mreq_`` ReadShared accepted        index, pending bit set, mask cleared
+``mreq_`` ReadUnique or Upgrade      index, pending bit set
+accepted
+merge write (``rsp_buf_`` with       write mask stored, data written under
+``wb`` 0) reaches the buffer         that mask at word {entry, sector}
+fill taken                           pending bit cleared
+==================================== ======================================
+
+A fill is checked in the cycle after it arrives. If its entry has no pending
+bit for its sector, it is dropped and its credit is given back. Otherwise it
+is written under the complement of the stored mask (a fill without data
+writes nothing) and queued for its bank. The buffer has one write port. A
+fill with data takes it, and a merge write waits in its register, so fills
+never wait. While a bank's merge write waits, that bank's ``mreq_`` is held,
+so a ReadUnique or Upgrade never leaves before its mask and data are in the
+buffer.
+
+Each bank has an ordered queue of 12 entries (8 fill and 4 probe credits) of
+fills and probes, so a probe can never overtake an older fill of its bank. A
+fill and a probe that arrive in the same cycle are queued fill first. A probe
+is held in one of four probe slots, which are freed when it moves to its home
+register. The queue head moves to the bank's home register when the register
+is empty or is taken in that cycle. A probe moves at once. A fill reads its
+word from the buffer (one read a cycle, round-robin over the banks) and
+reaches the home register in the next cycle, so each bank takes at most one
+fill every two cycles. The register holds the read data, the transaction
+index and ``home_mask``, which is all ones for a fill with data and the
+stored write mask for an Upgrade grant without data. A fill or probe credit
+is given back when the message is taken on ``home_``. Credits return as one
+pulse a cycle, from a counter, because several banks can take one in the
+same cycle.
+
+Writeback buffer
+----------------
+
+Bank B's slot s is slice slot 32B+s, and slots 28 to 31 of each bank are its
+probe slots. A written slot is marked full. Whenever a ``mem_wb`` credit is
+held, the buffer reads one full slot a cycle, taking the banks round-robin
+and, within a bank, the next full slot from a pointer that moves past each
+slot read, so every slot drains within 32 reads of its bank. The read data
+goes to the ``mem_wb_`` register in the next cycle, and ``home_slot_free``
+pulses to the bank in the same cycle. The write register of the buffer is
+written in the cycle after the response crossbar grants it, so the bank's
+``rsp_buf_`` never waits for the writeback buffer.
+
+Memory-side port
+----------------
+
+=========== ============ ==================================================
+channel     credit count register and arbitration
+=========== ============ ==================================================
+mem_req     8            round-robin over the banks' ``mreq_``; entry 8B+e
+                         for opcodes 0 to 2, slot 32B+s for opcode 3, 0 for
+                         opcode 4
+mem_wb      8            writeback buffer read, one beat a cycle
+mem_prs     4            round-robin over the banks' ``rsp_prb_``; slot
+                         32B+28
+mem_fill    8 at the     input register, credit pulse from a counter
+            home agent
+mem_prb     4 at the     input register, credit pulse from a counter
+            home agent
+=========== ============ ==================================================
+
+Each bank has a sticky flag that is set when its ``home_ready`` first rises,
+which is when its clearing ends. ``mem_active`` rises one cycle after the
+last flag, together with every ``upP_req_ready``. While ``mem_active`` is
+low, the credit counters hold their initial counts, no credit is given back
+and fill and probe inputs are ignored. The development bench sees
+``mem_active`` 70 core_clk cycles after the release of core_rst_n.
+
+Registers and status path
+-------------------------
+
+The counters and the ERROR flag are kept on core_clk in ``l2s_counters``.
+Every event is registered once before it is counted. REQS counts the
+requests that the ports accept. HITS cannot see which bank response belongs
+to a miss, so the top counts misses (ReadShared, ReadUnique and Upgrade
+accepted from the banks) that are not yet matched. A bank response consumes
+one of them if there is one and counts as a hit otherwise. Once the slice is
+idle, HITS therefore equals REQS minus errors minus those misses.
+
+The status path is a four-phase handshake. The fabric side raises a request
+together with a mask of the ERROR bits that were written with 1 since the
+previous request. The core side, on the synchronized request, clears those
+flags, captures the counters, flags and STATUS into a holding register in
+the next cycle and raises its acknowledge. The fabric side, on the
+synchronized acknowledge, copies the holding register and drops its
+request, and starts again once the acknowledge has fallen. The holding
+register changes only while the request is high and the acknowledge low, so
+the fabric side never copies it while it changes. STATUS[1] is high when all
+four ``upP_req_ready`` are high.
+
+With c = 1.176 ns and f = 2.5 ns, the worst cases are as follows.
+
+============================================= =============================
+path                                          worst case
+============================================= =============================
+one crossing, synchronizer and decision       3 cycles of the receiving
+                                              clock
+round of the handshake                        7c + 6f
+age of a value read (counted events, round,   9c + 10f, limit 48c + 12f
+copy, data phase)
+ERROR write to the cleared value being read   12c + 9f (about 15 f), limit
+                                              32 f
+============================================= =============================
+
+To add a second error flag (Gorget-L2S requirements, ECOs), you set the
+local parameter ``ERROR_FLAGS`` of ``l2s_slice`` to 2 and drive the new event into
+``error_event[1]``. The flag, its clear and its place in the snapshot and in
+ERROR then follow from the width.
+
+Resets
+------
+
+core_rst_n and fabric_rst_n each pass through ``l2s_reset_sync`` in their
+own domain. Every synchronous reset of a domain comes from its ``rst_n_sync``,
+which falls at the second clock edge after the assertion and rises at the
+fourth edge after the release. The banks get the core ``rst_n_sync`` as
+their ``core_rst_n``. ``rst_n_async``, which falls at once, forces low every
+core_clk output valid, ``upP_req_ready``, ``mem_active`` and the two credit
+outputs. The core logic behind them is reset two edges later, before any
+transfer could be accepted.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The interface gives 16 core_clk and 8 fabric_clk cycles for core_rst_n, and
+8 fabric_clk and 16 core_clk cycles for fabric_rst_n. The table gives what
+each step needs, with c = 1.176 ns and f = 2.5 ns. A reset of one fabric
+cycle covers every step, so the interface's figures leave a wide margin for
+a reset source whose pulse is filtered or stretched.
+
+============ ================================================ ===============
+reset        step                                             length needed
+============ ================================================ ===============
+either       every flop of the domain takes the synchronous   any pulse
+             reset, because the first two synchronizer
+             stages clear at once and ``rst_n_sync`` is then
+             low at edges 2 to 4 after the release
+core_rst_n   the acknowledge falls at core edge 3 and the     over 3f - 5c
+             fabric side has seen it within 3f, before the    (1.6 ns)
+             core side can capture again at core edge 8
+             after the release
+fabric_rst_n the request falls at fabric edge 3 and the core  over 4c - 2f
+             side drops its acknowledge within 4c, before     (none)
+             the fabric side samples it again at fabric edge
+             5 after the release
+============ ================================================ ===============
+
+A core reset clears the counters, the ERROR flag and the core half of the
+status path. The fabric side keeps answering and reads the zeroed counters
+after the next round. A fabric reset clears CTRL, the pending clears and the
+snapshot copy, which reads 0 until the first round after the release lands.
+The core keeps serving traffic and counting.
+
+``ahb_hreadyout`` is low from the assertion of fabric_rst_n until the
+synchronized reset has ended, four fabric_clk edges after the release. A
+transfer that starts in that window gets wait states. A write that completed
+before the register logic left reset would be lost, so you should not start
+a transfer to the slice before ``ahb_hreadyout`` has risen.
+
+Test and clocking
+-----------------
+
+Every clock gate's test enable is ``scan_en``. Bank B's chains use
+``scan_in`` and ``scan_out`` bits 8B+7 to 8B, and the top ties ``scan_out``
+bits 32 to 63 to 0 in the RTL, because its chains are stitched in the layout.
+Wide registers (port queue entries, output and skid registers, crossbar and
+buffer registers, records, home registers, channel registers, the holding
+register) are clock-gated with their load condition. Datapath flops have no
+reset, and control flops take the synchronous reset. The only flops with an
+asynchronous clear are the first two stages of each reset synchronizer.
+
+Size
+----
+
+``tests/top/count_flops.sh`` counts the top's flops with Yosys, with the
+banks and buffer macros left out. The plan expects about 9,500 flops for the
+port, crossbar and channel registers and the merge records, and the top has
+about that many in those units. The rest is the home path, which the plan
+does not list.
+
+=================== ========= ====== ==========================================
+unit                instances flops  largest part
+=================== ========= ====== ==========================================
+``l2s_up_port``     4         4,928  request entries 2 x 341, output and skid
+                                     registers 2 x 267
+``l2s_req_xbar``    4         1,388  request register 343
+``l2s_rsp_xbar``    1         1,656  port registers 4 x 267, merge write 296,
+                                     writeback write 264
+``l2s_mem_port``    1         709    fill input 268, ``mem_wb`` beat 264
+``l2s_merge_buf``   1         3,525  records 1,312, home registers 4 x 354,
+                                     home queues 480, probe slots 220
+``l2s_wb_buf``      1         184    slot full flags 128
+``l2s_counters``    1         181    counters 160
+``l2s_status_sync`` 1         337    holding register and copy, 2 x 163
+other               3         21
+total                         12,929
+=================== ========= ====== ==========================================
+
+Rates and limits
+----------------
+
+A fill with data takes the buffer's write port in its cycle. A merge write
+waits only while fills with data arrive in consecutive cycles, which needs a
+fill every cycle from the home agent. The writeback buffer drains one beat a
+cycle while ``mem_wb`` credits last. Fills reach each bank at most every
+second cycle, and the four banks together take one fill a cycle.
