@@ -273,8 +273,8 @@ module l2s_bank_table #(
   assign evict_end   = send_load && (entry_kind[send_slot] == KIND_EVICTION) && send_last;
 
   assign release_entry  = end_valid || evict_end;
-  assign writeback_sent = send_load && (entry_kind[send_slot] == KIND_EVICTION) && entry_dirty[send_slot][send_sector];
-  assign writeback_slot = entry_slot[send_slot][send_sector];
+  assign writeback_sent = mreq_valid && mreq_ready && (mreq_opcode == OP_WRITE_BACK);
+  assign writeback_slot = mreq_buf;
   assign successor_slot = entry_successor[send_slot];
 
   always_ff @(posedge clk) begin
