@@ -551,6 +551,18 @@ module l2s_bank_tb;
     end
   end
 
+  // Count parks, and parks that meet a release in the same cycle
+  int parks = 0;
+  int parks_at_release = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.b1_valid && dut.b2_park) begin
+      parks++;
+      if (dut.release_entry || dut.release_resource)
+        parks_at_release++;
+    end
+  end
+
   // Wait helpers
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -721,6 +733,64 @@ module l2s_bank_tb;
     end
   endtask
 
+  task automatic test_wakeup_eviction();
+    // Sweep a read of a line being evicted across the cycle in which its
+    // CleanEvict ends the eviction entry. A ReadShared of another set sits
+    // in the mreq_ register first, and every fill is held, so that no
+    // later release can cover a lost wake-up.
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [5:0] set;
+      set = 6'(offset + 20);
+      for (int t = 0; t < 4; t++)
+        read(0, sector_address(33'(1200 + t), set, 2'd0));
+      wait_idle();
+      fill_hold = 1'b1;
+      mreq_stop = 1'b1;
+      read(3, sector_address(33'h1280, 6'(offset + 40), 2'd0));
+      wait_cycles(10);
+      read(1, sector_address(33'h1300, set, 2'd0));
+      wait_cycles(40);
+      for (int t = 0; t < 4; t++)
+        read(2, sector_address(33'(1200 + t), set, 2'd0));
+      wait_cycles(offset);
+      mreq_stop = 1'b0;
+      wait_cycles(150);
+      if (dut.u_replay.entry_valid != 4'd0)
+        fail($sformatf("offset %0d: parked request missed the end of its eviction", offset));
+      fill_hold = 1'b0;
+      wait_idle(3000);
+    end
+  endtask
+
+  task automatic test_replay_order();
+    logic [42:0] address;
+    // Park a write for lack of a merge entry, park a read of the same line
+    // behind it, and wake both with a slot release that frees no merge
+    // entry: the read must not be served before the write
+    grant_exclusive_percent = 0;
+    address = sector_address(33'h1400, 6'd1, 2'd0);
+    read(0, address);
+    for (int t = 0; t < 4; t++)
+      write(1, sector_address(33'(1500 + t), 6'd2, 2'd0), random_data(), 32'hffffffff);
+    wait_idle();
+    drain_delay = 200;
+    fill_hold   = 1'b1;
+    read(1, sector_address(33'h1504, 6'd2, 2'd0));
+    for (int i = 0; i < 7; i++)
+      read(2, sector_address(33'(1600 + i), 6'(10 + i), 2'd0));
+    wait_cycles(40);
+    write(0, address, random_data(), 32'hffffffff);
+    read(0, address);
+    wait_cycles(300);
+    if (memory_requests[OP_UPGRADE] != 0)
+      fail("the write found a merge entry, so the test missed its case");
+    fill_hold   = 1'b0;
+    drain_delay = 6;
+    wait_idle();
+    grant_exclusive_percent = 50;
+    read_back();
+  endtask
+
   task automatic test_probe_races();
     logic [42:0] address;
     // Probe a sector whose ReadShared has no fill yet
@@ -868,11 +938,14 @@ module l2s_bank_tb;
       "mreq_stall":       test_mreq_stall();
       "dirty_eviction":   test_dirty_eviction();
       "wakeup":           test_wakeup();
+      "wakeup_eviction":  test_wakeup_eviction();
+      "replay_order":     test_replay_order();
       "probe_races":      test_probe_races();
       "throughput":       test_throughput();
       "random":           test_random(3000);
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("[%0d] %0d parks, %0d of them in a release cycle", cycle, parks, parks_at_release);
     $display("[%0d] %0d responses, memory requests RS %0d RU %0d UP %0d WB %0d CE %0d, %0d probes",
              cycle, responses, memory_requests[0], memory_requests[1], memory_requests[2],
              memory_requests[3], memory_requests[4], probe_answers);
