@@ -1,0 +1,22 @@
+# Repair and detailed placement
+
+source [file dirname [info script]]/common.tcl
+
+open_stage 8_scan_stitch
+connect_supplies
+check_constrained 0
+
+# Buffer long and heavy nets, and build scan_en's tree under a fanout limit
+set_max_fanout [setting scan enable_fanout] [get_ports [setting scan enable_port]]
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+check_supplies
+
+save_stage 9_repair

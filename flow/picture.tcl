@@ -1,0 +1,27 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef [split [string trim [expr {[info exists ::env(FLOW_EXTRA_LEFS)] ? $::env(FLOW_EXTRA_LEFS) : ""}]]] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells and pins over a faint grid
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+# Name the area: without it the offscreen view has no size and writes nothing
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+save_image -area $area -width 1600 $::env(PICTURE_PNG)

@@ -1,0 +1,72 @@
+# Layout stages up to placement
+
+FLOW_THREADS := 4
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
+
+include tools/flow_tools.mk
+
+FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_taps 6_scan_swap 7_place 8_scan_stitch 9_repair 10_report
+FLOW_COMMON := flow/common.tcl flow/settings.py
+FLOW_PYTHON := flow/design_db.py flow/settings.py
+
+# Each stage: its script, its own inputs and its outputs in the level's folder
+STAGE_1_floorplan := flow/1_floorplan.tcl
+STAGE_1_floorplan_OUT := 1_floorplan.odb 1_floorplan.def 1_floorplan.v
+STAGE_2_macros_AFTER := 1_floorplan
+STAGE_2_macros := flow/macros.py
+STAGE_2_macros_OUT := 2_macros.def
+STAGE_3_pins_AFTER := 2_macros
+STAGE_3_pins := flow/pins.py
+STAGE_3_pins_OUT := 3_pins.def
+STAGE_4_grid_AFTER := 3_pins
+STAGE_4_grid := flow/4_grid.tcl
+STAGE_4_grid_OUT := 4_grid.odb 4_grid.def 4_grid.v
+STAGE_5_taps_AFTER := 4_grid
+STAGE_5_taps := flow/5_taps.tcl
+STAGE_5_taps_OUT := 5_taps.odb 5_taps.def 5_taps.v
+STAGE_6_scan_swap_AFTER := 5_taps
+STAGE_6_scan_swap := flow/scan_swap.py
+STAGE_6_scan_swap_OUT := 6_scan_swap.def
+STAGE_7_place_AFTER := 6_scan_swap
+STAGE_7_place := flow/7_place.tcl
+STAGE_7_place_OUT := 7_place.odb 7_place.def 7_place.v
+STAGE_8_scan_stitch_AFTER := 7_place
+STAGE_8_scan_stitch := flow/scan_stitch.py
+STAGE_8_scan_stitch_OUT := 8_scan_stitch.def scan_chains.json
+STAGE_9_repair_AFTER := 8_scan_stitch
+STAGE_9_repair := flow/9_repair.tcl
+STAGE_9_repair_OUT := 9_repair.odb 9_repair.def 9_repair.v
+STAGE_10_report_AFTER := 9_repair
+STAGE_10_report := flow/10_report.tcl
+STAGE_10_report_OUT := reports/placed_summary.json
+
+# Run one stage of one level; the stage decides from its inputs' hashes whether to run
+# $(1) level prefix, $(2) stage, $(3) previous stage or empty
+define flow_stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(3),$(1)-$(3))
+	@python3 flow/run_stage.py --dir $$($(1)_DIR) --stage $(2) \
+	  --inputs $$(STAGE_$(2)) $$(if $$(filter %.tcl,$$(STAGE_$(2))),$$(FLOW_COMMON),$$(FLOW_PYTHON)) $$($(1)_SETTINGS) \
+	    $$(if $(3),$$(addprefix $$($(1)_DIR)/,$$(filter %.def,$$(STAGE_$(3)_OUT))),$$($(1)_NETLIST)) \
+	    $$(if $$(filter %.tcl,$$(STAGE_$(2))),$$($(1)_SDC_FILES)) $$($(1)_EXTRA_LEFS) \
+	  --outputs $$(STAGE_$(2)_OUT) -- \
+	  env FLOW_DIR=$$($(1)_DIR) FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_NETLIST=$$($(1)_NETLIST) FLOW_SDC=$$($(1)_SDC) \
+	    FLOW_EXTRA_LEFS="$$($(1)_EXTRA_LEFS)" FLOW_EXTRA_LIBS="$$($(1)_EXTRA_LIBS)" \
+	    $$(if $$(filter %.tcl,$$(STAGE_$(2))),$$(PNR),$$(OPENROAD_PYTHON)) $$(STAGE_$(2))
+endef
+
+define flow_level
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(1),$(stage),$(STAGE_$(stage)_AFTER))))
+endef
+
+# Bank partition
+bank_DIR ?= build/l2s_bank/pnr
+bank_SETTINGS := flow/l2s_bank.json
+bank_NETLIST ?= build/l2s_bank/synth/synth.v
+bank_SDC ?= constraints/l2s_bank_func.sdc
+bank_SDC_FILES := $(bank_SDC) constraints/l2s_bank.sdc
+$(eval $(call flow_level,bank))
+
+.PHONY: place-bank
+place-bank: bank-10_report
+	@cat $(bank_DIR)/reports/placed_summary.json
