@@ -268,8 +268,8 @@ Test and clocking
 -----------------
 
 Every clock gate's test enable is ``scan_en``. Bank B's chains use
-``scan_in`` and ``scan_out`` bits 8B+7 to 8B, and the top ties ``scan_out``
-bits 32 to 63 to 0 in the RTL, because its chains are stitched in the layout.
+``scan_in`` and ``scan_out`` bits 16B+15 to 16B, and the top ties ``scan_out``
+bits 64 to 95 to 0 in the RTL, because its chains are stitched in the layout.
 Wide registers (port queue entries, output and skid registers, crossbar and
 buffer registers, records, home registers, channel registers, the holding
 register) are clock-gated with their load condition. Datapath flops have no

@@ -7,8 +7,8 @@ module l2s_slice (
   input  logic         core_rst_n,
   input  logic         fabric_rst_n,
   input  logic         scan_en,
-  input  logic [63:0]  scan_in,
-  output logic [63:0]  scan_out,
+  input  logic [95:0]  scan_in,
+  output logic [95:0]  scan_out,
 
   // Upstream port 0
   input  logic         up0_req_valid,
@@ -351,8 +351,8 @@ module l2s_slice (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n_sync),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[7:0]),
-    .scan_out         (scan_out[7:0]),
+    .scan_in          (scan_in[15:0]),
+    .scan_out         (scan_out[15:0]),
     .req_valid        (bank_req_valid[0]),
     .req_ready        (bank_req_ready[0]),
     .req_port         (bank_req_port[0]),
@@ -405,8 +405,8 @@ module l2s_slice (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n_sync),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[15:8]),
-    .scan_out         (scan_out[15:8]),
+    .scan_in          (scan_in[31:16]),
+    .scan_out         (scan_out[31:16]),
     .req_valid        (bank_req_valid[1]),
     .req_ready        (bank_req_ready[1]),
     .req_port         (bank_req_port[1]),
@@ -459,8 +459,8 @@ module l2s_slice (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n_sync),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[23:16]),
-    .scan_out         (scan_out[23:16]),
+    .scan_in          (scan_in[47:32]),
+    .scan_out         (scan_out[47:32]),
     .req_valid        (bank_req_valid[2]),
     .req_ready        (bank_req_ready[2]),
     .req_port         (bank_req_port[2]),
@@ -513,8 +513,8 @@ module l2s_slice (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n_sync),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[31:24]),
-    .scan_out         (scan_out[31:24]),
+    .scan_in          (scan_in[63:48]),
+    .scan_out         (scan_out[63:48]),
     .req_valid        (bank_req_valid[3]),
     .req_ready        (bank_req_ready[3]),
     .req_port         (bank_req_port[3]),
@@ -874,6 +874,6 @@ module l2s_slice (
   );
 
   // The top's own chains are stitched in the layout
-  assign scan_out[63:32] = '0;
+  assign scan_out[95:64] = '0;
 
 endmodule

@@ -68,7 +68,7 @@ module l2s_top_dev_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-  logic [63:0]  scan_out;
+  logic [95:0]  scan_out;
 
   l2s_slice dut (
     .core_clk          (core_clk),
