@@ -6,8 +6,8 @@ module l2s_bank #(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
 
   input  logic         req_valid,
   output logic         req_ready,

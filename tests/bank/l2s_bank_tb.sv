@@ -74,7 +74,7 @@ module l2s_bank_tb;
   logic [1:0]   mreq_sector;
   logic [4:0]   mreq_buf;
   logic [4:0]   mreq_txn;
-  logic [7:0]   scan_out;
+  logic [15:0]  scan_out;
 
   l2s_bank #(
     .TXN_DEPTH (TXN_DEPTH)
@@ -82,7 +82,7 @@ module l2s_bank_tb;
     .core_clk         (clk),
     .core_rst_n       (rst_n),
     .scan_en          (1'b0),
-    .scan_in          (8'd0),
+    .scan_in          (16'd0),
     .scan_out         (scan_out),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
