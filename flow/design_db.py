@@ -1,7 +1,7 @@
 """Open and save a stage's layout in OpenROAD's Python"""
 
-import glob
 import os
+import re
 import sys
 
 from openroad import Design, Tech
@@ -48,6 +48,29 @@ def um(block, value):
 
 def to_um(block, value):
     return value / block.getDbUnitsPerMicron()
+
+
+CLOCK_PASS_PINS = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
+
+
+def clock_source(iterm):
+    """Clock port behind a clock pin, through buffers, inverters and clock gates"""
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        ports = [b for b in net.getBTerms() if b.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName()
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        kind = re.match(r"[A-Z]*", driver.getMaster().getName()).group(0)
+        if kind not in CLOCK_PASS_PINS:
+            return None
+        iterm = driver.findITerm(CLOCK_PASS_PINS[kind])
+    return None
 
 
 def fail(message):

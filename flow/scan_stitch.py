@@ -2,7 +2,6 @@
 
 import json
 import os
-import re
 import sys
 from collections import defaultdict
 
@@ -10,29 +9,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import design_db
 import settings as flow_settings
 import odb
-
-CLOCK_PASS_PINS = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
-
-
-def clock_source(iterm):
-    """Clock port behind a flop's clock pin, through buffers, inverters and clock gates"""
-    for _ in range(64):
-        net = iterm.getNet()
-        if net is None:
-            return None
-        ports = [b for b in net.getBTerms() if b.getIoType() == "INPUT"]
-        if ports:
-            return ports[0].getName()
-        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
-        if not drivers:
-            return None
-        driver = drivers[0].getInst()
-        kind = re.match(r"[A-Z]+", driver.getMaster().getName()).group(0)
-        if kind not in CLOCK_PASS_PINS:
-            return None
-        iterm = driver.findITerm(CLOCK_PASS_PINS[kind])
-    return None
-
 
 def centre(inst):
     box = inst.getBBox()
@@ -87,7 +63,7 @@ def main():
     for inst in block.getInsts():
         if inst.findITerm("SI") is None or inst.findITerm("SE") is None:
             continue
-        domains[clock_source(inst.findITerm("CLK"))].append(inst)
+        domains[design_db.clock_source(inst.findITerm("CLK"))].append(inst)
     for clock, flops in sorted(domains.items(), key=lambda item: str(item[0])):
         print(f"clock {clock}: {len(flops)} scan flops")
     if None in domains:

@@ -70,3 +70,31 @@ $(eval $(call flow_level,bank))
 .PHONY: place-bank
 place-bank: bank-10_report
 	@cat $(bank_DIR)/reports/placed_summary.json
+
+# Floorplan and scan targets of the placed bank
+CHECK_FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py
+
+.PHONY: check-floorplan-bank
+check-floorplan-bank: bank-9_repair
+	@$(CHECK_FLOORPLAN) --settings $(bank_SETTINGS) --def $(bank_DIR)/9_repair.def 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
+
+# The check must fail on a deliberately bad floorplan, naming each planted fault
+FLOORPLAN_CASE := tests/cases/check_floorplan
+
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p build/check_floorplan
+	@if $(CHECK_FLOORPLAN) --settings $(bank_SETTINGS) --def $(FLOORPLAN_CASE)/bad_bank.def > build/check_floorplan/bad_bank.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@missing=0; while read -r expected; do \
+	  if grep -qF "FAIL  $$expected" build/check_floorplan/bad_bank.log; then echo "caught: $$expected"; \
+	  else echo "missed: $$expected"; missing=1; fi; \
+	done < $(FLOORPLAN_CASE)/expected.txt; exit $$missing
+
+# Picture of the placed bank
+.PHONY: picture-bank
+picture-bank: bank-9_repair
+	@mkdir -p $(bank_DIR)/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(bank_DIR)/9_repair.def PICTURE_PNG=$(bank_DIR)/pictures/9_repair.png \
+	  openroad -gui -no_splash -exit flow/picture.tcl > $(bank_DIR)/logs/picture.log 2>&1
+	@echo "wrote $(bank_DIR)/pictures/9_repair.png"
