@@ -15,6 +15,8 @@ module l2s_top_dev_tb;
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
 
+  bit started = 1'b0;
+
   // Pins
   logic [3:0]   req_valid;
   logic [3:0]   req_ready;
@@ -253,6 +255,7 @@ module l2s_top_dev_tb;
   int           wb_credit_owed = 0;
   int           prs_credit_owed = 0;
   int           fill_delay = 6;
+  bit           grant_shared = 1'b0;
   logic [42:0]  slot_address [128];
   logic         slot_known [128];
   logic [255:0] slot_data [128];
@@ -288,13 +291,19 @@ module l2s_top_dev_tb;
     mem_prs_credit <= 1'b0;
     mem_fill_valid <= 1'b0;
 
-    if (mem_active && !last_active) begin
+    if (started && mem_active && !last_active) begin
       fill_credits  = 8;
       probe_credits = 4;
     end
+    if (!mem_active && last_active) begin
+      fill_queue.delete();
+      req_credit_owed = 0;
+      wb_credit_owed  = 0;
+      prs_credit_owed = 0;
+    end
     last_active <= mem_active;
 
-    if (mem_req_valid) begin
+    if (started && mem_req_valid && mem_active) begin
       logic [42:0] sector_address;
       fill_t fill;
       sector_address = {mem_req_addr, mem_req_sector};
@@ -305,7 +314,7 @@ module l2s_top_dev_tb;
           fill.due      = cycle + fill_delay;
           fill.entry    = mem_req_buf[4:0];
           fill.sector   = mem_req_sector;
-          fill.state    = (mem_req_opcode == 3'd0) ? 3'd2 : 3'd4;
+          fill.state    = (mem_req_opcode != 3'd0) ? 3'd4 : grant_shared ? 3'd1 : 3'd2;
           fill.has_data = (mem_req_opcode != 3'd2);
           fill.data     = memory_word(sector_address);
           fill_queue.push_back(fill);
@@ -320,7 +329,7 @@ module l2s_top_dev_tb;
       endcase
     end
 
-    if (mem_wb_valid) begin
+    if (started && mem_wb_valid && mem_active) begin
       wb_beats_seen++;
       wb_credit_owed++;
       slot_data[mem_wb_slot] = mem_wb_data;
@@ -328,7 +337,7 @@ module l2s_top_dev_tb;
       join_slot(mem_wb_slot);
     end
 
-    if (mem_prs_valid) begin
+    if (started && mem_prs_valid && mem_active) begin
       prs_seen++;
       prs_credit_owed++;
       last_prs_state = mem_prs_state;
@@ -342,9 +351,9 @@ module l2s_top_dev_tb;
       end
     end
 
-    if (mem_fill_credit)
+    if (started && mem_fill_credit)
       fill_credits++;
-    if (mem_prb_credit)
+    if (started && mem_prb_credit)
       probe_credits++;
 
     if (fill_queue.size() > 0 && fill_queue[0].due <= cycle && fill_credits > 0) begin
@@ -401,7 +410,7 @@ module l2s_top_dev_tb;
     for (int p = 0; p < 4; p++) begin
       if (req_valid[p] && req_ready[p])
         request_cycle[p][req_id[p]] = cycle;
-      if (rsp_valid[p] && rsp_ready[p]) begin
+      if (started && rsp_valid[p] && rsp_ready[p]) begin
         if (answered[p][rsp_id[p]])
           fail($sformatf("port %0d id %0d answered twice", p, rsp_id[p]));
         answered[p][rsp_id[p]]      = 1'b1;
@@ -521,8 +530,13 @@ module l2s_top_dev_tb;
     ahb_hwrite = 1'b0;
     ahb_hwdata = '0;
 
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 256; i++)
+        answered[p][i] = 1'b0;
+
     // Reset and wait for the banks to clear
     repeat (20) @(posedge core_clk);
+    started = 1'b1;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     begin
@@ -687,6 +701,46 @@ module l2s_top_dev_tb;
         fail("responses lost in the read stream");
     end
 
+    // Upgrade grant without data: a partial write to a line held in S
+    grant_shared = 1'b1;
+    address = address_of(2, 40, 9, 3);
+    send(2, 2'd0, address, 8'd60, '0, '0, sent);
+    wait_answer(2, 8'd60);
+    grant_shared = 1'b0;
+    begin
+      int requests_before;
+      requests_before = memreq_seen;
+      send(2, 2'd1, address, 8'd61, {8{32'hCAFE_F00D}}, 32'h0F0F_0000, sent);
+      wait_answer(2, 8'd61);
+      if (memreq_seen != requests_before + 1)
+        fail("partial write to S did not send one Upgrade");
+    end
+    send(0, 2'd0, address, 8'd62, '0, '0, sent);
+    wait_answer(0, 8'd62);
+    expected = merge_bytes(initial_word(address[47:5]), {8{32'hCAFE_F00D}}, 32'h0F0F_0000);
+    if (answer_data[0][62] !== expected)
+      fail("read after an Upgrade grant without data");
+
+    // A fill for an entry that has nothing pending is dropped
+    begin
+      int credits_before;
+      wait (fill_credits == 8);
+      credits_before = fill_credits;
+      @(negedge core_clk);
+      fill_credits--;
+      mem_fill_valid    = 1'b1;
+      mem_fill_entry    = 5'd13;
+      mem_fill_sector   = 2'd2;
+      mem_fill_state    = 3'd4;
+      mem_fill_has_data = 1'b1;
+      mem_fill_data     = '1;
+      @(negedge core_clk);
+      mem_fill_valid = 1'b0;
+      repeat (10) @(posedge core_clk);
+      if (fill_credits != credits_before)
+        fail("credit of a dropped fill not given back");
+    end
+
     // Counters
     repeat (100) @(posedge core_clk);
     ahb_read(12'h010, value);
@@ -701,6 +755,68 @@ module l2s_top_dev_tb;
       $display("progress: HITS %0d MEMREQS %0d seen %0d", hits, memreqs, memreq_seen);
       if (memreqs != 32'(memreq_seen))
         fail("MEMREQS differs from the requests seen");
+    end
+
+    // Core reset in the middle of a read stream
+    begin
+      int unsigned start;
+      @(negedge core_clk);
+      for (int p = 0; p < 4; p++) begin
+        req_valid[p]  = 1'b1;
+        req_opcode[p] = 2'd0;
+        req_addr[p]   = address_of(p, 33, 60 + p, 0);
+        req_id[p]     = 8'd99;
+      end
+      repeat (7) @(negedge core_clk);
+      #0.2;
+      core_rst_n = 1'b0;
+      #0.05;
+      if (mem_active || req_ready != 4'h0 || rsp_valid != 4'h0 || mem_req_valid)
+        fail("outputs not low at once in core reset");
+      for (int p = 0; p < 4; p++)
+        req_valid[p] = 1'b0;
+      repeat (16) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      start = cycle;
+      while (!mem_active && cycle < start + 200)
+        @(posedge core_clk);
+      $display("progress: mem_active %0d core cycles after the core reset", cycle - start);
+      if (cycle - start > 80)
+        fail("mem_active late after the core reset");
+      repeat (80) @(posedge core_clk);
+      ahb_read(12'h010, value);
+      if (value != 32'h0)
+        fail($sformatf("REQS reads %0d after the core reset", value));
+      address = address_of(1, 5, 101, 1);
+      send(1, 2'd0, address, 8'd70, '0, '0, sent);
+      wait_answer(1, 8'd70);
+      if (answer_data[1][70] !== initial_word(address[47:5]))
+        fail("read after the core reset");
+    end
+
+    // Fabric reset while the core serves traffic; request 71 arrives while
+    // counting is still off, so only requests 70 and 72 are counted
+    begin
+      ahb_write(12'h004, 32'h0);
+      @(negedge fabric_clk);
+      fabric_rst_n = 1'b0;
+      #0.05;
+      if (ahb_hreadyout)
+        fail("hreadyout high in fabric reset");
+      send(1, 2'd0, address, 8'd71, '0, '0, sent);
+      repeat (8) @(negedge fabric_clk);
+      fabric_rst_n = 1'b1;
+      wait_answer(1, 8'd71);
+      ahb_read(12'h004, value);
+      if (value != 32'h1)
+        fail($sformatf("CTRL reads %0d after the fabric reset", value));
+      send(1, 2'd0, address, 8'd72, '0, '0, sent);
+      wait_answer(1, 8'd72);
+      repeat (60) @(posedge core_clk);
+      ahb_read(12'h010, value);
+      $display("progress: REQS %0d after the fabric reset", value);
+      if (value != 32'd2)
+        fail("REQS after the fabric reset");
     end
 
     if (failures == 0)
