@@ -18,7 +18,7 @@ TARGETS = {
         "supply_pin_layer": "M6",
         "pin_edges": [("*", "south")],
         "max_chain": 700,
-        "chains": 8,
+        "chains": 16,
         "halo_um": 2.16,
     },
     "l2s_slice": {
@@ -26,7 +26,7 @@ TARGETS = {
         "pin_edges": [("up*", "north"), ("mem_*", "south"), ("ahb_*", "west"), ("scan_*", "west"),
                       ("*_clk", "west"), ("*_rst_n", "west")],
         "max_chain": 700,
-        "chains": 64,
+        "chains": 96,
         "halo_um": 2.16,
         "bank_gap_um": 12.0,
     },
