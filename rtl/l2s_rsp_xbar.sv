@@ -128,9 +128,9 @@ module l2s_rsp_xbar (
     assign error_taken[p] = port_grant[p][4];
   end
 
-  // Bank response ready from the port that the bank names
+  // Only the port that a bank names can grant it
   for (genvar b = 0; b < 4; b++) begin : g_bank_ready
-    assign bank_rsp_ready[b] = port_grant[bank_rsp_port[b]][b];
+    assign bank_rsp_ready[b] = port_grant[0][b] | port_grant[1][b] | port_grant[2][b] | port_grant[3][b];
   end
 
   assign response_event = bank_rsp_valid & bank_rsp_ready;

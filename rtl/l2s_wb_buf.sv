@@ -69,11 +69,19 @@ module l2s_wb_buf (
   end
 
   // Set a slot when written, clear it when its read issues
+  logic [127:0] slot_set;
+  logic [127:0] slot_clear;
+
+  for (genvar i = 0; i < 128; i++) begin : g_slot
+    assign slot_set[i]   = wb_valid & (wb_slot == 7'(i));
+    assign slot_clear[i] = issue & (issue_slot == 7'(i));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       slot_full <= '0;
     else
-      slot_full <= (slot_full & ~({127'd0, issue} << issue_slot)) | ({127'd0, wb_valid} << wb_slot);
+      slot_full <= (slot_full & ~slot_clear) | slot_set;
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_pointer
