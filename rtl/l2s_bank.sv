@@ -64,6 +64,8 @@ module l2s_bank #(
 
   localparam logic [2:0] STATE_M = 3'd4;
 
+  localparam logic [2:0] OP_WRITE_BACK = 3'd3;
+
   localparam logic [1:0] BUF_WRITE    = 2'd0;
   localparam logic [1:0] BUF_EVICTION = 2'd1;
   localparam logic [1:0] BUF_PROBE    = 2'd2;
@@ -269,10 +271,16 @@ module l2s_bank #(
   logic [1:0]   evict_read_way;
   logic [40:0]  evict_read_line;
   logic         release_entry;
+  logic         release_seen;
   logic         writeback_sent;
   logic [4:0]   writeback_slot;
   logic         buf_accept;
-  logic         buf_accept_table;
+  logic         accepted_valid;
+  logic [1:0]   accepted_kind;
+  logic [4:0]   accepted_txn;
+  logic [1:0]   accepted_sector;
+  logic         slot_freed;
+  logic [4:0]   slot_freed_index;
 
   logic         merge_ok;
   logic [2:0]   merge_pick;
@@ -794,9 +802,34 @@ module l2s_bank #(
   );
 
   assign {buf_out_kind, buf_out_txn, buf_out_sector, rsp_buf_wb, rsp_buf_index, rsp_buf_mask, rsp_buf_data} = buf_out;
-  assign rsp_buf_valid    = buf_out_valid;
-  assign buf_accept       = buf_out_valid && rsp_buf_ready;
-  assign buf_accept_table = buf_accept && (buf_out_kind != BUF_PROBE);
+  assign rsp_buf_valid = buf_out_valid;
+  assign buf_accept    = buf_out_valid && rsp_buf_ready;
+
+  // Register the events from the pins before they reach the table, slots
+  // and retry bits, whose update logic is too deep for the port budget. A
+  // release that reaches the replay buffer a cycle late still wakes every
+  // request that parked without seeing it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_valid <= 1'b0;
+      slot_freed     <= 1'b0;
+      writeback_sent <= 1'b0;
+      release_seen   <= 1'b0;
+    end else begin
+      accepted_valid <= buf_accept;
+      slot_freed     <= home_slot_free;
+      writeback_sent <= mreq_valid && mreq_ready && (mreq_opcode == OP_WRITE_BACK);
+      release_seen   <= release_entry || release_resource;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_kind    <= buf_out_kind;
+    accepted_txn     <= buf_out_txn;
+    accepted_sector  <= buf_out_sector;
+    slot_freed_index <= home_slot_index;
+    writeback_slot   <= mreq_buf;
+  end
 
   // Track transactions
   l2s_bank_table #(
@@ -804,6 +837,7 @@ module l2s_bank #(
   ) u_table (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .alloc_valid       (b3_valid && b3_alloc),
     .alloc_index       (b3_alloc_index),
     .alloc_upgrade     (b3_alloc_upgrade),
@@ -843,13 +877,11 @@ module l2s_bank #(
     .evict_read_line   (evict_read_line),
     .evict_read_issue  (select_evict),
     .evict_read_slot   (slot_pick),
-    .accept_valid      (buf_accept_table),
-    .accept_evict      (buf_out_kind == BUF_EVICTION),
-    .accept_index      (buf_out_txn),
-    .accept_sector     (buf_out_sector),
+    .accept_valid      (accepted_valid && accepted_kind != BUF_PROBE),
+    .accept_evict      (accepted_kind == BUF_EVICTION),
+    .accept_index      (accepted_txn),
+    .accept_sector     (accepted_sector),
     .release_entry     (release_entry),
-    .writeback_sent    (writeback_sent),
-    .writeback_slot    (writeback_slot),
     .mreq_valid        (mreq_valid),
     .mreq_ready        (mreq_ready),
     .mreq_opcode       (mreq_opcode),
@@ -875,8 +907,8 @@ module l2s_bank #(
     .slot_take         (select_evict),
     .slot_any          (slot_any),
     .slot_pick         (slot_pick),
-    .slot_free_valid   (home_slot_free),
-    .slot_free_index   (home_slot_index),
+    .slot_free_valid   (slot_freed),
+    .slot_free_index   (slot_freed_index),
     .slot_sent_valid   (writeback_sent),
     .slot_sent_index   (writeback_slot),
     .slot_promise      (slot_promise),
@@ -897,7 +929,7 @@ module l2s_bank #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .release_other    (release_entry || release_resource),
+    .release_other    (release_seen),
     .park_valid       (b1_valid && b2_park),
     .park_new         (b1_new),
     .park_index       (b1_replay_index),
@@ -947,9 +979,9 @@ module l2s_bank #(
     .result_sector   (b3_sector),
     .result_state    (b3_probe_state),
     .result_data     (b3_probe_data),
-    .data_accepted   (buf_accept && (buf_out_kind == BUF_PROBE)),
-    .slot_free_valid (home_slot_free && (home_slot_index[4:2] == 3'b111)),
-    .slot_free_index (home_slot_index[1:0]),
+    .data_accepted   (accepted_valid && (accepted_kind == BUF_PROBE)),
+    .slot_free_valid (slot_freed && (slot_freed_index[4:2] == 3'b111)),
+    .slot_free_index (slot_freed_index[1:0]),
     .rsp_prb_valid   (rsp_prb_valid),
     .rsp_prb_ready   (rsp_prb_ready),
     .rsp_prb_id      (rsp_prb_id),

@@ -14,7 +14,7 @@ module l2s_bank_output_queue #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
   logic [DEPTH-1:0]      entry_valid;
   logic [INDEX_BITS-1:0] head_index;

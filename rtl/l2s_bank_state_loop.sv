@@ -66,6 +66,7 @@ module l2s_bank_state_loop (
   logic [32:0]  tag [4];
   logic [3:0]   way_valid;
   logic [2:0]   sector_state [4][4];
+  logic [3:0]   tag_equal;
   logic [3:0]   line_hit;
   logic         present;
   logic [1:0]   hit_way;
@@ -116,8 +117,18 @@ module l2s_bank_state_loop (
       assign sector_state[w][s] = state_word[13*w + 3*s +: 3];
     end
 
-    // Compare the tag
-    assign line_hit[w] = way_valid[w] && (tag[w] == op_tag);
+    // Compare every copy of the tag and then select, to keep the bypass
+    // multiplexer off the path from the tag macro
+    always_comb begin
+      if (bypass_b3)
+        tag_equal[w] = b3_tags[33*w +: 33] == op_tag;
+      else if (bypass_b4)
+        tag_equal[w] = b4_tags[33*w +: 33] == op_tag;
+      else
+        tag_equal[w] = tag_rdata[64*w +: 33] == op_tag;
+    end
+
+    assign line_hit[w] = way_valid[w] && tag_equal[w];
   end
 
   assign present = |line_hit;

@@ -5,6 +5,7 @@ module l2s_bank_table #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        alloc_valid,
   input  logic [4:0]  alloc_index,
@@ -56,8 +57,6 @@ module l2s_bank_table #(
   input  logic [1:0]  accept_sector,
 
   output logic        release_entry,
-  output logic        writeback_sent,
-  output logic [4:0]  writeback_slot,
 
   output logic        mreq_valid,
   input  logic        mreq_ready,
@@ -127,6 +126,11 @@ module l2s_bank_table #(
   logic [4:0]           send_index;
   logic                 send_any;
   logic                 send_load;
+  logic [1:0]           send_count;
+  logic [2:0]           send_opcode;
+  logic [4:0]           send_buf;
+  logic [1:0]           send_request_sector;
+  logic [55:0]          mreq_payload;
   logic [1:0]           send_sector;
   logic                 send_last;
   logic [3:0]           unread_sectors  [TXN_DEPTH];
@@ -267,53 +271,64 @@ module l2s_bank_table #(
   end
 
   assign send_any    = |send_candidate;
-  assign send_load   = send_any && (!mreq_valid || mreq_ready);
   assign send_sector = ready_sector[send_slot];
   assign send_last   = (entry_pending[send_slot] & ~(4'b0001 << send_sector)) == 4'b0000;
   assign evict_end   = send_load && (entry_kind[send_slot] == KIND_EVICTION) && send_last;
 
   assign release_entry  = end_valid || evict_end;
-  assign writeback_sent = mreq_valid && mreq_ready && (mreq_opcode == OP_WRITE_BACK);
-  assign writeback_slot = mreq_buf;
   assign successor_slot = entry_successor[send_slot];
+
+  // Load a request while the two-entry output has room. The room is counted
+  // in a register, so that mreq_ready reaches only the output and not the
+  // table updates.
+  assign send_load = send_any && (send_count != 2'd2);
+
+  always_comb begin
+    case (entry_kind[send_slot])
+      KIND_FILL: begin
+        send_opcode         = entry_write[send_slot] ? OP_READ_UNIQUE : OP_READ_SHARED;
+        send_request_sector = entry_sector[send_slot];
+        send_buf            = {2'b00, entry_merge[send_slot]};
+      end
+      KIND_UPGRADE: begin
+        send_opcode         = OP_UPGRADE;
+        send_request_sector = entry_sector[send_slot];
+        send_buf            = {2'b00, entry_merge[send_slot]};
+      end
+      default: begin
+        send_opcode         = entry_dirty[send_slot][send_sector] ? OP_WRITE_BACK : OP_CLEAN_EVICT;
+        send_request_sector = send_sector;
+        send_buf            = entry_dirty[send_slot][send_sector] ? entry_slot[send_slot][send_sector] : 5'd0;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mreq_valid   <= 1'b0;
-      mreq_opcode  <= '0;
-      mreq_addr    <= '0;
-      mreq_sector  <= '0;
-      mreq_buf     <= '0;
-      mreq_txn     <= '0;
+      send_count   <= '0;
       send_pointer <= '0;
     end else begin
-      if (send_load) begin
-        mreq_valid   <= 1'b1;
-        mreq_addr    <= entry_line[send_slot];
-        mreq_txn     <= send_index;
+      send_count <= send_count + 2'(send_load) - 2'(mreq_valid && mreq_ready);
+      if (send_load)
         send_pointer <= (send_index == 5'(TXN_DEPTH - 1)) ? '0 : send_index + 5'd1;
-        case (entry_kind[send_slot])
-          KIND_FILL: begin
-            mreq_opcode <= entry_write[send_slot] ? OP_READ_UNIQUE : OP_READ_SHARED;
-            mreq_sector <= entry_sector[send_slot];
-            mreq_buf    <= {2'b00, entry_merge[send_slot]};
-          end
-          KIND_UPGRADE: begin
-            mreq_opcode <= OP_UPGRADE;
-            mreq_sector <= entry_sector[send_slot];
-            mreq_buf    <= {2'b00, entry_merge[send_slot]};
-          end
-          default: begin
-            mreq_opcode <= entry_dirty[send_slot][send_sector] ? OP_WRITE_BACK : OP_CLEAN_EVICT;
-            mreq_sector <= send_sector;
-            mreq_buf    <= entry_dirty[send_slot][send_sector] ? entry_slot[send_slot][send_sector] : 5'd0;
-          end
-        endcase
-      end else if (mreq_ready) begin
-        mreq_valid <= 1'b0;
-      end
     end
   end
+
+  l2s_bank_output_queue #(
+    .WIDTH (56),
+    .DEPTH (1)
+  ) u_mreq_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (send_load),
+    .in_data   ({send_opcode, entry_line[send_slot], send_request_sector, send_buf, send_index}),
+    .out_valid (mreq_valid),
+    .out_ready (mreq_ready),
+    .out_data  (mreq_payload)
+  );
+
+  assign {mreq_opcode, mreq_addr, mreq_sector, mreq_buf, mreq_txn} = mreq_payload;
 
   // Update the entry control
   for (genvar i = 0; i < TXN_DEPTH; i++) begin : g_entry
