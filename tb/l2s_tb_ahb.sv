@@ -1,0 +1,63 @@
+// AHB-Lite register master
+module l2s_tb_ahb (
+  input  logic        clk,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata
+);
+
+  import l2s_tb_pkg::*;
+
+  register_command command;
+  logic [31:0] data;
+
+  initial begin
+    hsel = 0;
+    haddr = '0;
+    htrans = 2'd0;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = '0;
+  end
+
+  // Serve queued transfers, address phase then data phase
+  always begin
+    @(negedge clk);
+    if (register_commands.size() > 0) begin
+      command = register_commands.pop_front();
+      hsel <= 1;
+      haddr <= command.address;
+      htrans <= 2'd2;
+      hwrite <= command.write;
+      hsize <= command.size;
+      @(posedge clk);
+      if (hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout is %b in the address phase of %h", hreadyout, command.address));
+      hsel <= 0;
+      htrans <= 2'd0;
+      hwrite <= 0;
+      haddr <= 12'($urandom);
+      hwdata <= command.data;
+      @(posedge clk);
+      if (hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout is %b in the data phase of %h", hreadyout, command.address));
+      if (hresp !== 1'b0)
+        fail($sformatf("ahb_hresp is %b for %h", hresp, command.address));
+      data = hrdata;
+      hwdata <= 32'($urandom);
+      if (!command.write && $isunknown(data))
+        fail($sformatf("register %h reads unknown bits %h", command.address, data));
+      if (command.check && data !== command.expected)
+        fail($sformatf("register %h (%s) reads %h, expected %h", command.address, command.what, data, command.expected));
+      register_last_read = data;
+      registers_completed++;
+    end
+  end
+
+endmodule
