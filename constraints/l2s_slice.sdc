@@ -52,10 +52,11 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-# Scan ports, chain 63 on the fabric clock and the others on the core clock
+# Scan ports, the last chain on the fabric clock and the others on the core clock
+set fabric_chain 95
 set core_scan_inputs {scan_en}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 63} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -63,10 +64,10 @@ set_input_delay {*}$core_outside -max $scan_delay [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_outside -max $scan_delay [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$fabric_outside -max $scan_delay [get_ports {scan_in[63]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[63]}]
-set_output_delay {*}$fabric_outside -max $scan_delay [get_ports {scan_out[63]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[63]}]
+set_input_delay {*}$fabric_outside -max $scan_delay [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric_outside -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric_outside -max $scan_delay [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric_outside -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # Asynchronous resets
 # Both resets are asserted at any time and released through the reset synchronizers, so they have no
