@@ -20,8 +20,8 @@ load_ff = 4
 
 [files]
 synth = "build/l2s_bank/synth/synth.v"
-def = "build/l2s_bank/layout/final.def"
-gds = "build/l2s_bank/layout/final.gds"
+def = "build/l2s_bank/pnr/final.def"
+gds = "build/l2s_bank/pnr/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -10,16 +10,42 @@ sdc = ["constraints/l2s_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/l2s_slice_shift.sdc"]
 
+# Port budgets in the other mode, the same as the specification's in its own
+[[timing.port]]
+name = "up*"
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
 [files]
 synth = "build/l2s_slice/synth/synth.v"
-def = "build/l2s_slice/layout/final.def"
-gds = "build/l2s_slice/layout/final.gds"
+def = "build/l2s_slice/pnr/final.def"
+gds = "build/l2s_slice/pnr/final.gds"
 
+# The bank's views come from its own layout; until it is routed, the placed abstract stands in
 [[macro]]
 name = "l2s_bank"
-lef = "build/l2s_bank/views/l2s_bank.lef"
-gds = "build/l2s_bank/layout/final.gds"
-lib = { slow = "build/l2s_bank/views/l2s_bank_slow.lib", typical = "build/l2s_bank/views/l2s_bank_typical.lib", fast = "build/l2s_bank/views/l2s_bank_fast.lib" }
+lef = "build/l2s_bank/pnr/l2s_bank.lef"
+gds = "build/l2s_bank/pnr/final.gds"
+lib = { slow = "build/l2s_bank/pnr/l2s_bank.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
