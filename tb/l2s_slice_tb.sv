@@ -238,19 +238,28 @@ module l2s_slice_tb;
                      mem_active, mem_req_valid, mem_wb_valid, mem_prs_valid, when));
   endfunction
 
+  // An assertion on a clock edge is judged once it has settled
+  bit core_reset_settled;
+  bit fabric_reset_settled;
+
   always @(posedge core_clk)
-    if (judging && core_rst_n === 1'b0)
+    if (judging && core_rst_n === 1'b0 && core_reset_settled)
       check_core_quiet("clock edge");
 
   always @(negedge core_rst_n) begin
     #0.001;
-    if (judging)
+    if (judging && core_rst_n === 1'b0) begin
       check_core_quiet("assertion");
+      core_reset_settled = 1;
+    end
   end
+
+  always @(posedge core_rst_n)
+    core_reset_settled = 0;
 
   // Register port in fabric reset
   always @(posedge fabric_clk) begin
-    if (judging && fabric_rst_n === 1'b0 && ahb_hreadyout !== 1'b0)
+    if (judging && fabric_rst_n === 1'b0 && fabric_reset_settled && ahb_hreadyout !== 1'b0)
       fail("ahb_hreadyout is not low while fabric_rst_n is low");
     if (fabric_released && fabric_rst_n === 1'b1 && ahb_hreadyout !== 1'b1)
       fail("ahb_hreadyout is low while fabric_rst_n is high");
@@ -258,9 +267,15 @@ module l2s_slice_tb;
 
   always @(negedge fabric_rst_n) begin
     #0.001;
-    if (judging && ahb_hreadyout !== 1'b0)
-      fail("ahb_hreadyout is not low right after fabric_rst_n falls");
+    if (judging && fabric_rst_n === 1'b0) begin
+      if (ahb_hreadyout !== 1'b0)
+        fail("ahb_hreadyout is not low right after fabric_rst_n falls");
+      fabric_reset_settled = 1;
+    end
   end
+
+  always @(posedge fabric_rst_n)
+    fabric_reset_settled = 0;
 
   // Unanswered requests and the watchdog
   always @(posedge core_clk) begin
@@ -355,7 +370,10 @@ module l2s_slice_tb;
   endfunction
 
   // Resets
+  // A transfer on the very edge of an assertion may go either way, so the
+  // assertion always lands 10 ps off the edge.
   task automatic core_reset_pulse(real length);
+    #0.01;
     core_rst_n = 0;
     scoreboard::core_reset();
     #(length);
@@ -410,10 +428,12 @@ module l2s_slice_tb;
     watchdog_cycles = 200000;
     max_age = 20000;
     fabric_released = 0;
+    core_reset_settled = 0;
+    fabric_reset_settled = 0;
     core_clk = 0;
     fabric_clk = 0;
-    core_rst_n = 1;
-    fabric_rst_n = 1;
+    core_rst_n = 0;
+    fabric_rst_n = 0;
     traffic_on = 0;
     $display("test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns, minimum reset %0.3f ns",
              test_name, seed, core_period, fabric_period, reset_ns);
@@ -425,8 +445,8 @@ module l2s_slice_tb;
       end
     join_none
 
-    // Both resets from the random start
-    #(3 * core_period + 0.2);
+    // Both resets from the random start, judged from the first core edge
+    @(posedge core_clk);
     judging = 1;
     fork
       core_reset_pulse(reset_ns);
@@ -560,6 +580,15 @@ module l2s_slice_tb;
 
   // Counters against the bench's own count
   task automatic check_counters(string what);
+    int probe_percent;
+    int change_permille;
+    int bogus_percent;
+    probe_percent = home_probe_percent;
+    change_permille = home_change_permille;
+    bogus_percent = home_bogus_fill_percent;
+    home_probe_percent = 0;
+    home_change_permille = 0;
+    home_bogus_fill_percent = 0;
     wait_idle(20000, what);
     wait_cycles(60);
     wait_fabric(16);
@@ -573,6 +602,9 @@ module l2s_slice_tb;
     scoreboard::register_expect(REG_ERROR, {31'd0, error_flag}, "ERROR");
     scoreboard::register_expect(REG_STATUS, 32'd3, "STATUS at idle");
     wait_registers();
+    home_probe_percent = probe_percent;
+    home_change_permille = change_permille;
+    home_bogus_fill_percent = bogus_percent;
   endtask
 
   task automatic check_credits(string what);
@@ -1154,6 +1186,8 @@ module l2s_slice_tb;
   // Interface limit cases and registers
   task automatic limit_registers();
     $display("[%0d] limits: registers after reset", cycle);
+    wait_cycles(60);
+    wait_fabric(16);
     scoreboard::register_expect(REG_ID, ID_VALUE, "ID");
     scoreboard::register_expect(REG_CTRL, 32'd1, "CTRL");
     scoreboard::register_expect(REG_STATUS, 32'd3, "STATUS");

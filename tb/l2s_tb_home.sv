@@ -59,6 +59,7 @@ module l2s_tb_home (
   logic [2:0] evict_maybe [sector_addr_t];
   bit evict_must [sector_addr_t];
   bit invalidated [sector_addr_t];
+  logic [2:0] evicted_in_probe [sector_addr_t];
   bit request_pending [sector_addr_t];
   line_addr_t entry_line [32];
   logic [3:0] entry_sectors [32];
@@ -95,6 +96,7 @@ module l2s_tb_home (
     evict_maybe.delete();
     evict_must.delete();
     invalidated.delete();
+    evicted_in_probe.delete();
     request_pending.delete();
     probe_pending.delete();
     join_pending.delete();
@@ -225,6 +227,8 @@ module l2s_tb_home (
           fail($sformatf("WriteBack for sector %h, which the slice holds in %s", sector, state_name(state)));
         if (slot / 32 != bank || slot % 32 >= 28)
           fail($sformatf("WriteBack for bank %0d names slot %0d", bank, slot));
+        if (probing)
+          evicted_in_probe[sector] = state;
         directory.delete(sector);
         evict_maybe.delete(sector);
         evict_must.delete(sector);
@@ -251,6 +255,8 @@ module l2s_tb_home (
           fail($sformatf("CleanEvict for sector %h, which the slice holds in %s", sector, state_name(state)));
         if (mem_req_buf != 7'd0)
           fail($sformatf("CleanEvict names buffer %0d", mem_req_buf));
+        if (probing)
+          evicted_in_probe[sector] = state;
         directory.delete(sector);
         evict_maybe.delete(sector);
         evict_must.delete(sector);
@@ -333,10 +339,16 @@ module l2s_tb_home (
         logic [2:0] answer;
         bit data;
         bit legal;
+        bit evicted;
         sector = make_sector(probe.line, s);
         previous = dir(sector);
         answer = mem_prs_state[3*s +: 3];
         data = mem_prs_data[s];
+
+        // An eviction on mem_req may overtake the answer of an earlier probe
+        evicted = evicted_in_probe.exists(sector);
+        if (evicted)
+          previous = evicted_in_probe[sector];
         if (probe.inval)
           legal = answer == STATE_I && (data ? (previous == STATE_M || previous == STATE_O || previous == STATE_E) : 1'b1);
         else
@@ -350,7 +362,9 @@ module l2s_tb_home (
           fail($sformatf("probe %0d (%s) of sector %h: directory %s, answer %s%s", mem_prs_id,
                          probe.inval ? "invalidate" : "shared", sector, state_name(previous),
                          state_name(answer), data ? " with data" : ""));
-        if (answer == STATE_I && previous != STATE_I) begin
+        if (evicted) begin
+          directory.delete(sector);
+        end else if (answer == STATE_I && previous != STATE_I) begin
           invalidated[sector] = 1;
           if (!data && (previous == STATE_M || previous == STATE_O)) begin
             evict_must[sector] = 1;
@@ -359,21 +373,24 @@ module l2s_tb_home (
             evict_maybe[sector] = previous;
           end
         end
-        if (answer == STATE_I)
+        if (evicted || answer == STATE_I)
           directory.delete(sector);
         else
           directory[sector] = answer;
         if (data) begin
           int slot;
           slot = int'(mem_prs_slot) + s;
-          probe.beats_left++;
-          if (probe_beats[slot].size() > 0)
-            join_probe_beat(int'(probe.id), slot, probe_beats[slot].pop_front());
-          else
+          if (probe_beats[slot].size() > 0) begin
+            memory[sector] = probe_beats[slot].pop_front();
+          end else begin
+            probe.beats_left++;
             probe_slot_waiting[slot].push_back(int'(probe.id));
+          end
         end
       end
     end
+    for (int s = 0; s < 4; s++)
+      evicted_in_probe.delete(make_sector(probe.line, s));
     finish_probe(probe);
   endfunction
 

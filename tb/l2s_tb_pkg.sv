@@ -303,9 +303,9 @@ package l2s_tb_pkg;
   longint home_probe_answers;
 
   // Scoreboard operations
-  // Verilator copies package functions into every timed call site, and the
-  // tests' single coroutine then takes minutes to compile. Class methods stay
-  // out of line.
+  // Package functions are copied into every timed call site by Verilator,
+  // and the tests' coroutine then takes minutes to compile. Class methods
+  // stay out of line.
   class scoreboard;
 
     static function automatic logic [255:0] initial_data(sector_addr_t sector);
