@@ -332,6 +332,7 @@ module l2s_bank_tb;
   logic [3:0]    probe_beats_seen = '0;
   logic [3:0]    probe_beats_named;
   bit            probe_answered = 1'b0;
+  bit            probe_slot_busy [4];
   int            probe_answers = 0;
   logic [11:0]   last_probe_state;
   logic [3:0]    last_probe_data;
@@ -391,6 +392,8 @@ module l2s_bank_tb;
             message.due    = cycle + longint'($urandom_range(fill_delay_max, fill_delay_min));
             if (mreq_opcode != OP_READ_SHARED && !merge_valid.exists({mreq_buf[2:0], mreq_sector}))
               fail($sformatf("request %0d for %h sent before its write data", mreq_opcode, address));
+            if (mreq_opcode != OP_UPGRADE && slice_holds.exists(address))
+              fail($sformatf("request %0d for %h, which the bank holds without a WriteBack or CleanEvict", mreq_opcode, address));
             pending_fills.push_back(message);
           end
           OP_WRITE_BACK: begin
@@ -431,6 +434,9 @@ module l2s_bank_tb;
           if (probes_open == 0 || !probe_sectors_open[sector])
             fail($sformatf("probe beat for slot %0d without a probe", rsp_buf_index));
           memory[{probe_line_open, sector}] = rsp_buf_data;
+          if (probe_slot_busy[sector])
+            fail($sformatf("probe slot %0d written before it drained", rsp_buf_index));
+          probe_slot_busy[sector]  = 1'b1;
           probe_beats_seen[sector] = 1'b1;
           close_probe();
           slot_releases.push_back('{cycle + drain_delay, rsp_buf_index});
@@ -449,6 +455,8 @@ module l2s_bank_tb;
       if (slot_releases.size() > 0 && slot_releases[0].due <= cycle) begin
         home_slot_free  <= 1'b1;
         home_slot_index <= slot_releases[0].slot;
+        if (slot_releases[0].slot >= 5'd28)
+          probe_slot_busy[slot_releases[0].slot[1:0]] = 1'b0;
         void'(slot_releases.pop_front());
       end
     end
@@ -762,6 +770,66 @@ module l2s_bank_tb;
     end
   endtask
 
+  task automatic test_evict_then_read();
+    // Fill a set with one dirty line, used first, and three clean ones, then
+    // read a new line and the dirty line back to back. The dirty line is the
+    // victim and its read meets the eviction in B3; the way it would take
+    // next holds a clean line, whose CleanEvict is ready at once, so only
+    // the B3 match keeps its ReadShared behind its own WriteBack.
+    for (int round = 0; round < 8; round++) begin
+      logic [5:0] set;
+      set = 6'(round + 30);
+      write(0, sector_address(33'h1700, set, 2'd0), random_data(), 32'hffffffff);
+      wait_idle();
+      for (int t = 1; t < 4; t++)
+        read(1, sector_address(33'(32'h1700 + t), set, 2'd0));
+      wait_idle();
+      read(1, sector_address(33'h1780, set, 2'd0));
+      read(2, sector_address(33'h1700, set, 2'd0));
+      wait_idle();
+    end
+    read_back();
+  endtask
+
+  task automatic test_slot_reuse();
+    // Evict four dirty lines of one set while mreq_ is stopped and the
+    // slots drain quickly: no slot may carry a second beat before the
+    // WriteBack that names it has been taken
+    for (int t = 0; t < 4; t++)
+      write(0, sector_address(33'(1800 + t), 6'd44, 2'd0), random_data(), 32'hffffffff);
+    wait_idle();
+    drain_delay = 2;
+    mreq_stop   = 1'b1;
+    for (int t = 0; t < 4; t++) begin
+      read(1, sector_address(33'(1810 + t), 6'd44, 2'd0));
+      wait_cycles(20);
+    end
+    wait_cycles(100);
+    mreq_stop   = 1'b0;
+    wait_idle();
+    drain_delay = 6;
+    read_back();
+  endtask
+
+  task automatic test_invalid_victim();
+    // Invalidate the least recently used line of a full set by a probe, so
+    // that its way stays valid with every sector I, then read a new line
+    // and the invalidated one back to back: the second must see the new tag
+    for (int round = 0; round < 4; round++) begin
+      logic [5:0] set;
+      set = 6'(round + 56);
+      for (int t = 0; t < 4; t++)
+        write(0, sector_address(33'(1900 + t), set, 2'd0), random_data(), 32'hffffffff);
+      wait_idle();
+      probe({33'd1900, set, BANK}, 4'b1111, 1'b1);
+      wait_idle();
+      write(1, sector_address(33'h1980, set, 2'd0), random_data(), 32'hffffffff);
+      read(2, sector_address(33'd1900, set, 2'd0));
+      wait_idle();
+    end
+    read_back();
+  endtask
+
   task automatic test_replay_order();
     logic [42:0] address;
     // Park a write for lack of a merge entry, park a read of the same line
@@ -850,6 +918,18 @@ module l2s_bank_tb;
     if (last_probe_state != 12'd0 || last_probe_data != 4'b0001)
       fail($sformatf("probe invalidate of O answered %h data %b", last_probe_state, last_probe_data));
 
+    // Probe a dirty sector twice back to back while its probe slot drains
+    // slowly: the second beat must wait for the first to drain
+    write(0, sector_address(33'hC80, 6'd53, 2'd2), random_data(), 32'hffffffff);
+    wait_idle();
+    drain_delay = 60;
+    probe({33'hC80, 6'd53, BANK}, 4'b0100, 1'b0);
+    probe({33'hC80, 6'd53, BANK}, 4'b0100, 1'b1);
+    wait_idle();
+    drain_delay = 6;
+    if (last_probe_state != 12'd0 || last_probe_data != 4'b0100)
+      fail($sformatf("second probe of an O sector answered %h data %b", last_probe_state, last_probe_data));
+
     // Send a fill and then a probe of the same sector one cycle apart
     grant_exclusive_percent = 100;
     address = sector_address(33'hD00, 6'd54, 2'd0);
@@ -922,6 +1002,8 @@ module l2s_bank_tb;
       void'($urandom(seed));
     for (int i = 0; i < 8; i++)
       memory_requests[i] = 0;
+    for (int i = 0; i < 4; i++)
+      probe_slot_busy[i] = 1'b0;
     home_slot_index = '0;
     req_id = '0;
     $display("[%0d] test %s", cycle, test_name);
@@ -940,6 +1022,9 @@ module l2s_bank_tb;
       "wakeup":           test_wakeup();
       "wakeup_eviction":  test_wakeup_eviction();
       "replay_order":     test_replay_order();
+      "evict_then_read":  test_evict_then_read();
+      "slot_reuse":       test_slot_reuse();
+      "invalid_victim":   test_invalid_victim();
       "probe_races":      test_probe_races();
       "throughput":       test_throughput();
       "random":           test_random(3000);
