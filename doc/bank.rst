@@ -116,11 +116,22 @@ eviction entry to end before its own request goes on ``mreq_``. A later
 request to the old line parks on the eviction entry, so it can never overtake
 the WriteBack.
 
+Requests leave through a two-entry output. The table loads it while a
+registered count shows room, so ``mreq_ready`` reaches only the output.
+
 B0 issues one eviction read per M or O sector of an eviction entry. It takes
 a free slot (0 to 27) at issue and sends the sector on ``rsp_buf_``. The
 WriteBack for that sector goes on ``mreq_`` once the beat is accepted. Clean
 sectors get a CleanEvict at any time. The sending order across entries is
 round-robin.
+
+A slot is free again only when its ``home_slot_free`` pulse has arrived and
+its WriteBack has been accepted on ``mreq_``, in either order. Freeing it on
+the pulse alone let a drained slot carry a second beat while the first
+WriteBack naming it still waited for ``mreq_ready``, so the home agent could
+not join beat and request by slot. With this rule the beats of one slot and
+the WriteBacks that name it alternate, and the home agent can join them in
+order per slot.
 
 A write miss or Upgrade sends its write data and mask on ``rsp_buf_`` to
 merge entry {entry, sector} from B4, and its request goes on ``mreq_`` once
@@ -149,6 +160,14 @@ The answer on ``rsp_prb_`` is sent once the last probe operation has passed
 B3. Sectors that were not probed read 0 in ``rsp_prb_state``. The record is
 free once the answer and every data beat are accepted.
 
+An Upgrade is pending from its B3 allocation, before its request is sent. A
+probe that invalidates the sector in that window answers I, and the home
+agent then receives the Upgrade after the answer. The bank needs the grant
+with data in that case too, because the sector it holds is I. The home
+agent therefore sends an Upgrade's grant with data whenever a probe answer
+has shown the sector invalid while the Upgrade is outstanding at either side,
+in whichever order the two arrive.
+
 Replay
 ------
 
@@ -165,6 +184,13 @@ entry whose bit is set.
 full, which happens only when B0 stops issuing new requests for lack of
 replay room, output space or issue slots.
 
+The pulses from the pins that end a resource (``home_slot_free``, buffer beat
+accepted, WriteBack accepted) are registered before they reach the table,
+slots and retry bits, and the release that sets the retry bits is registered
+too. A release one cycle late is still safe: a request that parked in the
+cycle of the release, without seeing it, holds its entry in the next cycle
+and gets its retry bit from the delayed pulse.
+
 Output queues
 -------------
 
@@ -176,12 +202,105 @@ queue              entries bits per entry       flops
 ================== ======= ==================== ===================
 client response    4 + 1   267                  1,335
 buffer data        3 + 1   303                  1,212
+memory request     1 + 1   56                   112
 ================== ======= ==================== ===================
+
+The buffer beat carries 9 bits that stay in the bank (kind, table index,
+sector) so that its acceptance can be credited to the right entry.
 
 B0 reserves a client response for reads and writes and fills, and a buffer
 beat for writes, probe operations and eviction reads. B3 returns a reservation
 that is not used. Five client credits cover the loop from issue to the
 output register, so read hits run at one a cycle while ``rsp_ready`` is high.
+
+Timing
+------
+
+The B2 loop compares the request tag with the macro word and with the
+``b3_`` and ``b4_`` copies in parallel and selects the one-bit results, so
+the path from the tag macro holds the compare, the way hit, the sector
+state, the park gate and the next-state multiplexer. The table match, busy
+ways, free counts, merge entry and slot checks come from registers and join
+at the park gate. The sector-granular ECO adds its term to the table match,
+so it lands on that register-fed branch and not on the path from the macros.
+
+First synthesis of the RTL of commit ec29a28 at ``TXN_DEPTH`` 16 (the
+synthesis script under tools/, functional constraints, slow corner, wires by
+fan-out before any repair) gives the figures below. They rest on the
+macros' single timing view and are estimates.
+
+=============================== ==========================================
+figure                          value
+=============================== ==========================================
+cells                           27,863
+flops                           8,893
+worst slack, before repair      -106 ps (table update, fan-out 58 unbuffered)
+state loop, before repair       -39 ps (``b1_line`` to ``b3_state``)
+total negative slack            -4.0 ns
+worst slack, layout estimate    +0.06 ps (B0 issue choice to ``b1_``)
+=============================== ==========================================
+
+Every violating path before repair runs through a net of fan-out 40 to 85
+that repair buffers. The B0 issue choice (replay candidate, priority chain,
+``b1_`` load) is the path to watch after placement.
+
+Verification
+------------
+
+``tests/bank/run.sh`` builds ``tests/bank/l2s_bank_tb.sv`` with Verilator
+and runs each test with seeds 1 to 3. The testbench drives ``req_`` and
+``home_`` and models the merge buffer, writeback slots and a home agent with
+its memory. It checks every response against a memory updated in the order
+of acceptance, checks that each WriteBack has its beat and that no
+ReadShared or ReadUnique names a sector that the bank has not given up, and
+reads back every sector that a test wrote. The hazards of the plan are covered as follows.
+
+==================== ====================================================
+test                 case
+==================== ====================================================
+hit_latency          read hit from acceptance to ``rsp_valid`` (5 cycles)
+throughput           256 read hits at one a cycle
+same_set_misses      back-to-back misses in one set, then read back
+four_sectors         four sectors of one absent line back to back
+write_then_read      write miss then read of the sector from one port
+five_misses_slow     five misses to one set with fills of 150 to 250
+                     cycles
+partial_writes       partial write hits back to back, one sector and two
+full_table           48 misses with fills of 300 to 400 cycles
+mreq_stall           zero ``mreq_ready`` for 400 cycles under traffic
+dirty_eviction       eviction of lines with four dirty sectors
+wakeup               read of a line swept across the cycles of its fill
+wakeup_eviction      read of an evicted line swept across the end of its
+                     eviction, fills held (fix of the lost wake-up)
+replay_order         parked write and the read behind it woken by a slot
+                     release that frees no merge entry
+evict_then_read      read of the victim line right behind the miss that
+                     evicts it, while the B3 register holds the eviction
+slot_reuse           four dirty evictions with ``mreq_`` stopped and
+                     slots draining in 2 cycles
+invalid_victim       read of a probe-invalidated line right behind the
+                     miss that takes its way
+probe_races          probe against a pending ReadShared, Upgrade and
+                     WriteBack, shared then invalidate, fill then probe
+random               3,000 operations on 32 lines in 4 sets, probes,
+                     backpressure on every output
+==================== ====================================================
+
+The home-agent model also fails a run when a probe slot or an eviction slot
+gets a second beat before it has drained or been named by its WriteBack.
+
+All 50 runs pass. Each of these faults, put into a copy of the RTL by hand,
+makes at least one test fail: no B4 bypass, no tag bypass in the compare,
+no busy-way mask, no bubble behind a partial write, no tag-port bubble, no
+match against the B3 allocation or its eviction, no order behind an older
+parked request, a slot freed before its WriteBack is accepted, and a probe
+operation that does not wait for its slot to drain.
+
+Two faults are not detected. Dropping the retry bit for a request parked in
+the cycle of a release changes nothing, because the release reaches the
+replay buffer a cycle late and finds that request already parked. Letting a
+fill pass a probe whose operations wait for a slot is not reached, because
+the home-agent model holds its fills while a probe is open.
 
 Reset
 -----
