@@ -135,20 +135,21 @@ run                 content                                               covers
                     fraction, fabric reset swept over 24 fabric cycles,
                     both swept against each other, a line dirty before a
                     core reset probed after it, a reset during a
-                    ``mem_req`` or ``mem_wb`` transfer, and an access held
-                    through each reset
+                    ``mem_req`` or ``mem_wb`` transfer, and an access
+                    held through each reset
 ``+test=review``    directed tests of review findings 1 to 7 and 11       Gorget-L2S design review, findings 1 to 7 and 11
 ``+test=races``     directed tests of the second review's cases 1 to 4    second review cases 1 to 4
 ``+test=limits``    the limit cases of the Client requests and            interface, Client requests, Memory-side protocol,
                     Memory-side protocol tables, the registers, and       Registers, AHB-Lite port
                     random traffic with unexpected fills
-``+test=stress``    random traffic, probes and other-slice writes on 24   every rule above under random timing
-``+seed=1`` to      or 60 lines; seed 1 and 3 add long stalls of fills
-``+seed=4``         and of each credit channel, slow fills up to 300
-                    cycles and response back-pressure; seed 2 puts six
-                    lines in one set of each bank; seed 3 adds unexpected
-                    fills and 50% ``upP_rsp_ready``; every run ends by
-                    reading every line back
+``+test=stress``    with ``+seed=1`` to ``+seed=4``: random traffic,      every rule above under random timing
+                    probes and other-slice writes on 24 or 60 lines;
+                    seeds 1 and 3 add long stalls of fills and of each
+                    credit channel, slow fills up to 300 cycles and
+                    response back-pressure; seed 2 puts six lines in one
+                    set of each bank; seed 3 adds unexpected fills and
+                    50% ``upP_rsp_ready``; every run ends by reading
+                    every line back
 =================== ===================================================== ===================================================
 
 Review findings
@@ -173,7 +174,7 @@ Review findings
       all five lines read
 7     fill then invalidating or shared probe of the same sector 1 to 3 cycles      ``review_fill_then_probe``
       apart
-8 - 10 floorplan, IR drop and cell counts, covered by layout and synthesis runs   none in the bench
+8-10  floorplan, IR drop and cell counts, covered by layout and synthesis runs    none in the bench
 11    fills for two sectors of an allocated entry that are not pending, and for    ``review_unexpected_fill``
       two unallocated entries; credits must return and data stay intact
 12    ``FIGURE read_hit_cycles``                                                   workload
