@@ -826,6 +826,7 @@ module l2s_slice (
   logic [STATUS_WIDTH-1:0] status_fabric;
   logic                    count_enable_fabric;
   logic [ERROR_FLAGS-1:0]  clear_fabric;
+  logic                    clear_taken_fabric;
 
   assign status_core = {&port_ready_state, active, errors, probes, fills, memreqs, hits, requests};
 
@@ -844,7 +845,8 @@ module l2s_slice (
     .fabric_rst_n        (fabric_rst_n_sync),
     .fabric_status       (status_fabric),
     .fabric_count_enable (count_enable_fabric),
-    .fabric_clear        (clear_fabric)
+    .fabric_clear        (clear_fabric),
+    .fabric_clear_taken  (clear_taken_fabric)
   );
 
   // AHB-Lite registers
@@ -852,6 +854,7 @@ module l2s_slice (
     .clk           (fabric_clk),
     .rst_n         (fabric_rst_n_sync),
     .rst_n_async   (fabric_rst_n_async),
+    .ahb_reset_n   (fabric_rst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -870,7 +873,8 @@ module l2s_slice (
     .errors        (status_fabric[160 +: ERROR_FLAGS]),
     .status        (status_fabric[STATUS_WIDTH-1 -: 2]),
     .count_enable  (count_enable_fabric),
-    .clear         (clear_fabric)
+    .clear_pending (clear_fabric),
+    .clear_taken   (clear_taken_fabric)
   );
 
   // The top's own chains are stitched in the layout

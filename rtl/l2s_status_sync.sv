@@ -19,7 +19,8 @@ module l2s_status_sync #(
   input  logic                   fabric_rst_n,
   output logic [WIDTH-1:0]       fabric_status,
   input  logic                   fabric_count_enable,
-  input  logic [ERROR_FLAGS-1:0] fabric_clear
+  input  logic [ERROR_FLAGS-1:0] fabric_clear,
+  output logic                   fabric_clear_taken
 );
 
   // Four-phase handshake. The fabric side raises request with the clear mask,
@@ -30,7 +31,6 @@ module l2s_status_sync #(
   logic                   acknowledge;
   logic                   acknowledge_fabric;
   logic                   clearing;
-  logic [ERROR_FLAGS-1:0] clear_pending;
   logic [ERROR_FLAGS-1:0] clear_mask;
   logic [WIDTH-1:0]       holding;
 
@@ -96,31 +96,39 @@ module l2s_status_sync #(
   logic raise;
   logic take;
 
-  assign raise = ~request & ~acknowledge_fabric;
-  assign take  = request & acknowledge_fabric;
+  assign raise              = ~request & ~acknowledge_fabric;
+  assign take               = request & acknowledge_fabric;
+  assign fabric_clear_taken = raise;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      request       <= 1'b0;
-      clear_pending <= '0;
-      clear_mask    <= '0;
+      request    <= 1'b0;
+      clear_mask <= '0;
     end else begin
       if (raise)
         request <= 1'b1;
       else if (take)
         request <= 1'b0;
-      if (raise) begin
-        clear_mask    <= clear_pending | fabric_clear;
-        clear_pending <= '0;
-      end else begin
-        clear_pending <= clear_pending | fabric_clear;
-      end
+      if (raise)
+        clear_mask <= fabric_clear;
     end
   end
 
-  // Copy the stable holding register
+  // See a core reset on the fabric side
+  logic core_running;
+
+  l2s_sync #(.WIDTH(1)) u_running_sync (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
+
+  // Copy the stable holding register, and read zero while the core is in reset
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n)
+      fabric_status <= '0;
+    else if (!core_running)
       fabric_status <= '0;
     else if (take)
       fabric_status <= holding;
