@@ -224,14 +224,15 @@ fourth edge after the release. The banks get the core ``rst_n_sync`` as
 their ``core_rst_n``. ``rst_n_async``, which falls at once, forces low every
 core_clk output valid, ``upP_req_ready``, ``mem_active`` and the two credit
 outputs. The core logic behind them is reset two edges later, before any
-transfer could be accepted.
+transfer could be accepted. The AHB-side registers described below are the
+only flops whose synchronous reset is not ``rst_n_sync``.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
 The interface gives 16 core_clk and 8 fabric_clk cycles for core_rst_n, and
 8 fabric_clk and 16 core_clk cycles for fabric_rst_n. The table gives what
-each step needs, with c = 1.176 ns and f = 2.5 ns. A reset of one fabric
+each step needs, with c = 1.176 ns and f = 2.5 ns. A reset of two fabric
 cycle covers every step, so the interface's figures leave a wide margin for
 a reset source whose pulse is filtered or stretched.
 
@@ -246,6 +247,10 @@ core_rst_n   the acknowledge falls at core edge 3 and the     over 3f - 5c
              fabric side has seen it within 3f, before the    (1.6 ns)
              core side can capture again at core edge 8
              after the release
+core_rst_n   the fabric side sees the core's ``rst_n_sync``   over 2f - 2c
+             low, which it is from core edge 2 after the      (2.6 ns)
+             assertion to edge 4 after the release, for two
+             fabric edges, and reads the counters as 0
 fabric_rst_n the request falls at fabric edge 3 and the core  over 4c - 2f
              side drops its acknowledge within 4c, before     (none)
              the fabric side samples it again at fabric edge
@@ -253,16 +258,23 @@ fabric_rst_n the request falls at fabric edge 3 and the core  over 4c - 2f
 ============ ================================================ ===============
 
 A core reset clears the counters, the ERROR flag and the core half of the
-status path. The fabric side keeps answering and reads the zeroed counters
-after the next round. A fabric reset clears CTRL, the pending clears and the
-snapshot copy, which reads 0 until the first round after the release lands.
-The core keeps serving traffic and counting.
+status path. The fabric side sees the core's synchronized reset through its
+own synchronizer and reads every counter, ERROR and STATUS as 0 while it
+lasts, and the first round after the release brings the new values. A
+fabric reset clears CTRL, the collected clears and the snapshot copy, which
+reads 0 until the first round after the release lands. The core keeps
+serving traffic and counting.
 
-``ahb_hreadyout`` is low from the assertion of fabric_rst_n until the
-synchronized reset has ended, four fabric_clk edges after the release. A
-transfer that starts in that window gets wait states. A write that completed
-before the register logic left reset would be lost, so you should not start
-a transfer to the slice before ``ahb_hreadyout`` has risen.
+``ahb_hreadyout`` follows fabric_rst_n, so it is low exactly while the reset
+is low, and a transfer can start in the next fabric_clk cycle. The fabric
+``rst_n_sync`` is then still low for up to four edges, which would lose a
+write in the second or third cycle. The AHB side therefore makes three
+exceptions. The address phase is captured whenever ``ahb_hready`` is high,
+even in reset. CTRL and the collected ERROR clears take their synchronous
+reset from the synchronizer's early output ``rst_n_async``, which is high
+from the second edge after the release, and a write wins over that reset.
+The path from fabric_rst_n to ``ahb_hreadyout`` has no flop and must be
+constrained as a reset path.
 
 Test and clocking
 -----------------
@@ -298,9 +310,9 @@ unit                instances flops  largest part
                                      home queues 480, probe slots 220
 ``l2s_wb_buf``      1         184    slot full flags 128
 ``l2s_counters``    1         181    counters 160
-``l2s_status_sync`` 1         337    holding register and copy, 2 x 163
-other               3         21
-total                         12,929
+``l2s_status_sync`` 1         338    holding register and copy, 2 x 163
+other               3         22
+total                         12,931
 =================== ========= ====== ==========================================
 
 Rates and limits

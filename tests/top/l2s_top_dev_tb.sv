@@ -776,6 +776,9 @@ module l2s_top_dev_tb;
       for (int p = 0; p < 4; p++)
         req_valid[p] = 1'b0;
       repeat (16) @(negedge core_clk);
+      ahb_read(12'h008, value);
+      if (value != 32'h0)
+        fail($sformatf("STATUS reads %0d during the core reset", value));
       core_rst_n = 1'b1;
       start = cycle;
       while (!mem_active && cycle < start + 200)
@@ -794,8 +797,8 @@ module l2s_top_dev_tb;
         fail("read after the core reset");
     end
 
-    // Fabric reset while the core serves traffic; request 71 arrives while
-    // counting is still off, so only requests 70 and 72 are counted
+    // Fabric reset while the core serves traffic; CTRL returns to 1 within a
+    // few cycles of the assertion, so requests 70, 71 and 72 are all counted
     begin
       ahb_write(12'h004, 32'h0);
       @(negedge fabric_clk);
@@ -803,6 +806,7 @@ module l2s_top_dev_tb;
       #0.05;
       if (ahb_hreadyout)
         fail("hreadyout high in fabric reset");
+      repeat (8) @(posedge core_clk);
       send(1, 2'd0, address, 8'd71, '0, '0, sent);
       repeat (8) @(negedge fabric_clk);
       fabric_rst_n = 1'b1;
@@ -815,7 +819,7 @@ module l2s_top_dev_tb;
       repeat (60) @(posedge core_clk);
       ahb_read(12'h010, value);
       $display("progress: REQS %0d after the fabric reset", value);
-      if (value != 32'd2)
+      if (value != 32'd3)
         fail("REQS after the fabric reset");
     end
 
