@@ -233,7 +233,7 @@ Minimum lengths
 The interface gives 16 core_clk and 8 fabric_clk cycles for core_rst_n, and
 8 fabric_clk and 16 core_clk cycles for fabric_rst_n. The table gives what
 each step needs, with c = 1.176 ns and f = 2.5 ns. A reset of two fabric
-cycle covers every step, so the interface's figures leave a wide margin for
+cycles covers every step, so the interface's figures leave a wide margin for
 a reset source whose pulse is filtered or stretched.
 
 ============ ================================================ ===============
