@@ -162,7 +162,7 @@ Review findings
       write of sector 2 parked behind it, two probes of another line of the bank
       answered while they wait
 2     four sectors of an absent line back to back in every bank, exactly four      ``review_same_line``,
-      ReadShared; write miss then read of the same sector from one port           ``review_write_then_read``
+      ReadShared; write miss then read of the same sector from one port            ``review_write_then_read``
 3     fills stalled with all eight merge entries of bank 3 held, a read hit to     ``review_merge_entries``
       bank 3, then write misses in all banks
 4     six misses to one set back to back, from one port and from four ports,       ``review_one_set``
