@@ -2,7 +2,7 @@
 
 module l2s_bank_tb;
 
-  localparam int TXN_DEPTH = 16;
+  parameter int TXN_DEPTH = 16;
   localparam logic [1:0] BANK = 2'd1;
   localparam int TIMEOUT = 200000;
 

@@ -6,11 +6,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/bank/sim}
 tests=${TESTS:-"hit_latency throughput same_set_misses four_sectors write_then_read five_misses_slow partial_writes full_table mreq_stall dirty_eviction wakeup wakeup_eviction replay_order evict_then_read slot_reuse invalid_victim probe_races random"}
 seeds=${SEEDS:-"1 2 3"}
+depth=${TXN_DEPTH:-16}
 
 mkdir -p "$build"
-echo "building in $build"
+echo "building in $build at TXN_DEPTH $depth"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module l2s_bank_tb -Mdir "$build" -o l2s_bank_tb \
+  --top-module l2s_bank_tb -GTXN_DEPTH="$depth" -Mdir "$build" -o l2s_bank_tb \
   "$root"/rtl/l2s_bank*.sv \
   "$root"/rtl/l2s_sram_256x128.sv "$root"/rtl/l2s_sram_64x256.sv "$root"/rtl/l2s_sram_64x64.sv \
   "$root"/rtl/l2s_clock_gate.sv \
