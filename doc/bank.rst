@@ -296,6 +296,12 @@ match against the B3 allocation or its eviction, no order behind an older
 parked request, a slot freed before its WriteBack is accepted, and a probe
 operation that does not wait for its slot to drain.
 
+At ``TXN_DEPTH`` 24 (``TXN_DEPTH=24 tests/bank/run.sh``) the 34 runs of seeds 1
+and 2 pass. At ``TXN_DEPTH`` 8 every run passes but replay_order, which fails
+its own precondition: it needs the merge entries to run out while the table
+has room, and at depth 8 the table holds no more entries than the bank has
+merge entries.
+
 Two faults are not detected. Dropping the retry bit for a request parked in
 the cycle of a release changes nothing, because the release reaches the
 replay buffer a cycle late and finds that request already parked. Letting a
