@@ -243,22 +243,23 @@ unmapped addresses, other transfer sizes            ``limit_count_enable``,
 Results
 -------
 
-``tests/run_bench.sh`` on the RTL of commit ec29a28, in Verilator 5.046:
+``tests/run_bench.sh`` on the RTL of commit 01b00b0, in Verilator 5.046:
 
 =================== ======= ========== =====================================================
 run                 result  wall time  first failure
 =================== ======= ========== =====================================================
-workload            pass    1.1 s
-reset               pass    1.6 s
-review              fail    0.6 s      cycle 1231: a read hit of port 3 to bank 3 is not
+workload            pass    0.6 s
+reset               pass    0.8 s
+review              fail    0.1 s      cycle 1231: a read hit of port 3 to bank 3 is not
                                        accepted while port 3's own two read misses in bank
                                        3 wait for fills
 races               pass    0.6 s
-limits              fail    0.4 s      cycle 6296: STATUS reads 3 and REQS 0x128 during a
-                                       long core reset (expected 0)
-stress seed 1 to 4  pass    0.9 to
-                            1.1 s
+limits              pass    0.6 s
+stress seed 1 to 4  pass    0.7 to
+                            1.4 s
 =================== ======= ========== =====================================================
+
+The whole list takes 32 s with the build, of which the build takes 30 s.
 
 The workload run printed these figures:
 
@@ -271,8 +272,7 @@ figure                              measured target     note
 ``partial_write_sectors_per_cycle`` 2.000    2.0
 =================================== ======== ========== ============================
 
-In the four-state simulator every run gives the same result, except that
-``limits`` passes: there STATUS and REQS read 0 during the long core reset. Under
+The four-state simulator gives the same results. Under
 ``+verilator+rand+reset+2`` every run stops in the first core cycle, before
 any check of the bench, on an immediate assertion inside the bank
 (``l2s_bank_channel`` or ``l2s_bank_resources``, depending on the seed) that
