@@ -218,8 +218,11 @@ the bytes of a pending write are kept, and then installs the sector. A fill
 without data (allowed only for an Upgrade) installs the stored write bytes
 over the sector that the bank holds. A fill whose entry has no pending
 request for that sector is dropped and its credit returned, with no other
-effect. The home agent must send an Upgrade's grant with data whenever it has
-invalidated the slice's copy of that sector since the slice sent the Upgrade.
+effect. The home agent must send an Upgrade's grant with data whenever its
+directory no longer lists the slice as holding that sector when it serves the
+Upgrade. This covers an invalidating probe whose answer reached the home agent
+before the Upgrade, because the slice treats the Upgrade as pending from the
+cycle it decides to send it.
 
 A probe names a line and a set of sectors. For each probed sector, the state
 changes as follows, and a sector in M or O sends its data.
@@ -234,7 +237,8 @@ S          S                    I
 I          I                    I
 ========== ==================== ====================
 
-The slice answers every probe with one mem_prs message. Each data sector goes
+The slice answers every probe with one mem_prs message. Its state field
+reads 0 for sectors outside the probe's mask. Each data sector goes
 out on mem_wb in slot ``mem_prs_slot + s``. mem_prs and its mem_wb beats can
 arrive at the home agent in either order. A probe meets pending transactions
 of its own sector as follows.
@@ -253,7 +257,9 @@ them. The home agent must therefore treat a probe as following every fill
 that it sent before. A WriteBack on mem_req and its mem_wb beat can arrive in
 either order, and a later request of the slice for the same line can arrive
 before the beat: the home agent must join them by slot before it serves that
-request.
+request. A slot carries one WriteBack and one beat at a time, and the slice
+uses the slot again only after both have left, so joining them in order per
+slot is exact.
 
 Registers
 ---------
