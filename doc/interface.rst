@@ -158,13 +158,17 @@ ahb_hrdata      out 32    read data
 =============== === ===== ====================================================
 
 Every transfer completes with zero wait states and OKAY. ``ahb_hreadyout``
-is low only while ``fabric_rst_n`` is low. A transfer of another size is
+is low while ``fabric_rst_n`` is low and until the register side has left
+reset (see Resets). A transfer of another size is
 treated as a 32-bit transfer to the word that contains its address.
 
 Client requests
 ---------------
 
-Requests that name different sectors never affect each other's data. The
+Requests that name different sectors never affect each other's data. A
+request that hits is never held behind misses of its port or bank that wait
+for the memory side, as long as fewer than four requests of its bank are
+waiting inside the bank. The
 outcomes where requests meet are as follows.
 
 ============================================ ==================================
@@ -253,7 +257,8 @@ or its data not yet on mem_wb         data; the data arrives with the WriteBack
 ===================================== ==========================================
 
 Fills and probes reach each bank in the order in which the home agent sent
-them. The home agent must therefore treat a probe as following every fill
+them, and a fill and a probe that arrive in the same cycle are taken fill
+first. The home agent must therefore treat a probe as following every fill
 that it sent before. A WriteBack on mem_req and its mem_wb beat can arrive in
 either order, and a later request of the slice for the same line can arrive
 before the beat: the home agent must join them by slot before it serves that
@@ -274,7 +279,8 @@ offset  name      access reset        content
 ======= ========= ====== ============ ==========================================
 0x000   ID        RO     0x4C325301   identification
 0x004   CTRL      RW     0x00000001   [0] count enable
-0x008   STATUS    RO     0            [0] mem_active, [1] client ports ready
+0x008   STATUS    RO     0            [0] mem_active, [1] all four
+                                      upP_req_ready high
 0x00C   ERROR     W1C    0            [0] illegal opcode seen on any port
 0x010   REQS      RO     0            transfers on upP_req, all four ports
 0x014   HITS      RO     0            client requests answered without a
@@ -314,9 +320,11 @@ transaction with the slice and hold its credit counts at their initial
 values. Macro contents are not reset, and every line reads as absent after
 the clearing.
 
-While fabric_rst_n is low, ``ahb_hreadyout`` is low. After the release, the
-first transfer can start in the next fabric_clk cycle, and the register
-reads show the core's current counters within the snapshot age given above.
+While fabric_rst_n is low, ``ahb_hreadyout`` is low, from the assertion on.
+It rises within 5 fabric_clk cycles of the release, and a transfer can start
+in the cycle after it has risen. The register reads then show the core's
+current counters within the snapshot age given above. During a core reset,
+and until ``mem_active`` rises, the counters, ERROR and STATUS read 0.
 Both resets may be asserted in any order and overlap.
 
 Bank partition ports
