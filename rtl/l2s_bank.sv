@@ -756,6 +756,23 @@ module l2s_bank #(
 
   assign macro_rdata = b4_way[1] ? {channel_rdata[3], channel_rdata[1]} : {channel_rdata[2], channel_rdata[0]};
 
+`ifndef SYNTHESIS
+  // Judge only cycles after a reset. A random start state can hold rst_n
+  // high before the reset has reached the flops, so rst_n alone is no guard.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // Check that B0 left the channel free behind a merge
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && b4_valid && b4_merge)
+      assert (!(b3_access && b3_way[1] == b4_way[1]));
+  end
+`endif
+
   // Queue the responses and buffer beats
   logic         rsp_in_valid;
   logic [255:0] rsp_in_data;

@@ -54,12 +54,6 @@ module l2s_bank_channel (
     end
   end
 
-  // Check that B0 left B3 empty behind a merge
-  always_ff @(posedge clk) begin
-    if (merge_b4)
-      assert (!access_b3);
-  end
-
   for (genvar m = 0; m < 2; m++) begin : g_macro
     l2s_sram_256x128 u_sram (
       .clk   (clk),

@@ -95,10 +95,21 @@ module l2s_bank_output_queue #(
     out_data <= bypass ? in_data : entry_data[head_index];
   end
 
+`ifndef SYNTHESIS
+  // Judge only cycles after a reset. A random start state can hold rst_n
+  // high before the reset has reached the flops, so rst_n alone is no guard.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that reservations keep the queue from overflowing
   always_ff @(posedge clk) begin
-    if (rst_n && push)
+    if (reset_seen && rst_n && push)
       assert (!entry_valid[tail_index]);
   end
+`endif
 
 endmodule

@@ -165,10 +165,21 @@ module l2s_bank_replay (
   assign candidate_valid = |eligible;
   assign {candidate_port, candidate_id, candidate_write, candidate_line, candidate_sector, candidate_data, candidate_mask} = entry_payload[candidate_index];
 
+`ifndef SYNTHESIS
+  // Judge only cycles after a reset. A random start state can hold rst_n
+  // high before the reset has reached the flops, so rst_n alone is no guard.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that a new park always finds room
   always_ff @(posedge clk) begin
-    if (rst_n && park_valid && park_new)
+    if (reset_seen && rst_n && park_valid && park_new)
       assert (!entry_valid[new_index]);
   end
+`endif
 
 endmodule

@@ -130,14 +130,25 @@ module l2s_bank_resources #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge only cycles after a reset. A random start state can hold rst_n
+  // high before the reset has reached the flops, so rst_n alone is no guard.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the allocation invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (merge_alloc_valid)
         assert (merge_free[merge_alloc_index]);
       if (slot_take)
         assert (slot_any);
     end
   end
+`endif
 
 endmodule

@@ -421,10 +421,21 @@ module l2s_bank_table #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge only cycles after a reset. A random start state can hold rst_n
+  // high before the reset has reached the flops, so rst_n alone is no guard.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check that fills name live entries
   always_ff @(posedge clk) begin
-    if (rst_n && end_valid)
+    if (reset_seen && rst_n && end_valid)
       assert (entry_valid[INDEX_BITS'(end_index)] && entry_kind[INDEX_BITS'(end_index)] != KIND_EVICTION);
   end
+`endif
 
 endmodule
