@@ -23,7 +23,9 @@ module l2s_reset_sync (
     settle <= {settle[0], meta[1]};
   end
 
-  assign rst_n_async = meta[1];
+  // Take the pin into the early output too. Simulation clears the stages only
+  // on an edge, and a reset that is low from power-up gives none.
+  assign rst_n_async = meta[1] & rst_n_in;
   assign rst_n_sync  = settle[1];
 
 endmodule

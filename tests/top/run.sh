@@ -2,7 +2,7 @@
 # Build and run the slice top development bench in Verilator
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/top/dev"
+out="${BUILD_DIR:-$root/build/top/dev}"
 rtl="${RTL_DIR:-$root/rtl}"
 mkdir -p "$out"
 echo "building the development bench in $out"
