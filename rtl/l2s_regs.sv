@@ -6,7 +6,6 @@ module l2s_regs #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   rst_n_async,
-  input  logic                   ahb_reset_n,
 
   // AHB-Lite pins
   input  logic                   ahb_hsel,
@@ -37,19 +36,18 @@ module l2s_regs #(
 
   localparam logic [31:0] IDENTIFICATION = 32'h4C32_5301;
 
-  // Address phase; a capture wins over the reset, so that a transfer
-  // sampled in the first cycle after the release is kept
+  // Capture the address phase
   logic       selected;
   logic       writing;
   logic [9:0] word;
 
   always_ff @(posedge clk) begin
-    if (ahb_hready) begin
+    if (!rst_n) begin
+      selected <= 1'b0;
+    end else if (ahb_hready) begin
       selected <= ahb_hsel & ahb_htrans[1];
       writing  <= ahb_hwrite;
       word     <= ahb_haddr[11:2];
-    end else if (!rst_n) begin
-      selected <= 1'b0;
     end
   end
 
@@ -60,19 +58,18 @@ module l2s_regs #(
   assign write_now   = selected & writing & ahb_hready;
   assign clear_write = ahb_hwdata[ERROR_FLAGS-1:0] & {ERROR_FLAGS{write_now && word == 10'h003}};
 
-  // CTRL and the collected clears take the early reset and let a write win.
-  // The interface allows a transfer in the first cycle after fabric_rst_n
-  // rises, and rst_n_sync stays low until two edges after that write.
+  // Write CTRL
   always_ff @(posedge clk) begin
-    if (write_now && word == 10'h001)
-      count_enable <= ahb_hwdata[0];
-    else if (!rst_n_async)
+    if (!rst_n)
       count_enable <= 1'b1;
+    else if (write_now && word == 10'h001)
+      count_enable <= ahb_hwdata[0];
   end
 
+  // Collect ERROR clears
   always_ff @(posedge clk) begin
-    if (!rst_n_async)
-      clear_pending <= clear_write;
+    if (!rst_n)
+      clear_pending <= '0;
     else
       clear_pending <= (clear_pending & ~{ERROR_FLAGS{clear_taken}}) | clear_write;
   end
@@ -96,8 +93,8 @@ module l2s_regs #(
     end
   end
 
-  // Ready is low exactly while fabric_rst_n is low
-  assign ahb_hreadyout = ahb_reset_n;
+  // Hold ready low from the assertion until the synchronized reset releases
+  assign ahb_hreadyout = rst_n_async & rst_n;
   assign ahb_hresp     = 1'b0;
 
 endmodule

@@ -10,6 +10,7 @@ module l2s_status_sync #(
   input  logic                   core_clk,
   input  logic                   core_rst_n,
   input  logic [WIDTH-1:0]       core_status,
+  input  logic                   core_active,
   output logic                   core_count_enable,
   output logic                   core_clear,
   output logic [ERROR_FLAGS-1:0] core_clear_mask,
@@ -114,24 +115,30 @@ module l2s_status_sync #(
     end
   end
 
-  // See a core reset on the fabric side
-  logic core_running;
+  // Follow mem_active on the fabric side like a reset. It falls at the core
+  // reset's assertion, so the snapshot reads 0 from then on without waiting
+  // for a fabric edge, and until mem_active has risen and been synchronized.
+  logic active_async;
+  logic active_sync;
+  logic [WIDTH-1:0] copy;
 
-  l2s_sync #(.WIDTH(1)) u_running_sync (
-    .clk   (fabric_clk),
-    .rst_n (fabric_rst_n),
-    .d     (core_rst_n),
-    .q     (core_running)
+  l2s_reset_sync u_active_sync (
+    .clk         (fabric_clk),
+    .rst_n_in    (core_active),
+    .rst_n_async (active_async),
+    .rst_n_sync  (active_sync)
   );
 
-  // Copy the stable holding register, and read zero while the core is in reset
+  // Copy the stable holding register
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n)
-      fabric_status <= '0;
-    else if (!core_running)
-      fabric_status <= '0;
+      copy <= '0;
+    else if (!active_sync)
+      copy <= '0;
     else if (take)
-      fabric_status <= holding;
+      copy <= holding;
   end
+
+  assign fabric_status = copy & {WIDTH{active_async & active_sync}};
 
 endmodule
