@@ -8,8 +8,24 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $design
 read_constraints
 
-# Size the core in whole rows and sites, as the specification derives it
-initialize_floorplan -rows [setting floorplan core_rows] -sites [setting floorplan core_sites] -core_space [setting floorplan core_margin_um] -site asap7sc7p5t
+if {[dict exists $settings floorplan core_sites]} {
+  # Size the core in whole rows and sites, as the specification derives it
+  set sites [setting floorplan core_sites]
+  set rows [setting floorplan core_rows]
+} else {
+  # Size the top around its blocks: two columns apart by the least gap that puts the east
+  # column on the 0.432 um grid shared by sites and M5 tracks, two rows around the spine
+  set block [[ord::get_db] findMaster [setting floorplan block_master]]
+  set block_width [expr {[$block getWidth] / 1000.0}]
+  set block_height [expr {[$block getHeight] / 1000.0}]
+  set margin [setting floorplan core_margin_um]
+  set east [expr {0.432 * ceil(($margin + $block_width + [setting floorplan block_gap_min_um]) / 0.432 - 1e-6)}]
+  set sites [expr {round(($east - $margin + $block_width) / 0.054)}]
+  set height [expr {[setting floorplan south_strip_um] + 2 * $block_height + [setting floorplan spine_um] + [setting floorplan north_strip_um]}]
+  set rows [expr {round($height / 0.27)}]
+  puts [format "blocks %.3f x %.3f um, east column at %.3f um, gap %.3f um" $block_width $block_height $east [expr {$east - $margin - $block_width}]]
+}
+initialize_floorplan -rows $rows -sites $sites -core_space [setting floorplan core_margin_um] -site asap7sc7p5t
 
 # Add tracks of the routed layers only
 set track_layers [setting floorplan track_layers]

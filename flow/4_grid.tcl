@@ -18,21 +18,40 @@ dict for {layer strap} [setting grid straps] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width_um] -spacing [dict get $strap spacing_um] \
     -pitch [dict get $strap pitch_um] -offset [dict get $strap offset_um]
 }
+# Join each strap layer to the next; some cuts above M6 need a wider pitch than pdngen's own
 set stack [concat [setting grid rails] [dict keys [setting grid straps]]]
+set cut_pitch [expr {[dict exists $settings grid cut_pitch_um] ? [setting grid cut_pitch_um] : {}}]
 for {set k 1} {$k < [llength $stack]} {incr k} {
-  add_pdn_connect -grid core -layers [list [lindex $stack [expr {$k - 1}]] [lindex $stack $k]]
+  set upper [lindex $stack $k]
+  set spacing [expr {[dict exists $cut_pitch $upper] ? [list -cut_pitch [list [dict get $cut_pitch $upper] [dict get $cut_pitch $upper]]] : {}}]
+  add_pdn_connect -grid core -layers [list [lindex $stack [expr {$k - 1}]] $upper] {*}$spacing
 }
 
-# Join the macros' M4 supply bars to the straps above them
+# Join the macros' M4 supply bars to the straps above them, and blocks' pins to the straps over them
 set macro_cells {}
+set block_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isBlock]} {
-    lappend macro_cells [[$inst getMaster] getName]
+  if {![$inst isBlock]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[dict exists $settings floorplan block_master] && $master eq [setting floorplan block_master]} {
+    lappend block_cells $master
+  } else {
+    lappend macro_cells $master
   }
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] \
-  -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid macros -layers [setting grid macro_connect]
+if {[llength $macro_cells]} {
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] \
+    -halo [list $halo $halo $halo $halo]
+  add_pdn_connect -grid macros -layers [setting grid macro_connect]
+}
+if {[llength $block_cells]} {
+  set upper [lindex [setting grid block_connect] 1]
+  set spacing [expr {[dict exists $cut_pitch $upper] ? [list -cut_pitch [list [dict get $cut_pitch $upper] [dict get $cut_pitch $upper]]] : {}}]
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_cells]
+  add_pdn_connect -grid blocks -layers [setting grid block_connect] {*}$spacing
+}
 
 pdngen
 check_power_grid -net VDD

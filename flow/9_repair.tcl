@@ -12,6 +12,9 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 
+# Mend the slews and loads that the timing repair's moves left behind
+repair_design -case_ports
+
 detailed_placement
 improve_placement
 optimize_mirroring

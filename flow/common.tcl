@@ -44,10 +44,13 @@ proc read_libraries {} {
 }
 
 # Read the SDC and stop on any constraint that matches nothing
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FLOW_SDC)
+  }
   set log [report_file sdc_read.log]
   sta::redirect_file_begin $log
-  read_sdc $::env(FLOW_SDC)
+  read_sdc $sdc
   sta::redirect_file_end
   set stream [open $log]
   set unmatched [regexp -all -line {^.*(not found|does nothing).*$} [read $stream]]
@@ -58,6 +61,12 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
   # Estimate clock wires on M5, where the tree will run, not at the platform's mixed value
   set_wire_rc -clock -layer M5
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+  if {[dict exists $::settings floorplan layer_rc]} {
+    dict for {layer resistance} [setting floorplan layer_rc] {
+      set_layer_rc -layer $layer -resistance $resistance
+    }
+  }
   set_dont_use [setting place dont_use]
 }
 
@@ -68,7 +77,7 @@ proc connect_supplies {} {
 }
 
 # Open the layout of an earlier stage: its .odb if the router wrote one, else its DEF
-proc open_stage {name} {
+proc open_stage {name {sdc ""}} {
   if {[file exists $::stage_dir/$name.odb]} {
     read_db $::stage_dir/$name.odb
   } else {
@@ -76,7 +85,7 @@ proc open_stage {name} {
     read_def $::stage_dir/$name.def
   }
   read_libraries
-  read_constraints
+  read_constraints $sdc
 }
 
 proc save_stage {name} {

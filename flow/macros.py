@@ -91,14 +91,105 @@ def place_bank(block, config):
           f"at most {space['max_density_pct']}% full")
 
 
+def strip_members(block, strip):
+    """Registers named for the strip, and the unnamed logic that talks only to them and the strip's ports"""
+    members = {i.getName() for i in block.getInsts()
+               if not i.isBlock() and flow_settings.matches(i.getName().replace("\\", ""), strip["instances"])}
+    neighbours = {}
+    for inst in block.getInsts():
+        if inst.isBlock() or inst.getName() in members:
+            continue
+        others = set()
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            for bterm in net.getBTerms():
+                others.add(("port", bterm.getName()))
+            for other in net.getITerms():
+                if other.getInst().getName() != inst.getName():
+                    others.add(("inst", other.getInst().getName()))
+        neighbours[inst.getName()] = others
+    grown = True
+    while grown:
+        grown = False
+        for name, others in neighbours.items():
+            if name in members:
+                continue
+            if others and all(flow_settings.matches(n, strip["ports"]) if kind == "port" else n in members
+                              for kind, n in others):
+                members.add(name)
+                grown = True
+    return [block.findInst(name) for name in sorted(members)]
+
+
+def place_slice(block, config):
+    core = block.getCoreArea()
+    halo = design_db.um(block, config["halo_um"])
+    floorplan = flow_settings.load()["floorplan"]
+
+    # Stand the banks in two columns at the core's west and east edges, around the spine
+    banks = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == floorplan["block_master"]}
+    if sorted(banks) != sorted(config["banks"]):
+        design_db.fail(f"expected banks {sorted(config['banks'])}, found {sorted(banks)}")
+    height = next(iter(banks.values())).getMaster().getHeight()
+    width = next(iter(banks.values())).getMaster().getWidth()
+    south = core.yMin() + design_db.um(block, floorplan["south_strip_um"])
+    north = core.yMax() - design_db.um(block, floorplan["north_strip_um"]) - height
+    spine = (south + height, north)
+    for name, corner in config["banks"].items():
+        row, column = corner.split()
+        x = core.xMin() if column == "west" else core.xMax() - width
+        # Mirror the south banks about x, so every bank's pin edge faces the spine
+        if row == "north":
+            place(banks[name], x, north, "R0", halo)
+        else:
+            place(banks[name], x, south, "MX", halo)
+    print(f"spine from {spine[0] / 1000:.3f} to {spine[1] / 1000:.3f} um, "
+          f"gap between columns {(core.dx() - 2 * width) / 1000:.3f} um")
+
+    # Put each buffer's macros at its end of the spine, as two pairs facing shared pin channels
+    y = spine[0] + design_db.um(block, config["buffer_y_in_spine_um"])
+    centre = (core.xMin() + core.xMax()) / 2
+    for buffer in config["buffers"]:
+        macros = sorted((i for i in block.getInsts()
+                         if i.isBlock() and flow_settings.matches(i.getName().replace("\\", ""), [buffer["pattern"]])),
+                        key=lambda i: i.getName())
+        if len(macros) != len(buffer["offsets_um"]):
+            design_db.fail(f"{buffer['name']} buffer: {len(macros)} macros for {len(buffer['offsets_um'])} places")
+        macro_width = macros[0].getMaster().getWidth()
+        if buffer["end"] == "west":
+            places = [core.xMin() + design_db.um(block, offset) for offset in buffer["offsets_um"]]
+        else:
+            places = sorted(core.xMax() - design_db.um(block, offset) - macro_width for offset in buffer["offsets_um"])
+        for k, (inst, x) in enumerate(zip(macros, places)):
+            place(inst, x, y, "MY" if k % 2 == 0 else "R0", halo)
+            if inst.getBBox().xMin() <= centre <= inst.getBBox().xMax():
+                design_db.fail(f"{inst.getName()} lies on the central cut")
+
+    # Hold the port registers in the strips along their pin edges, so that their wires cross the
+    # banks straight on M7 rather than from wherever the placer pulls them in the spine
+    for strip in config["strips"]:
+        depth = design_db.um(block, strip["depth_um"])
+        y1, y2 = (core.yMin(), core.yMin() + depth) if strip["edge"] == "south" else (core.yMax() - depth, core.yMax())
+        region = odb.dbRegion_create(block, strip["name"])
+        odb.dbBox_create(region, core.xMin(), y1, core.xMax(), y2)
+        region.setRegionType("EXCLUSIVE")
+        group = odb.dbGroup_create(region, strip["name"])
+        members = strip_members(block, strip)
+        for inst in members:
+            group.addInst(inst)
+        print(f"{strip['name']}: {len(members)} instances held in ({core.xMin() / 1000:.3f}, {y1 / 1000:.3f}) "
+              f"to ({core.xMax() / 1000:.3f}, {y2 / 1000:.3f})")
+
+
 def main():
     config = flow_settings.load()
     tech, design, block = design_db.open_def(design_db.stage_path("1_floorplan.def"))
     if config["design"] == "l2s_bank":
         place_bank(block, config["macros"])
     else:
-        import slice_macros
-        slice_macros.place_slice(block, config["macros"])
+        place_slice(block, config["macros"])
     unplaced = [i.getName() for i in block.getInsts() if i.isBlock() and not i.isPlaced()]
     if unplaced:
         design_db.fail(f"macros left unplaced: {unplaced}")

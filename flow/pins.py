@@ -121,13 +121,14 @@ def main():
     for edge, sections in by_edge.items():
         layer = tech.getDB().getTech().findLayer(pins["layers"][edge])
         tracks = edge_tracks(block, layer, edge)
+        edge_stride = pins.get("edge_pitch_tracks", {}).get(edge, stride)
         wanted = [(len(members), near_centre(block, section["near"], edge)) for section, members in sections]
-        starts = fit_sections(wanted, tracks, stride)
+        starts = fit_sections(wanted, tracks, edge_stride)
         for (section, members), start in zip(sections, starts):
             for k, bterm in enumerate(members):
-                add_pin(block, bterm, layer, edge, tracks[start + k * stride])
+                add_pin(block, bterm, layer, edge, tracks[start + k * edge_stride])
             first = tracks[start] / 1000
-            last = tracks[start + (len(members) - 1) * stride] / 1000
+            last = tracks[start + (len(members) - 1) * edge_stride] / 1000
             print(f"{edge:5s} {layer.getName()} {section['name']:12s} {len(members):5d} pins from {first:8.3f} to {last:8.3f} um")
 
     design_db.save_def(design, design_db.stage_path("3_pins.def"))

@@ -39,6 +39,9 @@ STAGE_9_repair_OUT := 9_repair.odb 9_repair.def 9_repair.v
 STAGE_10_report_AFTER := 9_repair
 STAGE_10_report := flow/10_report.tcl
 STAGE_10_report_OUT := reports/placed_summary.json
+STAGE_11_abstract_AFTER := 9_repair
+STAGE_11_abstract := flow/11_abstract.tcl
+STAGE_11_abstract_OUT := l2s_bank.lef l2s_bank.lib
 
 # Run one stage of one level; the stage decides from its inputs' hashes whether to run
 # $(1) level prefix, $(2) stage, $(3) previous stage or empty
@@ -56,7 +59,7 @@ $(1)-$(2): $(if $(3),$(1)-$(3))
 endef
 
 define flow_level
-$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(1),$(stage),$(STAGE_$(stage)_AFTER))))
+$(foreach stage,$(2),$(eval $(call flow_stage,$(1),$(stage),$(STAGE_$(stage)_AFTER))))
 endef
 
 # Bank partition
@@ -64,19 +67,20 @@ bank_DIR ?= build/l2s_bank/pnr
 bank_SETTINGS := flow/l2s_bank.json
 bank_NETLIST ?= build/l2s_bank/synth/synth.v
 bank_SDC ?= constraints/l2s_bank_func.sdc
-bank_SDC_FILES := $(bank_SDC) constraints/l2s_bank.sdc
-$(eval $(call flow_level,bank))
+bank_SDC_FILES = $(bank_SDC) $(dir $(bank_SDC))l2s_bank.sdc $(dir $(bank_SDC))l2s_bank_views.sdc
+$(eval $(call flow_level,bank,$(FLOW_STAGES) 11_abstract))
 
 .PHONY: place-bank
-place-bank: bank-10_report
+place-bank: bank-10_report bank-11_abstract
 	@cat $(bank_DIR)/reports/placed_summary.json
 
-# Floorplan and scan targets of the placed bank
+# Floorplan and scan targets of each placed level
 CHECK_FLOORPLAN := $(OPENROAD_PYTHON) scripts/check_floorplan.py
 
-.PHONY: check-floorplan-bank
-check-floorplan-bank: bank-9_repair
-	@$(CHECK_FLOORPLAN) --settings $(bank_SETTINGS) --def $(bank_DIR)/9_repair.def 2>&1 | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
+.PHONY: check-floorplan-bank check-floorplan-slice
+check-floorplan-bank check-floorplan-slice: check-floorplan-%: %-9_repair
+	@FLOW_EXTRA_LEFS="$($*_EXTRA_LEFS)" $(CHECK_FLOORPLAN) --settings $($*_SETTINGS) --def $($*_DIR)/9_repair.def 2>&1 \
+	  | grep -v '^\[INFO' ; exit $${PIPESTATUS[0]}
 
 # The check must fail on a deliberately bad floorplan, naming each planted fault
 FLOORPLAN_CASE := tests/cases/check_floorplan
@@ -91,10 +95,25 @@ test-check-floorplan:
 	  else echo "missed: $$expected"; missing=1; fi; \
 	done < $(FLOORPLAN_CASE)/expected.txt; exit $$missing
 
-# Picture of the placed bank
-.PHONY: picture-bank
-picture-bank: bank-9_repair
-	@mkdir -p $(bank_DIR)/pictures
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(bank_DIR)/9_repair.def PICTURE_PNG=$(bank_DIR)/pictures/9_repair.png \
-	  openroad -gui -no_splash -exit flow/picture.tcl > $(bank_DIR)/logs/picture.log 2>&1
-	@echo "wrote $(bank_DIR)/pictures/9_repair.png"
+# Picture of each placed level
+.PHONY: picture-bank picture-slice
+picture-bank picture-slice: picture-%: %-9_repair
+	@mkdir -p $($*_DIR)/pictures
+	@QT_QPA_PLATFORM=offscreen FLOW_EXTRA_LEFS="$($*_EXTRA_LEFS)" PICTURE_DEF=$($*_DIR)/9_repair.def \
+	  PICTURE_PNG=$($*_DIR)/pictures/9_repair.png openroad -gui -no_splash -exit flow/picture.tcl > $($*_DIR)/logs/picture.log 2>&1
+	@echo "wrote $($*_DIR)/pictures/9_repair.png"
+
+# Top, placed on the abstract of the placed bank
+slice_DIR ?= build/l2s_slice/pnr
+slice_SETTINGS := flow/l2s_slice.json
+slice_NETLIST ?= build/l2s_slice/synth/synth.v
+slice_SDC ?= constraints/l2s_slice_func.sdc
+slice_SDC_FILES = $(slice_SDC) $(dir $(slice_SDC))l2s_slice.sdc
+slice_EXTRA_LEFS := $(bank_DIR)/l2s_bank.lef
+slice_EXTRA_LIBS := $(bank_DIR)/l2s_bank.lib
+$(eval $(call flow_level,slice,$(FLOW_STAGES)))
+slice-1_floorplan: bank-11_abstract
+
+.PHONY: place-slice
+place-slice: slice-10_report
+	@cat $(slice_DIR)/reports/placed_summary.json

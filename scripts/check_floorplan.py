@@ -16,6 +16,7 @@ TARGETS = {
         "aspect": (1.3, 1.7),
         "top_layer": "M6",
         "supply_pin_layer": "M6",
+        "supply_top_layer": "M6",
         "pin_edges": [("*", "south")],
         "max_chain": 700,
         "chains": 16,
@@ -23,10 +24,12 @@ TARGETS = {
     },
     "l2s_slice": {
         "top_layer": "M7",
+        "supply_top_layer": "M9",
         "pin_edges": [("up*", "north"), ("mem_*", "south"), ("ahb_*", "west"), ("scan_*", "west"),
                       ("*_clk", "west"), ("*_rst_n", "west")],
         "max_chain": 700,
-        "chains": 96,
+        "chains": 32,
+        "block_chains": 64,
         "halo_um": 2.16,
         "bank_gap_um": 12.0,
     },
@@ -136,6 +139,8 @@ def check_macros(block, config, target, findings):
 
     if config["design"] == "l2s_bank":
         check_bank_macros(block, config["macros"], findings)
+    else:
+        check_slice_macros(block, config, target, findings)
 
 
 def check_bank_macros(block, config, findings):
@@ -165,6 +170,43 @@ def check_bank_macros(block, config, findings):
                        "tag and state pin edges face each other across the B2 logic")
         findings.check(max(tags[0].getBBox().yMax(), states[0].getBBox().yMax()) < min(i.getBBox().yMin() for i in data),
                        "tag and state macros in the logic band below the data row")
+
+
+def check_slice_macros(block, config, target, findings):
+    # Banks 2x2 around the spine, the south pair mirrored so every pin edge faces it
+    banks = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == config["floorplan"]["block_master"]}
+    findings.check(len(banks) == 4, "four banks", str(len(banks)))
+    if len(banks) != 4:
+        return
+    boxes = {name: inst.getBBox() for name, inst in banks.items()}
+    for name, corner in config["macros"]["banks"].items():
+        row, column = corner.split()
+        orient = banks[name].getOrient()
+        findings.check(orient == ("R0" if row == "north" else "MX"), f"{name} in the {corner} faces the spine", orient)
+    north = [boxes[n] for n, c in config["macros"]["banks"].items() if c.startswith("north")]
+    south = [boxes[n] for n, c in config["macros"]["banks"].items() if c.startswith("south")]
+    spine_low = max(b.yMax() for b in south)
+    spine_high = min(b.yMin() for b in north)
+    findings.check(spine_high > spine_low, "spine between the bank rows",
+                   f"{spine_low / 1000:.3f} to {spine_high / 1000:.3f} um")
+    for pair in (north, south):
+        west, east = sorted(pair, key=lambda b: b.xMin())
+        gap = (east.xMin() - west.xMax()) / 1000
+        findings.check(0 <= gap <= target["bank_gap_um"], "gap between west and east bank",
+                       f"{gap:.3f} um, at most {target['bank_gap_um']}")
+
+    # Buffer macros in the spine, at its ends and clear of the central cut
+    centre = sum((b.xMin() + b.xMax()) / 2 for b in boxes.values()) / 4
+    for buffer in config["macros"]["buffers"]:
+        macros = [i for i in block.getInsts()
+                  if i.isBlock() and flow_settings.matches(i.getName().replace("\\", ""), [buffer["pattern"]])]
+        on_cut = [i.getName() for i in macros if i.getBBox().xMin() <= centre <= i.getBBox().xMax()]
+        inside = all(spine_low <= i.getBBox().yMin() and i.getBBox().yMax() <= spine_high for i in macros)
+        west_end = all(i.getBBox().xMax() < centre for i in macros)
+        east_end = all(i.getBBox().xMin() > centre for i in macros)
+        at_end = west_end if buffer["end"] == "west" else east_end
+        findings.check(macros and not on_cut and inside and at_end,
+                       f"{buffer['name']} buffer macros in the spine at its {buffer['end']} end", f"{len(macros)} macros")
 
 
 def check_pins(block, config, target, findings):
@@ -200,9 +242,9 @@ def check_pins(block, config, target, findings):
         for swire in net.getSWires():
             for box in swire.getWires():
                 layer = box.getTechLayer() if not box.isVia() else None
-                if layer is not None and layer_index(layer.getName()) > top:
+                if layer is not None and layer_index(layer.getName()) > layer_index(target["supply_top_layer"]):
                     above.add(layer.getName())
-    findings.check(not above, f"supply wires at or below {target['top_layer']}", ", ".join(sorted(above)))
+    findings.check(not above, f"supply wires at or below {target['supply_top_layer']}", ", ".join(sorted(above)))
 
 
 def scan_reach(net, depth=8):
@@ -223,6 +265,37 @@ def scan_reach(net, depth=8):
                 loads += more_loads
                 ports |= more_ports
     return loads, ports
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
+
+
+def ends_of(net, depth=8):
+    """Loads of a net, looking through buffers"""
+    found = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        output = next((t.getNet() for t in inst.getITerms() if t.isOutputSignal()), None)
+        if depth and is_buffer(inst) and output is not None:
+            found += ends_of(output, depth - 1)
+        else:
+            found.append(iterm)
+    return found
+
+
+def drivers_of(net, depth=8):
+    """Driver of a net, looking back through buffers"""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            source = inst.findITerm("A")
+            if depth and is_buffer(inst) and source is not None and source.getNet() is not None:
+                return drivers_of(source.getNet(), depth - 1)
+            return [iterm]
+    return []
 
 
 def check_chains(block, config, target, findings):
@@ -261,6 +334,20 @@ def check_chains(block, config, target, findings):
                 findings.check(not flow_settings.matches(chain[-1].getName(), scan["sync_first_stage"]),
                                f"chain {bit} does not end on a synchronizer's first stage", chain[-1].getName())
     findings.check(chains == target["chains"], "chain count", f"{chains}, target {target['chains']}")
+
+    # The blocks' chains pass through: scan_in[k] reaches a block's scan input, and scan_out[k] a block's output
+    passing = 0
+    for bit in range(target.get("block_chains", 0)):
+        port_in = block.findBTerm(f"scan_in[{bit}]")
+        port_out = block.findBTerm(f"scan_out[{bit}]")
+        into = port_in is not None and port_in.getNet() is not None and any(
+            t.getInst().isBlock() and t.getMTerm().getName().startswith("scan_in") for t in ends_of(port_in.getNet()))
+        out_of = port_out is not None and port_out.getNet() is not None and any(
+            t.getInst().isBlock() and t.getMTerm().getName().startswith("scan_out") for t in drivers_of(port_out.getNet()))
+        passing += into and out_of
+    if "block_chains" in target:
+        findings.check(passing == target["block_chains"], "block chains pass through the top",
+                       f"{passing} of {target['block_chains']}")
     loose = sorted(set(flops) - seen)
     findings.check(not loose, "every scan flop on a chain", f"{len(loose)} left, first {loose[:3]}" if loose else "")
 
