@@ -116,9 +116,11 @@ bit for its sector, it is dropped and its credit is given back. Otherwise it
 is written under the complement of the stored mask (a fill without data
 writes nothing) and queued for its bank. The buffer has one write port. A
 fill with data takes it, and a merge write waits in its register, so fills
-never wait. While a bank's merge write waits, that bank's ``mreq_`` is held,
-so a ReadUnique or Upgrade never leaves before its mask and data are in the
-buffer.
+never wait. While a merge write waits, the memory-side port gives back no
+fill credits, so the home agent runs out of them within eight fills and the
+merge write takes the first cycle without a fill. While a bank's merge write
+waits, that bank's ``mreq_`` is held, so a ReadUnique or Upgrade never leaves
+before its mask and data are in the buffer.
 
 Each bank has an ordered queue of 12 entries (8 fill and 4 probe credits) of
 fills and probes, so a probe can never overtake an older fill of its bank. A
@@ -319,7 +321,7 @@ Rates and limits
 ----------------
 
 A fill with data takes the buffer's write port in its cycle. A merge write
-waits only while fills with data arrive in consecutive cycles, which needs a
-fill every cycle from the home agent. The writeback buffer drains one beat a
+waits only while fills with data arrive in consecutive cycles, and at most
+for the eight fills that the home agent can send without a new credit. The writeback buffer drains one beat a
 cycle while ``mem_wb`` credits last. Fills reach each bank at most every
 second cycle, and the four banks together take one fill a cycle.

@@ -81,6 +81,7 @@ module l2s_mem_port (
   // Credits that the merge buffer gives back
   input  logic [4:0]   fill_return,
   input  logic [3:0]   probe_return,
+  input  logic         fill_credit_hold,
 
   // Writeback drain
   output logic         wb_credit_ok,
@@ -379,7 +380,10 @@ module l2s_mem_port (
 
   assign probe_valid = probe_valid_q & active;
 
-  // Give back fill and probe credits one pulse a cycle
+  // Give back fill and probe credits one pulse a cycle. Fill credits pause
+  // while a merge write waits for the buffer's write port, which fills with
+  // data take first: the home agent then runs out of fill credits within
+  // eight fills, and the merge write gets the first cycle without one.
   logic [3:0] fill_owed;
   logic [2:0] probe_owed;
   logic [2:0] fill_return_count;
@@ -396,6 +400,10 @@ module l2s_mem_port (
       probe_return_count = probe_return_count + {2'd0, probe_return[i]};
   end
 
+  logic       fill_credit_send;
+
+  assign fill_credit_send = (fill_owed != 4'd0) & ~fill_credit_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_owed      <= '0;
@@ -408,9 +416,9 @@ module l2s_mem_port (
       fill_credit_q  <= 1'b0;
       probe_credit_q <= 1'b0;
     end else begin
-      fill_owed      <= fill_owed + {1'b0, fill_return_count} - {3'd0, fill_owed != 4'd0};
+      fill_owed      <= fill_owed + {1'b0, fill_return_count} - {3'd0, fill_credit_send};
       probe_owed     <= probe_owed + probe_return_count - {2'd0, probe_owed != 3'd0};
-      fill_credit_q  <= (fill_owed != 4'd0);
+      fill_credit_q  <= fill_credit_send;
       probe_credit_q <= (probe_owed != 3'd0);
     end
   end

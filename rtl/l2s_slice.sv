@@ -714,6 +714,7 @@ module l2s_slice (
     .probe_id          (probe_id),
     .fill_return       (fill_return),
     .probe_return      (probe_return),
+    .fill_credit_hold  (merge_valid & ~merge_done),
     .wb_credit_ok      (wb_credit_ok),
     .wb_issue          (wb_issue),
     .wb_beat_valid     (wb_beat_valid),
