@@ -424,7 +424,9 @@ module l2s_bank_table #(
 `ifndef SYNTHESIS
   // Judge only cycles after a reset. A random start state can hold rst_n
   // high before the reset has reached the flops, so rst_n alone is no guard.
+  // verilator lint_off PROCASSINIT
   bit reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk) begin
     if (!rst_n)
