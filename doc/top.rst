@@ -226,8 +226,7 @@ fourth edge after the release. The banks get the core ``rst_n_sync`` as
 their ``core_rst_n``. ``rst_n_async``, which falls at once, forces low every
 core_clk output valid, ``upP_req_ready``, ``mem_active`` and the two credit
 outputs. The core logic behind them is reset two edges later, before any
-transfer could be accepted. The AHB-side registers described below are the
-only flops whose synchronous reset is not ``rst_n_sync``.
+transfer could be accepted.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -260,23 +259,18 @@ fabric_rst_n the request falls at fabric edge 3 and the core  over 4c - 2f
 ============ ================================================ ===============
 
 A core reset clears the counters, the ERROR flag and the core half of the
-status path. The fabric side sees the core's synchronized reset through its
-own synchronizer and reads every counter, ERROR and STATUS as 0 while it
-lasts, and the first round after the release brings the new values. A
+status path. The fabric side follows ``mem_active`` through its own reset
+synchronizer and gates the snapshot with it, so every counter, ERROR and
+STATUS reads 0 from the assertion until ``mem_active`` has risen, and the
+first round after that brings the new values. A
 fabric reset clears CTRL, the collected clears and the snapshot copy, which
 reads 0 until the first round after the release lands. The core keeps
 serving traffic and counting.
 
-``ahb_hreadyout`` follows fabric_rst_n, so it is low exactly while the reset
-is low, and a transfer can start in the next fabric_clk cycle. The fabric
-``rst_n_sync`` is then still low for up to four edges, which would lose a
-write in the second or third cycle. The AHB side therefore makes three
-exceptions. The address phase is captured whenever ``ahb_hready`` is high,
-even in reset. CTRL and the collected ERROR clears take their synchronous
-reset from the synchronizer's early output ``rst_n_async``, which is high
-from the second edge after the release, and a write wins over that reset.
-The path from fabric_rst_n to ``ahb_hreadyout`` has no flop and must be
-constrained as a reset path.
+``ahb_hreadyout`` is the fabric ``rst_n_async`` AND ``rst_n_sync``, so it
+falls at the assertion and rises at the fourth fabric edge after the release,
+within the five cycles that the interface allows. No transfer can start while
+the register flops are still in reset.
 
 Test and clocking
 -----------------
