@@ -1,10 +1,10 @@
 // Slice top-level testbench
 module l2s_slice_tb;
 
-  import l2s_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import l2s_tb_pkg::*;
 
   // Clocks and resets
   logic core_clk;
@@ -13,12 +13,22 @@ module l2s_slice_tb;
   logic fabric_rst_n;
   real core_period;
   real fabric_period;
+  real fabric_start;
   real reset_ns;
   string test_name;
   int seed;
   longint watchdog_cycles;
   longint max_age;
   bit fabric_released;
+  realtime fabric_release_time;
+
+  // Random traffic settings
+  bit traffic_on;
+  int traffic_percent;
+  int traffic_depth;
+  int write_percent;
+  int partial_percent;
+  int illegal_percent;
 
   // Upstream ports
   logic         req_valid [PORTS];
@@ -78,8 +88,8 @@ module l2s_slice_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
   logic         scan_en;
-  logic [63:0]  scan_in;
-  logic [63:0]  scan_out;
+  logic [95:0]  scan_in;
+  logic [95:0]  scan_out;
 
   assign ahb_hready = ahb_hreadyout;
   assign scan_en = 1'b0;
@@ -185,28 +195,28 @@ module l2s_slice_tb;
 
   // Bench agents
   l2s_tb_client #(.PORT(0)) u_client0 (
-    .clk(core_clk), .req_valid(req_valid[0]), .req_ready(req_ready[0]), .req_addr(req_addr[0]),
+    .clk(core_clk), .rst_n(core_rst_n), .req_valid(req_valid[0]), .req_ready(req_ready[0]), .req_addr(req_addr[0]),
     .req_opcode(req_opcode[0]), .req_id(req_id[0]), .req_data(req_data[0]), .req_mask(req_mask[0]),
     .rsp_valid(rsp_valid[0]), .rsp_ready(rsp_ready[0]), .rsp_opcode(rsp_opcode[0]), .rsp_id(rsp_id[0]),
     .rsp_data(rsp_data[0]));
   l2s_tb_client #(.PORT(1)) u_client1 (
-    .clk(core_clk), .req_valid(req_valid[1]), .req_ready(req_ready[1]), .req_addr(req_addr[1]),
+    .clk(core_clk), .rst_n(core_rst_n), .req_valid(req_valid[1]), .req_ready(req_ready[1]), .req_addr(req_addr[1]),
     .req_opcode(req_opcode[1]), .req_id(req_id[1]), .req_data(req_data[1]), .req_mask(req_mask[1]),
     .rsp_valid(rsp_valid[1]), .rsp_ready(rsp_ready[1]), .rsp_opcode(rsp_opcode[1]), .rsp_id(rsp_id[1]),
     .rsp_data(rsp_data[1]));
   l2s_tb_client #(.PORT(2)) u_client2 (
-    .clk(core_clk), .req_valid(req_valid[2]), .req_ready(req_ready[2]), .req_addr(req_addr[2]),
+    .clk(core_clk), .rst_n(core_rst_n), .req_valid(req_valid[2]), .req_ready(req_ready[2]), .req_addr(req_addr[2]),
     .req_opcode(req_opcode[2]), .req_id(req_id[2]), .req_data(req_data[2]), .req_mask(req_mask[2]),
     .rsp_valid(rsp_valid[2]), .rsp_ready(rsp_ready[2]), .rsp_opcode(rsp_opcode[2]), .rsp_id(rsp_id[2]),
     .rsp_data(rsp_data[2]));
   l2s_tb_client #(.PORT(3)) u_client3 (
-    .clk(core_clk), .req_valid(req_valid[3]), .req_ready(req_ready[3]), .req_addr(req_addr[3]),
+    .clk(core_clk), .rst_n(core_rst_n), .req_valid(req_valid[3]), .req_ready(req_ready[3]), .req_addr(req_addr[3]),
     .req_opcode(req_opcode[3]), .req_id(req_id[3]), .req_data(req_data[3]), .req_mask(req_mask[3]),
     .rsp_valid(rsp_valid[3]), .rsp_ready(rsp_ready[3]), .rsp_opcode(rsp_opcode[3]), .rsp_id(rsp_id[3]),
     .rsp_data(rsp_data[3]));
 
   l2s_tb_home u_home (
-    .clk(core_clk), .mem_active(mem_active),
+    .clk(core_clk), .rst_n(core_rst_n), .mem_active(mem_active),
     .mem_req_valid(mem_req_valid), .mem_req_credit(mem_req_credit), .mem_req_opcode(mem_req_opcode),
     .mem_req_addr(mem_req_addr), .mem_req_sector(mem_req_sector), .mem_req_buf(mem_req_buf),
     .mem_wb_valid(mem_wb_valid), .mem_wb_credit(mem_wb_credit), .mem_wb_slot(mem_wb_slot),
@@ -220,7 +230,7 @@ module l2s_slice_tb;
     .mem_prs_state(mem_prs_state), .mem_prs_data(mem_prs_data), .mem_prs_slot(mem_prs_slot));
 
   l2s_tb_ahb u_ahb (
-    .clk(fabric_clk), .hsel(ahb_hsel), .haddr(ahb_haddr), .htrans(ahb_htrans),
+    .clk(fabric_clk), .mem_active(mem_active), .hsel(ahb_hsel), .haddr(ahb_haddr), .htrans(ahb_htrans),
     .hwrite(ahb_hwrite), .hsize(ahb_hsize), .hwdata(ahb_hwdata), .hreadyout(ahb_hreadyout),
     .hresp(ahb_hresp), .hrdata(ahb_hrdata));
 
@@ -241,6 +251,7 @@ module l2s_slice_tb;
   // An assertion on a clock edge is judged once it has settled
   bit core_reset_settled;
   bit fabric_reset_settled;
+  bit hreadyout_risen;
 
   always @(posedge core_clk)
     if (judging && core_rst_n === 1'b0 && core_reset_settled)
@@ -257,12 +268,25 @@ module l2s_slice_tb;
   always @(posedge core_rst_n)
     core_reset_settled = 0;
 
-  // Register port in fabric reset
+  // Drop every accepted request at the assertion
+  always @(negedge core_rst_n)
+    if (judging) begin
+      core_assert_time = $realtime;
+      scoreboard::core_reset();
+    end
+
+  // Register port in and after fabric reset
   always @(posedge fabric_clk) begin
     if (judging && fabric_rst_n === 1'b0 && fabric_reset_settled && ahb_hreadyout !== 1'b0)
       fail("ahb_hreadyout is not low while fabric_rst_n is low");
-    if (fabric_released && fabric_rst_n === 1'b1 && ahb_hreadyout !== 1'b1)
-      fail("ahb_hreadyout is low while fabric_rst_n is high");
+    if (fabric_released && fabric_rst_n === 1'b1) begin
+      if (ahb_hreadyout === 1'b1)
+        hreadyout_risen = 1;
+      else if (hreadyout_risen)
+        fail($sformatf("ahb_hreadyout is %b after it rose, with fabric_rst_n high", ahb_hreadyout));
+      else if ($realtime > fabric_release_time + 5 * fabric_period + 0.0005)
+        fail($sformatf("ahb_hreadyout is %b more than 5 fabric cycles after fabric_rst_n rose", ahb_hreadyout));
+    end
   end
 
   always @(negedge fabric_rst_n) begin
@@ -352,6 +376,20 @@ module l2s_slice_tb;
     end
   endtask
 
+  task automatic wait_request(request_record request, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!request.answered) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        scoreboard::report_outstanding();
+        fail($sformatf("port %0d id %0d not answered within %0d cycles (%s)", request.port, request.id, limit, what));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_home_request(longint count_before, int limit, string what);
     int waited;
     waited = 0;
@@ -369,22 +407,44 @@ module l2s_slice_tb;
     return home_messages[0] + home_messages[1] + home_messages[2];
   endfunction
 
-  // Resets
-  // A transfer on the very edge of an assertion may go either way, so the
-  // assertion always lands 10 ps off the edge.
+  // Reset drivers
+  // A reset change that falls on a rising edge of its own clock is moved
+  // 10 ps after the edge, so the edge's transfers come before an assertion
+  // and are lost with it. A simulator may otherwise run the bench's drive
+  // and the ports' samples of that edge in either order.
+  function automatic bit on_rising_edge(real period, real start);
+    longint now_ps;
+    longint half_ps;
+    now_ps = $rtoi(($realtime - start) * 1000.0 + 0.5);
+    half_ps = $rtoi(period * 500.0 + 0.5);
+    return now_ps > 0 && now_ps % (2 * half_ps) == half_ps;
+  endfunction
+
+  task automatic drive_core_reset(logic value);
+    if (on_rising_edge(core_period, 0.0))
+      #0.01;
+    core_rst_n = value;
+  endtask
+
+  task automatic drive_fabric_reset(logic value);
+    if (on_rising_edge(fabric_period, fabric_start))
+      #0.01;
+    fabric_rst_n = value;
+  endtask
+
   task automatic core_reset_pulse(real length);
-    #0.01;
-    core_rst_n = 0;
-    scoreboard::core_reset();
+    drive_core_reset(1'b0);
     #(length);
-    core_rst_n = 1;
+    drive_core_reset(1'b1);
   endtask
 
   task automatic fabric_reset_pulse(real length);
     fabric_released = 0;
-    fabric_rst_n = 0;
+    drive_fabric_reset(1'b0);
     #(length);
-    fabric_rst_n = 1;
+    drive_fabric_reset(1'b1);
+    fabric_release_time = $realtime;
+    hreadyout_risen = 0;
     fabric_released = 1;
   endtask
 
@@ -424,10 +484,14 @@ module l2s_slice_tb;
     if ($value$plusargs("period_ns=%s", text))
       core_period = text.atoreal();
     fabric_period = 2.5;
+    fabric_start = 0.313;
+    register_reset_delay = 4 * fabric_period;
     reset_ns = 16 * core_period > 8 * fabric_period ? 16 * core_period : 8 * fabric_period;
     watchdog_cycles = 200000;
     max_age = 20000;
     fabric_released = 0;
+    fabric_release_time = 0;
+    hreadyout_risen = 0;
     core_reset_settled = 0;
     fabric_reset_settled = 0;
     core_clk = 0;
@@ -440,7 +504,7 @@ module l2s_slice_tb;
     fork
       forever #(core_period / 2) core_clk = ~core_clk;
       begin
-        #0.313;
+        #(fabric_start);
         forever #(fabric_period / 2) fabric_clk = ~fabric_clk;
       end
     join_none
@@ -457,13 +521,6 @@ module l2s_slice_tb;
   endtask
 
   // Random traffic
-  bit traffic_on;
-  int traffic_percent;
-  int traffic_depth;
-  int write_percent;
-  int partial_percent;
-  int illegal_percent;
-
   function automatic logic [31:0] partial_mask();
     logic [31:0] mask;
     mask = $urandom;
@@ -649,18 +706,22 @@ module l2s_slice_tb;
   endtask
 
   // Sustained workload and latency
-  task automatic stream(int cycles, int write_percent_now, bit partial, output real rate);
-    longint start_count;
-    longint end_count;
-    int warm;
-    warm = 200;
-    start_count = 0;
-    end_count = 0;
-    for (int c = 0; c < warm + cycles; c++) begin
-      @(posedge core_clk);
-      if (c == warm)
-        for (int p = 0; p < PORTS; p++)
-          start_count += responses[p];
+  // The window counts transfers at the ports from the first edge after the
+  // warm-up to the last edge before the stream stops. cycle reads the same
+  // in every process of an edge, so the bounds are exact.
+  task automatic stream(int cycles, int write_percent_now, bit partial, string what, output real rate);
+    longint transfers;
+    string stalls;
+    for (int p = 0; p < PORTS; p++) begin
+      window_transfers[p] = 0;
+      window_stalls[p] = 0;
+      window_gaps[p] = 0;
+      window_responses[p] = 0;
+      window_stall_cycles[p].delete();
+    end
+    window_first = cycle + 200;
+    window_end = window_first + cycles;
+    while (cycle < window_end + 20) begin
       for (int p = 0; p < PORTS; p++)
         while (send_queue[p].size() < 4 && port_in_flight[p] < 48) begin
           sector_addr_t sector;
@@ -670,10 +731,21 @@ module l2s_slice_tb;
           else
             scoreboard::issue_read(p, sector);
         end
+      @(posedge core_clk);
     end
-    for (int p = 0; p < PORTS; p++)
-      end_count += responses[p];
-    rate = real'(end_count - start_count) / real'(cycles);
+    transfers = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      transfers += window_transfers[p];
+      stalls = "";
+      for (int k = 0; k < window_stall_cycles[p].size() && k < 12; k++)
+        stalls = {stalls, $sformatf(" %0d", window_stall_cycles[p][k])};
+      $display("[%0d] %s, cycles %0d to %0d, port %0d: %0d transfers, %0d cycles with ready low, %0d without a request, %0d responses%s%s",
+               cycle, what, window_first, window_end - 1, p, window_transfers[p], window_stalls[p], window_gaps[p],
+               window_responses[p], window_stalls[p] > 0 ? ", ready low at" : "", stalls);
+    end
+    window_first = -1;
+    window_end = -1;
+    rate = real'(transfers) / real'(cycles);
   endtask
 
   task automatic test_workload();
@@ -690,10 +762,10 @@ module l2s_slice_tb;
     wait_idle(5000, "warming");
 
     $display("[%0d] workload: read hits and full-sector writes, one stream a bank", cycle);
-    stream(3000, 30, 0, rate);
+    stream(3000, 30, 0, "read hits and full-sector writes", rate);
     wait_idle(2000, "the full-sector stream");
     $display("[%0d] workload: partial writes, one stream a bank", cycle);
-    stream(1000, 100, 1, partial_rate);
+    stream(1000, 100, 1, "partial writes", partial_rate);
     wait_idle(2000, "the partial-write stream");
 
     $display("[%0d] workload: uncontended read hits, every port to every bank", cycle);
@@ -759,11 +831,17 @@ module l2s_slice_tb;
     $display("[%0d] reset: core reset swept over 64 core cycles of the status transfer", cycle);
     for (int k = 0; k < 32; k++) begin
       start_traffic(30, 8, 40, 20, 2);
+
+      // Register reads before, through and after the reset
+      for (int r = 0; r < 24 + k / 2; r++)
+        scoreboard::register_access(0, r % 3 == 0 ? REG_REQS : r % 3 == 1 ? REG_ERROR : REG_STATUS, '0, 0, '0,
+                                    "a read across a core reset");
       wait_cycles(2 * k);
       #(core_period * ((k * 37) % 100) / 100.0);
       core_reset_pulse(reset_ns);
       stop_traffic();
       wait_ready("a swept core reset");
+      wait_registers();
       if (k % 4 == 0) begin
         scoreboard::register_expect(REG_ID, ID_VALUE, "ID after a core reset");
         wait_registers();
@@ -833,6 +911,33 @@ module l2s_slice_tb;
     end
   endtask
 
+  task automatic reset_transfer_edge();
+    $display("[%0d] reset: core reset on the edge of a request transfer, and half a cycle before it", cycle);
+    for (int k = 0; k < 8; k++) begin
+      request_record request;
+      bit on_edge;
+      on_edge = k < 4;
+      request = scoreboard::issue(k % 4, k % 2 ? OP_WRITE : OP_READ, make_sector(make_line(k % 4, 52, 4300 + k), k % 4),
+                                  random_sector_data(), '1);
+      @(negedge core_clk);
+      while (!(req_valid[k % 4] === 1'b1 && req_ready[k % 4] === 1'b1))
+        @(negedge core_clk);
+      if (on_edge)
+        @(posedge core_clk);
+      core_reset_pulse(reset_ns);
+
+      // The edge of the assertion transfers, an edge in reset does not
+      if (on_edge && !request.accepted)
+        fail($sformatf("request of port %0d did not transfer on the edge of the core reset assertion", k % 4));
+      if (!on_edge && request.accepted)
+        fail($sformatf("request of port %0d transferred on an edge with core_rst_n low", k % 4));
+      wait_ready("a reset at a transfer edge");
+      wait_idle(2000, "the request after a reset at its transfer edge");
+      if (!on_edge && !request.answered)
+        fail($sformatf("request of port %0d held through a core reset was not answered", k % 4));
+    end
+  endtask
+
   task automatic reset_first_access();
     $display("[%0d] reset: access in the first cycle after release", cycle);
     for (int k = 0; k < 4; k++) begin
@@ -856,6 +961,7 @@ module l2s_slice_tb;
     reset_both_sweep();
     reset_dirty_line();
     reset_during_request();
+    reset_transfer_edge();
     reset_first_access();
   endtask
 
@@ -911,7 +1017,7 @@ module l2s_slice_tb;
   endtask
 
   task automatic review_merge_entries();
-    longint misses;
+    request_record hit;
     $display("[%0d] review 3: every merge entry of a bank held, then write misses in all banks", cycle);
     for (int k = 0; k < 4; k++)
       write_line(k, make_line(3, 12, 130 + k), 4'b0001);
@@ -920,8 +1026,9 @@ module l2s_slice_tb;
     for (int k = 0; k < 8; k++)
       scoreboard::issue_read(k % 4, make_sector(make_line(3, 30 + k, 300), 0));
     wait_cycles(100);
-    scoreboard::issue_read(3, make_sector(make_line(3, 12, 130), 0));
-    wait_answers(3, 200, "read hit with every merge entry of its bank held");
+    // Port 3's own two misses wait for the stalled fills, so only the hit is due here
+    hit = scoreboard::issue(3, OP_READ, make_sector(make_line(3, 12, 130), 0), random_sector_data(), '0);
+    wait_request(hit, 200, "read hit with every merge entry of its bank held");
     for (int b = 0; b < 4; b++) begin
       scoreboard::issue_write(b, make_sector(make_line(b, 40, 310), 1), random_sector_data(), partial_mask());
       scoreboard::issue_write(b, make_sector(make_line(b, 41, 310), 2), random_sector_data(), '1);
@@ -991,8 +1098,8 @@ module l2s_slice_tb;
   task automatic review_fill_then_probe();
     line_addr_t line;
     longint misses;
-    $display("[%0d] review 7: fill then probe of the same sector, one to three cycles apart", cycle);
-    for (int k = 0; k < 6; k++) begin
+    $display("[%0d] review 7: fill then probe of the same sector, in one cycle and one to three cycles apart", cycle);
+    for (int k = 0; k < 8; k++) begin
       line = make_line(3, 55, 700 + k);
       hold_line(line);
       misses = miss_messages();
@@ -1000,12 +1107,19 @@ module l2s_slice_tb;
       wait_home_request(misses, 300, "write miss");
       wait_cycles(20);
       @(negedge core_clk);
-      release_lines();
-      while (mem_fill_valid !== 1'b1)
-        @(negedge core_clk);
-      repeat (k % 3)
-        @(negedge core_clk);
-      scoreboard::order_probe(line, k < 3, 4'b0100);
+
+      // Offset 0 sends the probe beside the fill, which the slice takes first
+      if (k % 4 == 0) begin
+        scoreboard::order_probe(line, k < 4, 4'b0100, 1);
+        release_lines();
+      end else begin
+        release_lines();
+        while (mem_fill_valid !== 1'b1)
+          @(negedge core_clk);
+        repeat (k % 4 - 1)
+          @(negedge core_clk);
+        scoreboard::order_probe(line, k < 4, 4'b0100);
+      end
       wait_idle(2000, "fill then probe");
       read_line(0, line);
       wait_idle(2000, "reading after fill then probe");
@@ -1368,9 +1482,23 @@ module l2s_slice_tb;
 
   task automatic limit_long_reset();
     $display("[%0d] limits: registers through a long core reset", cycle);
-    core_rst_n = 0;
-    scoreboard::core_reset();
-    wait_fabric(4);
+
+    // Counters and ERROR away from 0 first
+    void'(scoreboard::issue(1, 2'd3, make_sector(make_line(1, 9, 1380), 1), random_sector_data(), '1));
+    read_line(2, make_line(2, 11, 1395));
+    check_counters("the start of a long core reset");
+
+    // Reads from the first fabric cycle of the reset on
+    drive_core_reset(1'b0);
+    for (int k = 0; k < 2; k++) begin
+      scoreboard::register_access(0, REG_REQS, '0, 0, '0, "REQS early in a core reset");
+      scoreboard::register_access(0, REG_ERROR, '0, 0, '0, "ERROR early in a core reset");
+      scoreboard::register_access(0, REG_STATUS, '0, 0, '0, "STATUS early in a core reset");
+      scoreboard::register_access(0, REG_FILLS, '0, 0, '0, "FILLS early in a core reset");
+    end
+    wait_registers();
+
+    // CTRL keeps working
     scoreboard::register_write(REG_CTRL, 32'd0);
     scoreboard::register_expect(REG_CTRL, 32'd0, "CTRL written during a core reset");
     scoreboard::register_write(REG_CTRL, 32'd1);
@@ -1379,9 +1507,24 @@ module l2s_slice_tb;
     wait_fabric(16);
     scoreboard::register_expect(REG_STATUS, 32'd0, "STATUS during a core reset");
     scoreboard::register_expect(REG_REQS, 32'd0, "REQS during a core reset");
+    scoreboard::register_expect(REG_HITS, 32'd0, "HITS during a core reset");
+    scoreboard::register_expect(REG_MEMREQS, 32'd0, "MEMREQS during a core reset");
+    scoreboard::register_expect(REG_PROBES, 32'd0, "PROBES during a core reset");
+    scoreboard::register_expect(REG_ERROR, 32'd0, "ERROR during a core reset");
     scoreboard::register_expect(REG_ID, ID_VALUE, "ID during a core reset");
     wait_registers();
-    core_rst_n = 1;
+
+    // Reads while the banks clear, until mem_active rises
+    drive_core_reset(1'b1);
+    while (mem_active !== 1'b1) begin
+      if (register_commands.size() == 0) begin
+        scoreboard::register_access(0, REG_REQS, '0, 0, '0, "REQS while the banks clear");
+        scoreboard::register_access(0, REG_ERROR, '0, 0, '0, "ERROR while the banks clear");
+        scoreboard::register_access(0, REG_STATUS, '0, 0, '0, "STATUS while the banks clear");
+      end
+      @(posedge core_clk);
+    end
+    wait_registers();
     wait_ready("a long core reset");
   endtask
 

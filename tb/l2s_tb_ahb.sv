@@ -1,6 +1,7 @@
 // AHB-Lite register master
 module l2s_tb_ahb (
   input  logic        clk,
+  input  logic        mem_active,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -26,10 +27,15 @@ module l2s_tb_ahb (
     hwdata = '0;
   end
 
+  // Registers that read 0 from a core reset until mem_active rises
+  function automatic bit core_side_register(logic [11:0] address);
+    return address[11:2] >= REG_STATUS[11:2] && address[11:2] <= REG_PROBES[11:2];
+  endfunction
+
   // Serve queued transfers, address phase then data phase
   always begin
     @(negedge clk);
-    if (register_commands.size() > 0) begin
+    if (register_commands.size() > 0 && hreadyout === 1'b1) begin
       command = register_commands.pop_front();
       hsel <= 1;
       haddr <= command.address;
@@ -55,6 +61,14 @@ module l2s_tb_ahb (
         fail($sformatf("register %h reads unknown bits %h", command.address, data));
       if (command.check && data !== command.expected)
         fail($sformatf("register %h (%s) reads %h, expected %h", command.address, command.what, data, command.expected));
+
+      // The fabric half of the status path sees a core reset 4 fabric
+      // cycles after its assertion (specification, Resets), so an earlier
+      // read may still show the values from before it.
+      if (judging && !command.write && core_side_register(command.address) && mem_active === 1'b0 &&
+          $realtime - core_assert_time > register_reset_delay && data !== '0)
+        fail($sformatf("register %h reads %h with mem_active low, expected 0 (%0.3f ns after core_rst_n fell)",
+                       command.address, data, $realtime - core_assert_time));
       register_last_read = data;
       registers_completed++;
     end

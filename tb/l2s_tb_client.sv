@@ -3,6 +3,7 @@ module l2s_tb_client #(
   parameter int PORT = 0
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   output logic         req_valid,
   input  logic         req_ready,
   output logic [47:0]  req_addr,
@@ -19,7 +20,6 @@ module l2s_tb_client #(
 
   import l2s_tb_pkg::*;
 
-  longint accepted;
   request_record current;
 
   initial begin
@@ -30,21 +30,35 @@ module l2s_tb_client #(
     req_data = '0;
     req_mask = '0;
     rsp_ready = 0;
-    accepted = 0;
     current = null;
   end
 
+  // Resets never change on a rising edge in the active region (see the
+  // bench's reset drivers), so rst_n here is the level that the edge saw.
   always @(posedge clk) begin
+    // Count the throughput window
+    if (cycle >= window_first && cycle < window_end) begin
+      if (req_valid && req_ready === 1'b1 && rst_n === 1'b1) begin
+        window_transfers[PORT]++;
+      end else if (req_valid) begin
+        window_stalls[PORT]++;
+        window_stall_cycles[PORT].push_back(cycle);
+      end else begin
+        window_gaps[PORT]++;
+      end
+      if (rsp_ready && rsp_valid === 1'b1 && rst_n === 1'b1)
+        window_responses[PORT]++;
+    end
+
     // Take the response
-    if (judging && rsp_ready && rsp_valid === 1'b1)
+    if (judging && rst_n === 1'b1 && rsp_ready && rsp_valid === 1'b1)
       scoreboard::respond(PORT, rsp_opcode, rsp_id, rsp_data);
-    else if (judging && $isunknown(rsp_valid) && req_ready === 1'b1)
+    else if (judging && rst_n === 1'b1 && $isunknown(rsp_valid) && req_ready === 1'b1)
       fail($sformatf("port %0d rsp_valid is unknown", PORT));
 
     // Hand over the request
-    if (req_valid && req_ready === 1'b1) begin
+    if (req_valid && req_ready === 1'b1 && rst_n === 1'b1) begin
       scoreboard::accept(current);
-      accepted++;
       current = null;
     end
 

@@ -1,6 +1,7 @@
 // Home-agent model
 module l2s_tb_home (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         mem_active,
   input  logic         mem_req_valid,
   output logic         mem_req_credit,
@@ -74,8 +75,9 @@ module l2s_tb_home (
   longint prs_credit_due [$];
   longint last_request [line_addr_t];
   int next_probe_id;
-  int fill_bank;
   bit probe_sent;
+  bit fill_sent;
+  line_addr_t fill_line;
   bit was_active;
 
   // Other-slice write in progress
@@ -137,6 +139,8 @@ module l2s_tb_home (
     mem_prb_sectors = '0;
     mem_prb_id = '0;
     next_probe_id = 0;
+    probe_sent = 0;
+    fill_sent = 0;
     was_active = 0;
     change_step = 0;
     home_queued = 0;
@@ -332,6 +336,10 @@ module l2s_tb_home (
       fail($sformatf("probe %0d sends data for sectors %b it did not probe (%b)", mem_prs_id, mem_prs_data, probe.sectors));
     if (mem_prs_data != 4'd0 && int'(mem_prs_slot) != 32 * bank + 28)
       fail($sformatf("probe %0d for bank %0d names slot %0d", mem_prs_id, bank, mem_prs_slot));
+    for (int s = 0; s < 4; s++)
+      if (!probe.sectors[s] && mem_prs_state[3*s +: 3] !== STATE_I)
+        fail($sformatf("probe %0d answers state %0d for sector %0d, which it did not probe", mem_prs_id,
+                       mem_prs_state[3*s +: 3], s));
     for (int s = 0; s < 4; s++) begin
       if (probe.sectors[s]) begin
         sector_addr_t sector;
@@ -428,7 +436,8 @@ module l2s_tb_home (
     mem_fill_data <= has_data ? scoreboard::memory_value(request.sector) : random_sector_data();
     note($sformatf("fill entry %0d sector %h state %s%s", request.entry, request.sector, state_name(state),
                    has_data ? " with data" : ""));
-    fill_bank = bank_of_line(line_of(request.sector));
+    fill_sent = 1;
+    fill_line = line_of(request.sector);
     directory[request.sector] = state;
     invalidated.delete(request.sector);
     request_pending.delete(request.sector);
@@ -446,7 +455,6 @@ module l2s_tb_home (
     mem_fill_has_data <= order.has_data;
     mem_fill_data <= order.data;
     note($sformatf("unexpected fill entry %0d sector %0d", order.entry, order.sector));
-    fill_bank = int'(order.entry[4:3]);
     home_fill_credits--;
     if (count_enable)
       count_fills++;
@@ -510,7 +518,7 @@ module l2s_tb_home (
           change_since = cycle;
         else if ((!line_in_flight.exists(change_line) || line_in_flight[change_line] == 0) &&
                  cycle - quiet_since > 200 && line_quiet(change_line) && home_prb_credits > 0) begin
-          if (bank_of_line(change_line) != fill_bank && !probe_sent) begin
+          if (!probe_sent) begin
             send_probe(change_line, 1, 4'b1111);
             change_step = 2;
           end
@@ -574,11 +582,12 @@ module l2s_tb_home (
     mem_wb_credit <= 0;
     mem_prs_credit <= 0;
 
-    if (judging && mem_active !== 1'b1) begin
+    if (judging && (mem_active !== 1'b1 || rst_n !== 1'b1)) begin
       if ($isunknown(mem_active))
         fail("mem_active is unknown");
       if (mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0 || mem_prs_valid !== 1'b0)
-        fail("memory-side valid is not low while mem_active is low");
+        fail($sformatf("mem_req_valid %b, mem_wb_valid %b, mem_prs_valid %b while mem_active is %b and core_rst_n %b",
+                       mem_req_valid, mem_wb_valid, mem_prs_valid, mem_active, rst_n));
       if (was_active)
         drop_all();
       was_active = 0;
@@ -625,8 +634,8 @@ module l2s_tb_home (
       end
 
       // Send one fill
-      fill_bank = -1;
       probe_sent = 0;
+      fill_sent = 0;
       if (home_fill_credits > 0) begin
         if (fill_orders.size() > 0) begin
           send_raw_fill(fill_orders.pop_front());
@@ -640,10 +649,11 @@ module l2s_tb_home (
         end
       end
 
-      // Send one probe, never beside a fill for its bank
+      // Send one probe; a fill sent in the same cycle goes first
       if (home_prb_credits > 0) begin
         if (probe_orders.size() > 0) begin
-          if (!probe_pending.exists(probe_orders[0].line) && bank_of_line(probe_orders[0].line) != fill_bank) begin
+          if (!probe_pending.exists(probe_orders[0].line) &&
+              (!probe_orders[0].with_fill || (fill_sent && fill_line == probe_orders[0].line))) begin
             probe_order order;
             order = probe_orders.pop_front();
             send_probe(order.line, order.inval, order.sectors);
@@ -651,7 +661,7 @@ module l2s_tb_home (
         end else if (home_probe_percent > 0 && chance(home_probe_percent) && probe_pool.size() > 0) begin
           line_addr_t line;
           line = probe_pool[$urandom % probe_pool.size()];
-          if (!probe_pending.exists(line) && !line_locked.exists(line) && bank_of_line(line) != fill_bank)
+          if (!probe_pending.exists(line) && !line_locked.exists(line))
             send_probe(line, chance(50), 4'($urandom % 15 + 1));
         end
       end

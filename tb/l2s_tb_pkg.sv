@@ -141,6 +141,7 @@ package l2s_tb_pkg;
     int low_version;
     int version;
     bit accepted;
+    bit answered;
     bit free_order;
   endclass
 
@@ -221,23 +222,24 @@ package l2s_tb_pkg;
   int client_ready_percent [PORTS];
   longint client_hold_ready_until [PORTS];
 
+  // Throughput window, in values of cycle
+  longint window_first;
+  longint window_end;
+  longint window_transfers [PORTS];
+  longint window_stalls [PORTS];
+  longint window_gaps [PORTS];
+  longint window_responses [PORTS];
+  longint window_stall_cycles [PORTS][$];
+
+  // Last core reset assertion, and when the registers must show it
+  realtime core_assert_time;
+  realtime register_reset_delay;
+
   // Lines of the random traffic
   line_addr_t traffic_pool [$];
 
-  // Rules of the random traffic
-
-  // Queue one client request
-
   // Writes of two ports whose order is free
   logic [255:0] last_unordered_read;
-
-  // Request accepted at the port
-
-  // Response seen at the port
-
-  // Other slices change memory
-
-  // Core reset drops every accepted request
 
   // Register transfers
   class register_command;
@@ -277,6 +279,7 @@ package l2s_tb_pkg;
     line_addr_t line;
     bit inval;
     logic [3:0] sectors;
+    bit with_fill;
   endclass
 
   class fill_order;
@@ -351,7 +354,15 @@ package l2s_tb_pkg;
       worst_latency = 0;
       registers_issued = 0;
       registers_completed = 0;
+      window_first = -1;
+      window_end = -1;
+      core_assert_time = 0;
       for (int p = 0; p < PORTS; p++) begin
+        window_transfers[p] = 0;
+        window_stalls[p] = 0;
+        window_gaps[p] = 0;
+        window_responses[p] = 0;
+        window_stall_cycles[p].delete();
         next_id[p] = 0;
         port_in_flight[p] = 0;
         responses[p] = 0;
@@ -406,6 +417,7 @@ package l2s_tb_pkg;
       request.data = data;
       request.mask = mask;
       request.accepted = 0;
+      request.answered = 0;
       line = line_of(sector);
       if (opcode == OP_READ || opcode == OP_WRITE) begin
         sector_record record;
@@ -500,6 +512,7 @@ package l2s_tb_pkg;
         return;
       end
       request = outstanding[port][int'(id)];
+      request.answered = 1;
       outstanding[port].delete(int'(id));
       responses[port]++;
       last_latency[port] = cycle - request.present_cycle;
@@ -604,12 +617,13 @@ package l2s_tb_pkg;
       end
     endfunction
 
-    static function automatic void order_probe(line_addr_t line, bit inval, logic [3:0] sector_mask);
+    static function automatic void order_probe(line_addr_t line, bit inval, logic [3:0] sector_mask, bit with_fill = 0);
       probe_order order;
       order = new;
       order.line = line;
       order.inval = inval;
       order.sectors = sector_mask;
+      order.with_fill = with_fill;
       probe_orders.push_back(order);
     endfunction
 

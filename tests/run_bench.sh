@@ -18,17 +18,28 @@ runs=(
   "+test=stress +seed=4"
 )
 
-build=${BENCH_BUILD:-build/tb/verilator}
 rtl=${BENCH_RTL:-"rtl/*.sv"}
 extra=${BENCH_ARGS:-}
 threads=${BENCH_THREADS:-4}
+
+# Random start state: every variable and memory bit drawn from the seed
+random_start=${BENCH_RANDOM_START:-}
+if [ -n "$random_start" ]; then
+  build=${BENCH_BUILD:-build/tb/verilator-random}
+  build_options="--x-initial unique --x-assign unique"
+  extra="$extra +verilator+rand+reset+2 +verilator+seed+$random_start"
+  echo "random start state, seed $random_start"
+else
+  build=${BENCH_BUILD:-build/tb/verilator}
+  build_options=""
+fi
 
 # Build once
 echo "building the bench in $build"
 mkdir -p "$build"
 # shellcheck disable=SC2086
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -j "$threads" --build-jobs "$threads" -O2 \
+    -j "$threads" --build-jobs "$threads" -O2 $build_options \
     --top-module l2s_slice_tb -Mdir "$build" -o l2s_slice_tb \
     tb/l2s_tb_pkg.sv tb/l2s_tb_client.sv tb/l2s_tb_home.sv tb/l2s_tb_ahb.sv tb/l2s_slice_tb.sv \
     $rtl sim/macros/*.sv sim/cells/*.sv > "$build/build.log" 2>&1; then
