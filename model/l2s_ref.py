@@ -206,12 +206,12 @@ class Slice:
         sent = {}
         held = bank.ways[set_index][way] if way is not None else None
         for sector in range(4):
-            if held is None:
+            if held is None or not sectors >> sector & 1:
                 continue
             state = held.states[sector]
             pending_fill = any(t.line == line and t.sector == sector and t.opcode != UPGRADE
                                for t in self.pending.values())
-            if sectors >> sector & 1 and not pending_fill:
+            if not pending_fill:
                 if state in (STATE_M, STATE_O):
                     data_mask |= 1 << sector
                     sent[sector] = held.data[sector]
@@ -275,6 +275,14 @@ def self_test():
           "probe shared on M answers O with data")
     memory[(line, sector)] = sent[sector]
 
+    # Unprobed sectors answer state 0
+    other = sector ^ 1
+    model.request(1, 14, 0, (line << 7) | (other << 5))
+    _, _, _, entry = model.memory_requests[-1]
+    model.fill(entry, other, STATE_E, 1, sector_data(line, other))
+    states, _, _ = model.probe(False, line, 1 << sector)
+    check(states[other] == STATE_I and states[sector] == STATE_O, "a probe answers state 0 for a valid sector it did not probe")
+
     # Write hit on O sends Upgrade; grant without data keeps the bytes
     upgrade_data = bytes([0xA5] * SECTOR_BYTES)
     check(model.request(3, 11, 1, address, upgrade_data, 0xFF000000) is None, "write on O waits for an Upgrade")
@@ -294,6 +302,15 @@ def self_test():
     states, data_mask, _ = model.probe(True, line, 1 << sector)
     check(states[sector] == STATE_I and data_mask == 0, "probe against a pending ReadShared answers I without data")
     model.fill(entry, sector, STATE_S, 1, memory[(line, sector)])
+
+    # A fill and a probe in one cycle: the fill goes first
+    check(model.request(1, 15, 1, address, upgrade_data, FULL_MASK) is None, "write on S waits for an Upgrade")
+    _, _, _, entry = model.memory_requests[-1]
+    model.fill(entry, sector, STATE_M, 1, memory[(line, sector)])
+    states, data_mask, sent = model.probe(True, line, 1 << sector)
+    check(states[sector] == STATE_I and data_mask == 1 << sector and sent[sector] == upgrade_data,
+          "a probe beside a fill finds the filled sector")
+    memory[(line, sector)] = sent[sector]
 
     # Eviction of a dirty victim: WriteBack for M and O, CleanEvict for S and E
     base_set = 9
