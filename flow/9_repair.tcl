@@ -6,8 +6,8 @@ open_stage 8_scan_stitch
 connect_supplies
 check_constrained 0
 
-# Buffer long and heavy nets, and build scan_en's tree under a fanout limit
-set_max_fanout [setting scan enable_fanout] [get_ports [setting scan enable_port]]
+# Buffer long and heavy nets under a fanout limit, which gives scan_en its tree too
+set_max_fanout [setting place max_fanout] [current_design]
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

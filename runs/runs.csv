@@ -3,3 +3,5 @@ bank-place-1,l2s_bank,"RTL with 8 scan chains",placed (SS estimate),110.4,0.0,22
 bank-place-2,l2s_bank,"RTL with 16 scan chains",placed (SS estimate),74.0,0.0,22.8,,,5426.1,48.31,35930,bank-place-2.rst
 slice-place-1,l2s_slice,"slice RTL with 96 scan ports, pins at two tracks",placed (SS estimate),-424.0,-3345.3,-6.5,"147,112 tracks over 115%",,9839.2,71.69,74995,slice-place-1.rst
 slice-place-2,l2s_slice,"pins spread, port registers held in the strips",placed (SS estimate),-130.5,-1657.0,5.5,"10,004 tracks over 115%",,9763.7,71.66,74362,slice-place-1.rst
+bank-place-3,l2s_bank,"as bank-place-2, fanout limit of 24 in repair",placed (SS estimate),74.2,0.0,22.8,"196 tracks over 115%",,5439.9,48.34,36381,bank-place-3.rst
+slice-place-3,l2s_slice,"as slice-place-2, fanout limit of 24, bank-place-3 abstract",placed (SS estimate),-171.6,-2317.2,6.7,"19,204 tracks over 115%",,9967.6,71.75,75057,bank-place-3.rst
