@@ -20,6 +20,6 @@ largest fanout on scan_en      64               24
 The top was placed again on the new abstract (slice-place-3) and came out
 at -171.6 ps WNS and -2,317 ps TNS against -130.5 and -1,657 ps, with 19,204
 tracks over 115% against 10,004. The same worst paths lead (the reset's
-output gating, the port inputs and the response crossbar select), so the
-difference is taken as the spread between two placements of a top that
-misses, not as the effect of the limit. Not checked: clock tree and routing.
+output gating, the port inputs and the response crossbar select). The run
+changed both the limit and the bank's abstract, so it does not tell their
+effects apart. Not checked: clock tree and routing.
