@@ -6,6 +6,32 @@ open_stage 8_scan_stitch
 connect_supplies
 check_constrained 0
 
+# Put a buffer on every port, as sign-off's electrical check asks
+buffer_ports
+
+# Hold each port buffer in the fenced strip that it was put in, or legalization throws it out
+set block [ord::get_db_block]
+set joined 0
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        if {[$inst getGroup] eq "NULL" && ![$inst isBlock] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+}
+puts "$joined port buffers joined the strips"
+
 # Buffer long and heavy nets under a fanout limit, which gives scan_en its tree too
 set_max_fanout [setting place max_fanout] [current_design]
 estimate_parasitics -placement

@@ -5,3 +5,5 @@ slice-place-1,l2s_slice,"slice RTL with 96 scan ports, pins at two tracks",place
 slice-place-2,l2s_slice,"pins spread, port registers held in the strips",placed (SS estimate),-130.5,-1657.0,5.5,"10,004 tracks over 115%",,9763.7,71.66,74362,slice-place-1.rst
 bank-place-3,l2s_bank,"as bank-place-2, fanout limit of 24 in repair",placed (SS estimate),74.2,0.0,22.8,"196 tracks over 115%",,5439.9,48.34,36381,bank-place-3.rst
 slice-place-3,l2s_slice,"as slice-place-2, fanout limit of 24, bank-place-3 abstract",placed (SS estimate),-171.6,-2317.2,6.7,"19,204 tracks over 115%",,9967.6,71.75,75057,bank-place-3.rst
+bank-place-4,l2s_bank,"as bank-place-3, a buffer on every port",placed (SS estimate),87.1,0.0,41.2,,,5536.1,48.59,37632,bank-place-4.rst
+slice-place-4,l2s_slice,"port buffers held in the strips, each port's control pins between its data halves",placed (SS estimate),-371.3,-6702.7,24.5,"18,894 tracks over 115%",,9727.3,71.65,74494,bank-place-4.rst
