@@ -1288,12 +1288,63 @@ module l2s_slice_tb;
     check_counters("the second review");
   endtask
 
+  task automatic race_table_of_writebacks();
+    $display("[%0d] second review 3: the table filled with writebacks while mem_req credits are withheld", cycle);
+    for (int set = 0; set < 4; set++)
+      for (int t = 0; t < 4; t++)
+        write_line(t, make_line(1, 48 + set, 1200 + t), 4'b1111);
+    wait_idle(4000, "dirtying four sets");
+
+    // Each miss evicts a victim with four dirty sectors, so four misses ask for 20 entries
+    home_stall_req_credit = 1;
+    for (int set = 0; set < 4; set++)
+      scoreboard::issue_read(set, make_sector(make_line(1, 48 + set, 1204), set));
+    probe_and_wait(make_line(1, 50, 1200), 0, 4'b0101, 400, "probe with the table full");
+    wait_cycles(300);
+    home_stall_req_credit = 0;
+    wait_idle(4000, "a table full of writebacks");
+    for (int set = 0; set < 4; set++)
+      for (int t = 0; t < 5; t++)
+        read_line((set + t) % 4, make_line(1, 48 + set, 1200 + t));
+    wait_idle(6000, "reading the evicted sets");
+  endtask
+
+  task automatic race_probe_backpressure();
+    line_addr_t lines [4];
+    $display("[%0d] second review 3: probes queued behind withheld mem_prs and mem_wb credits", cycle);
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = make_line(0, 56 + k, 1250);
+      write_line(k, lines[k], k % 2 ? 4'b1111 : 4'b0011);
+    end
+    read_line(1, make_line(0, 60, 1250));
+    wait_idle(3000, "dirtying the probed lines");
+
+    // Four probes of one bank back to back, then one more behind them
+    home_stall_prs_credit = 1;
+    home_stall_wb_credit = 1;
+    for (int k = 0; k < 4; k++)
+      scoreboard::order_probe(lines[k], k % 2, 4'b1111);
+    scoreboard::order_probe(make_line(0, 60, 1250), 0, 4'b0110);
+    for (int k = 0; k < 8; k++)
+      scoreboard::issue_read(k % 4, make_sector(make_line(0, 16 + k, 1250), k % 4));
+    wait_cycles(400);
+    home_stall_prs_credit = 0;
+    wait_cycles(50);
+    home_stall_wb_credit = 0;
+    wait_idle(4000, "probes behind withheld credits");
+    for (int k = 0; k < 4; k++)
+      read_line(k, lines[k]);
+    wait_idle(3000, "reading the probed lines");
+  endtask
+
   task automatic test_races();
     make_pool(1, 4, 900);
     race_last_fill();
     race_writeback_slot();
     race_response_hold();
     race_full_table();
+    race_table_of_writebacks();
+    race_probe_backpressure();
     race_dirty_victim();
   endtask
 
