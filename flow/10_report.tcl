@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-# Estimate congestion from a trial route of the placement
+# Trial route for congestion
 set_routing_layers -signal [join [setting floorplan signal_layers] -] -clock [join [setting floorplan clock_layers] -]
 set routable [check_routability -report_file [report_file congestion.rpt]]
 

@@ -9,7 +9,7 @@ link_design $design
 read_constraints
 
 if {[dict exists $settings floorplan core_sites]} {
-  # Size the core in whole rows and sites, as the specification derives it
+  # Core from the specification
   set sites [setting floorplan core_sites]
   set rows [setting floorplan core_rows]
 } else {
@@ -27,7 +27,7 @@ if {[dict exists $settings floorplan core_sites]} {
 }
 initialize_floorplan -rows $rows -sites $sites -core_space [setting floorplan core_margin_um] -site asap7sc7p5t
 
-# Add tracks of the routed layers only
+# Tracks of the routed layers
 set track_layers [setting floorplan track_layers]
 set track_file [open $::platform/openRoad/make_tracks.tcl]
 foreach line [split [read $track_file] "\n"] {

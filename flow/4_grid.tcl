@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 open_stage 3_pins
 connect_supplies
 
-# Keep rows out of the macros' halos before the rails follow them
+# Cut rows at macro halos
 set halo [setting macros halo_um]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
@@ -18,16 +18,24 @@ dict for {layer strap} [setting grid straps] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width_um] -spacing [dict get $strap spacing_um] \
     -pitch [dict get $strap pitch_um] -offset [dict get $strap offset_um]
 }
-# Join each strap layer to the next; some cuts above M6 need a wider pitch than pdngen's own
-set stack [concat [setting grid rails] [dict keys [setting grid straps]]]
-set cut_pitch [expr {[dict exists $settings grid cut_pitch_um] ? [setting grid cut_pitch_um] : {}}]
-for {set k 1} {$k < [llength $stack]} {incr k} {
-  set upper [lindex $stack $k]
-  set spacing [expr {[dict exists $cut_pitch $upper] ? [list -cut_pitch [list [dict get $cut_pitch $upper] [dict get $cut_pitch $upper]]] : {}}]
-  add_pdn_connect -grid core -layers [list [lindex $stack [expr {$k - 1}]] $upper] {*}$spacing
+
+# Space the cuts onto a layer above M6 wider than pdngen's own, as the rules ask
+proc cut_spacing {upper} {
+  if {[dict exists $::settings grid cut_pitch_um $upper]} {
+    set pitch [setting grid cut_pitch_um $upper]
+    return [list -cut_pitch [list $pitch $pitch]]
+  }
+  return {}
 }
 
-# Join the macros' M4 supply bars to the straps above them, and blocks' pins to the straps over them
+# Join strap layers
+set stack [concat [setting grid rails] [dict keys [setting grid straps]]]
+for {set k 1} {$k < [llength $stack]} {incr k} {
+  set upper [lindex $stack $k]
+  add_pdn_connect -grid core -layers [list [lindex $stack [expr {$k - 1}]] $upper] {*}[cut_spacing $upper]
+}
+
+# Join macro and block supplies
 set macro_cells {}
 set block_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -47,10 +55,8 @@ if {[llength $macro_cells]} {
   add_pdn_connect -grid macros -layers [setting grid macro_connect]
 }
 if {[llength $block_cells]} {
-  set upper [lindex [setting grid block_connect] 1]
-  set spacing [expr {[dict exists $cut_pitch $upper] ? [list -cut_pitch [list [dict get $cut_pitch $upper] [dict get $cut_pitch $upper]]] : {}}]
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_cells]
-  add_pdn_connect -grid blocks -layers [setting grid block_connect] {*}$spacing
+  add_pdn_connect -grid blocks -layers [setting grid block_connect] {*}[cut_spacing [lindex [setting grid block_connect] 1]]
 }
 
 pdngen

@@ -9,7 +9,7 @@ set halo [setting macros halo_um]
 tapcell -distance [setting taps distance_um] -tapcell_master $tap -endcap_master $tap \
   -halo_width_x $halo -halo_width_y $halo
 
-# Give every constant input its own tie cell, placed with its load
+# Separate tie cells
 foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
   repair_tie_fanout -separation 0.5 $tie
 }

@@ -6,7 +6,7 @@ open_stage 8_scan_stitch
 connect_supplies
 check_constrained 0
 
-# Put a buffer on every port, as sign-off's electrical check asks
+# Buffer every port
 buffer_ports
 
 # Hold each port buffer in the fenced strip that it was put in, or legalization throws it out
@@ -32,13 +32,13 @@ foreach region [$block getRegions] {
 }
 puts "$joined port buffers joined the strips"
 
-# Buffer long and heavy nets under a fanout limit, which gives scan_en its tree too
+# Repair slew, load and fanout
 set_max_fanout [setting place max_fanout] [current_design]
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 
-# Mend the slews and loads that the timing repair's moves left behind
+# Repair again after timing moves
 repair_design -case_ports
 
 detailed_placement

@@ -26,7 +26,7 @@ proc read_lefs {} {
   }
 }
 
-# Read the slow corner only: placement is judged at SS, 0.63 V, 100 C
+# Slow corner libraries
 proc read_libraries {} {
   foreach vt {RVT LVT SLVT} {
     foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
@@ -43,7 +43,7 @@ proc read_libraries {} {
   }
 }
 
-# Read the SDC and stop on any constraint that matches nothing
+# Read constraints strictly
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::env(FLOW_SDC)
@@ -76,7 +76,7 @@ proc connect_supplies {} {
   global_connect
 }
 
-# Open the layout of an earlier stage: its .odb if the router wrote one, else its DEF
+# Open an earlier stage
 proc open_stage {name {sdc ""}} {
   if {[file exists $::stage_dir/$name.odb]} {
     read_db $::stage_dir/$name.odb
@@ -97,7 +97,7 @@ proc save_stage {name} {
   file rename -force $::stage_dir/$name.def.partial $::stage_dir/$name.def
 }
 
-# Stop on endpoints without a timing check, leaving out scan inputs not yet stitched
+# Stop on unconstrained endpoints
 proc check_constrained {allow_scan_inputs} {
   set log [report_file unconstrained.log]
   sta::redirect_file_begin $log
@@ -116,7 +116,7 @@ proc check_constrained {allow_scan_inputs} {
   }
 }
 
-# Stop on a supply pin without a net
+# Stop on open supply pins
 proc check_supplies {} {
   set open_pins 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -133,7 +133,7 @@ proc check_supplies {} {
   check_power_grid -net VSS
 }
 
-# Stop on a macro that is unplaced, outside the core or over another one
+# Stop on illegal macros
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

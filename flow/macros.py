@@ -36,7 +36,7 @@ def place_bank(block, config):
     def on_rows(y):
         return core.yMin() + row_height * round((y - core.yMin()) / row_height)
 
-    # Find the data channels, each two data macros under one channel instance
+    # Find the data channels
     data = instances_of(block, config["data_master"])
     channels = []
     for pattern in config["data_channels"]:
@@ -47,7 +47,7 @@ def place_bank(block, config):
     if sum(map(len, channels)) != len(data):
         design_db.fail(f"{len(data)} {config['data_master']} macros, but the channels name {sum(map(len, channels))}")
 
-    # Spread the row over the core width: the pin channels take what the macros leave
+    # Size the pin channels
     width = data[0].getMaster().getWidth()
     margin = design_db.um(block, config["edge_margin_um"])
     gap = design_db.um(block, config["pair_gap_um"])
@@ -56,7 +56,7 @@ def place_bank(block, config):
         design_db.fail(f"pin channel of {channel / 1000:.3f} um between data macros is too narrow")
     print(f"data row: 4 mirrored pairs, pin channels {channel / 1000:.3f} um, gaps {gap / 1000:.3f} um")
 
-    # Stand the row along the north edge, each pair's pin edges facing its channel
+    # Stand the data row
     y = on_rows(core.yMin() + design_db.um(block, config["data_y_um"]))
     x = core.xMin() + margin
     for left, right in channels:
@@ -64,7 +64,7 @@ def place_bank(block, config):
         place(right, on_sites(x + width + channel), y, "R0", halo)
         x += 2 * width + channel + gap
 
-    # Face the tag and state macros across the B2 logic, centred in the logic band
+    # Face tag and state macros
     tags = instances_of(block, config["tag_master"])
     states = instances_of(block, config["state_master"])
     if len(tags) != 1 or len(states) != 1:
@@ -77,8 +77,7 @@ def place_bank(block, config):
     place(tag, on_sites(middle - logic / 2 - tag.getMaster().getWidth()), y, "MY", halo)
     place(state, on_sites(middle + logic / 2), y, "R0", halo)
 
-    # Hold space free above the state macro for the sector-overlap ECO, one micron in from the
-    # halos so that the rows' end caps stay outside
+    # Reserve the ECO whitespace one micron inside the halos, so the rows' end caps stay out of it
     space = config["eco_whitespace"]
     inset = design_db.um(block, 1.0)
     x1 = tag.getBBox().xMax() + halo + inset
@@ -128,7 +127,7 @@ def place_slice(block, config):
     halo = design_db.um(block, config["halo_um"])
     floorplan = flow_settings.load()["floorplan"]
 
-    # Stand the banks in two columns at the core's west and east edges, around the spine
+    # Place the banks
     banks = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == floorplan["block_master"]}
     if sorted(banks) != sorted(config["banks"]):
         design_db.fail(f"expected banks {sorted(config['banks'])}, found {sorted(banks)}")
@@ -140,7 +139,6 @@ def place_slice(block, config):
     for name, corner in config["banks"].items():
         row, column = corner.split()
         x = core.xMin() if column == "west" else core.xMax() - width
-        # Mirror the south banks about x, so every bank's pin edge faces the spine
         if row == "north":
             place(banks[name], x, north, "R0", halo)
         else:
@@ -148,7 +146,7 @@ def place_slice(block, config):
     print(f"spine from {spine[0] / 1000:.3f} to {spine[1] / 1000:.3f} um, "
           f"gap between columns {(core.dx() - 2 * width) / 1000:.3f} um")
 
-    # Put each buffer's macros at its end of the spine, as two pairs facing shared pin channels
+    # Place the buffer macros
     y = spine[0] + design_db.um(block, config["buffer_y_in_spine_um"])
     centre = (core.xMin() + core.xMax()) / 2
     for buffer in config["buffers"]:
@@ -167,8 +165,7 @@ def place_slice(block, config):
             if inst.getBBox().xMin() <= centre <= inst.getBBox().xMax():
                 design_db.fail(f"{inst.getName()} lies on the central cut")
 
-    # Hold the port registers in the strips along their pin edges, so that their wires cross the
-    # banks straight on M7 rather than from wherever the placer pulls them in the spine
+    # Fence the port registers into the strips, so their wires cross the banks straight on M7
     for strip in config["strips"]:
         depth = design_db.um(block, strip["depth_um"])
         y1, y2 = (core.yMin(), core.yMin() + depth) if strip["edge"] == "south" else (core.yMax() - depth, core.yMax())

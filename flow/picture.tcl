@@ -13,7 +13,7 @@ foreach lef [split [string trim [expr {[info exists ::env(FLOW_EXTRA_LEFS)] ? $:
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells and pins over a faint grid
+# Visible layers
 gui::set_display_controls "Layers/*" visible false
 foreach layer {M1 M2 M3 M4 M5 M6} {
   gui::set_display_controls "Layers/$layer" visible true

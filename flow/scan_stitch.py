@@ -80,7 +80,7 @@ def main():
             print(f"error: {len(flops)} flops on {spec['clock']} need more than the {count} chains "
                   f"of at most {config['max_length']} that the ports allow", file=sys.stderr)
 
-        # Cut the domain into columns of equal count, one chain each
+        # One column per chain
         flops.sort(key=lambda f: centre(f))
         columns = [flops[k * len(flops) // count:(k + 1) * len(flops) // count] for k in range(count)]
         for k, column in enumerate(columns):

@@ -37,7 +37,7 @@ def main():
         if scan_master is None:
             design_db.fail(f"no scan cell {config['flop_swap'][cell] + library} for {master.getName()}")
 
-        # Rebuild the flop as its scan twin under the same name and nets
+        # Rebuild as the scan twin
         nets = {}
         for iterm in inst.getITerms():
             if iterm.getNet() is not None and not iterm.getSigType() in ("POWER", "GROUND"):

@@ -113,7 +113,7 @@ def check_macros(block, config, target, findings):
         findings.check(kept is not None and min(kept.xMin(), kept.yMin(), kept.xMax(), kept.yMax()) >= halo,
                        f"macro {inst.getName()} keeps out {target['halo_um']} um")
 
-    # No standard cell and no row inside a macro's keep-out
+    # Keep-outs
     zones = []
     for inst in macros:
         box = inst.getBBox()
@@ -144,7 +144,7 @@ def check_macros(block, config, target, findings):
 
 
 def check_bank_macros(block, config, findings):
-    # Every data macro upright, each pair's pin edges facing its channel, the row along the north edge
+    # Data row and logic band
     core = block.getCoreArea()
     data = [i for i in block.getInsts() if i.getMaster().getName() == config["data_master"]]
     findings.check(len(data) == 8, "eight data macros", str(len(data)))
@@ -173,7 +173,7 @@ def check_bank_macros(block, config, findings):
 
 
 def check_slice_macros(block, config, target, findings):
-    # Banks 2x2 around the spine, the south pair mirrored so every pin edge faces it
+    # Bank arrangement
     banks = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == config["floorplan"]["block_master"]}
     findings.check(len(banks) == 4, "four banks", str(len(banks)))
     if len(banks) != 4:
@@ -195,7 +195,7 @@ def check_slice_macros(block, config, target, findings):
         findings.check(0 <= gap <= target["bank_gap_um"], "gap between west and east bank",
                        f"{gap:.3f} um, at most {target['bank_gap_um']}")
 
-    # Buffer macros in the spine, at its ends and clear of the central cut
+    # Buffer macros
     centre = sum((b.xMin() + b.xMax()) / 2 for b in boxes.values()) / 4
     for buffer in config["macros"]["buffers"]:
         macros = [i for i in block.getInsts()
@@ -236,7 +236,7 @@ def check_pins(block, config, target, findings):
     findings.check(not wrong_edge, "pins on their edges", f"{len(wrong_edge)} off, first {wrong_edge[:3]}" if wrong_edge else "")
     findings.check(not wrong_layer, f"pins on allowed layers", f"{len(wrong_layer)} off, first {wrong_layer[:3]}" if wrong_layer else "")
 
-    # Supply straps end on the top layer
+    # Supply layers
     above = set()
     for net in block.getNets():
         for swire in net.getSWires():
@@ -335,7 +335,7 @@ def check_chains(block, config, target, findings):
                                f"chain {bit} does not end on a synchronizer's first stage", chain[-1].getName())
     findings.check(chains == target["chains"], "chain count", f"{chains}, target {target['chains']}")
 
-    # The blocks' chains pass through: scan_in[k] reaches a block's scan input, and scan_out[k] a block's output
+    # Passing block chains
     passing = 0
     for bit in range(target.get("block_chains", 0)):
         port_in = block.findBTerm(f"scan_in[{bit}]")
