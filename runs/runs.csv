@@ -7,3 +7,5 @@ bank-place-3,l2s_bank,"as bank-place-2, fanout limit of 24 in repair",placed (SS
 slice-place-3,l2s_slice,"as slice-place-2, fanout limit of 24, bank-place-3 abstract",placed (SS estimate),-171.6,-2317.2,6.7,"19,204 tracks over 115%",,9967.6,71.75,75057,bank-place-3.rst
 bank-place-4,l2s_bank,"as bank-place-3, a buffer on every port",placed (SS estimate),87.1,0.0,41.2,,,5536.1,48.59,37632,bank-place-4.rst
 slice-place-4,l2s_slice,"port buffers held in the strips, each port's control pins between its data halves",placed (SS estimate),-371.3,-6702.7,24.5,"18,894 tracks over 115%",,9727.3,71.65,74494,bank-place-4.rst
+bank-place-5,l2s_bank,"RTL of 23 December 04:08 (27,863 cells), the team's SDC",placed (SS estimate),50.1,0.0,34.6,"30 tracks over 115%",,5623.2,48.82,38038,bank-place-5.rst
+slice-place-5,l2s_slice,"RTL and SDC of 23 December 04:25 (96 scan ports timed, banks derated 10%)",placed (SS estimate),-1339.6,-55719.0,25.6,"8,712 tracks over 115%",,9806.0,71.68,73968,bank-place-5.rst
