@@ -310,10 +310,14 @@ fabric_rst_n     8 fabric_clk and 16        resets CTRL and the register side
                                             memory traffic goes on
 ================ ========================== =====================================
 
-While core_rst_n is low, every core_clk output valid, ``upP_req_ready`` and
-``mem_active`` are low, from the assertion on, without waiting for a clock
-edge. Requests and transactions in flight at the assertion are lost, with no
-response. After core_rst_n rises, each bank clears its 64 sets, and then
+Every output is driven from a register, and the reset reaches the logic
+through a synchronizer, so the reset takes effect at a clock edge. Within 4
+core_clk cycles of the assertion of core_rst_n, every core_clk output valid,
+``upP_req_ready`` and ``mem_active`` are low, and they stay low until the end
+of the clearing described below. A transfer in those cycles is a complete
+transfer. Requests and transactions in flight at the assertion are lost, with
+no response, and the home agent drops every transfer of the slice from
+before the fall of ``mem_active``. After core_rst_n rises, each bank clears its 64 sets, and then
 ``upP_req_ready`` and ``mem_active`` rise, within 80 core_clk cycles of the
 release. When ``mem_active`` falls, the home agent must drop every
 transaction with the slice and hold its credit counts at their initial
@@ -323,8 +327,9 @@ the clearing.
 While fabric_rst_n is low, ``ahb_hreadyout`` is low, from the assertion on.
 It rises within 5 fabric_clk cycles of the release, and a transfer can start
 in the cycle after it has risen. The register reads then show the core's
-current counters within the snapshot age given above. During a core reset,
-and until ``mem_active`` rises, the counters, ERROR and STATUS read 0.
+current counters within the snapshot age given above. From 8 fabric_clk
+cycles after the assertion of core_rst_n until ``mem_active`` has risen, the
+counters, ERROR and STATUS read 0.
 Both resets may be asserted in any order and overlap.
 
 Bank partition ports
