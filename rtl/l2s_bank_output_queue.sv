@@ -15,6 +15,7 @@ module l2s_bank_output_queue #(
 );
 
   localparam int INDEX_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int SLOTS      = 2 ** INDEX_BITS;
 
   logic [DEPTH-1:0]      entry_valid;
   logic [INDEX_BITS-1:0] head_index;
@@ -28,7 +29,7 @@ module l2s_bank_output_queue #(
   logic [DEPTH-1:0]      write_entry;
   logic [DEPTH-1:0]      gated_clk;
   logic                  out_gated_clk;
-  logic [WIDTH-1:0]      entry_data [DEPTH];
+  logic [WIDTH-1:0]      entry_data [SLOTS];
 
   assign queue_empty = !(|entry_valid);
   assign out_free    = !out_valid || out_ready;
@@ -81,6 +82,13 @@ module l2s_bank_output_queue #(
     end
 
     assign entry_data[i] = stored;
+  end
+
+  // Read past the last entry as zero
+  // The head never leaves 0 to DEPTH-1 after reset, but an unguarded read of
+  // the spare indices would give x in simulation and any value in the netlist.
+  for (genvar i = DEPTH; i < SLOTS; i++) begin : g_spare
+    assign entry_data[i] = '0;
   end
 
   // Load the output register

@@ -17,8 +17,10 @@ module l2s_home_queue #(
 
   localparam int PW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
+  localparam int SLOTS = 2 ** PW;
 
   logic [WIDTH-1:0] slots [DEPTH];
+  logic [WIDTH-1:0] slot_view [SLOTS];
   logic [PW-1:0]    head;
   logic [PW-1:0]    tail;
   logic [PW-1:0]    tail_after;
@@ -30,7 +32,18 @@ module l2s_home_queue #(
 
   assign tail_after = step(tail);
   assign head_valid = (count != '0);
-  assign head_data  = slots[head];
+  assign head_data  = slot_view[head];
+
+  // Read past the last slot as zero
+  // The head never leaves 0 to DEPTH-1 after reset, but an unguarded read of
+  // the spare indices would give x in simulation and any value in the netlist.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_view
+    if (i < DEPTH) begin : g_slot
+      assign slot_view[i] = slots[i];
+    end else begin : g_spare
+      assign slot_view[i] = '0;
+    end
+  end
 
   // Write the older message first when both arrive together
   always_ff @(posedge clk) begin
