@@ -3,7 +3,6 @@
 module l2s_mem_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_n_async,
   input  logic         scan_en,
 
   // Memory-side pins
@@ -114,7 +113,7 @@ module l2s_mem_port (
 
   assign opening = &bank_clear;
 
-  assign mem_active = active & rst_n_async;
+  assign mem_active = active;
 
   // Register the credit pulses of the home agent
   logic req_credit_q;
@@ -211,7 +210,7 @@ module l2s_mem_port (
     mem_req_buf    <= select_buf;
   end
 
-  assign mem_req_valid = mem_req_valid_q & rst_n_async;
+  assign mem_req_valid = mem_req_valid_q;
 
   // Merge entry set-up for ReadShared, ReadUnique and Upgrade
   assign setup_valid      = req_load & (select_opcode <= 3'd2);
@@ -286,7 +285,7 @@ module l2s_mem_port (
     mem_prs_slot  <= {prs_select_bank, 5'd28};
   end
 
-  assign mem_prs_valid = mem_prs_valid_q & rst_n_async;
+  assign mem_prs_valid = mem_prs_valid_q;
 
   // Writeback credits and the data beat register
   logic [3:0] wb_credits;
@@ -323,7 +322,7 @@ module l2s_mem_port (
     mem_wb_data <= wb_beat_data;
   end
 
-  assign mem_wb_valid = mem_wb_valid_q & rst_n_async;
+  assign mem_wb_valid = mem_wb_valid_q;
 
   // Fill input register
   logic fill_clk;
@@ -423,8 +422,8 @@ module l2s_mem_port (
     end
   end
 
-  assign mem_fill_credit = fill_credit_q & rst_n_async;
-  assign mem_prb_credit  = probe_credit_q & rst_n_async;
+  assign mem_fill_credit = fill_credit_q;
+  assign mem_prb_credit  = probe_credit_q;
 
   // Events for the counters
   assign memreq_event = mem_req_valid_q;

@@ -5,7 +5,6 @@ module l2s_regs #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   rst_n_async,
 
   // AHB-Lite pins
   input  logic                   ahb_hsel,
@@ -15,7 +14,6 @@ module l2s_regs #(
   input  logic [2:0]             ahb_hsize,
   input  logic [31:0]            ahb_hwdata,
   input  logic                   ahb_hready,
-  output logic                   ahb_hreadyout,
   output logic                   ahb_hresp,
   output logic [31:0]            ahb_hrdata,
 
@@ -74,27 +72,37 @@ module l2s_regs #(
       clear_pending <= (clear_pending & ~{ERROR_FLAGS{clear_taken}}) | clear_write;
   end
 
-  // Data phase reads
+  // Register the read data in the address phase, so a flop drives the pins.
+  // A CTRL write in its data phase is passed on to a read that follows it.
+  logic        read_now;
+  logic        ctrl_value;
+  logic [31:0] read_value;
+
+  assign read_now   = ahb_hready & ahb_hsel & ahb_htrans[1] & ~ahb_hwrite;
+  assign ctrl_value = (write_now && word == 10'h001) ? ahb_hwdata[0] : count_enable;
+
   always_comb begin
-    ahb_hrdata = '0;
-    if (selected && !writing) begin
-      case (word)
-        10'h000: ahb_hrdata = IDENTIFICATION;
-        10'h001: ahb_hrdata = {31'd0, count_enable};
-        10'h002: ahb_hrdata = {30'd0, status};
-        10'h003: ahb_hrdata = 32'(errors);
-        10'h004: ahb_hrdata = requests;
-        10'h005: ahb_hrdata = hits;
-        10'h006: ahb_hrdata = memreqs;
-        10'h007: ahb_hrdata = fills;
-        10'h008: ahb_hrdata = probes;
-        default: ahb_hrdata = '0;
-      endcase
-    end
+    case (ahb_haddr[11:2])
+      10'h000: read_value = IDENTIFICATION;
+      10'h001: read_value = {31'd0, ctrl_value};
+      10'h002: read_value = {30'd0, status};
+      10'h003: read_value = 32'(errors);
+      10'h004: read_value = requests;
+      10'h005: read_value = hits;
+      10'h006: read_value = memreqs;
+      10'h007: read_value = fills;
+      10'h008: read_value = probes;
+      default: read_value = '0;
+    endcase
   end
 
-  // Hold ready low from the assertion until the synchronized reset releases
-  assign ahb_hreadyout = rst_n_async & rst_n;
-  assign ahb_hresp     = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ahb_hrdata <= '0;
+    else if (ahb_hready)
+      ahb_hrdata <= read_now ? read_value : '0;
+  end
+
+  assign ahb_hresp = 1'b0;
 
 endmodule

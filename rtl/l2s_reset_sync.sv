@@ -1,10 +1,12 @@
 // Reset synchronizer
 
-module l2s_reset_sync (
+module l2s_reset_sync #(
+  parameter bit READY_OUTPUT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_n_async,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic ready
 );
 
   logic [1:0] meta;
@@ -23,9 +25,22 @@ module l2s_reset_sync (
     settle <= {settle[0], meta[1]};
   end
 
-  // Take the pin into the early output too. Simulation clears the stages only
-  // on an edge, and a reset that is low from power-up gives none.
-  assign rst_n_async = meta[1] & rst_n_in;
-  assign rst_n_sync  = settle[1];
+  assign rst_n_sync = settle[1];
+
+  // Drive a ready pin that must fall at the assertion and rise with rst_n_sync
+  if (READY_OUTPUT) begin : g_ready
+    logic ready_q;
+
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in)
+        ready_q <= 1'b0;
+      else
+        ready_q <= settle[0];
+    end
+
+    assign ready = ready_q;
+  end else begin : g_no_ready
+    assign ready = 1'b0;
+  end
 
 endmodule

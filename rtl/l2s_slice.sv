@@ -115,23 +115,22 @@ module l2s_slice (
   localparam int STATUS_WIDTH = 5 * 32 + ERROR_FLAGS + 2;
 
   // Reset synchronizers
-  logic core_rst_n_async;
   logic core_rst_n_sync;
-  logic fabric_rst_n_async;
   logic fabric_rst_n_sync;
 
   l2s_reset_sync u_core_reset (
-    .clk         (core_clk),
-    .rst_n_in    (core_rst_n),
-    .rst_n_async (core_rst_n_async),
-    .rst_n_sync  (core_rst_n_sync)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .rst_n_sync (core_rst_n_sync),
+    .ready      ()
   );
 
-  l2s_reset_sync u_fabric_reset (
-    .clk         (fabric_clk),
-    .rst_n_in    (fabric_rst_n),
-    .rst_n_async (fabric_rst_n_async),
-    .rst_n_sync  (fabric_rst_n_sync)
+  // The fabric synchronizer's own flop drives hreadyout, low from the assertion
+  l2s_reset_sync #(.READY_OUTPUT(1'b1)) u_fabric_reset (
+    .clk        (fabric_clk),
+    .rst_n_in   (fabric_rst_n),
+    .rst_n_sync (fabric_rst_n_sync),
+    .ready      (ahb_hreadyout)
   );
 
   // Upstream pins as arrays
@@ -275,7 +274,6 @@ module l2s_slice (
     l2s_up_port u_port (
       .clk           (core_clk),
       .rst_n         (core_rst_n_sync),
-      .rst_n_async   (core_rst_n_async),
       .scan_en       (scan_en),
       .open          (opening),
       .up_req_valid  (port_req_valid[p]),
@@ -650,7 +648,6 @@ module l2s_slice (
   l2s_mem_port u_mem_port (
     .clk               (core_clk),
     .rst_n             (core_rst_n_sync),
-    .rst_n_async       (core_rst_n_async),
     .scan_en           (scan_en),
     .mem_active        (mem_active),
     .mem_req_valid     (mem_req_valid),
@@ -855,7 +852,6 @@ module l2s_slice (
   l2s_regs #(.ERROR_FLAGS(ERROR_FLAGS)) u_regs (
     .clk           (fabric_clk),
     .rst_n         (fabric_rst_n_sync),
-    .rst_n_async   (fabric_rst_n_async),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -863,7 +859,6 @@ module l2s_slice (
     .ahb_hsize     (ahb_hsize),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .requests      (status_fabric[31:0]),

@@ -115,30 +115,28 @@ module l2s_status_sync #(
     end
   end
 
-  // Follow mem_active on the fabric side like a reset. It falls at the core
-  // reset's assertion, so the snapshot reads 0 from then on without waiting
-  // for a fabric edge, and until mem_active has risen and been synchronized.
-  logic active_async;
-  logic active_sync;
+  // Follow mem_active on the fabric side, so the snapshot reads 0 from a
+  // few fabric cycles after a core reset until mem_active has risen
+  logic active_fabric;
   logic [WIDTH-1:0] copy;
 
-  l2s_reset_sync u_active_sync (
-    .clk         (fabric_clk),
-    .rst_n_in    (core_active),
-    .rst_n_async (active_async),
-    .rst_n_sync  (active_sync)
+  l2s_sync #(.WIDTH(1)) u_active_sync (
+    .clk   (fabric_clk),
+    .rst_n (fabric_rst_n),
+    .d     (core_active),
+    .q     (active_fabric)
   );
 
   // Copy the stable holding register
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n)
       copy <= '0;
-    else if (!active_sync)
+    else if (!active_fabric)
       copy <= '0;
     else if (take)
       copy <= holding;
   end
 
-  assign fabric_status = copy & {WIDTH{active_async & active_sync}};
+  assign fabric_status = copy;
 
 endmodule

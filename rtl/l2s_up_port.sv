@@ -3,7 +3,6 @@
 module l2s_up_port (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_n_async,
   input  logic         scan_en,
   input  logic         open,
 
@@ -156,7 +155,7 @@ module l2s_up_port (
     end
   end
 
-  assign up_req_ready = ready_q & rst_n_async;
+  assign up_req_ready = ready_q;
   assign ready_state  = ready_q;
 
   // Output register with a skid register behind it
@@ -221,7 +220,7 @@ module l2s_up_port (
     end
   end
 
-  assign up_rsp_valid  = out_valid & rst_n_async;
+  assign up_rsp_valid  = out_valid;
   assign up_rsp_opcode = out_opcode;
   assign up_rsp_id     = out_id;
   assign up_rsp_data   = out_data;

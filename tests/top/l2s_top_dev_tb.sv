@@ -770,12 +770,13 @@ module l2s_top_dev_tb;
       repeat (7) @(negedge core_clk);
       #0.2;
       core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
       #0.05;
       if (mem_active || req_ready != 4'h0 || rsp_valid != 4'h0 || mem_req_valid)
-        fail("outputs not low at once in core reset");
+        fail("outputs not low within 4 core cycles of the core reset");
       for (int p = 0; p < 4; p++)
         req_valid[p] = 1'b0;
-      repeat (16) @(negedge core_clk);
+      repeat (12) @(negedge core_clk);
       ahb_read(12'h008, value);
       if (value != 32'h0)
         fail($sformatf("STATUS reads %0d during the core reset", value));
