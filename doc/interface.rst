@@ -116,7 +116,7 @@ mem_prb_id         in  8     probe identifier
 mem_prs_valid      out 1     probe response
 mem_prs_credit     in  1     returns a mem_prs credit
 mem_prs_id         out 8     identifier of the probe
-mem_prs_state      out 12    state after the probe, sector s in [3s+2:3s]
+mem_prs_state      out 12    state before the probe, sector s in [3s+2:3s]
 mem_prs_data       out 4     sectors whose data is sent on mem_wb
 mem_prs_slot       out 7     first of four probe slots, sector s in slot+s
 ================== === ===== =================================================
@@ -222,7 +222,9 @@ the bytes of a pending write are kept, and then installs the sector. A fill
 without data (allowed only for an Upgrade) installs the stored write bytes
 over the sector that the bank holds. A fill whose entry has no pending
 request for that sector is dropped and its credit returned, with no other
-effect. The home agent must send an Upgrade's grant with data whenever its
+effect. The home agent sends a fill only in answer to a request of the
+slice. A fill that it sent without one cannot be told apart from the grant of
+a later request that reuses the same entry and sector. The home agent must send an Upgrade's grant with data whenever its
 directory no longer lists the slice as holding that sector when it serves the
 Upgrade. This covers an invalidating probe whose answer reached the home agent
 before the Upgrade, because the slice treats the Upgrade as pending from the
@@ -242,7 +244,12 @@ I          I                    I
 ========== ==================== ====================
 
 The slice answers every probe with one mem_prs message. Its state field
-reads 0 for sectors outside the probe's mask. Each data sector goes
+gives, for each probed sector, the state that the probe found (I when the
+line is absent), and reads 0 for sectors outside the probe's mask. The state
+after the probe follows from the table. A sector that the home agent lists
+as held but that the probe found in I has been evicted: its WriteBack or
+CleanEvict is on its way or has already arrived, because the slice never
+drops a valid sector without one of them. Each data sector goes
 out on mem_wb in slot ``mem_prs_slot + s``. mem_prs and its mem_wb beats can
 arrive at the home agent in either order. A probe meets pending transactions
 of its own sector as follows.
@@ -265,6 +272,13 @@ before the beat: the home agent must join them by slot before it serves that
 request. A slot carries one WriteBack and one beat at a time, and the slice
 uses the slot again only after both have left, so joining them in order per
 slot is exact.
+
+The home agent orders what it receives from the slice for one sector by the
+time it receives it. A WriteBack or CleanEvict that arrives after the home
+agent sent a probe, and before the probe's answer, is newer than that
+answer, so the answer does not bring back a state that the eviction ended. A
+CleanEvict for a sector that the home agent no longer lists as held, because
+an invalidating probe took it first, is dropped.
 
 Registers
 ---------
@@ -387,7 +401,7 @@ rsp_buf_data        out 256   sector data
 rsp_prb_valid       out 1     probe response
 rsp_prb_ready       in  1     accepted when valid is high
 rsp_prb_id          out 8     identifier
-rsp_prb_state       out 12    states after the probe
+rsp_prb_state       out 12    states before the probe
 rsp_prb_data        out 4     sectors sent to the probe slots
 mreq_valid          out 1     memory request
 mreq_ready          in  1     accepted when valid is high

@@ -58,6 +58,8 @@ module l2s_bank_state_loop (
   localparam logic [2:0] STATE_O = 3'd3;
   localparam logic [2:0] STATE_M = 3'd4;
 
+  logic [2:0] probe_next;
+
   logic [5:0]   op_set;
   logic [32:0]  op_tag;
   logic         bypass_b3;
@@ -197,18 +199,20 @@ module l2s_bank_state_loop (
   assign tag_write     = op_client && !blocked && !present;
   assign evict         = tag_write && (|(victim_dirty | victim_clean));
 
-  // Answer the probe
+  // Answer the probe with the state it found
+  assign probe_state = present ? old_state : STATE_I;
+
   always_comb begin
-    probe_state = STATE_I;
-    probe_data  = 1'b0;
+    probe_next = STATE_I;
+    probe_data = 1'b0;
     if (present) begin
       case (old_state)
         STATE_M, STATE_O: begin
-          probe_state = op_inval ? STATE_I : STATE_O;
-          probe_data  = 1'b1;
+          probe_next = op_inval ? STATE_I : STATE_O;
+          probe_data = 1'b1;
         end
-        STATE_E, STATE_S: probe_state = op_inval ? STATE_I : STATE_S;
-        default:          probe_state = STATE_I;
+        STATE_E, STATE_S: probe_next = op_inval ? STATE_I : STATE_S;
+        default:          probe_next = STATE_I;
       endcase
     end
   end
@@ -243,7 +247,7 @@ module l2s_bank_state_loop (
     if (op_fill)
       state_next[13*op_way + 3*op_sector +: 3] = op_fill_state;
     if (op_probe && present)
-      state_next[13*hit_way + 3*op_sector +: 3] = probe_state;
+      state_next[13*hit_way + 3*op_sector +: 3] = probe_next;
   end
 
   always_comb begin
