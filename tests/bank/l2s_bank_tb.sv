@@ -335,6 +335,7 @@ module l2s_bank_tb;
   bit            probe_slot_busy [4];
   int            probe_answers = 0;
   logic [11:0]   last_probe_state;
+  logic [11:0]   probe_after;
   logic [3:0]    last_probe_data;
   int            memory_requests [8];
   logic [7:0]    probe_counter = 8'd0;
@@ -470,13 +471,23 @@ module l2s_bank_tb;
       if (rsp_prb_valid && rsp_prb_ready) begin
         if (probes_open == 0)
           fail("probe answer without a probe");
+        // Derive each sector's state after the probe from the state it found
         for (int s = 0; s < 4; s++) begin
-          if (probe_sectors_open[s] && rsp_prb_state[3*s +: 3] == STATE_I)
+          logic [2:0] found;
+          found = rsp_prb_state[3*s +: 3];
+          probe_after[3*s +: 3] = STATE_I;
+          if (!open_probes[0].inval && (found == STATE_M || found == STATE_O))
+            probe_after[3*s +: 3] = STATE_O;
+          if (!open_probes[0].inval && (found == STATE_E || found == STATE_S))
+            probe_after[3*s +: 3] = STATE_S;
+          if (probe_sectors_open[s] && probe_after[3*s +: 3] == STATE_I)
             slice_holds.delete({probe_line_open, 2'(s)});
-          if (!probe_sectors_open[s] && (rsp_prb_state[3*s +: 3] != STATE_I || rsp_prb_data[s]))
+          if (!probe_sectors_open[s] && (found != STATE_I || rsp_prb_data[s]))
             fail("probe answer names a sector that was not probed");
+          if (rsp_prb_data[s] != (found == STATE_M || found == STATE_O))
+            fail("probe data does not follow the state found");
         end
-        last_probe_state  = rsp_prb_state;
+        last_probe_state  = probe_after;
         last_probe_data   = rsp_prb_data;
         probe_beats_named = rsp_prb_data;
         probe_answered    = 1'b1;
