@@ -50,83 +50,119 @@ module l2s_up_port (
   output logic         ready_state
 );
 
-  // Request queue of two entries, written straight from the pins
-  logic [42:0]  entry_addr  [2];
-  logic [1:0]   entry_opcode[2];
-  logic [7:0]   entry_id    [2];
-  logic [255:0] entry_data  [2];
-  logic [31:0]  entry_mask  [2];
-  logic [1:0]   count;
-  logic         write_pointer;
-  logic         read_pointer;
+  // Input register at the pins, loaded whenever ready is high. The ready rule
+  // below frees it by every edge that can bring a transfer, so no logic sits
+  // between the pins and its flops.
   logic         ready_q;
-  logic         push;
-  logic         pop;
-  logic         head_present;
-  logic         head_illegal;
-  logic         illegal_pop;
-  logic [1:0]   count_next;
+  logic         arrive_valid;
+  logic         arrive_open;
+  logic         first_hold;
+  logic         first_valid;
+  logic         first_clk;
+  logic [42:0]  first_addr;
+  logic [1:0]   first_opcode;
+  logic [7:0]   first_id;
+  logic [255:0] first_data;
+  logic [31:0]  first_mask;
 
-  assign push = up_req_valid & up_req_ready;
+  l2s_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
 
-  // Capture the pins into the free entry
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic         entry_clk;
-    logic [42:0]  addr_q;
-    logic [1:0]   opcode_q;
-    logic [7:0]   id_q;
-    logic [255:0] data_q;
-    logic [31:0]  mask_q;
-
-    l2s_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push & (write_pointer == 1'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      addr_q   <= up_req_addr[47:5];
-      opcode_q <= up_req_opcode;
-      id_q     <= up_req_id;
-      data_q   <= up_req_data;
-      mask_q   <= up_req_mask;
-    end
-
-    assign entry_addr[i]   = addr_q;
-    assign entry_opcode[i] = opcode_q;
-    assign entry_id[i]     = id_q;
-    assign entry_data[i]   = data_q;
-    assign entry_mask[i]   = mask_q;
+  always_ff @(posedge first_clk) begin
+    first_addr   <= up_req_addr[47:5];
+    first_opcode <= up_req_opcode;
+    first_id     <= up_req_id;
+    first_data   <= up_req_data;
+    first_mask   <= up_req_mask;
   end
 
-  // Present the oldest entry
-  assign head_present = (count != 2'd0);
-  assign head_illegal = entry_opcode[read_pointer][1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+      arrive_open  <= 1'b0;
+    end else begin
+      arrive_valid <= up_req_valid;
+      arrive_open  <= ready_q;
+    end
+  end
+
+  assign first_valid = first_hold | (arrive_valid & arrive_open);
+
+  // Skid register behind the input register, holding the older request
+  logic         second_valid;
+  logic         second_clk;
+  logic [42:0]  second_addr;
+  logic [1:0]   second_opcode;
+  logic [7:0]   second_id;
+  logic [255:0] second_data;
+  logic [31:0]  second_mask;
+  logic         move;
+
+  l2s_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_addr   <= first_addr;
+    second_opcode <= first_opcode;
+    second_id     <= first_id;
+    second_data   <= first_data;
+    second_mask   <= first_mask;
+  end
+
+  // Present the older request
+  logic         head_present;
+  logic         head_illegal;
+  logic [1:0]   head_opcode;
+  logic         illegal_pop;
+  logic         pop;
+  logic         pop_second;
+  logic         pop_first;
+  logic         second_keep;
+  logic         second_next;
+  logic         hold_next;
+
+  assign head_present = second_valid | first_valid;
+  assign head_opcode  = second_valid ? second_opcode : first_opcode;
+  assign head_illegal = head_opcode[1];
   assign head_valid   = head_present & ~head_illegal;
-  assign head_addr    = entry_addr[read_pointer];
-  assign head_bank    = entry_addr[read_pointer][3:2];
-  assign head_id      = entry_id[read_pointer];
-  assign head_write   = entry_opcode[read_pointer][0];
-  assign head_data    = entry_data[read_pointer];
-  assign head_mask    = entry_mask[read_pointer];
+  assign head_addr    = second_valid ? second_addr : first_addr;
+  assign head_bank    = head_addr[3:2];
+  assign head_id      = second_valid ? second_id : first_id;
+  assign head_write   = head_opcode[0];
+  assign head_data    = second_valid ? second_data : first_data;
+  assign head_mask    = second_valid ? second_mask : first_mask;
 
   // Move an illegal request to the error register
   assign illegal_pop = head_present & head_illegal & (~error_valid | error_taken);
   assign pop         = (head_valid & head_taken) | illegal_pop;
-  assign count_next  = count + {1'b0, push} - {1'b0, pop};
+  assign pop_second  = pop & second_valid;
+  assign pop_first   = pop & ~second_valid;
 
+  // Move the input register behind whenever the skid register is free
+  assign second_keep = second_valid & ~pop_second;
+  assign move        = first_valid & ~pop_first & ~second_keep;
+  assign second_next = second_keep | move;
+  assign hold_next   = first_valid & ~pop_first & ~move;
+
+  // Raise ready only if the input register is sure to be free at the next
+  // edge, counting a transfer at this edge whenever ready is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count         <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      ready_q       <= 1'b0;
+      second_valid <= 1'b0;
+      first_hold   <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
-      count         <= count_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer  <= read_pointer ^ pop;
-      ready_q       <= open & (count_next != 2'd2);
+      second_valid <= second_next;
+      first_hold   <= hold_next;
+      ready_q      <= open & ~(second_next & (hold_next | ready_q));
     end
   end
 
@@ -141,19 +177,12 @@ module l2s_up_port (
 
   always_ff @(posedge clk) begin
     if (illegal_pop)
-      error_id <= entry_id[read_pointer];
+      error_id <= head_id;
   end
 
   // Count accepted requests and illegal opcodes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_event <= 1'b0;
-      illegal_event <= 1'b0;
-    end else begin
-      request_event <= push;
-      illegal_event <= illegal_pop;
-    end
-  end
+  assign request_event = arrive_valid & arrive_open;
+  assign illegal_event = illegal_pop;
 
   assign up_req_ready = ready_q;
   assign ready_state  = ready_q;

@@ -184,7 +184,7 @@ module l2s_top_dev_tb;
 
   always @(posedge core_clk) begin
     if (trace && req_valid[0])
-      $display("trace %t: port 0 valid ready %0d count %0d", $time, req_ready[0], dut.g_port[0].u_port.count);
+      $display("trace %t: port 0 valid ready %0d", $time, req_ready[0]);
     if (trace) begin
       for (int b = 0; b < 4; b++) begin
         if (dut.bank_mreq_valid[b] && dut.bank_mreq_ready[b])
