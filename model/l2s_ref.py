@@ -36,6 +36,102 @@ def merge_bytes(old, new, mask):
     return bytes(result)
 
 
+def probe_result(state, inval):
+    """State of a sector after a probe that found it in state."""
+    if inval or state == STATE_I:
+        return STATE_I
+    return STATE_O if state in (STATE_M, STATE_O) else STATE_S
+
+
+# States a probe may find in a sector that the home agent lists in a state
+FOUND_ALLOWED = {
+    STATE_I: {STATE_I},
+    STATE_S: {STATE_S, STATE_I},
+    STATE_E: {STATE_E, STATE_M, STATE_I},
+    STATE_O: {STATE_O, STATE_I},
+    STATE_M: {STATE_M, STATE_I},
+}
+
+
+class ProtocolError(Exception):
+    """A message that the home agent's rules do not allow."""
+
+
+class HomeDirectory:
+    """The home agent's view of one slice, ordered by the time it receives messages."""
+
+    def __init__(self):
+        self.listed = {}
+        self.evictions_due = {}
+        self.probes = {}
+
+    def state(self, line, sector):
+        return self.listed.get((line, sector), STATE_I)
+
+    def grant(self, line, sector, state):
+        self.listed[(line, sector)] = state
+
+    def probe_sent(self, line, sectors, inval):
+        self.probes[line] = dict(sectors=sectors, inval=inval, evicted={})
+
+    def request(self, opcode, line, sector):
+        """Take a ReadShared, ReadUnique or Upgrade."""
+        key = (line, sector)
+        if key in self.evictions_due:
+            raise ProtocolError("request ahead of the eviction that a probe answer promised")
+        probe = self.probes.get(line)
+        taken = probe is not None and probe["inval"] and probe["sectors"] >> sector & 1
+        if opcode != UPGRADE and self.state(line, sector) != STATE_I and not taken:
+            raise ProtocolError(f"{OPCODE_NAMES[opcode]} for a sector listed as {STATE_NAMES[self.state(line, sector)]}")
+
+    def eviction(self, opcode, line, sector):
+        """Take a WriteBack or CleanEvict; return 'taken' or 'dropped'."""
+        key = (line, sector)
+        allowed = (STATE_E, STATE_M, STATE_O) if opcode == WRITE_BACK else (STATE_S, STATE_E)
+        if key in self.evictions_due:
+            if self.evictions_due.pop(key) not in allowed:
+                raise ProtocolError(f"{OPCODE_NAMES[opcode]} does not match the state that the probe took")
+            return "dropped" if opcode == CLEAN_EVICT else "taken"
+        listed = self.state(line, sector)
+        if listed not in allowed:
+            raise ProtocolError(f"{OPCODE_NAMES[opcode]} for a sector listed as {STATE_NAMES[listed]}")
+        probe = self.probes.get(line)
+        if probe is not None:
+            probe["evicted"][sector] = listed
+        self.listed.pop(key, None)
+        return "taken"
+
+    def answer(self, line, found, data_mask):
+        """Take a probe answer with the states it found."""
+        probe = self.probes.pop(line)
+        for sector in range(4):
+            if not probe["sectors"] >> sector & 1:
+                if found[sector] != STATE_I:
+                    raise ProtocolError("a state for a sector outside the probe's mask")
+                continue
+            evicted = sector in probe["evicted"]
+            listed = probe["evicted"][sector] if evicted else self.state(line, sector)
+            if found[sector] not in FOUND_ALLOWED[listed]:
+                raise ProtocolError(f"found {STATE_NAMES[found[sector]]} in a sector listed as {STATE_NAMES[listed]}")
+            if bool(data_mask >> sector & 1) != (found[sector] in (STATE_M, STATE_O)):
+                raise ProtocolError("data flag does not match the state found")
+
+            # An eviction taken after the probe was sent is newer than the answer
+            if evicted:
+                continue
+            if found[sector] == STATE_I and listed != STATE_I:
+                self.evictions_due[(line, sector)] = listed
+            after = probe_result(found[sector], probe["inval"])
+            if after == STATE_I:
+                self.listed.pop((line, sector), None)
+            else:
+                self.listed[(line, sector)] = after
+
+    def waiting(self, line, sector):
+        """True while the home agent must wait for an eviction before serving another cache."""
+        return (line, sector) in self.evictions_due
+
+
 class Line:
     def __init__(self, line):
         self.line = line
@@ -195,13 +291,17 @@ class Slice:
         return (transaction.port, RSP_DATA, transaction.request_id, held.data[sector])
 
     def probe(self, inval, line, sectors):
-        """Return (states after the probe, sectors with data, their data)."""
+        """Return (states the probe found, sectors with data, their data).
+
+        A sector whose ReadShared or ReadUnique waits for its fill is still I,
+        and an absent line is found I in every sector.
+        """
         self._count("PROBES")
         bank_index = line & 3
         set_index = (line >> 2) & 63
         bank = self.banks[bank_index]
         way = bank.find(set_index, line)
-        states = [STATE_I] * 4
+        found = [STATE_I] * 4
         data_mask = 0
         sent = {}
         held = bank.ways[set_index][way] if way is not None else None
@@ -209,21 +309,12 @@ class Slice:
             if held is None or not sectors >> sector & 1:
                 continue
             state = held.states[sector]
-            pending_fill = any(t.line == line and t.sector == sector and t.opcode != UPGRADE
-                               for t in self.pending.values())
-            if not pending_fill:
-                if state in (STATE_M, STATE_O):
-                    data_mask |= 1 << sector
-                    sent[sector] = held.data[sector]
-                if inval:
-                    state = STATE_I
-                elif state == STATE_M:
-                    state = STATE_O
-                elif state == STATE_E:
-                    state = STATE_S
-                held.states[sector] = state
-            states[sector] = state
-        return states, data_mask, sent
+            found[sector] = state
+            if state in (STATE_M, STATE_O):
+                data_mask |= 1 << sector
+                sent[sector] = held.data[sector]
+            held.states[sector] = probe_result(state, inval)
+        return found, data_mask, sent
 
     def core_reset(self):
         self.__init__()
@@ -269,10 +360,10 @@ def self_test():
     expected = merge_bytes(sector_data(line, sector), new, 0x0000FFFF)
     check(model.request(2, 10, 0, address)[3] == expected, "read after write returns the written bytes")
 
-    # Probe shared on M gives O with data
+    # Probe shared on M finds M and sends data
     states, data_mask, sent = model.probe(False, line, 1 << sector)
-    check(states[sector] == STATE_O and data_mask == 1 << sector and sent[sector] == expected,
-          "probe shared on M answers O with data")
+    check(states[sector] == STATE_M and data_mask == 1 << sector and sent[sector] == expected,
+          "probe shared on M answers found M with data")
     memory[(line, sector)] = sent[sector]
 
     # Unprobed sectors answer state 0
@@ -282,6 +373,8 @@ def self_test():
     model.fill(entry, other, STATE_E, 1, sector_data(line, other))
     states, _, _ = model.probe(False, line, 1 << sector)
     check(states[other] == STATE_I and states[sector] == STATE_O, "a probe answers state 0 for a valid sector it did not probe")
+    check(model.banks[bank].ways[set_index][model.banks[bank].find(set_index, line)].states[sector] == STATE_O,
+          "probe shared leaves M as O")
 
     # Write hit on O sends Upgrade; grant without data keeps the bytes
     upgrade_data = bytes([0xA5] * SECTOR_BYTES)
@@ -293,9 +386,10 @@ def self_test():
     expected = merge_bytes(expected, upgrade_data, 0xFF000000)
     check(model.request(0, 12, 0, address)[3] == expected, "grant without data installs the stored bytes")
 
-    # Probe invalidate on M gives I with data, then a read misses
+    # Probe invalidate on M finds M and sends data, then a read misses
     states, data_mask, sent = model.probe(True, line, 0xF)
-    check(states == [STATE_I] * 4 and data_mask == 1 << sector, "probe invalidate answers I and sends M data")
+    check(states[sector] == STATE_M and states[other] == STATE_E and data_mask == 1 << sector,
+          "probe invalidate answers the states found and sends M data")
     memory[(line, sector)] = sent[sector]
     check(model.request(0, 13, 0, address) is None, "read after an invalidation misses")
     _, _, _, entry = model.memory_requests[-1]
@@ -308,7 +402,7 @@ def self_test():
     _, _, _, entry = model.memory_requests[-1]
     model.fill(entry, sector, STATE_M, 1, memory[(line, sector)])
     states, data_mask, sent = model.probe(True, line, 1 << sector)
-    check(states[sector] == STATE_I and data_mask == 1 << sector and sent[sector] == upgrade_data,
+    check(states[sector] == STATE_M and data_mask == 1 << sector and sent[sector] == upgrade_data,
           "a probe beside a fill finds the filled sector")
     memory[(line, sector)] = sent[sector]
 
@@ -336,6 +430,97 @@ def self_test():
     requests, accounted = model.hits_identity()
     errors = 1
     check(requests == accounted + errors, "REQS = HITS + errors + ReadShared + ReadUnique + Upgrade at idle")
+
+    # Protocol model cases M2 to M4, the slice model against the home agent's rules
+    def serve_read(slice_model, home, request_line, request_sector, state):
+        slice_model.request(0, 50, 0, (request_line << 7) | (request_sector << 5))
+        for opcode, message_line, message_sector, buffer_index in slice_model.memory_requests[-1:]:
+            home.request(opcode, message_line, message_sector)
+            slice_model.fill(buffer_index, message_sector, state, 1, sector_data(message_line, message_sector))
+            home.grant(message_line, message_sector, state)
+
+    def evict_by_misses(slice_model, home, bank_index, set_index, tags):
+        """Miss on new lines of a set; hand every eviction to the home agent; return the victims' requests."""
+        evictions = []
+        for tag in tags:
+            before = len(slice_model.memory_requests)
+            new_line = (tag << 8) | (set_index << 2) | bank_index
+            slice_model.request(0, 51, 0, new_line << 7)
+            for opcode, message_line, message_sector, buffer_index in slice_model.memory_requests[before:]:
+                if opcode in (WRITE_BACK, CLEAN_EVICT):
+                    evictions.append((opcode, message_line, message_sector))
+                else:
+                    home.request(opcode, message_line, message_sector)
+                    slice_model.fill(buffer_index, message_sector, STATE_S, 1, sector_data(message_line, message_sector))
+                    home.grant(message_line, message_sector, STATE_S)
+        return evictions
+
+    # M4 (a): written silently, evicted, then probed: found I, and the WriteBack brings the data
+    model = Slice()
+    home = HomeDirectory()
+    owned = (100 << 8) | (20 << 2) | 0
+    serve_read(model, home, owned, 0, STATE_E)
+    written = bytes([0x5A] * SECTOR_BYTES)
+    model.request(0, 52, 1, owned << 7, written, FULL_MASK)
+    evictions = evict_by_misses(model, home, 0, 20, [101, 102, 103, 104])
+    check(evictions == [(WRITE_BACK, owned, 0)], "M4: the silently written line leaves with a WriteBack")
+    home.probe_sent(owned, 1, True)
+    found, data_mask, _ = model.probe(True, owned, 1)
+    home.answer(owned, found, data_mask)
+    check(found[0] == STATE_I and data_mask == 0 and home.waiting(owned, 0),
+          "M4: a probe of the evicted line finds I, and the home agent waits for the eviction")
+    check(home.eviction(WRITE_BACK, owned, 0) == "taken" and not home.waiting(owned, 0),
+          "M4: the WriteBack ends the wait")
+    writeback_data = [data for _, data in model.writeback_data]
+    check(writeback_data == [written], "M4: the WriteBack carries the written data")
+
+    # M4 (b): held in E and probed: found E, and nothing more is due
+    clean = (110 << 8) | (21 << 2) | 0
+    serve_read(model, home, clean, 0, STATE_E)
+    home.probe_sent(clean, 1, True)
+    found, data_mask, _ = model.probe(True, clean, 1)
+    home.answer(clean, found, data_mask)
+    check(found[0] == STATE_E and not home.waiting(clean, 0) and home.state(clean, 0) == STATE_I,
+          "M4: a probe of a clean E copy finds E and ends at once")
+
+    # M2: an invalidating probe's answer overtakes the CleanEvict, which is then dropped
+    shared = (120 << 8) | (22 << 2) | 0
+    serve_read(model, home, shared, 0, STATE_E)
+    home.probe_sent(shared, 1, False)
+    found, data_mask, _ = model.probe(False, shared, 1)
+    home.answer(shared, found, data_mask)
+    evictions = evict_by_misses(model, home, 0, 22, [121, 122, 123, 124])
+    home.probe_sent(shared, 1, True)
+    found, data_mask, _ = model.probe(True, shared, 1)
+    home.answer(shared, found, data_mask)
+    check(evictions == [(CLEAN_EVICT, shared, 0)] and found[0] == STATE_I,
+          "M2: the slice answers I after its CleanEvict has left")
+    check(home.eviction(CLEAN_EVICT, shared, 0) == "dropped" and home.state(shared, 0) == STATE_I,
+          "M2: the late CleanEvict is dropped")
+    try:
+        home.request(READ_SHARED, shared, 0)
+        check(True, "M2: a later ReadShared is served")
+    except ProtocolError as error:
+        check(False, f"M2: a later ReadShared is served ({error})")
+
+    # M3: the CleanEvict and a new ReadShared overtake the answer of a shared probe
+    late = (130 << 8) | (23 << 2) | 0
+    serve_read(model, home, late, 0, STATE_E)
+    home.probe_sent(late, 1, False)
+    found, data_mask, _ = model.probe(False, late, 1)
+    evictions = evict_by_misses(model, home, 0, 23, [131, 132, 133, 134])
+    before = len(model.memory_requests)
+    model.request(0, 53, 0, late << 7)
+    refetch = [m for m in model.memory_requests[before:] if m[0] == READ_SHARED]
+    check(evictions == [(CLEAN_EVICT, late, 0)] and home.eviction(CLEAN_EVICT, late, 0) == "taken",
+          "M3: the CleanEvict arrives while the probe is answered")
+    try:
+        home.request(READ_SHARED, late, 0)
+        home.answer(late, found, data_mask)
+        check(found[0] == STATE_E and home.state(late, 0) == STATE_I and len(refetch) == 1,
+              "M3: the late answer does not bring back the evicted state")
+    except ProtocolError as error:
+        check(False, f"M3: the late answer does not bring back the evicted state ({error})")
 
     # Core reset forgets every line
     model.core_reset()

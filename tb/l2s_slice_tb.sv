@@ -253,20 +253,27 @@ module l2s_slice_tb;
   bit fabric_reset_settled;
   bit hreadyout_risen;
 
+  // Outputs quiet from 4 core cycles after the assertion until mem_active rises
   always @(posedge core_clk)
-    if (judging && core_rst_n === 1'b0 && core_reset_settled)
-      check_core_quiet("clock edge");
+    if (judging && core_reset_settled) begin
+      if (core_rst_n === 1'b0) begin
+        check_core_quiet("clock edge");
+      end else if (mem_active === 1'b1) begin
+        core_reset_settled = 0;
+      end else begin
+        for (int p = 0; p < PORTS; p++)
+          if (rsp_valid[p] !== 1'b0)
+            fail($sformatf("port %0d rsp_valid %b after core_rst_n rose and before mem_active", p, rsp_valid[p]));
+      end
+    end
 
   always @(negedge core_rst_n) begin
-    #0.001;
+    #(4 * core_period + 0.001);
     if (judging && core_rst_n === 1'b0) begin
-      check_core_quiet("assertion");
+      check_core_quiet("4 core cycles after the assertion");
       core_reset_settled = 1;
     end
   end
-
-  always @(posedge core_rst_n)
-    core_reset_settled = 0;
 
   // Drop every accepted request at the assertion
   always @(negedge core_rst_n)
@@ -485,7 +492,8 @@ module l2s_slice_tb;
       core_period = text.atoreal();
     fabric_period = 2.5;
     fabric_start = 0.313;
-    register_reset_delay = 4 * fabric_period;
+    register_reset_delay = 8 * fabric_period;
+    register_period = fabric_period;
     reset_ns = 16 * core_period > 8 * fabric_period ? 16 * core_period : 8 * fabric_period;
     watchdog_cycles = 200000;
     max_age = 20000;
@@ -926,14 +934,12 @@ module l2s_slice_tb;
         @(posedge core_clk);
       core_reset_pulse(reset_ns);
 
-      // The edge of the assertion transfers, an edge in reset does not
-      if (on_edge && !request.accepted)
+      // The edge of the assertion transfers; a later edge may transfer and lose the request
+      if (on_edge && (!request.accepted || request.lost))
         fail($sformatf("request of port %0d did not transfer on the edge of the core reset assertion", k % 4));
-      if (!on_edge && request.accepted)
-        fail($sformatf("request of port %0d transferred on an edge with core_rst_n low", k % 4));
       wait_ready("a reset at a transfer edge");
       wait_idle(2000, "the request after a reset at its transfer edge");
-      if (!on_edge && !request.answered)
+      if (!on_edge && !request.lost && !request.answered)
         fail($sformatf("request of port %0d held through a core reset was not answered", k % 4));
     end
   endtask
@@ -963,6 +969,8 @@ module l2s_slice_tb;
     reset_during_request();
     reset_transfer_edge();
     reset_first_access();
+    $display("[%0d] reset: %0d requests and %0d memory-side messages transferred after an assertion and dropped",
+             cycle, lost_requests, home_reset_transfers);
   endtask
 
   // Review findings

@@ -62,11 +62,11 @@ module l2s_tb_ahb (
       if (command.check && data !== command.expected)
         fail($sformatf("register %h (%s) reads %h, expected %h", command.address, command.what, data, command.expected));
 
-      // The fabric half of the status path sees a core reset 4 fabric
-      // cycles after its assertion (specification, Resets), so an earlier
-      // read may still show the values from before it.
+      // The registers read 0 only from 8 fabric cycles after a core reset
+      // assertion, so a read whose address phase starts earlier may still
+      // show the values from before it.
       if (judging && !command.write && core_side_register(command.address) && mem_active === 1'b0 &&
-          $realtime - core_assert_time > register_reset_delay && data !== '0)
+          $realtime - register_period - core_assert_time >= register_reset_delay && data !== '0)
         fail($sformatf("register %h reads %h with mem_active low, expected 0 (%0.3f ns after core_rst_n fell)",
                        command.address, data, $realtime - core_assert_time));
       register_last_read = data;

@@ -35,6 +35,7 @@ module l2s_tb_client #(
 
   // Resets never change on a rising edge in the active region (see the
   // bench's reset drivers), so rst_n here is the level that the edge saw.
+  // A transfer at an edge with rst_n low is complete, and its request is lost.
   always @(posedge clk) begin
     // Count the throughput window
     if (cycle >= window_first && cycle < window_end) begin
@@ -51,14 +52,17 @@ module l2s_tb_client #(
     end
 
     // Take the response
-    if (judging && rst_n === 1'b1 && rsp_ready && rsp_valid === 1'b1)
-      scoreboard::respond(PORT, rsp_opcode, rsp_id, rsp_data);
+    if (judging && rsp_ready && rsp_valid === 1'b1)
+      scoreboard::respond(PORT, rsp_opcode, rsp_id, rsp_data, rst_n !== 1'b1);
     else if (judging && rst_n === 1'b1 && $isunknown(rsp_valid) && req_ready === 1'b1)
       fail($sformatf("port %0d rsp_valid is unknown", PORT));
 
     // Hand over the request
-    if (req_valid && req_ready === 1'b1 && rst_n === 1'b1) begin
-      scoreboard::accept(current);
+    if (req_valid && req_ready === 1'b1) begin
+      if (rst_n === 1'b1)
+        scoreboard::accept(current);
+      else
+        scoreboard::lose(current);
       current = null;
     end
 

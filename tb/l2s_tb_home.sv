@@ -54,11 +54,20 @@ module l2s_tb_home (
     int beats_left;
   endclass
 
+  // Probe answers held back on their way to the home agent
+  class home_answer;
+    logic [7:0] id;
+    logic [11:0] state;
+    logic [3:0] data;
+    logic [6:0] slot;
+    longint due_cycle;
+  endclass
+
   home_request requests [$];
   home_probe probes [int];
+  home_answer answers_due [$];
   logic [2:0] directory [sector_addr_t];
-  logic [2:0] evict_maybe [sector_addr_t];
-  bit evict_must [sector_addr_t];
+  logic [2:0] evict_must [sector_addr_t];
   bit invalidated [sector_addr_t];
   logic [2:0] evicted_in_probe [sector_addr_t];
   bit request_pending [sector_addr_t];
@@ -95,7 +104,6 @@ module l2s_tb_home (
     requests.delete();
     probes.delete();
     directory.delete();
-    evict_maybe.delete();
     evict_must.delete();
     invalidated.delete();
     evicted_in_probe.delete();
@@ -110,6 +118,7 @@ module l2s_tb_home (
       probe_slot_waiting[k].delete();
       probe_beats[k].delete();
     end
+    answers_due.delete();
     req_credit_due.delete();
     wb_credit_due.delete();
     prs_credit_due.delete();
@@ -145,6 +154,9 @@ module l2s_tb_home (
     change_step = 0;
     home_queued = 0;
     home_probe_answers = 0;
+    home_late_evictions = 0;
+    home_evictions_in_probe = 0;
+    home_reset_transfers = 0;
     for (int k = 0; k < 8; k++)
       home_messages[k] = 0;
     drop_all();
@@ -158,6 +170,15 @@ module l2s_tb_home (
     join_pending[line]--;
     if (join_pending[line] == 0)
       join_pending.delete(line);
+  endfunction
+
+  // An invalidating probe whose answer is still on its way
+  function automatic bit probe_takes(sector_addr_t sector);
+    foreach (probes[id])
+      if (probes[id].line == line_of(sector) && probes[id].inval && probes[id].sectors[sector[1:0]] &&
+          !probes[id].answered)
+        return 1;
+    return 0;
   endfunction
 
   // Memory requests
@@ -203,10 +224,9 @@ module l2s_tb_home (
             fail($sformatf("Upgrade for sector %h, which the slice holds in %s", sector, state_name(state)));
           if (state == STATE_I && !invalidated.exists(sector) && !probing)
             fail($sformatf("Upgrade for sector %h, which the slice does not hold", sector));
-        end else if (state != STATE_I && !probing) begin
+        end else if (state != STATE_I && !probe_takes(sector)) begin
           fail($sformatf("opcode %0d for sector %h, which the slice holds in %s", mem_req_opcode, sector, state_name(state)));
         end
-        evict_maybe.delete(sector);
         if (mem_req_opcode != MREQ_UPGRADE)
           invalidated.delete(sector);
         request_pending[sector] = 1;
@@ -225,16 +245,20 @@ module l2s_tb_home (
         int slot;
         slot = int'(mem_req_buf);
         allowed = state == STATE_E || state == STATE_M || state == STATE_O;
-        if (evict_maybe.exists(sector))
-          allowed = allowed || evict_maybe[sector] == STATE_E || evict_maybe[sector] == STATE_M || evict_maybe[sector] == STATE_O;
+        if (evict_must.exists(sector)) begin
+          allowed = evict_must[sector] == STATE_E || evict_must[sector] == STATE_M || evict_must[sector] == STATE_O;
+          state = evict_must[sector];
+          home_late_evictions++;
+        end
         if (!allowed)
           fail($sformatf("WriteBack for sector %h, which the slice holds in %s", sector, state_name(state)));
         if (slot / 32 != bank || slot % 32 >= 28)
           fail($sformatf("WriteBack for bank %0d names slot %0d", bank, slot));
-        if (probing)
-          evicted_in_probe[sector] = state;
+        if (probing) begin
+          evicted_in_probe[sector] = dir(sector);
+          home_evictions_in_probe++;
+        end
         directory.delete(sector);
-        evict_maybe.delete(sector);
         evict_must.delete(sector);
         if (home_writebacks.exists(line))
           home_writebacks[line]++;
@@ -253,16 +277,22 @@ module l2s_tb_home (
       MREQ_CLEAN_EVICT: begin
         bit allowed;
         allowed = state == STATE_S || state == STATE_E;
-        if (evict_maybe.exists(sector))
-          allowed = allowed || evict_maybe[sector] == STATE_S || evict_maybe[sector] == STATE_E;
+
+        // A CleanEvict that an invalidating probe's answer overtook is dropped
+        if (evict_must.exists(sector)) begin
+          allowed = evict_must[sector] == STATE_S || evict_must[sector] == STATE_E;
+          state = evict_must[sector];
+          home_late_evictions++;
+        end
         if (!allowed)
           fail($sformatf("CleanEvict for sector %h, which the slice holds in %s", sector, state_name(state)));
         if (mem_req_buf != 7'd0)
           fail($sformatf("CleanEvict names buffer %0d", mem_req_buf));
-        if (probing)
-          evicted_in_probe[sector] = state;
+        if (probing) begin
+          evicted_in_probe[sector] = dir(sector);
+          home_evictions_in_probe++;
+        end
         directory.delete(sector);
-        evict_maybe.delete(sector);
         evict_must.delete(sector);
       end
       default:
@@ -312,82 +342,98 @@ module l2s_tb_home (
   endfunction
 
   // Probe answers
+  // An answer reaches the home agent's directory home_prs_delay cycles
+  // after its transfer, so that a later eviction on mem_req can overtake it.
   function automatic void take_answer();
-    home_probe probe;
-    int bank;
+    home_answer answer;
     if (slice_prs_credits <= 0)
       fail("mem_prs sent without a credit");
     slice_prs_credits--;
     prs_credit_due.push_back(credit_due());
+    answer = new;
+    answer.id = mem_prs_id;
+    answer.state = mem_prs_state;
+    answer.data = mem_prs_data;
+    answer.slot = mem_prs_slot;
+    answer.due_cycle = cycle + home_prs_delay;
+    answers_due.push_back(answer);
+  endfunction
+
+  function automatic bit found_legal(logic [2:0] listed, logic [2:0] found);
+    case (listed)
+      STATE_I: return found == STATE_I;
+      STATE_S: return found == STATE_S || found == STATE_I;
+      STATE_E: return found == STATE_E || found == STATE_M || found == STATE_I;
+      STATE_O: return found == STATE_O || found == STATE_I;
+      STATE_M: return found == STATE_M || found == STATE_I;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void apply_answer(home_answer answer);
+    home_probe probe;
+    int bank;
     home_probe_answers++;
-    if (!probes.exists(int'(mem_prs_id))) begin
-      fail($sformatf("mem_prs id %0d matches no probe", mem_prs_id));
+    if (!probes.exists(int'(answer.id))) begin
+      fail($sformatf("mem_prs id %0d matches no probe", answer.id));
       return;
     end
-    probe = probes[int'(mem_prs_id)];
+    probe = probes[int'(answer.id)];
     if (probe.answered) begin
-      fail($sformatf("probe %0d answered twice", mem_prs_id));
+      fail($sformatf("probe %0d answered twice", answer.id));
       return;
     end
     probe.answered = 1;
     bank = bank_of_line(probe.line);
-    note($sformatf("mem_prs id %0d line %h state %h data %b", mem_prs_id, probe.line, mem_prs_state, mem_prs_data));
-    if ((mem_prs_data & ~probe.sectors) != 4'd0)
-      fail($sformatf("probe %0d sends data for sectors %b it did not probe (%b)", mem_prs_id, mem_prs_data, probe.sectors));
-    if (mem_prs_data != 4'd0 && int'(mem_prs_slot) != 32 * bank + 28)
-      fail($sformatf("probe %0d for bank %0d names slot %0d", mem_prs_id, bank, mem_prs_slot));
+    note($sformatf("mem_prs id %0d line %h found %h data %b", answer.id, probe.line, answer.state, answer.data));
+    if ((answer.data & ~probe.sectors) != 4'd0)
+      fail($sformatf("probe %0d sends data for sectors %b it did not probe (%b)", answer.id, answer.data, probe.sectors));
+    if (answer.data != 4'd0 && int'(answer.slot) != 32 * bank + 28)
+      fail($sformatf("probe %0d for bank %0d names slot %0d", answer.id, bank, answer.slot));
     for (int s = 0; s < 4; s++)
-      if (!probe.sectors[s] && mem_prs_state[3*s +: 3] !== STATE_I)
-        fail($sformatf("probe %0d answers state %0d for sector %0d, which it did not probe", mem_prs_id,
-                       mem_prs_state[3*s +: 3], s));
+      if (!probe.sectors[s] && answer.state[3*s +: 3] !== STATE_I)
+        fail($sformatf("probe %0d answers state %0d for sector %0d, which it did not probe", answer.id,
+                       answer.state[3*s +: 3], s));
     for (int s = 0; s < 4; s++) begin
       if (probe.sectors[s]) begin
         sector_addr_t sector;
-        logic [2:0] previous;
-        logic [2:0] answer;
+        logic [2:0] listed;
+        logic [2:0] found;
+        logic [2:0] after;
         bit data;
-        bit legal;
         bit evicted;
         sector = make_sector(probe.line, s);
-        previous = dir(sector);
-        answer = mem_prs_state[3*s +: 3];
-        data = mem_prs_data[s];
+        listed = dir(sector);
+        found = answer.state[3*s +: 3];
+        data = answer.data[s];
 
-        // An eviction on mem_req may overtake the answer of an earlier probe
+        // An eviction taken after the probe was sent is newer than the answer
         evicted = evicted_in_probe.exists(sector);
         if (evicted)
-          previous = evicted_in_probe[sector];
-        if (probe.inval)
-          legal = answer == STATE_I && (data ? (previous == STATE_M || previous == STATE_O || previous == STATE_E) : 1'b1);
+          listed = evicted_in_probe[sector];
+        if (!found_legal(listed, found) || data != (found == STATE_M || found == STATE_O))
+          fail($sformatf("probe %0d (%s) of sector %h: directory %s, found %s%s", answer.id,
+                         probe.inval ? "invalidate" : "shared", sector, state_name(listed),
+                         state_name(found), data ? " with data" : " without data"));
+        if (probe.inval || found == STATE_I)
+          after = STATE_I;
+        else if (found == STATE_M || found == STATE_O)
+          after = STATE_O;
         else
-          case (previous)
-            STATE_I: legal = answer == STATE_I && !data;
-            STATE_S: legal = (answer == STATE_S || answer == STATE_I) && !data;
-            STATE_E: legal = ((answer == STATE_S || answer == STATE_I) && !data) || (answer == STATE_O && data);
-            default: legal = (answer == STATE_O && data) || (answer == STATE_I && !data);
-          endcase
-        if (!legal)
-          fail($sformatf("probe %0d (%s) of sector %h: directory %s, answer %s%s", mem_prs_id,
-                         probe.inval ? "invalidate" : "shared", sector, state_name(previous),
-                         state_name(answer), data ? " with data" : ""));
-        if (evicted) begin
-          directory.delete(sector);
-        end else if (answer == STATE_I && previous != STATE_I) begin
+          after = STATE_S;
+
+        // A listed sector found in I has been evicted, and its eviction is still to come
+        if (!evicted && found == STATE_I && listed != STATE_I)
+          evict_must[sector] = listed;
+        if (!evicted && found != STATE_I && after == STATE_I)
           invalidated[sector] = 1;
-          if (!data && (previous == STATE_M || previous == STATE_O)) begin
-            evict_must[sector] = 1;
-            evict_maybe[sector] = previous;
-          end else if (!data) begin
-            evict_maybe[sector] = previous;
-          end
-        end
-        if (evicted || answer == STATE_I)
+        if (evicted || after == STATE_I)
           directory.delete(sector);
         else
-          directory[sector] = answer;
+          directory[sector] = after;
         if (data) begin
           int slot;
-          slot = int'(mem_prs_slot) + s;
+          slot = int'(answer.slot) + s;
           if (probe_beats[slot].size() > 0) begin
             memory[sector] = probe_beats[slot].pop_front();
           end else begin
@@ -422,7 +468,7 @@ module l2s_tb_home (
     logic [2:0] state;
     bit has_data;
     case (request.opcode)
-      MREQ_READ_SHARED: state = home_grant_shared || chance(50) ? STATE_S : STATE_E;
+      MREQ_READ_SHARED: state = home_grant_exclusive ? STATE_E : home_grant_shared || chance(50) ? STATE_S : STATE_E;
       MREQ_READ_UNIQUE: state = chance(50) ? STATE_E : STATE_M;
       default: state = STATE_M;
     endcase
@@ -443,7 +489,7 @@ module l2s_tb_home (
     request_pending.delete(request.sector);
     entry_sectors[request.entry][request.sector[1:0]] = 1'b0;
     home_fill_credits--;
-    if (count_enable)
+    if (count_enable && rst_n === 1'b1)
       count_fills++;
   endfunction
 
@@ -456,7 +502,7 @@ module l2s_tb_home (
     mem_fill_data <= order.data;
     note($sformatf("unexpected fill entry %0d sector %0d", order.entry, order.sector));
     home_fill_credits--;
-    if (count_enable)
+    if (count_enable && rst_n === 1'b1)
       count_fills++;
   endfunction
 
@@ -485,7 +531,7 @@ module l2s_tb_home (
     mem_prb_id <= probe.id;
     note($sformatf("probe id %0d line %h %s sectors %b", probe.id, line, inval ? "invalidate" : "shared", sector_mask));
     home_prb_credits--;
-    if (count_enable)
+    if (count_enable && rst_n === 1'b1)
       count_probes++;
   endfunction
 
@@ -540,10 +586,8 @@ module l2s_tb_home (
           for (int s = 0; s < 4; s++) begin
             sector_addr_t sector;
             sector = make_sector(change_line, s);
-            if (dir(sector) == STATE_I) begin
-              evict_maybe.delete(sector);
+            if (dir(sector) == STATE_I)
               scoreboard::other_slice_write(sector, random_sector_data());
-            end
           end
           note($sformatf("other slice wrote line %h", change_line));
           line_locked.delete(change_line);
@@ -582,7 +626,7 @@ module l2s_tb_home (
     mem_wb_credit <= 0;
     mem_prs_credit <= 0;
 
-    if (judging && (mem_active !== 1'b1 || rst_n !== 1'b1)) begin
+    if (judging && mem_active !== 1'b1) begin
       if ($isunknown(mem_active))
         fail("mem_active is unknown");
       if (mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0 || mem_prs_valid !== 1'b0)
@@ -595,16 +639,25 @@ module l2s_tb_home (
       if (!was_active)
         drop_all();
       was_active = 1;
-
-      // Check the slice's messages
       if ($isunknown({mem_req_valid, mem_wb_valid, mem_prs_valid, mem_fill_credit, mem_prb_credit}))
         fail("memory-side valid or credit is unknown");
-      if (mem_req_valid === 1'b1)
-        take_request();
-      if (mem_wb_valid === 1'b1)
-        take_beat();
-      if (mem_prs_valid === 1'b1)
-        take_answer();
+
+      // Check the slice's messages
+      // Transfers after a core reset assertion and before the fall of
+      // mem_active are complete but dropped, because the slice has lost the
+      // transactions that they belong to.
+      if (rst_n === 1'b1) begin
+        if (mem_req_valid === 1'b1)
+          take_request();
+        if (mem_wb_valid === 1'b1)
+          take_beat();
+        if (mem_prs_valid === 1'b1)
+          take_answer();
+        while (answers_due.size() > 0 && answers_due[0].due_cycle <= cycle)
+          apply_answer(answers_due.pop_front());
+      end else if (mem_req_valid === 1'b1 || mem_wb_valid === 1'b1 || mem_prs_valid === 1'b1) begin
+        home_reset_transfers++;
+      end
       if (mem_fill_credit === 1'b1) begin
         home_fill_credits++;
         if (home_fill_credits > HOME_FILL_CREDITS)
@@ -671,6 +724,7 @@ module l2s_tb_home (
     end
 
     home_queued = requests.size() + probes.size() + join_pending.size() + fill_orders.size() + probe_orders.size()
+                + answers_due.size()
                 + req_credit_due.size() + wb_credit_due.size() + prs_credit_due.size() + evict_must.size()
                 + (change_step != 0);
     home_busy_lines = join_pending.size();

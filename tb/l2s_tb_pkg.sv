@@ -142,6 +142,7 @@ package l2s_tb_pkg;
     int version;
     bit accepted;
     bit answered;
+    bit lost;
     bit free_order;
   endclass
 
@@ -196,10 +197,12 @@ package l2s_tb_pkg;
   sector_record sectors [sector_addr_t];
   request_record send_queue [PORTS][$];
   request_record outstanding [PORTS][int];
+  request_record dropped [PORTS][int];
   int line_in_flight [line_addr_t];
   longint line_activity [line_addr_t];
   bit line_locked [line_addr_t];
   int next_id [PORTS];
+  longint lost_requests;
   int port_in_flight [PORTS];
 
   // Counters as the bench sees them
@@ -234,6 +237,7 @@ package l2s_tb_pkg;
   // Last core reset assertion, and when the registers must show it
   realtime core_assert_time;
   realtime register_reset_delay;
+  realtime register_period;
 
   // Lines of the random traffic
   line_addr_t traffic_pool [$];
@@ -270,6 +274,8 @@ package l2s_tb_pkg;
   int home_change_permille;
   int home_bogus_fill_percent;
   bit home_grant_shared;
+  bit home_grant_exclusive;
+  int home_prs_delay;
   logic [4:0] home_last_entry;
   line_addr_t home_hold_line [$];
   line_addr_t probe_pool [$];
@@ -304,6 +310,9 @@ package l2s_tb_pkg;
   longint home_messages [8];
   longint home_writebacks [line_addr_t];
   longint home_probe_answers;
+  longint home_late_evictions;
+  longint home_evictions_in_probe;
+  longint home_reset_transfers;
 
   // Scoreboard operations
   // Package functions are copied into every timed call site by Verilator,
@@ -356,6 +365,7 @@ package l2s_tb_pkg;
       registers_completed = 0;
       window_first = -1;
       window_end = -1;
+      lost_requests = 0;
       core_assert_time = 0;
       for (int p = 0; p < PORTS; p++) begin
         window_transfers[p] = 0;
@@ -418,6 +428,7 @@ package l2s_tb_pkg;
       request.mask = mask;
       request.accepted = 0;
       request.answered = 0;
+      request.lost = 0;
       line = line_of(sector);
       if (opcode == OP_READ || opcode == OP_WRITE) begin
         sector_record record;
@@ -484,6 +495,16 @@ package l2s_tb_pkg;
       end
     endfunction
 
+    // A transfer after a core reset assertion is complete, and the request is lost with it
+    static function automatic void lose(request_record request);
+      request.accepted = 1;
+      request.lost = 1;
+      request.accept_cycle = cycle;
+      lost_requests++;
+      dropped[request.port][int'(request.id)] = request;
+      finish_request(request);
+    endfunction
+
     static function automatic void finish_request(request_record request);
       line_addr_t line;
       port_in_flight[request.port]--;
@@ -505,8 +526,18 @@ package l2s_tb_pkg;
       end
     endfunction
 
-    static function automatic void respond(int port, logic [1:0] opcode, logic [7:0] id, logic [255:0] data);
+    static function automatic void respond(int port, logic [1:0] opcode, logic [7:0] id, logic [255:0] data,
+                                           bit in_reset = 0);
       request_record request;
+
+      // A response in the cycles after a core reset assertion may still answer a dropped request
+      if (in_reset && !outstanding[port].exists(int'(id)) && dropped[port].exists(int'(id))) begin
+        request = dropped[port][int'(id)];
+        dropped[port].delete(int'(id));
+        if (opcode !== (request.opcode == OP_READ ? RSP_DATA : request.opcode == OP_WRITE ? RSP_ACK : RSP_ERROR))
+          fail($sformatf("port %0d id %0d answered with opcode %0d after a core reset assertion", port, id, opcode));
+        return;
+      end
       if (!outstanding[port].exists(int'(id))) begin
         fail($sformatf("port %0d response id %0d matches no request", port, id));
         return;
@@ -577,11 +608,9 @@ package l2s_tb_pkg;
 
     static function automatic void core_reset();
       for (int p = 0; p < PORTS; p++) begin
-        request_record dropped [$];
-        foreach (outstanding[p][id])
-          dropped.push_back(outstanding[p][id]);
-        foreach (dropped[k])
-          finish_request(dropped[k]);
+        dropped[p] = outstanding[p];
+        foreach (dropped[p][id])
+          finish_request(dropped[p][id]);
         outstanding[p].delete();
       end
       foreach (sectors[sector])
@@ -658,6 +687,8 @@ package l2s_tb_pkg;
       home_change_permille = 0;
       home_bogus_fill_percent = 0;
       home_grant_shared = 0;
+      home_grant_exclusive = 0;
+      home_prs_delay = 0;
       home_last_entry = '0;
       home_hold_line.delete();
     endfunction
