@@ -561,6 +561,83 @@ module l2s_slice (
     .mreq_txn         (bank_mreq_txn[3])
   );
 
+  // Arrival buffers at the spine. Every bank output that the top uses lands
+  // in a flop next to the bank's pins, and every ready into a bank is a flop.
+  logic [3:0]   spine_rsp_valid;
+  logic [3:0]   spine_rsp_ready;
+  logic [1:0]   spine_rsp_port    [4];
+  logic [7:0]   spine_rsp_id      [4];
+  logic [3:0]   spine_rsp_write;
+  logic [255:0] spine_rsp_data    [4];
+  logic [3:0]   spine_buf_valid;
+  logic [3:0]   spine_buf_ready;
+  logic [3:0]   spine_buf_wb;
+  logic [4:0]   spine_buf_index   [4];
+  logic [31:0]  spine_buf_mask    [4];
+  logic [255:0] spine_buf_data    [4];
+  logic [3:0]   spine_prb_valid;
+  logic [3:0]   spine_prb_ready;
+  logic [7:0]   spine_prb_id      [4];
+  logic [11:0]  spine_prb_state   [4];
+  logic [3:0]   spine_prb_data    [4];
+  logic [3:0]   spine_mreq_valid;
+  logic [3:0]   spine_mreq_ready;
+  logic [2:0]   spine_mreq_opcode [4];
+  logic [40:0]  spine_mreq_addr   [4];
+  logic [1:0]   spine_mreq_sector [4];
+  logic [4:0]   spine_mreq_buf    [4];
+  logic [4:0]   spine_mreq_txn    [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_arrival
+    l2s_skid_buffer #(.WIDTH(267)) u_rsp_arrival (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .scan_en   (scan_en),
+      .in_valid  (bank_rsp_valid[b]),
+      .in_ready  (bank_rsp_ready[b]),
+      .in_data   ({bank_rsp_port[b], bank_rsp_id[b], bank_rsp_write[b], bank_rsp_data[b]}),
+      .out_valid (spine_rsp_valid[b]),
+      .out_ready (spine_rsp_ready[b]),
+      .out_data  ({spine_rsp_port[b], spine_rsp_id[b], spine_rsp_write[b], spine_rsp_data[b]})
+    );
+
+    l2s_skid_buffer #(.WIDTH(294)) u_buf_arrival (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .scan_en   (scan_en),
+      .in_valid  (bank_buf_valid[b]),
+      .in_ready  (bank_buf_ready[b]),
+      .in_data   ({bank_buf_wb[b], bank_buf_index[b], bank_buf_mask[b], bank_buf_data[b]}),
+      .out_valid (spine_buf_valid[b]),
+      .out_ready (spine_buf_ready[b]),
+      .out_data  ({spine_buf_wb[b], spine_buf_index[b], spine_buf_mask[b], spine_buf_data[b]})
+    );
+
+    l2s_skid_buffer #(.WIDTH(24)) u_prb_arrival (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .scan_en   (scan_en),
+      .in_valid  (bank_prb_valid[b]),
+      .in_ready  (bank_prb_ready[b]),
+      .in_data   ({bank_prb_id[b], bank_prb_state[b], bank_prb_data[b]}),
+      .out_valid (spine_prb_valid[b]),
+      .out_ready (spine_prb_ready[b]),
+      .out_data  ({spine_prb_id[b], spine_prb_state[b], spine_prb_data[b]})
+    );
+
+    l2s_skid_buffer #(.WIDTH(56)) u_mreq_arrival (
+      .clk       (core_clk),
+      .rst_n     (core_rst_n_sync),
+      .scan_en   (scan_en),
+      .in_valid  (bank_mreq_valid[b]),
+      .in_ready  (bank_mreq_ready[b]),
+      .in_data   ({bank_mreq_opcode[b], bank_mreq_addr[b], bank_mreq_sector[b], bank_mreq_buf[b], bank_mreq_txn[b]}),
+      .out_valid (spine_mreq_valid[b]),
+      .out_ready (spine_mreq_ready[b]),
+      .out_data  ({spine_mreq_opcode[b], spine_mreq_addr[b], spine_mreq_sector[b], spine_mreq_buf[b], spine_mreq_txn[b]})
+    );
+  end
+
   // Response crossbar
   logic         merge_valid;
   logic [4:0]   merge_entry;
@@ -577,12 +654,12 @@ module l2s_slice (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
     .scan_en        (scan_en),
-    .bank_rsp_valid (bank_rsp_valid),
-    .bank_rsp_ready (bank_rsp_ready),
-    .bank_rsp_port  (bank_rsp_port),
-    .bank_rsp_id    (bank_rsp_id),
-    .bank_rsp_write (bank_rsp_write),
-    .bank_rsp_data  (bank_rsp_data),
+    .bank_rsp_valid (spine_rsp_valid),
+    .bank_rsp_ready (spine_rsp_ready),
+    .bank_rsp_port  (spine_rsp_port),
+    .bank_rsp_id    (spine_rsp_id),
+    .bank_rsp_write (spine_rsp_write),
+    .bank_rsp_data  (spine_rsp_data),
     .error_valid    (error_valid),
     .error_id       (error_id),
     .error_taken    (error_taken),
@@ -591,12 +668,12 @@ module l2s_slice (
     .port_id        (xbar_id),
     .port_data      (xbar_data),
     .port_ready     (xbar_ready),
-    .bank_buf_valid (bank_buf_valid),
-    .bank_buf_ready (bank_buf_ready),
-    .bank_buf_wb    (bank_buf_wb),
-    .bank_buf_index (bank_buf_index),
-    .bank_buf_mask  (bank_buf_mask),
-    .bank_buf_data  (bank_buf_data),
+    .bank_buf_valid (spine_buf_valid),
+    .bank_buf_ready (spine_buf_ready),
+    .bank_buf_wb    (spine_buf_wb),
+    .bank_buf_index (spine_buf_index),
+    .bank_buf_mask  (spine_buf_mask),
+    .bank_buf_data  (spine_buf_data),
     .merge_valid    (merge_valid),
     .merge_entry    (merge_entry),
     .merge_sector   (merge_sector),
@@ -639,10 +716,13 @@ module l2s_slice (
   logic         fill_event;
   logic         probe_event;
 
-  // Hold a bank's requests while its write data waits for the merge buffer,
-  // so that a ReadUnique or Upgrade never overtakes its own write mask.
+  // Hold a bank's requests while its write data waits in its arrival buffer
+  // or for the merge buffer, so that a ReadUnique or Upgrade never overtakes
+  // its own write mask. Hold them also while the bank's probe answer waits,
+  // because the home agent must see the answer before a later Upgrade that
+  // the probe's new state caused.
   for (genvar b = 0; b < 4; b++) begin : g_mreq_hold
-    assign mreq_hold[b] = merge_valid & (merge_entry[4:3] == 2'(b));
+    assign mreq_hold[b] = spine_buf_valid[b] | spine_prb_valid[b] | (merge_valid & (merge_entry[4:3] == 2'(b)));
   end
 
   l2s_mem_port u_mem_port (
@@ -679,19 +759,19 @@ module l2s_slice (
     .mem_prs_state     (mem_prs_state),
     .mem_prs_data      (mem_prs_data),
     .mem_prs_slot      (mem_prs_slot),
-    .bank_mreq_valid   (bank_mreq_valid),
-    .bank_mreq_ready   (bank_mreq_ready),
-    .bank_mreq_opcode  (bank_mreq_opcode),
-    .bank_mreq_addr    (bank_mreq_addr),
-    .bank_mreq_sector  (bank_mreq_sector),
-    .bank_mreq_buf     (bank_mreq_buf),
-    .bank_mreq_txn     (bank_mreq_txn),
+    .bank_mreq_valid   (spine_mreq_valid),
+    .bank_mreq_ready   (spine_mreq_ready),
+    .bank_mreq_opcode  (spine_mreq_opcode),
+    .bank_mreq_addr    (spine_mreq_addr),
+    .bank_mreq_sector  (spine_mreq_sector),
+    .bank_mreq_buf     (spine_mreq_buf),
+    .bank_mreq_txn     (spine_mreq_txn),
     .bank_mreq_hold    (mreq_hold),
-    .bank_prb_valid    (bank_prb_valid),
-    .bank_prb_ready    (bank_prb_ready),
-    .bank_prb_id       (bank_prb_id),
-    .bank_prb_state    (bank_prb_state),
-    .bank_prb_data     (bank_prb_data),
+    .bank_prb_valid    (spine_prb_valid),
+    .bank_prb_ready    (spine_prb_ready),
+    .bank_prb_id       (spine_prb_id),
+    .bank_prb_state    (spine_prb_state),
+    .bank_prb_data     (spine_prb_data),
     .bank_home_ready   (home_ready),
     .setup_valid       (setup_valid),
     .setup_entry       (setup_entry),
