@@ -36,7 +36,8 @@ puts "$joined port buffers joined the strips"
 set_max_fanout [setting place max_fanout] [current_design]
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup
+# Keep logic and pin order, so that equivalence checking stays short
+repair_timing -setup -skip_pin_swap
 
 # Repair again after timing moves
 repair_design -case_ports

@@ -9,3 +9,5 @@ bank-place-4,l2s_bank,"as bank-place-3, a buffer on every port",placed (SS estim
 slice-place-4,l2s_slice,"port buffers held in the strips, each port's control pins between its data halves",placed (SS estimate),-371.3,-6702.7,24.5,"18,894 tracks over 115%",,9727.3,71.65,74494,bank-place-4.rst
 bank-place-5,l2s_bank,"RTL of 23 December 04:08 (27,863 cells), the team's SDC",placed (SS estimate),50.1,0.0,34.6,"30 tracks over 115%",,5623.2,48.82,38038,bank-place-5.rst
 slice-place-5,l2s_slice,"RTL and SDC of 23 December 04:25 (96 scan ports timed, banks derated 10%)",placed (SS estimate),-1339.6,-55719.0,25.6,"8,712 tracks over 115%",,9806.0,71.68,73968,bank-place-5.rst
+bank-place-6,l2s_bank,"as bank-place-5, timing repair keeps logic and pin order",placed (SS estimate),74.0,0.0,30.1,,,5624.2,48.82,38252,bank-place-6.rst
+slice-place-6,l2s_slice,"as slice-place-5, timing repair keeps logic and pin order",placed (SS estimate),-1341.2,-54476.1,31.2,"9,225 tracks over 115%",,9604.1,71.60,73992,bank-place-6.rst
