@@ -1157,7 +1157,42 @@ module l2s_slice_tb;
     read_line(1, line);
     read_line(2, make_line(2, 60, 801));
     wait_idle(2000, "reading after unexpected fills");
+
+    // Protocol case M1 without its race: fills for every free entry of bank 1, then misses that take those entries
+    $display("[%0d] protocol case M1: fills for every free merge entry of a bank, then misses that allocate them", cycle);
+    for (int e = 0; e < 8; e++)
+      scoreboard::order_fill(5'(8 + e), 2'(e % 4), e % 2 ? STATE_M : STATE_E, random_sector_data());
+    wait_cycles(60);
+    if (home_fill_credits != HOME_FILL_CREDITS)
+      fail($sformatf("credits of fills for free entries not returned (%0d held)", home_fill_credits));
+    for (int e = 0; e < 8; e++)
+      scoreboard::issue_read(e % 4, make_sector(make_line(1, 62, 810 + e), e % 4));
+    wait_idle(2000, "misses after fills for free entries");
     check_counters("the review findings");
+  endtask
+
+  // Protocol case P1: reads parked behind a parked read of the same line
+  task automatic review_parked_retry();
+    $display("[%0d] protocol case P1: reads of one line parked behind a parked read, fill at 0 to 11 cycles", cycle);
+    for (int k = 0; k < 24; k++) begin
+      line_addr_t line;
+      longint misses;
+      int port;
+      port = k % 4;
+      line = make_line(k % 4, 61, 1500 + k);
+      hold_line(line);
+      misses = miss_messages();
+      scoreboard::issue_write(port, make_sector(line, 0), random_sector_data(), k % 3 == 0 ? partial_mask() : '1);
+      scoreboard::issue_read(port, make_sector(line, 0));
+      scoreboard::issue_read(port, make_sector(line, 1));
+      if (k >= 12)
+        scoreboard::issue_read(port, make_sector(line, 0));
+      wait_home_request(misses, 300, "write miss");
+      wait_cycles(k % 12);
+      @(negedge core_clk);
+      release_lines();
+      wait_idle(500, "reads parked behind a parked read");
+    end
   endtask
 
   task automatic test_review();
@@ -1171,6 +1206,7 @@ module l2s_slice_tb;
     review_busy_ways();
     review_fill_then_probe();
     review_unexpected_fill();
+    review_parked_retry();
   endtask
 
   // Cases of the second review
@@ -1345,6 +1381,115 @@ module l2s_slice_tb;
     wait_idle(3000, "reading the probed lines");
   endtask
 
+  // Protocol cases M2 to M4
+  // Hold sector 0 of a line in E as the oldest of four lines of its set
+  task automatic hold_exclusive(line_addr_t line);
+    home_grant_exclusive = 1;
+    scoreboard::issue_read(0, make_sector(line, 0));
+    wait_idle(2000, "a line held in E");
+    home_grant_exclusive = 0;
+    for (int t = 0; t < 3; t++)
+      scoreboard::issue_read(1, make_sector(make_line(bank_of_line(line), set_of_line(line), 1600 + t), 0));
+    wait_idle(2000, "the rest of its set");
+  endtask
+
+  function automatic void evict_set(line_addr_t line, longint first_tag);
+    for (int t = 0; t < 4; t++)
+      scoreboard::issue_read(2, make_sector(make_line(bank_of_line(line), set_of_line(line), first_tag + t), 1));
+  endfunction
+
+  // Take every mem_req credit with misses in bank 0 while the home agent returns none
+  task automatic use_request_credits(int set);
+    home_stall_req_credit = 1;
+    for (int k = 0; k < SLICE_REQ_CREDITS; k++)
+      scoreboard::issue_read(3, make_sector(make_line(0, set, 1700 + k), 0));
+    while (slice_req_credits != 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic race_probe_overtakes_evict();
+    line_addr_t line;
+    longint late;
+    $display("[%0d] protocol case M2: an invalidating probe answered before the CleanEvict it overtook", cycle);
+    line = make_line(2, 50, 1650);
+    hold_exclusive(line);
+    probe_and_wait(line, 0, 4'b0001, 300, "shared probe of an E sector");
+    use_request_credits(52);
+    late = home_late_evictions;
+    evict_set(line, 1660);
+    wait_cycles(40);
+    probe_and_wait(line, 1, 4'b0001, 300, "invalidating probe of an evicted line");
+    if (!u_home.evict_must.exists(make_sector(line, 0)))
+      fail("an invalidating probe of a line whose CleanEvict waits for a credit was not found in I");
+    home_stall_req_credit = 0;
+    wait_idle(3000, "the CleanEvict behind the probe answer");
+    if (home_late_evictions == late)
+      fail("the CleanEvict did not arrive after the probe answer");
+    read_line(1, line);
+    wait_idle(2000, "reading the line after its late CleanEvict");
+  endtask
+
+  task automatic race_answer_after_eviction();
+    line_addr_t line;
+    longint overtaken;
+    $display("[%0d] protocol case M3: a CleanEvict and a new ReadShared overtake a probe answer", cycle);
+    for (int k = 0; k < 4; k++) begin
+      line = make_line(3, 51 + k, 1680);
+      hold_exclusive(line);
+      home_prs_delay = 20 + 10 * k;
+      overtaken = home_evictions_in_probe;
+      scoreboard::order_probe(line, 0, 4'b0001);
+      while (probe_orders.size() != 0)
+        @(posedge core_clk);
+      evict_set(line, 1690);
+      scoreboard::issue_read(2, make_sector(line, 0));
+      wait_idle(3000, "a probe answer behind an eviction");
+      home_prs_delay = 0;
+      if (home_evictions_in_probe == overtaken)
+        fail($sformatf("no eviction overtook the probe answer held for %0d cycles", 20 + 10 * k));
+      read_line(0, line);
+      wait_idle(2000, "reading the line after the late probe answer");
+    end
+  endtask
+
+  task automatic race_silent_owner();
+    line_addr_t line;
+    longint misses;
+    logic [255:0] written;
+    $display("[%0d] protocol case M4: a silently written line evicted before an invalidating probe, and a clean one", cycle);
+    line = make_line(1, 53, 1720);
+    hold_exclusive(line);
+    misses = miss_messages();
+    written = random_sector_data();
+    scoreboard::issue_write(0, make_sector(line, 0), written, '1);
+    wait_idle(500, "a write hit on E");
+    if (miss_messages() != misses)
+      fail("a write hit on E sent a memory request");
+    use_request_credits(54);
+    evict_set(line, 1730);
+    wait_cycles(40);
+    probe_and_wait(line, 1, 4'b0001, 300, "invalidating probe of a written and evicted line");
+    if (!u_home.evict_must.exists(make_sector(line, 0)))
+      fail("an invalidating probe of a line whose WriteBack waits for a credit was not found in I");
+    home_stall_req_credit = 0;
+    wait_idle(3000, "the WriteBack behind the probe answer");
+    if (scoreboard::memory_value(make_sector(line, 0)) !== written)
+      fail($sformatf("memory holds %h after the WriteBack, expected the written %h",
+                     scoreboard::memory_value(make_sector(line, 0)), written));
+    read_line(2, line);
+    wait_idle(2000, "reading the written line back");
+
+    // The clean copy ends at once
+    line = make_line(1, 55, 1720);
+    hold_exclusive(line);
+    probe_and_wait(line, 1, 4'b0001, 300, "invalidating probe of a clean E line");
+    if (u_home.evict_must.exists(make_sector(line, 0)))
+      fail("an invalidating probe of a clean E sector was answered as evicted");
+    wait_idle(300, "the probe of a clean E line");
+    read_line(3, line);
+    wait_idle(2000, "reading the clean line back");
+  endtask
+
   task automatic test_races();
     make_pool(1, 4, 900);
     race_last_fill();
@@ -1353,6 +1498,9 @@ module l2s_slice_tb;
     race_full_table();
     race_table_of_writebacks();
     race_probe_backpressure();
+    race_probe_overtakes_evict();
+    race_answer_after_eviction();
+    race_silent_owner();
     race_dirty_victim();
   endtask
 
