@@ -308,11 +308,12 @@ module l2s_merge_buf (
     pipe_mask   <= read_has_data ? '1 : record_mask[read_entry];
   end
 
-  // Home registers
+  // Home registers. A probe's fields share the low bits of the fill data
+  // register, which the bank reads only for a fill.
   for (genvar b = 0; b < 4; b++) begin : g_home
     logic fill_land;
     logic fill_clk;
-    logic probe_clk;
+    logic low_clk;
     logic [1:0] slot;
 
     assign fill_land = pipe_valid & (pipe_bank == 2'(b));
@@ -324,11 +325,8 @@ module l2s_merge_buf (
     logic [1:0]   sector_q;
     logic [2:0]   state_q;
     logic [31:0]  mask_q;
-    logic [255:0] data_q;
-    logic         inval_q;
-    logic [40:0]  addr_q;
-    logic [3:0]   sectors_q;
-    logic [7:0]   id_q;
+    logic [255:54] high_q;
+    logic [53:0]  low_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -350,11 +348,11 @@ module l2s_merge_buf (
       .gated_clk   (fill_clk)
     );
 
-    l2s_clock_gate u_probe_gate (
+    l2s_clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (probe_load[b]),
+      .enable      (fill_land | probe_load[b]),
       .test_enable (scan_en),
-      .gated_clk   (probe_clk)
+      .gated_clk   (low_clk)
     );
 
     always_ff @(posedge fill_clk) begin
@@ -362,14 +360,14 @@ module l2s_merge_buf (
       sector_q <= pipe_sector;
       state_q  <= pipe_state;
       mask_q   <= pipe_mask;
-      data_q   <= read_data;
+      high_q   <= read_data[255:54];
     end
 
-    always_ff @(posedge probe_clk) begin
-      inval_q   <= store_inval[slot];
-      addr_q    <= store_addr[slot];
-      sectors_q <= store_sectors[slot];
-      id_q      <= store_id[slot];
+    always_ff @(posedge low_clk) begin
+      if (fill_land)
+        low_q <= read_data[53:0];
+      else
+        low_q <= {store_inval[slot], store_addr[slot], store_sectors[slot], store_id[slot]};
     end
 
     assign home_valid[b]       = valid_q;
@@ -378,11 +376,11 @@ module l2s_merge_buf (
     assign home_sector[b]      = sector_q;
     assign home_state[b]       = state_q;
     assign home_mask[b]        = mask_q;
-    assign home_data[b]        = data_q;
-    assign home_prb_inval[b]   = inval_q;
-    assign home_prb_addr[b]    = addr_q;
-    assign home_prb_sectors[b] = sectors_q;
-    assign home_prb_id[b]      = id_q;
+    assign home_data[b]        = {high_q, low_q};
+    assign home_prb_inval[b]   = low_q[53];
+    assign home_prb_addr[b]    = low_q[52:12];
+    assign home_prb_sectors[b] = low_q[11:8];
+    assign home_prb_id[b]      = low_q[7:0];
 
     assign fill_return[b]  = home_valid[b] & home_ready[b] & ~home_probe[b];
     assign probe_return[b] = home_valid[b] & home_ready[b] & home_probe[b];

@@ -1,6 +1,8 @@
 // Request crossbar register of one bank
 
-module l2s_req_xbar (
+module l2s_req_xbar #(
+  parameter int BANK = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -82,13 +84,18 @@ module l2s_req_xbar (
     end
   end
 
+  // Drive the bank bits of the address as the constant they are
+  logic [40:0] addr_q;
+
   always_ff @(posedge load_clk) begin
     req_port  <= select_port;
     req_id    <= select_id;
     req_write <= select_write;
-    req_addr  <= select_addr;
+    addr_q    <= {select_addr[42:4], select_addr[1:0]};
     req_data  <= select_data;
     req_mask  <= select_mask;
   end
+
+  assign req_addr = {addr_q[40:2], 2'(BANK), addr_q[1:0]};
 
 endmodule

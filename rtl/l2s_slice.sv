@@ -320,7 +320,7 @@ module l2s_slice (
       assign head_request[p] = head_valid[p] & (head_bank[p] == 2'(b));
     end
 
-    l2s_req_xbar u_req_xbar (
+    l2s_req_xbar #(.BANK(b)) u_req_xbar (
       .clk          (core_clk),
       .rst_n        (core_rst_n_sync),
       .scan_en      (scan_en),
@@ -717,13 +717,11 @@ module l2s_slice (
   logic         probe_event;
 
   // Hold a bank's requests while its write data waits in its arrival buffer
-  // or for the merge buffer, so that a ReadUnique or Upgrade never overtakes
-  // its own write mask. Hold them also while the bank's probe answer waits,
+  // for the merge buffer, so that a ReadUnique or Upgrade never overtakes its
+  // own write mask. Hold them also while the bank's probe answer waits,
   // because the home agent must see the answer before a later Upgrade that
   // the probe's new state caused.
-  for (genvar b = 0; b < 4; b++) begin : g_mreq_hold
-    assign mreq_hold[b] = spine_buf_valid[b] | spine_prb_valid[b] | (merge_valid & (merge_entry[4:3] == 2'(b)));
-  end
+  assign mreq_hold = spine_buf_valid | spine_prb_valid;
 
   l2s_mem_port u_mem_port (
     .clk               (core_clk),
