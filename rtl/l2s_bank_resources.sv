@@ -39,6 +39,8 @@ module l2s_bank_resources #(
   logic [27:0] slot_sent;
   logic [27:0] drained_next;
   logic [27:0] sent_next;
+  logic [31:0] drained_padded;
+  logic [31:0] sent_padded;
   logic [4:0]  slot_credit;
   logic        eviction_slot_freed;
   logic        drain_completes;
@@ -84,8 +86,12 @@ module l2s_bank_resources #(
       sent_next[slot_sent_index] = 1'b1;
   end
 
-  assign drain_completes = eviction_slot_freed && sent_next[slot_free_index];
-  assign send_completes  = slot_sent_valid && drained_next[slot_sent_index]
+  // Pad to the index range so that a probe slot number reads as zero
+  assign sent_padded    = {4'b0000, sent_next};
+  assign drained_padded = {4'b0000, drained_next};
+
+  assign drain_completes = eviction_slot_freed && sent_padded[slot_free_index];
+  assign send_completes  = slot_sent_valid && drained_padded[slot_sent_index]
                         && !(drain_completes && slot_sent_index == slot_free_index);
 
   assign slot_any         = |slot_free;
