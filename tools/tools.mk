@@ -36,10 +36,8 @@ BANK_EQUIV_DIR ?= build/l2s_bank/equiv
 # Place the default netlist again when its synthesis changed, so that the stages match it
 BANK_EQUIV_PLACED := $(if $(filter build/l2s_bank/pnr/9_repair.v,$(BANK_PLACED_NETLIST)),bank-9_repair)
 
-# The reads of drained_next and sent_next in l2s_bank_resources.sv can pass bit 27, which leaves x in the
-# reference. Under golden_x free the proof then needs those indices to be unreachable, which it did not find
-# in 10 to 12 minutes. dont_care accepts the netlist's value there; return to free once those reads are bounded.
-BANK_GOLDEN_X ?= dont_care
+# Unknown values in the reference stay free, so the proof covers every index the RTL can read
+BANK_GOLDEN_X ?= free
 
 .PHONY: equiv-bank
 equiv-bank: build/l2s_bank/synth/synth.v $(BANK_EQUIV_PLACED)
