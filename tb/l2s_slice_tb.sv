@@ -517,12 +517,18 @@ module l2s_slice_tb;
       end
     join_none
 
-    // Both resets from the random start, judged from the first core edge
+    // Both resets from the random start, judged once the core reset has acted
     @(posedge core_clk);
-    judging = 1;
     fork
       core_reset_pulse(reset_ns);
       fabric_reset_pulse(reset_ns);
+      begin
+        repeat (4) @(posedge core_clk);
+        #0.001;
+        judging = 1;
+        core_reset_settled = 1;
+        check_core_quiet("4 core cycles into the first reset");
+      end
     join
     wait_ready("the first reset");
     wait_fabric(1);
