@@ -33,7 +33,7 @@ module l2s_rsp_xbar (
   input  logic [31:0]  bank_buf_mask  [4],
   input  logic [255:0] bank_buf_data  [4],
 
-  // Merge buffer write
+  // Merge buffer write register
   output logic         merge_valid,
   output logic [4:0]   merge_entry,
   output logic [1:0]   merge_sector,
@@ -41,7 +41,7 @@ module l2s_rsp_xbar (
   output logic [255:0] merge_data,
   input  logic         merge_done,
 
-  // Writeback buffer write
+  // Writeback buffer write register
   output logic         wb_valid,
   output logic [6:0]   wb_slot,
   output logic [255:0] wb_data,
@@ -135,59 +135,110 @@ module l2s_rsp_xbar (
 
   assign response_event = bank_rsp_valid & bank_rsp_ready;
 
-  // Merge buffer write, straight from the arrival buffers. It takes the
-  // buffer's write port only in a cycle without a fill with data.
-  logic [3:0] merge_request;
-  logic [3:0] merge_grant;
+  // Merge buffer write register
+  logic [3:0]   merge_request;
+  logic [3:0]   merge_grant;
+  logic         merge_space;
+  logic         merge_load;
+  logic         merge_clk;
+  logic [4:0]   merge_select_entry;
+  logic [1:0]   merge_select_sector;
+  logic [31:0]  merge_select_mask;
+  logic [255:0] merge_select_data;
 
   assign merge_request = bank_buf_valid & ~bank_buf_wb;
-  assign merge_valid   = |merge_request;
+  assign merge_space   = ~merge_valid | merge_done;
+  assign merge_load    = merge_space & (|merge_request);
 
   l2s_rr_arbiter #(.N(4)) u_merge_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (merge_request),
-    .advance (merge_done),
+    .advance (merge_load),
     .grant   (merge_grant)
   );
 
   always_comb begin
-    merge_entry  = '0;
-    merge_sector = '0;
-    merge_mask   = '0;
-    merge_data   = '0;
+    merge_select_entry  = '0;
+    merge_select_sector = '0;
+    merge_select_mask   = '0;
+    merge_select_data   = '0;
     for (int b = 0; b < 4; b++) begin
-      merge_entry  = merge_entry | ({2'(b), bank_buf_index[b][4:2]} & {5{merge_grant[b]}});
-      merge_sector = merge_sector | (bank_buf_index[b][1:0] & {2{merge_grant[b]}});
-      merge_mask   = merge_mask | (bank_buf_mask[b] & {32{merge_grant[b]}});
-      merge_data   = merge_data | (bank_buf_data[b] & {256{merge_grant[b]}});
+      merge_select_entry  = merge_select_entry | ({2'(b), bank_buf_index[b][4:2]} & {5{merge_grant[b]}});
+      merge_select_sector = merge_select_sector | (bank_buf_index[b][1:0] & {2{merge_grant[b]}});
+      merge_select_mask   = merge_select_mask | (bank_buf_mask[b] & {32{merge_grant[b]}});
+      merge_select_data   = merge_select_data | (bank_buf_data[b] & {256{merge_grant[b]}});
     end
   end
 
-  // Writeback buffer write, straight from the arrival buffers, one a cycle
-  logic [3:0] wb_request;
-  logic [3:0] wb_grant;
+  l2s_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      merge_valid <= 1'b0;
+    else if (merge_space)
+      merge_valid <= |merge_request;
+  end
+
+  always_ff @(posedge merge_clk) begin
+    merge_entry  <= merge_select_entry;
+    merge_sector <= merge_select_sector;
+    merge_mask   <= merge_select_mask;
+    merge_data   <= merge_select_data;
+  end
+
+  // Writeback buffer write register, written every cycle that it is valid
+  logic [3:0]   wb_request;
+  logic [3:0]   wb_grant;
+  logic         wb_load;
+  logic         wb_clk;
+  logic [6:0]   wb_select_slot;
+  logic [255:0] wb_select_data;
 
   assign wb_request = bank_buf_valid & bank_buf_wb;
-  assign wb_valid   = |wb_request;
+  assign wb_load    = |wb_request;
 
   l2s_rr_arbiter #(.N(4)) u_wb_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (wb_request),
-    .advance (wb_valid),
+    .advance (wb_load),
     .grant   (wb_grant)
   );
 
   always_comb begin
-    wb_slot = '0;
-    wb_data = '0;
+    wb_select_slot = '0;
+    wb_select_data = '0;
     for (int b = 0; b < 4; b++) begin
-      wb_slot = wb_slot | ({2'(b), bank_buf_index[b]} & {7{wb_grant[b]}});
-      wb_data = wb_data | (bank_buf_data[b] & {256{wb_grant[b]}});
+      wb_select_slot = wb_select_slot | ({2'(b), bank_buf_index[b]} & {7{wb_grant[b]}});
+      wb_select_data = wb_select_data | (bank_buf_data[b] & {256{wb_grant[b]}});
     end
   end
 
-  assign bank_buf_ready = (merge_grant & {4{merge_done}}) | wb_grant;
+  l2s_clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (wb_load),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wb_valid <= 1'b0;
+    else
+      wb_valid <= wb_load;
+  end
+
+  always_ff @(posedge wb_clk) begin
+    wb_slot <= wb_select_slot;
+    wb_data <= wb_select_data;
+  end
+
+  assign bank_buf_ready = (merge_grant & {4{merge_space}}) | wb_grant;
 
 endmodule

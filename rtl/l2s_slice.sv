@@ -717,11 +717,13 @@ module l2s_slice (
   logic         probe_event;
 
   // Hold a bank's requests while its write data waits in its arrival buffer
-  // for the merge buffer, so that a ReadUnique or Upgrade never overtakes its
-  // own write mask. Hold them also while the bank's probe answer waits,
+  // or for the merge buffer, so that a ReadUnique or Upgrade never overtakes
+  // its own write mask. Hold them also while the bank's probe answer waits,
   // because the home agent must see the answer before a later Upgrade that
   // the probe's new state caused.
-  assign mreq_hold = spine_buf_valid | spine_prb_valid;
+  for (genvar b = 0; b < 4; b++) begin : g_mreq_hold
+    assign mreq_hold[b] = spine_buf_valid[b] | spine_prb_valid[b] | (merge_valid & (merge_entry[4:3] == 2'(b)));
+  end
 
   l2s_mem_port u_mem_port (
     .clk               (core_clk),
