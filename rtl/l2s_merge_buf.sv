@@ -239,7 +239,8 @@ module l2s_merge_buf (
   logic [2:0]  pipe_state;
   logic [31:0] pipe_mask;
 
-  // Issue the queue heads
+  // Issue the queue heads into empty home registers, so that home_ready
+  // reaches only the valid flops and the credit returns
   logic [3:0] can_load;
   logic [3:0] probe_load;
   logic [3:0] read_request;
@@ -251,7 +252,7 @@ module l2s_merge_buf (
   logic [1:0] read_bank;
 
   for (genvar b = 0; b < 4; b++) begin : g_issue
-    assign can_load[b]     = ~(pipe_valid & (pipe_bank == 2'(b))) & (~home_valid[b] | home_ready[b]);
+    assign can_load[b]     = ~(pipe_valid & (pipe_bank == 2'(b))) & ~home_valid[b];
     assign probe_load[b]   = head_valid[b] & head_data[b][9] & can_load[b];
     assign read_request[b] = head_valid[b] & ~head_data[b][9] & can_load[b];
     assign queue_pop[b]    = probe_load[b] | read_grant[b];
