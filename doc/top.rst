@@ -15,11 +15,13 @@ Units
 ==================== ========= ==================================================
 module               instances function
 ==================== ========= ==================================================
-``l2s_up_port``      4         request queue of two entries written from the
-                               pins, error answers for opcodes 2 and 3, output
-                               register with a skid register
+``l2s_up_port``      4         input register at the pins with a skid register
+                               behind it, error answers for opcodes 2 and 3,
+                               output register with a skid register
 ``l2s_req_xbar``     4         round-robin over the four port heads that name the
                                bank, register that drives the bank's ``req_``
+``l2s_skid_buffer``  16        two-entry arrival buffer of a bank's ``rsp_``,
+                               ``rsp_buf_``, ``rsp_prb_`` or ``mreq_`` at the spine
 ``l2s_rsp_xbar``     1         round-robin per port over the four banks and the
                                port's error answer, a register per port, and the
                                write registers of the merge and writeback buffers
@@ -39,20 +41,30 @@ module               instances function
 ==================== ========= ==================================================
 
 Every port input and output is a flop at the pin with no logic in between,
-except the valid inputs, which reach a clock gate's enable through one or two
-gates, and ``upP_rsp_ready``, which reaches the output register's enable the
-same way. The outputs that the interface requires to fall at once in a reset
-are gated with the asynchronous output of the reset synchronizer (see
-Resets).
+except ``upP_rsp_ready``, which reaches the output register's clock gate and
+valid flops through one or two gates, the AHB address-phase inputs, which
+are decoded into the read register, and ``ahb_hreadyout``, which is a flop of
+the fabric reset synchronizer (see Resets). The top drives every bank input from a flop (or a constant, for the
+bank bits of ``req_addr``), and every bank output that it uses lands in a
+flop beside the bank's pins before any wide logic. Only ``req_ready`` and
+``home_ready`` reach logic first, because the top sends on those channels
+and must drop its valid after a transfer. ``req_ready`` drives the request
+crossbar's load and grant, and ``home_ready`` only the home register's valid
+flop and the credit returns.
 
 Request path
 ------------
 
-A request accepted at ``upP_req_`` is written into one of two queue entries
-through a clock gate. ``upP_req_ready`` is a flop: it is high when an entry
-will be free whatever the crossbar does in the cycle, so the queue never
-overflows and a port still takes one request a cycle. The queue head goes to
-the crossbar of the bank named by address bits [8:7]. Each bank's crossbar
+The request pins go straight into the port's input register, which loads at
+every edge while ``upP_req_ready`` is high, and the valid pin into a flop
+beside it. When the crossbar does not take the input register's request, it
+moves to a skid register behind it, and the skid register is the head while
+it is full. ``upP_req_ready`` is a flop computed from these registers alone:
+it is high only if the input register will be free at the next edge,
+counting a transfer at every edge where ready is high. A port therefore
+takes one request a cycle while the crossbar takes its head, and ready falls
+one cycle after the skid register fills. The head goes to the crossbar of
+the bank named by address bits [8:7]. Each bank's crossbar
 grants one of the four heads round-robin and loads its register when the
 register is empty or the bank takes its request in the same cycle. The
 register drives the bank's ``req_`` directly.
@@ -65,9 +77,14 @@ ERROR flag.
 Response path
 -------------
 
-The response crossbar of port P grants, round-robin, one of the banks whose
-``rsp_port`` is P, or the port's error register, whenever its register is
-empty or the port takes the register's content. A write acknowledge and an
+Each bank's ``rsp_``, ``rsp_buf_``, ``rsp_prb_`` and ``mreq_`` land in a
+two-entry arrival buffer beside the bank's pins. Its ready into the bank is a
+flop that is high while at most one entry will be full after the edge, so a
+bank still sends one beat a cycle on each channel. The arbiters and
+multiplexers of the crossbar and the memory-side port work from the arrival
+buffers' heads. The response crossbar of port P grants, round-robin, one of
+the arrival heads whose ``rsp_port`` is P, or the port's error register,
+whenever its register is empty or the port takes the register's content. A write acknowledge and an
 error carry zero data. The port's output register is reloaded when it is
 empty or its content leaves in the cycle. When it cannot take the crossbar's
 beat, the beat goes to a skid register, and the crossbar's ready is the skid
@@ -81,15 +98,18 @@ Read-hit latency
 cycle where the request or response is                  unit
 ===== =============================================== ===================
 0     valid at ``upP_req_``
-1     port request queue                              ``l2s_up_port``
+1     port input register                             ``l2s_up_port``
 2     request crossbar register, valid on ``req_``    ``l2s_req_xbar``
 3-6   bank ranks B0, macros, B3, data macros          ``l2s_bank``
 7     bank output register, valid on ``rsp_``         ``l2s_bank``
-8     response crossbar register                      ``l2s_rsp_xbar``
-9     port output register, valid at ``upP_rsp_``     ``l2s_up_port``
+8     arrival buffer at the spine                     ``l2s_skid_buffer``
+9     response crossbar register                      ``l2s_rsp_xbar``
+10    port output register, valid at ``upP_rsp_``     ``l2s_up_port``
 ===== =============================================== ===================
 
-The development bench measures 9 cycles on every port (run
+The arrival buffer is the one rank that Gorget-L2S architecture, Read-hit
+latency allows beyond its nine, so a read hit takes 10 cycles, the limit.
+The development bench measures 10 cycles on every port (run
 ``tests/top/run.sh``). With one stream of read hits per port, each to its own
 bank, it measures 4.00 sectors a cycle.
 
@@ -107,7 +127,7 @@ event                                record change
 ``mreq_`` ReadUnique or Upgrade      index, pending bit set
 accepted
 merge write (``rsp_buf_`` with       write mask stored, data written under
-``wb`` 0) reaches the buffer         that mask at word {entry, sector}
+``wb`` 0) is written                 that mask at word {entry, sector}
 fill taken                           pending bit cleared
 ==================================== ======================================
 
@@ -118,21 +138,28 @@ writes nothing) and queued for its bank. The buffer has one write port. A
 fill with data takes it, and a merge write waits in its register, so fills
 never wait. While a merge write waits, the memory-side port gives back no
 fill credits, so the home agent runs out of them within eight fills and the
-merge write takes the first cycle without a fill. While a bank's merge write
-waits, that bank's ``mreq_`` is held, so a ReadUnique or Upgrade never leaves
-before its mask and data are in the buffer.
+merge write takes the first cycle without a fill. While a bank's
+``rsp_buf_`` arrival buffer holds anything, or its merge write waits in the
+register, that bank's ``mreq_`` is held, so a ReadUnique or Upgrade never
+leaves before its mask and data are in the buffer. A bank's ``mreq_`` is also
+held while its probe answer waits in its arrival buffer, so the home agent
+never receives an Upgrade, caused by the state that a probe left, before
+that probe's answer.
 
 Each bank has an ordered queue of 12 entries (8 fill and 4 probe credits) of
 fills and probes, so a probe can never overtake an older fill of its bank. A
 fill and a probe that arrive in the same cycle are queued fill first. A probe
 is held in one of four probe slots, which are freed when it moves to its home
 register. The queue head moves to the bank's home register when the register
-is empty or is taken in that cycle. A probe moves at once. A fill reads its
+is empty. A probe moves at once. A fill reads its
 word from the buffer (one read a cycle, round-robin over the banks) and
 reaches the home register in the next cycle, so each bank takes at most one
 fill every two cycles. The register holds the read data, the transaction
 index and ``home_mask``, which is all ones for a fill with data and the
-stored write mask for an Upgrade grant without data. A fill or probe credit
+stored write mask for an Upgrade grant without data. A probe's fields
+(``home_prb_*``, 54 bits) are held in the low bits of the same data register,
+because the bank reads ``home_data`` only for a fill and ``home_prb_*`` only
+for a probe. A fill or probe credit
 is given back when the message is taken on ``home_``. Credits return as one
 pulse a cycle, from a counter, because several banks can take one in the
 same cycle.
@@ -146,9 +173,9 @@ held, the buffer reads one full slot a cycle, taking the banks round-robin
 and, within a bank, the next full slot from a pointer that moves past each
 slot read, so every slot drains within 32 reads of its bank. The read data
 goes to the ``mem_wb_`` register in the next cycle, and ``home_slot_free``
-pulses to the bank in the same cycle. The write register of the buffer is
-written in the cycle after the response crossbar grants it, so the bank's
-``rsp_buf_`` never waits for the writeback buffer.
+pulses to the bank in the same cycle. The write register of the buffer
+takes one beat a cycle, round-robin over the arrival heads, and writes it in
+the next cycle.
 
 Memory-side port
 ----------------
@@ -156,11 +183,12 @@ Memory-side port
 =========== ============ ==================================================
 channel     credit count register and arbitration
 =========== ============ ==================================================
-mem_req     8            round-robin over the banks' ``mreq_``; entry 8B+e
+mem_req     8            round-robin over the ``mreq_`` arrival heads, less
+                         the held banks (see Merge buffer); entry 8B+e
                          for opcodes 0 to 2, slot 32B+s for opcode 3, 0 for
                          opcode 4
 mem_wb      8            writeback buffer read, one beat a cycle
-mem_prs     4            round-robin over the banks' ``rsp_prb_``; slot
+mem_prs     4            round-robin over the ``rsp_prb_`` arrival heads; slot
                          32B+28
 mem_fill    8 at the     input register, credit pulse from a counter
             home agent
@@ -192,7 +220,9 @@ previous request. The core side, on the synchronized request, clears those
 flags, captures the counters, flags and STATUS into a holding register in
 the next cycle and raises its acknowledge. The fabric side, on the
 synchronized acknowledge, copies the holding register and drops its
-request, and starts again once the acknowledge has fallen. The holding
+request, and starts again once the acknowledge has fallen. ``ahb_hrdata`` is
+a register, loaded from the addressed value at the end of the address phase.
+A read that directly follows a CTRL write gets the written value. The holding
 register changes only while the request is high and the acknowledge low, so
 the fabric side never copies it while it changes. STATUS[1] is high when all
 four ``upP_req_ready`` are high.
@@ -205,9 +235,9 @@ path                                          worst case
 one crossing, synchronizer and decision       3 cycles of the receiving
                                               clock
 round of the handshake                        7c + 6f
-age of a value read (counted events, round,   9c + 10f, limit 48c + 12f
-copy, data phase)
-ERROR write to the cleared value being read   12c + 9f (about 15 f), limit
+age of a value read (counted events, round,   9c + 11f, limit 48c + 12f
+copy, read register)
+ERROR write to the cleared value being read   12c + 10f (about 16 f), limit
                                               32 f
 ============================================= =============================
 
@@ -220,22 +250,30 @@ Resets
 ------
 
 core_rst_n and fabric_rst_n each pass through ``l2s_reset_sync`` in their
-own domain. Every synchronous reset of a domain comes from its ``rst_n_sync``,
+own domain. Every reset of a domain's logic comes from its ``rst_n_sync``,
 which falls at the second clock edge after the assertion and rises at the
 fourth edge after the release. The banks get the core ``rst_n_sync`` as
-their ``core_rst_n``. ``rst_n_async``, which falls at once, forces low every
-core_clk output valid, ``upP_req_ready``, ``mem_active`` and the two credit
-outputs. The core logic behind them is reset two edges later, before any
-transfer could be accepted.
+their ``core_rst_n``. Every core_clk output valid, ``upP_req_ready``,
+``mem_active`` and the two credit outputs are registers on that reset, so
+they are low from the third core edge after the assertion, within the four
+cycles that the interface allows. A transfer at the first three edges is
+complete at the pins and then lost with the rest of the slice's state, as
+the interface states.
+
+``ahb_hreadyout`` is a flop of the fabric synchronizer, cleared
+asynchronously by fabric_rst_n and set at the fourth fabric edge after the
+release, together with the fabric ``rst_n_sync``. It is the only flop beyond
+the first two stages of each synchronizer with an asynchronous clear, and
+no transfer can start while the register flops are still in reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
 The interface gives 16 core_clk and 8 fabric_clk cycles for core_rst_n, and
 8 fabric_clk and 16 core_clk cycles for fabric_rst_n. The table gives what
-each step needs, with c = 1.176 ns and f = 2.5 ns. A reset of two fabric
-cycles covers every step, so the interface's figures leave a wide margin for
-a reset source whose pulse is filtered or stretched.
+each step needs, with c = 1.176 ns and f = 2.5 ns. Any pulse covers every
+step, so the interface's figures leave a wide margin for a reset source
+whose pulse is filtered or stretched.
 
 ============ ================================================ ===============
 reset        step                                             length needed
@@ -248,10 +286,10 @@ core_rst_n   the acknowledge falls at core edge 3 and the     over 3f - 5c
              fabric side has seen it within 3f, before the    (1.6 ns)
              core side can capture again at core edge 8
              after the release
-core_rst_n   the fabric side sees the core's ``rst_n_sync``   over 2f - 2c
-             low, which it is from core edge 2 after the      (2.6 ns)
-             assertion to edge 4 after the release, for two
-             fabric edges, and reads the counters as 0
+core_rst_n   the fabric side sees ``mem_active`` low, which   any pulse
+             it is from core edge 3 after the assertion
+             until the banks have cleared, at least 64 core
+             cycles after the release
 fabric_rst_n the request falls at fabric edge 3 and the core  over 4c - 2f
              side drops its acknowledge within 4c, before     (none)
              the fabric side samples it again at fabric edge
@@ -259,18 +297,15 @@ fabric_rst_n the request falls at fabric edge 3 and the core  over 4c - 2f
 ============ ================================================ ===============
 
 A core reset clears the counters, the ERROR flag and the core half of the
-status path. The fabric side follows ``mem_active`` through its own reset
-synchronizer and gates the snapshot with it, so every counter, ERROR and
-STATUS reads 0 from the assertion until ``mem_active`` has risen, and the
-first round after that brings the new values. A
-fabric reset clears CTRL, the collected clears and the snapshot copy, which
-reads 0 until the first round after the release lands. The core keeps
-serving traffic and counting.
-
-``ahb_hreadyout`` is the fabric ``rst_n_async`` AND ``rst_n_sync``, so it
-falls at the assertion and rises at the fourth fabric edge after the release,
-within the five cycles that the interface allows. No transfer can start while
-the register flops are still in reset.
+status path. The fabric side follows ``mem_active`` through a two-flop
+synchronizer and clears its snapshot copy while the synchronized copy is
+low. ``mem_active`` falls within 3c of the assertion, the copy is clear 3f
+later and the read register 1f after that, so every counter, ERROR and
+STATUS reads 0 from 3c + 4f (about 14 ns, under the interface's 8f) after
+the assertion until ``mem_active`` has risen, and the first round after that
+brings the new values. A fabric reset clears CTRL, the collected clears and
+the snapshot copy, which reads 0 until the first round after the release
+lands. The core keeps serving traffic and counting.
 
 Test and clocking
 -----------------
@@ -280,36 +315,46 @@ Every clock gate's test enable is ``scan_en``. Bank B's chains use
 bits 64 to 95 to 0 in the RTL, because its chains are stitched in the layout.
 Wide registers (port queue entries, output and skid registers, crossbar and
 buffer registers, records, home registers, channel registers, the holding
-register) are clock-gated with their load condition. Datapath flops have no
-reset, and control flops take the synchronous reset. The only flops with an
-asynchronous clear are the first two stages of each reset synchronizer.
+register, arrival buffer entries) are clock-gated with their load
+condition. Datapath flops have no reset, and control flops take the
+synchronous reset. The only flops with an asynchronous clear are the first
+two stages of each reset synchronizer and the ``ahb_hreadyout`` flop.
 
 Size
 ----
 
 ``tests/top/count_flops.sh`` counts the top's flops with Yosys, with the
 banks and buffer macros left out. The plan expects about 9,500 flops for the
-port, crossbar and channel registers and the merge records, and the top has
-about that many in those units. The rest is the home path, which the plan
-does not list.
+port, crossbar and channel registers and the merge records. The arrival
+buffers, which the placed timing needs, add 5,208, and the home path, which
+the plan does not list, about 2,000. Gorget-L2S architecture, Size expects
+30,000 cells at most, so the top is over its planned size.
 
 =================== ========= ====== ==========================================
 unit                instances flops  largest part
 =================== ========= ====== ==========================================
-``l2s_up_port``     4         4,928  request entries 2 x 341, output and skid
-                                     registers 2 x 267
-``l2s_req_xbar``    4         1,388  request register 343
+``l2s_up_port``     4         4,920  input and skid registers 2 x 341, output
+                                     and skid registers 2 x 267
+arrival buffers     16        5,208  ``rsp_`` 2 x 267 and ``rsp_buf_`` 2 x 294
+                                     per bank
+``l2s_req_xbar``    4         1,380  request register 345
 ``l2s_rsp_xbar``    1         1,656  port registers 4 x 267, merge write 296,
                                      writeback write 264
 ``l2s_mem_port``    1         709    fill input 268, ``mem_wb`` beat 264
-``l2s_merge_buf``   1         3,525  records 1,312, home registers 4 x 354,
+``l2s_merge_buf``   1         3,309  records 1,312, home registers 4 x 300,
                                      home queues 480, probe slots 220
 ``l2s_wb_buf``      1         184    slot full flags 128
 ``l2s_counters``    1         181    counters 160
 ``l2s_status_sync`` 1         338    holding register and copy, 2 x 163
-other               3         22
-total                         12,931
+other               3         55     AHB read register 32
+total                         17,940
 =================== ========= ====== ==========================================
+
+Synthesis of this RTL gives 50,371 cells and 17,940 flops for the top,
+against 39,380 cells and 12,933 flops before the arrival buffers and the
+port input registers. The cells beyond the flops are mostly the crossbar multiplexers
+and an inverter on each flop-to-flop data bit, because the scan flop has an
+inverted output.
 
 Rates and limits
 ----------------
@@ -317,5 +362,5 @@ Rates and limits
 A fill with data takes the buffer's write port in its cycle. A merge write
 waits only while fills with data arrive in consecutive cycles, and at most
 for the eight fills that the home agent can send without a new credit. The writeback buffer drains one beat a
-cycle while ``mem_wb`` credits last. Fills reach each bank at most every
+cycle while ``mem_wb`` credits last. Fills and probes reach each bank at most every
 second cycle, and the four banks together take one fill a cycle.
