@@ -172,11 +172,11 @@ module l2s_tb_home (
       join_pending.delete(line);
   endfunction
 
-  // An invalidating probe whose answer is still on its way
-  function automatic bit probe_takes(sector_addr_t sector);
+  // A probe of the sector whose answer is still on its way
+  function automatic bit probe_waits(sector_addr_t sector, bit inval_only);
     foreach (probes[id])
-      if (probes[id].line == line_of(sector) && probes[id].inval && probes[id].sectors[sector[1:0]] &&
-          !probes[id].answered)
+      if (probes[id].line == line_of(sector) && probes[id].sectors[sector[1:0]] && !probes[id].answered &&
+          (probes[id].inval || !inval_only))
         return 1;
     return 0;
   endfunction
@@ -224,7 +224,7 @@ module l2s_tb_home (
             fail($sformatf("Upgrade for sector %h, which the slice holds in %s", sector, state_name(state)));
           if (state == STATE_I && !invalidated.exists(sector) && !probing)
             fail($sformatf("Upgrade for sector %h, which the slice does not hold", sector));
-        end else if (state != STATE_I && !probe_takes(sector)) begin
+        end else if (state != STATE_I && !probe_waits(sector, 1)) begin
           fail($sformatf("opcode %0d for sector %h, which the slice holds in %s", mem_req_opcode, sector, state_name(state)));
         end
         if (mem_req_opcode != MREQ_UPGRADE)
@@ -254,7 +254,7 @@ module l2s_tb_home (
           fail($sformatf("WriteBack for sector %h, which the slice holds in %s", sector, state_name(state)));
         if (slot / 32 != bank || slot % 32 >= 28)
           fail($sformatf("WriteBack for bank %0d names slot %0d", bank, slot));
-        if (probing) begin
+        if (probe_waits(sector, 0)) begin
           evicted_in_probe[sector] = dir(sector);
           home_evictions_in_probe++;
         end
@@ -288,7 +288,7 @@ module l2s_tb_home (
           fail($sformatf("CleanEvict for sector %h, which the slice holds in %s", sector, state_name(state)));
         if (mem_req_buf != 7'd0)
           fail($sformatf("CleanEvict names buffer %0d", mem_req_buf));
-        if (probing) begin
+        if (probe_waits(sector, 0)) begin
           evicted_in_probe[sector] = dir(sector);
           home_evictions_in_probe++;
         end
