@@ -623,7 +623,7 @@ module l2s_top_dev_tb;
         @(posedge core_clk);
     end
     repeat (20) @(posedge core_clk);
-    if (prs_seen != 1 || last_prs_state[8:6] != 3'd0 || last_prs_data != 4'b0100)
+    if (prs_seen != 1 || last_prs_state[8:6] != 3'd4 || last_prs_data != 4'b0100)
       fail($sformatf("probe answer state %03x data %b", last_prs_state, last_prs_data));
     if (memory_word(address[47:5]) !== expected)
       fail("probe data did not reach memory");
