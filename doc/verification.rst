@@ -86,21 +86,44 @@ it granted for every sector. It follows the home-agent rules of the
 interface: credits are returned after random delays without waiting for any
 message, fills and probes are sent only with credits, a probe follows every
 fill sent before it, including a fill sent in the same cycle, an Upgrade is
-granted with data once the sector has been
-invalidated, WriteBack requests and their ``mem_wb`` beats are joined by slot
-in either order before a later request of the line is served, probe answers
-and their beats are joined the same way, and everything is dropped when
-``mem_active`` falls. It never sends a fill for a line with an unanswered
-probe.
+granted with data once the directory no longer lists the sector,
+WriteBack requests and their ``mem_wb`` beats are joined by slot in either
+order before a later request of the line is served, probe answers and their
+beats are joined the same way, and everything is dropped when ``mem_active``
+falls. It orders what it receives for one sector by its arrival. A WriteBack
+or CleanEvict that arrives while a probe of its line waits for its answer is
+newer than that answer, which then leaves the sector in I. A listed sector
+that a probe finds in I is owed an eviction, and a CleanEvict that arrives
+for it after the answer is dropped. It never sends a fill for a line with an
+unanswered probe, and sends fills only in answer to requests, except for the
+unexpected fills that some runs inject on purpose. Those name a free entry
+while the bank is idle, or another sector of an entry whose own fill has not
+been sent, so that none of them can meet the allocation that protocol case M1
+describes (Gorget-L2S protocol models, Cases). ``home_prs_delay`` holds probe
+answers back on their way to the directory, so that later evictions overtake
+them.
 
 Messages. Each ``mem_req`` is checked against the directory: ReadShared and
 ReadUnique only for a sector the slice does not hold, Upgrade only for S or O,
 WriteBack only for E, M or O, CleanEvict only for S or E, a merge entry or slot
 of the request's own bank, no second request for a pending sector, no reuse of
 a pending merge entry, and no request ahead of the eviction that a probe
-answer promised. Each probe answer is checked against the probe table for the
-directory state, with the data flags, slot and id, and its state field must
-be 0 for every sector outside the probe's mask. A message without a credit,
+answer promised. Each probe answer gives the state that the probe found, and
+it is checked against the directory with the data flags, slot and id:
+
+============ ==========================
+directory    state found
+============ ==========================
+I            I
+S            S or I
+E            E, M or I
+O            O or I
+M            M or I
+============ ==========================
+
+A sector found in M or O must send data, and no other sector may. The state
+after the probe follows from the interface's probe table, and the state field
+must be 0 for every sector outside the probe's mask. A message without a credit,
 a credit returned that was never used, any valid while ``mem_active`` is low,
 and an unknown valid or credit fail the run.
 
@@ -109,14 +132,19 @@ invalidating probe once no request for it is in flight, and then writes new
 values into memory for every sector the slice gave up, as another slice would.
 A stale copy kept by the slice then shows as wrong read data.
 
-Resets. While ``core_rst_n`` is low, from 1 ps after the assertion and at
-every core edge, every ``upP_req_ready``, ``upP_rsp_valid``, ``mem_req_valid``,
-``mem_wb_valid``, ``mem_prs_valid`` and ``mem_active`` must be low. The
-scoreboard drops every accepted request at the assertion, so a transfer on the
-edge before it needs no response, and the agents count no transfer on an edge
-at which ``core_rst_n`` is low. The ports and ``mem_active`` must be ready
-within 80 core cycles of the release. Requests presented during a core reset
-stay valid and are accepted in the first cycle that the port is ready.
+Resets. From 4 core cycles after a ``core_rst_n`` assertion, and at every core
+edge while it is low, every ``upP_req_ready``, ``upP_rsp_valid``,
+``mem_req_valid``, ``mem_wb_valid``, ``mem_prs_valid`` and ``mem_active`` must
+be low, and every ``upP_rsp_valid`` stays low until ``mem_active`` rises. The
+scoreboard drops every accepted request at the assertion. A request transfer
+in the cycles before the outputs are quiet is complete and its request is
+lost, and a response transfer in those cycles may answer a dropped request.
+The home agent drops every memory-side transfer after the assertion. The ports
+and ``mem_active`` must be ready within 80 core cycles of the release.
+Requests presented during a core reset and not transferred stay valid and are
+accepted in the first cycle that the port is ready. Every run starts with both
+resets asserted from a random start state, so the bench judges its outputs
+from 4 core cycles into that first reset.
 
 While ``fabric_rst_n`` is low ``ahb_hreadyout`` must be low. It must be high
 at every fabric edge later than 5 fabric cycles after the release, and once
@@ -124,11 +152,10 @@ it has risen it must stay high. The AHB-Lite master starts a transfer only in
 a cycle after it has seen ``ahb_hreadyout`` high, and the first transfer after
 every fabric reset reads ID and the reset value of CTRL.
 
-STATUS, ERROR and the five counters must read 0 from 4 fabric cycles after a
-core reset is asserted until ``mem_active`` rises. The 4 cycles are the
-specification's time for the fabric half of the status path to see the reset
-(Gorget-L2S specification, Resets). A read in those first 4 cycles may still
-show the values from before the reset.
+STATUS, ERROR and the five counters must read 0 in every read whose address
+phase starts 8 fabric cycles or more after a core reset assertion, until
+``mem_active`` rises. An earlier read may still show the values from before
+the reset.
 
 Registers. Counters are compared with the bench's own count at idle, after the
 snapshot age of 48 core and 12 fabric cycles: REQS, HITS as REQS less errors
@@ -159,10 +186,11 @@ run                 content                                               covers
                     ``mem_wb`` transfer, a reset on the edge of a request
                     transfer and half a cycle before it, and an access
                     held through each reset
-``+test=review``    directed tests of review findings 1 to 7 and 11       Gorget-L2S design review, findings 1 to 7 and 11
-``+test=races``     directed tests of the second review's cases 1 to 4,   second review cases 1 to 4
-                    a table of dirty evictions and probes behind
-                    withheld credits
+``+test=review``    directed tests of review findings 1 to 7 and 11, and  Gorget-L2S design review, findings 1 to 7 and 11;
+                    of protocol cases M1 and P1                           protocol cases M1 and P1
+``+test=races``     directed tests of the second review's cases 1 to 4,   second review cases 1 to 4; protocol cases M2 to M4
+                    a table of dirty evictions, probes behind withheld
+                    credits, and protocol cases M2 to M4
 ``+test=limits``    the limit cases of the Client requests and            interface, Client requests, Memory-side protocol,
                     Memory-side protocol tables, the registers, and       Registers, AHB-Lite port
                     random traffic with unexpected fills
@@ -235,6 +263,40 @@ entry of the bank. Case 3 fills the rest of the table with writebacks of
 dirty victims, and in its second pass withholds ``mem_req`` credits so that
 those writebacks stay in the table.
 
+Protocol model cases
+--------------------
+
+Each case of Gorget-L2S protocol models, Cases, is a directed test. M1 is a
+fault of a home agent that sends a fill without a request, so its test sends
+the unexpected fills where the interface defines the outcome.
+
+===== =========================================================================== ===============================
+case  test                                                                        run
+===== =========================================================================== ===============================
+M1    fills for all eight free merge entries of bank 1 with the slice idle, then  ``review_unexpected_fill``
+      eight read misses in bank 1 that allocate those entries; credits must
+      return and every read must get its own grant's data
+M2    a sector held in E is probed shared (found E), its line is evicted while    ``race_probe_overtakes_evict``
+      every ``mem_req`` credit is withheld, and an invalidating probe finds I;
+      the CleanEvict must then arrive, be dropped, and a later read must get
+      data
+M3    a sector held in E is probed shared with the answer held back 20 to 50      ``race_answer_after_eviction``
+      cycles while its line is evicted and read again; the CleanEvict and the
+      new ReadShared reach the directory before the answer, which must not
+      bring back S
+M4    a sector held in E is written (E to M without a request) and evicted        ``race_silent_owner``
+      while ``mem_req`` credits are withheld; an invalidating probe finds I,
+      and the WriteBack that follows must bring the written data. A clean E
+      sector probed the same way is found in E and owes nothing
+P1    a write miss and two or three reads of its line from one port in the        ``review_parked_retry``
+      following cycles, with the fill released 0 to 11 cycles after the miss
+      and no other traffic; every read must be answered within 500 cycles
+===== =========================================================================== ===============================
+
+M2 and M4 fail the run unless the probe answer reached the directory before
+the eviction, and M3 unless an eviction reached it before the answer, so each
+case checks that its race happened.
+
 Interface limit cases
 ---------------------
 
@@ -273,23 +335,26 @@ unmapped addresses, other transfer sizes            ``limit_count_enable``,
 Results
 -------
 
-``tests/run_bench.sh`` on the RTL of commit 253ff85, in Verilator 5.046:
+``tests/run_bench.sh`` on the RTL of commit 1e9408d, in Verilator 5.046:
 
 =================== ======= ========== ================
 run                 result  wall time  core cycles
 =================== ======= ========== ================
-workload            pass    0.5 s      7,945
-reset               pass    0.7 s      17,893
-review              pass    0.3 s      5,221
-races               pass    0.5 s      11,750
-limits              pass    0.4 s      9,877
-stress seed 1 to 4  pass    0.6 to     13,327 to 20,644
-                            1.0 s
+workload            pass    0.5 s      8,178
+reset               pass    1.0 s      17,728
+review              pass    0.4 s      7,271
+races               pass    0.6 s      13,929
+limits              pass    0.5 s      9,998
+stress seed 1 to 4  pass    0.8 to     13,087 to 20,132
+                            1.1 s
 =================== ======= ========== ================
 
-The whole list takes about 35 s with the build, of which the build takes
-30 s. Every run also passes with ``BENCH_RANDOM_START`` 1 to 4 and in the
-four-state simulator.
+The runs take 6.8 s together, and the whole list about 40 s with the build.
+Every run also passes with ``BENCH_RANDOM_START`` 1 to 3, and in the
+four-state simulator on commit 2a8bc30 before the last fix of the home-agent
+model, which only removed a false failure. In the reset run, 172 requests
+and 107 memory-side messages were transferred after an assertion and
+dropped, so the clocked reset rule is exercised.
 
 The workload run printed these figures:
 
@@ -298,7 +363,8 @@ figure                              measured target     note
 =================================== ======== ========== ===================================
 ``sectors_per_cycle``               4.000    at least   12,000 transfers in 3,000 cycles,
                                              4.0        no cycle with ``upP_req_ready`` low
-``read_hit_cycles``                 9        at most 10
+``read_hit_cycles``                 10       at most 10 9 before commit 5828506, which uses
+                                                        the one spare rank
 ``partial_write_sectors_per_cycle`` 2.000    2.0        ready low every second cycle
 =================================== ======== ========== ===================================
 
@@ -306,44 +372,53 @@ The window of a stream opens 200 cycles after the stream starts and closes
 20 cycles before it stops. Each port counts its own transfers, the cycles in
 which it held a request with ``upP_req_ready`` low, and the cycles in which it
 had no request, and the run prints all three with the first cycles of low
-ready. In every window the ports had a request in every cycle. The earlier
-figure of 3.999 was an error of the bench, which divided the responses of
-2,999 cycles by 3,000.
+ready. In every window the ports had a request in every cycle.
 
-The sign-off command's function checks on the same RTL:
+The sign-off command's function checks, on the RTL of commits 2a8bc30 to
+1e9408d:
 
 ============ ======= ===========================================================
 check        result  figures
 ============ ======= ===========================================================
 design       pass    14 of 14 items
-bench        pass    9 runs, 44 s in all with the build
-coverage     pass    lines 100% (1,190 of 1,190), branches 99.6% (470 of 472)
-mutants      error   every run fails on the RTL as synthesis reads it, with no
-                     mutant on, so no mutant was judged
+bench        pass    9 runs, 27 s in all with the build
+coverage     pass    lines 100%, branches 99.8% (one branch not reached)
+mutants      error   with the design description's file list, the RTL does not
+                     elaborate (``l2s_skid_buffer`` is not listed); with that
+                     file added, every run fails on the RTL as synthesis reads
+                     it with no mutant on, so no mutant was judged
 ============ ======= ===========================================================
 
-The two branches that no run reaches are the wrap of the transaction table's
-send pointer after entry 15 and the ``else`` of ``if (rsp_prb_valid)`` in the
-bank's probe unit. The wrap needs all 16 entries of one bank in use at once
-with a memory request in the last. The races run holds 8 fills and the
-evictions of 8 dirty victims with credits withheld, and the highest entry
-that sent a request was 11.
+The branch that no run reaches is the wrap of the transaction table's send
+pointer after entry 15. The wrap needs all 16 entries of one bank in use at
+once with a memory request in the last.
 
-On the RTL as synthesis reads it, every run sends a memory request for a
-sector that the slice already holds, within the first 3,700 ns (for example
-``+test=stress +seed=4``, 158.2 ns, cycle 134: ReadShared for a sector held
-in S). The same build with the check's own macro and clock-gate models passes
-on the RTL as written, so the difference comes from how the RTL is read, not
-from the bench.
+On the RTL as synthesis reads it, every run sends a second memory request
+for a sector that the slice already holds, with no eviction in between, in
+the first 3,900 ns. In ``+test=stress +seed=4`` line ``096057`` (bank 3, set
+21) sends ReadShared for sector 3 with merge entry 24 in cycle 103, gets its
+fill in state E in cycle 105, and sends ReadShared for the same sector again
+with entry 30 in cycle 132. The workload run does the same for a sector held
+in M in cycle 3,313, after the warm-up wrote every line. The RTL as written
+passes the same runs, also from random start states.
 
 Readings of the interface
 -------------------------
 
-The interface says that STATUS, ERROR and the counters read 0 during a core
-reset. The fabric half of the status path sees a core reset only after a
-synchronizer (Gorget-L2S specification, Resets, 4 fabric cycles), and the
-reset run read pre-reset values up to 8.9 ns after the assertion. The bench
-takes the specification's 4 fabric cycles as the start of the rule.
+The bench reads three rules of the interface's Resets section where their
+wording leaves a choice.
+
+- The registers read 0 from 8 fabric cycles after a core reset assertion. The
+  bench applies this to reads whose address phase starts at that time or
+  later, because the data phase returns what the address phase selected.
+- Requests in flight at the assertion are lost with no response, and a
+  transfer in the next 4 cycles is complete. The bench therefore accepts a
+  response transfer in those cycles for a request that the assertion dropped,
+  and checks only its opcode.
+- The home agent drops the slice's transfers from before the fall of
+  ``mem_active``, so a transfer while ``mem_active`` is low would be taken as
+  real. The bench requires every memory-side valid to be low while
+  ``mem_active`` is low.
 
 Reference model
 ---------------
@@ -352,6 +427,9 @@ Reference model
 the sets, the tree-PLRU bits and the merge entries. It sends the memory
 requests of the event table, evicts a victim with a WriteBack for M and O and
 a CleanEvict for E and S ahead of the miss, installs fills under the stored
-write mask, drops fills for sectors that are not pending, answers probes by
-the probe table (I for a sector whose fill is pending), and keeps the
-counters. Its self-test walks these rules and prints ``N passed, N failed``.
+write mask, drops fills for sectors that are not pending, answers probes with
+the states they found (I for an absent line and for a sector whose fill is
+pending) and changes the states by the probe table, and keeps the counters.
+``HomeDirectory`` in the same file holds the home agent's rules for probe
+answers and evictions. The self-test walks these rules and protocol cases M2
+to M4 through both, and prints ``N passed, N failed`` (35 passed, 0 failed).
