@@ -18,6 +18,7 @@
     "rtl/l2s_reset_sync.sv",
     "rtl/l2s_sram_128x64.sv",
     "rtl/l2s_rr_arbiter.sv",
+    "rtl/l2s_skid_buffer.sv",
     "rtl/l2s_home_queue.sv",
     "rtl/l2s_up_port.sv",
     "rtl/l2s_req_xbar.sv",

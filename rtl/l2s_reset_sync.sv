@@ -6,6 +6,7 @@ module l2s_reset_sync #(
   input  logic clk,
   input  logic rst_n_in,
   output logic rst_n_sync,
+  output logic rst_n_early,
   output logic ready
 );
 
@@ -25,7 +26,8 @@ module l2s_reset_sync #(
     settle <= {settle[0], meta[1]};
   end
 
-  assign rst_n_sync = settle[1];
+  assign rst_n_sync  = settle[1];
+  assign rst_n_early = settle[0];
 
   // Drive a ready pin that must fall at the assertion and rise with rst_n_sync
   if (READY_OUTPUT) begin : g_ready

@@ -116,21 +116,24 @@ module l2s_slice (
 
   // Reset synchronizers
   logic core_rst_n_sync;
+  logic core_rst_n_early;
   logic fabric_rst_n_sync;
 
   l2s_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n_in   (core_rst_n),
-    .rst_n_sync (core_rst_n_sync),
-    .ready      ()
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .rst_n_sync  (core_rst_n_sync),
+    .rst_n_early (core_rst_n_early),
+    .ready       ()
   );
 
   // The fabric synchronizer's own flop drives hreadyout, low from the assertion
   l2s_reset_sync #(.READY_OUTPUT(1'b1)) u_fabric_reset (
     .clk        (fabric_clk),
     .rst_n_in   (fabric_rst_n),
-    .rst_n_sync (fabric_rst_n_sync),
-    .ready      (ahb_hreadyout)
+    .rst_n_sync  (fabric_rst_n_sync),
+    .rst_n_early (),
+    .ready       (ahb_hreadyout)
   );
 
   // Upstream pins as arrays
@@ -250,6 +253,10 @@ module l2s_slice (
   // Upstream ports, opened in the same cycle as mem_active
   logic         active;
   logic         opening;
+  logic         port_open;
+
+  // Close the ports one edge before the synchronous reset acts
+  assign port_open = opening & core_rst_n_early;
   logic [3:0]   head_valid;
   logic [1:0]   head_bank  [4];
   logic [7:0]   head_id    [4];
@@ -275,7 +282,7 @@ module l2s_slice (
       .clk           (core_clk),
       .rst_n         (core_rst_n_sync),
       .scan_en       (scan_en),
-      .open          (opening),
+      .open          (port_open),
       .up_req_valid  (port_req_valid[p]),
       .up_req_ready  (port_req_ready[p]),
       .up_req_addr   (port_req_addr[p]),
