@@ -28,7 +28,18 @@ cones of logic rebuilt         122              0
 top WNS / TNS (ps)             -1,339.6 / -55,719  -1,341.2 / -54,476
 ============================== ================ ================
 
-The equivalence check of bank-place-6 still ended without a verdict after
-646 s, with the same suspects at the tag macro's write pins
-(``u_tag.u_macro/we_in`` and ``wd_in[224]``), so the rebuilt cones were not
-its cause. That check stays open. Not checked: clock tree and routing.
+The equivalence check of bank-place-6 again ended without a verdict, and so
+did checks of the floorplan's own netlist (``1_floorplan.v``), which the flow
+only reads and writes. The bank's RTL had changed under those checks: the
+check builds its reference from the working tree, while the placement came
+from an older synthesis. Once the check re-placed the bank from a fresh
+synthesis, it proved the placed netlist (scan flops swapped and stitched,
+ports buffered, repaired) equal to the RTL with ``scan_en`` at 0:
+
+::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
+   eqcheck exit 0 after 10 s
+
+So the runs above do not show whether the rebuilt cones slowed the check.
+Not checked: clock tree and routing.
