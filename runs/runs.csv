@@ -11,3 +11,5 @@ bank-place-5,l2s_bank,"RTL of 23 December 04:08 (27,863 cells), the team's SDC",
 slice-place-5,l2s_slice,"RTL and SDC of 23 December 04:25 (96 scan ports timed, banks derated 10%)",placed (SS estimate),-1339.6,-55719.0,25.6,"8,712 tracks over 115%",,9806.0,71.68,73968,bank-place-5.rst
 bank-place-6,l2s_bank,"as bank-place-5, timing repair keeps logic and pin order",placed (SS estimate),74.0,0.0,30.1,,,5624.2,48.82,38252,bank-place-6.rst
 slice-place-6,l2s_slice,"as slice-place-5, timing repair keeps logic and pin order",placed (SS estimate),-1341.2,-54476.1,31.2,"9,225 tracks over 115%",,9604.1,71.60,73992,bank-place-6.rst
+bank-place-7,l2s_bank,"core grown to 249.372 x 166.05 um, RTL of 05:46 (28,118 cells)",placed (SS estimate),93.2,0.0,36.3,"0% of the die over 100%",,5645.4,45.09,38515,bank-place-7.rst
+slice-place-7,l2s_slice,"on the bank-place-7 abstract",placed (SS estimate),-1330.5,-50643.6,24.4,"2,550 tracks over 115%",,9679.7,72.18,74848,bank-place-7.rst

@@ -247,7 +247,7 @@ def check_pins(block, config, target, findings):
     findings.check(not above, f"supply wires at or below {target['supply_top_layer']}", ", ".join(sorted(above)))
 
 
-def scan_reach(net, depth=8):
+def scan_reach(net, depth=32):
     """Scan inputs and output ports that a net reaches, through buffers and inverters that repair added"""
     loads = []
     ports = {b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"}
@@ -271,7 +271,7 @@ def is_buffer(inst):
     return inst.getMaster().getName().startswith(("BUF", "HB"))
 
 
-def ends_of(net, depth=8):
+def ends_of(net, depth=32):
     """Loads of a net, looking through buffers"""
     found = []
     for iterm in net.getITerms():
@@ -286,7 +286,7 @@ def ends_of(net, depth=8):
     return found
 
 
-def drivers_of(net, depth=8):
+def drivers_of(net, depth=32):
     """Driver of a net, looking back through buffers"""
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
