@@ -1,0 +1,173 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] backend.tcl]
+
+open_corners 9_repair [backend corners]
+connect_supplies
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm [backend cts clock_port]] getNet]
+
+# Take the macro clock pins off the clock net
+# The tree builder would put the macros on a tree of their own, clocked well before the flops.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "[llength $macro_pins] macro clock pins taken off [$clock_net getName]"
+
+# Build the tree
+clock_tree_synthesis -buf_list [backend cts buffers] -root_buf [backend cts root_buffer] \
+  -max_skew [backend cts max_skew_ps] -apply_ndr [backend cts ndr]
+
+# Collect the ungated tree nets and their drivers
+# Only these may feed a macro: a net behind a clock gate would gate the macro with the registers' enable.
+set port_box [[lindex [[$block findBTerm [backend cts clock_port]] getBPins] 0] getBBox]
+set tree_nets [list [list $clock_net [$port_box xMin] [$port_box yMin]]]
+set tree_cells [concat [backend cts buffers] [backend cts root_buffer]]
+for {set k 0} {$k < [llength $tree_nets]} {incr k} {
+  foreach iterm [[lindex $tree_nets $k 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $tree_cells [[$inst getMaster] getName]] >= 0} {
+      lappend tree_nets [list [[$inst findITerm Y] getNet] {*}[$inst getLocation]]
+    }
+  }
+}
+puts "[llength $tree_nets] ungated tree nets"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the flops' mean arrival at the slow corner
+set slow_corner [lindex [dict keys [backend corners]] 0]
+set flops [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set total 0.0
+set counted 0
+foreach pin $flops {
+  set time [clock_arrival $pin $slow_corner]
+  if {$time ne ""} {
+    set total [expr {$total + $time}]
+    incr counted
+  }
+}
+set flop_mean [expr {$total / $counted}]
+puts [format "flops arrive at %.1f ps on average at %s" $flop_mean $slow_corner]
+
+# Time each ungated tree net at its driver
+set timed_nets {}
+foreach entry [lrange $tree_nets 1 end] {
+  lassign $entry net driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $slow_corner]
+      if {$time ne ""} {
+        lappend timed_nets [list $net $driver_x $driver_y $time]
+      }
+    }
+  }
+}
+
+# Hang each macro clock pin on a branch of its own from the ungated tree
+# The data macros' clock pins lie at the north edge, about 100 um from the nearest ungated
+# leaf. A strong buffer by a tree net's driver drives the long wire to a buffer at the pin,
+# so neither the tree net nor the long wire carries the macro's 25 fF. The tree nets that
+# reach the pin early enough to spend two buffers and the wire are tried in turn.
+set candidates [backend cts macro_candidates]
+set count 0
+foreach iterm $macro_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set early [lmap entry $timed_nets {
+    if {[lindex $entry 3] > $flop_mean - [backend cts branch_min_ps] || [lindex $entry 3] < $flop_mean - [backend cts branch_max_ps]} {
+      continue
+    }
+    list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] {*}$entry
+  }]
+  set ranked [lrange [lsort -real -index 0 $early] 0 [expr {$candidates - 1}]]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster [backend cts branch_buffer]] macro_clock_driver_$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [backend cts macro_buffer]] macro_clock_buffer_$count]
+  set branch [odb::dbNet_create $block macro_clock_branch_$count]
+  set net [odb::dbNet_create $block macro_clock_$count]
+  foreach item [list $branch $net] {
+    $item setSigType CLOCK
+  }
+  foreach item [list $driver $buffer] {
+    $item setPlacementStatus PLACED
+  }
+  $buffer setLocation $x $y
+  [$driver findITerm Y] connect $branch
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set best ""
+  foreach entry $ranked {
+    lassign $entry distance candidate driver_x driver_y
+    [$driver findITerm A] connect $candidate
+    $driver setLocation $driver_x $driver_y
+    estimate_parasitics -placement
+    set time [clock_arrival $pin $slow_corner]
+    if {$time ne "" && ($best eq "" || abs($time - $flop_mean) < abs([lindex $best 0] - $flop_mean))} {
+      set best [list $time $candidate $driver_x $driver_y]
+    }
+  }
+  lassign $best time candidate driver_x driver_y
+  [$driver findITerm A] connect $candidate
+  $driver setLocation $driver_x $driver_y
+  puts [format "  %s/%s on %s from %s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$candidate getName] $time]
+  incr count
+}
+connect_supplies
+detailed_placement
+
+# Report the tree as built
+estimate_parasitics -placement
+file delete [report_file clock_tree.rpt]
+foreach corner [dict keys [backend corners]] {
+  report_tree $corner [report_file clock_tree.rpt]
+}
+
+# Repair hold in scan shift, against the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints [sdc_path [backend repair shift_sdc]]
+estimate_parasitics -placement
+puts "shift: worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
+# Keep a smaller margin on the chains than in the functional mode, because each of some 4,000
+# short paths from one scan flop to the next would take a buffer for every picosecond asked
+repair_timing -hold -hold_margin [backend repair shift_hold_margin_ps]
+
+# Repair the functional mode
+read_constraints
+estimate_parasitics -placement
+puts "func: worst setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
+repair_timing -hold -hold_margin [backend repair hold_margin_ps]
+
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+
+# Report the tree and the slack
+foreach corner [dict keys [backend corners]] {
+  report_tree $corner [report_file clock_tree.rpt]
+}
+set timing [report_file cts_timing.rpt]
+sta::redirect_file_begin $timing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+sta::redirect_file_end
+puts [format "after the tree: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+  [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+save_stage 12_cts

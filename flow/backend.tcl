@@ -1,0 +1,93 @@
+# Shared setup after placement
+
+source [file join [file dirname [info script]] common.tcl]
+set backend [exec python3 $flow_dir/settings.py $::env(FLOW_BACKEND)]
+
+proc backend {args} {
+  return [dict get $::backend {*}$args]
+}
+
+# List the libraries of one process corner, macros included
+proc corner_libraries {process} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach macro $::macro_masters {
+    lappend files $::platform/lib/NLDM/$macro.lib
+  }
+  return $files
+}
+
+# Open a stage at its corners
+proc open_corners {name corners {sdc ""}} {
+  read_db $::stage_dir/$name.odb
+  define_corners {*}[dict keys $corners]
+  dict for {corner process} $corners {
+    foreach lib [corner_libraries $process] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_constraints $sdc
+}
+
+proc sdc_path {name} {
+  return [file join [file dirname $::env(FLOW_SDC)] $name]
+}
+
+# Time one clock pin, midway between early and late, in ps
+proc clock_arrival {pin corner} {
+  sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Report insertion and skew over flops and macro clock pins
+proc report_tree {corner file} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+      set kind flop
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm isClocked]} {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          continue
+        }
+        set time [clock_arrival $pin $corner]
+        if {$time ne ""} {
+          dict lappend arrivals $kind [list $time [get_full_name $pin]]
+        }
+      }
+    }
+  }
+  set stream [open $file a]
+  set all {}
+  dict for {kind list} $arrivals {
+    set sorted [lsort -real -index 0 $list]
+    set times [lmap entry $sorted {lindex $entry 0}]
+    set all [concat $all $times]
+    set line [format "%s %-5s %5d sinks  earliest %6.1f ps (%s)  latest %6.1f ps (%s)  mean %6.1f ps" $corner $kind \
+      [llength $times] [lindex $times 0] [lindex $sorted 0 1] [lindex $times end] [lindex $sorted end 1] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    puts $line
+    puts $stream $line
+  }
+  set all [lsort -real $all]
+  set line [format "%s all   insertion %6.1f ps  skew %6.1f ps" $corner [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+  puts $line
+  puts $stream $line
+  close $stream
+  return [list [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+}
