@@ -1,0 +1,44 @@
+# Fill, extraction and final database
+
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 1
+open_corners 14_route [backend corners]
+set_propagated_clock [all_clocks]
+
+# Fill every row gap
+filler_placement [backend finish fillers]
+connect_supplies
+check_placement -verbose
+
+# Check the final wiring with the router
+detailed_route -check_only -output_drc [report_file final_drc.rpt]
+
+# Write the database and DEF before extraction, which drops the router's patches
+write_db $stage_dir/final.odb.partial
+write_def $stage_dir/final.def.partial
+write_verilog $stage_dir/final.v.partial
+
+# Time every corner on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/final.spef.partial
+read_spef $stage_dir/final.spef.partial
+set timing [report_file final_timing.rpt]
+sta::redirect_file_begin $timing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+sta::redirect_file_end
+file delete [report_file final_clock_tree.rpt]
+foreach corner [dict keys [backend corners]] {
+  report_tree $corner [report_file final_clock_tree.rpt]
+}
+puts [format "routed: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+  [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+foreach name {final.odb final.def final.v final.spef} {
+  file rename -force $stage_dir/$name.partial $stage_dir/$name
+}
