@@ -114,8 +114,12 @@ stays in one cycle beside the state macro and is the bank's critical path.
 Reads and full-sector writes run at one a cycle. A partial write runs at one
 every two cycles because the data macros have no write mask.
 
-A read hit passes nine register ranks, which give 9 cycles port to port
-against the limit of 10.
+A read hit passes ten register ranks, which give 10 cycles port to port
+against the limit of 10. The plan counted nine. The tenth is the arrival
+buffer at the spine, which the first placement of the top called for: the
+banks' responses crossed from the bank pin edge into the crossbar arbiter and
+its 256-bit select in one cycle and missed by 184 to 424 ps (runs
+slice-place-1 to slice-place-5). No further rank can be added on this path.
 
 == ============================================ ==========
 #  rank                                         level
@@ -127,8 +131,9 @@ against the limit of 10.
 5  B3 register                                  bank
 6  data macros                                  bank
 7  bank output register                         bank
-8  response crossbar register                   top
-9  north-edge output register                   top
+8  arrival buffer at the spine                  top
+9  response crossbar register                   top
+10 north-edge output register                   top
 == ============================================ ==========
 
 Gorget-L2S bank pipeline gives the bubbles, the replay buffer, the output
@@ -284,10 +289,14 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` each pass through one ``l2s_reset_sync``
 in their own domain. It has two stages cleared asynchronously and then two
-plain flops. The second stage (``rst_n_async``) falls at once on assertion
-and gates the outputs, so no port accepts a transfer while the logic behind
-it is in reset. The second plain flop (``rst_n_sync``) drives every
+plain flops. The second plain flop (``rst_n_sync``) drives every
 synchronous reset, so no asynchronous edge reaches a synchronous-reset flop.
+Every output is a register on that reset, and the upstream ready registers
+also see the first plain flop, so each port closes one edge before the logic
+behind it enters reset and no port accepts a transfer while that logic is in
+reset. An earlier version gated the outputs with the asynchronous stage,
+which ran one net from the synchronizer to every port and missed the port
+budgets by up to 540 ps at placement (run slice-place-5).
 The bank takes its ``core_rst_n`` from the top's ``rst_n_sync``. Datapath
 flops are not reset.
 
@@ -774,6 +783,37 @@ needs it, and a level that stays off its estimate gets a corrected planned
 size here, without padding or removed function. ``TXN_DEPTH`` (8 to 24) moves
 the bank's size most, and after first synthesis it is set to bring the bank
 nearest 27,000 cells. Throughput per cycle does not change with it.
+
+The first synthesis (tools README, synthesis runs of 23 December) and the
+first placements (runs bank-place-1 to bank-place-7, slice-place-1 to
+slice-place-6) replace the planned sizes as follows.
+
+==================================== ================ ============================
+figure                               planned value    corrected value
+==================================== ================ ============================
+bank cells, ``TXN_DEPTH`` 8, 16, 24  27,000 at 16     22,753, 27,021, 32,254
+                                                      (16 is kept)
+bank flops                           8,700            8,893
+bank scan chains                     8                16 of about 555 flops
+bank cells with taps after placement 4,550 um2        5,620 um2
+bank core at 46% routed              239.382 x        249.372 x 166.05 um
+                                     159.570 um
+top cells, its own logic             19,000           39,512 at first synthesis,
+                                                      about 50,000 with the
+                                                      arrival buffers
+top flops                            9,500            12,929, then 17,940
+==================================== ================ ============================
+
+The bank's core is grown from the placed cell area with taps (5,620 um2) and
+10% for the clock tree and hold repair, so (13,026 + 6,180) / 0.46 = 41,750
+um2 at 1.5:1. The top is larger than planned for three reasons, none of them
+padding. The home path (home registers, per-bank queues and probe slots)
+takes about 2,200 flops that the plan's list of ranks leaves out. The
+two-entry arrival buffers at the spine take 5,208 flops, because every ready
+into a bank must come from a flop. About 3,000 inverters sit on flop-to-flop
+data bits, because the kit's scan flop has only an inverted output. The top
+stays under the size bar of the specification's limits (1.5 times 38,000
+synthesized cells).
 
 =================================== ======================== ===============
 planned figure                      planned value            replaced by
