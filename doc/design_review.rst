@@ -26,7 +26,7 @@ First review
      - serious
      - Fills and probes enter on ``home_`` with priority, and conflicting
        requests wait in a replay buffer.
-     - ``test=directed``, case ``parked_line_fill_probe``; pipeline model
+     - ``test=review``, case ``review_parked``; pipeline model
        (deadlock)
    * - 2
      - Four sectors of one absent line in consecutive cycles allocate the line
@@ -34,41 +34,41 @@ First review
      - serious
      - The match is made in B2 against the table and the B3 allocation, and
        later requests to a parked line park behind it.
-     - ``test=directed``, cases ``four_sectors_absent_line`` and
-       ``write_miss_then_read``; pipeline model (order)
+     - ``test=review``, cases ``review_same_line`` and
+       ``review_write_then_read``; pipeline model (order)
    * - 3
      - With all 32 merge entries held, a bank waiting on ``mreq_ready`` in B3
        freezes, so the fills that would free entries cannot enter.
      - serious
      - Each bank owns 8 merge entries and 32 writeback slots and parks a
        request that lacks one. The table queues memory requests.
-     - ``test=directed``, cases ``merge_entries_exhausted`` and
-       ``zero_credit_stall``
+     - ``test=review``, case ``review_merge_entries``;
+       ``test=limits``, case ``limit_credit_stall``
    * - 4
      - Two misses to one set in consecutive cycles write a tag word read
        before the first write, which restores the evicted tag.
      - serious
      - The tag word takes the same-set bypass as the state word.
-     - ``test=directed``, case ``same_set_back_to_back_misses``
+     - ``test=review``, case ``review_one_set``
    * - 5
      - Holding B2 behind a partial write pushes an older operation out of the
        bypass window, and a read hit rewrites M after a probe invalidate.
      - serious
      - Nothing after B1 is held. Every hold is a bubble at B0.
-     - ``test=directed``, case ``probe_partial_write_same_set``; pipeline model
+     - ``test=review``, case ``review_probe_partial``; pipeline model
    * - 6
      - The victim can be a way whose fill is pending, so a fill lands under
        another line's tag and a read returns the wrong data.
      - serious
      - B2 masks the busy ways, and a request with all ways busy parks.
-     - ``test=directed``, case ``five_misses_one_set``
+     - ``test=review``, case ``review_busy_ways``
    * - 7
      - A fill that passes through the merge buffer reaches the bank after a
        later probe, so the bank answers I and then installs M.
      - serious
      - Fills and probes reach ``home_`` in the order sent, and a probe waits
        behind an older fill of its bank.
-     - ``test=directed``, case ``fill_then_probe_invalidate``; message model
+     - ``test=review``, case ``review_fill_then_probe``; message model
    * - 8
      - Eight buffer macros on the spine's central cut leave 97% to 171% use of
        the remaining tracks.
@@ -101,11 +101,12 @@ First review
      - minor
      - Each merge record keeps a pending-sector mask, and a fill for a sector
        that is not pending is dropped and its credit returned.
-     - ``test=directed``, case ``fill_sector_not_pending``
+     - ``test=review``, case ``review_unexpected_fill``
    * - 12
      - The read-hit latency count is ambiguous between 9 and 10 cycles.
      - minor
-     - The nine register ranks are listed, and one spare rank is allowed.
+     - The register ranks are listed, and one spare rank is allowed. The
+       arrival buffer at the spine has since taken it (10 ranks).
      - ``test=workload``, figure ``read_hit_cycles`` (limit 10)
    * - 13
      - Partial-write hits run at one every two cycles.
@@ -133,36 +134,37 @@ Second review
      - serious
      - Every release of a table entry, merge entry or writeback slot sets a
        retry flag, also in the cycle of a park.
-     - ``test=directed``, cases ``wakeup_last_entry_fill`` and
-       ``parked_on_writeback_slot``; pipeline model (deadlock)
+     - ``test=races``, cases ``race_last_fill`` and
+       ``race_writeback_slot``; ``test=review``, case
+       ``review_parked_retry``; pipeline model (deadlock)
    * - 2
      - A response that cannot leave at once (client ``ready`` low, or four
        banks at one buffer write port) has nowhere to wait.
      - serious
      - Each bank has a client-response queue and a buffer-data queue, and B0
        issues only with space reserved for the outputs.
-     - ``test=directed``, cases ``response_backpressure`` and
-       ``four_write_misses``
+     - ``test=races``, case ``race_response_hold``
    * - 3
      - A probe that finds the transaction table full waits for entries that
        need a later fill, which waits behind the probe.
      - serious
      - Probes are served from a dedicated probe record, one probe at a time.
-     - ``test=directed``, case ``probe_full_table``
+     - ``test=races``, cases ``race_full_table``,
+       ``race_table_of_writebacks`` and ``race_probe_backpressure``
    * - 4
      - A victim with several dirty sectors has no pipeline slots to read them
        out.
      - serious
      - B0 issues one eviction read per dirty sector, and the miss's request
        leaves after the last one.
-     - ``test=directed``, case ``evict_four_dirty``
+     - ``test=races``, case ``race_dirty_victim``
    * - 5
      - A probe arriving while the bank clears its sets after reset is served
        from stale state.
      - serious
      - The home agent gets no credits before ``mem_active``, and ``home_``
        stays closed while the bank clears.
-     - ``test=directed``, case ``probe_after_core_reset``
+     - ``test=reset``, case ``reset_dirty_line``
    * - 6
      - The release edge of an asynchronous reset reaches synchronous-reset
        flops directly and can leave neighbouring flops in reset for different
@@ -170,5 +172,75 @@ Second review
      - serious
      - Two plain flops after each reset synchronizer drive every synchronous
        reset, and they are counted in the minimum reset length.
-     - ``test=directed``, case ``reset_minimum_length_sweep``; the
+     - ``test=reset``, case ``reset_during_request`` and the
+       minimum-length sweep; the
        four-state reset simulation; the crossing check in sign-off
+
+Protocol models and later changes
+---------------------------------
+
+The protocol models (Gorget-L2S protocol models) and the first runs found the
+cases below. Each changed the interface or the design, and each is covered
+by the test or run named. They have not had a review of their own by people
+outside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A fill sent for a free merge entry arrives after the entry was taken
+       for the same sector, and is installed as the grant.
+     - minor
+     - The home agent sends a fill only in answer to a request. The
+       interface says so.
+     - ``test=review``, case ``review_unexpected_fill``
+   * - M2
+     - An invalidating probe overtakes a CleanEvict, which then names a
+       sector the home agent holds at I.
+     - minor
+     - The home agent drops such a CleanEvict.
+     - ``test=races``, case ``race_probe_overtakes_evict``
+   * - M3
+     - A probe answer that arrives after a later eviction brings back S.
+     - serious
+     - An eviction received after the probe was sent is newer than its
+       answer.
+     - ``test=races``, case ``race_answer_after_eviction``
+   * - M4
+     - An answer of I without data cannot tell a clean copy that was
+       invalidated from an evicted line whose WriteBack is on its way.
+     - serious
+     - A probe answer gives the state the probe found.
+     - ``test=races``, case ``race_silent_owner``; message model
+   * - P1
+     - A second read parked behind a parked read of the same line is never
+       retried.
+     - serious
+     - Serving a parked request counts as a release and sets the retry flag.
+     - ``test=review``, case ``review_parked_retry``; pipeline model
+   * - L1
+     - Outputs gated by the asynchronous reset stage ran one net to every
+       port and missed the port budgets by up to 540 ps.
+     - serious
+     - Every output is a register on the synchronized reset, and the ports
+       close one edge before the logic enters reset.
+     - ``test=reset``; runs slice-place-5 and later
+   * - L2
+     - A bank's responses crossed from its pin edge into the crossbar's
+       arbiter and 256-bit select in one cycle and missed by 184 to 424 ps.
+     - serious
+     - A two-entry arrival buffer at the spine takes the spare rank, so a
+       read hit takes 10 cycles.
+     - ``test=workload``, figure ``read_hit_cycles``; runs slice-place-1 to
+       slice-place-5
+   * - L3
+     - 8,800 bank flops do not fit 8 chains of at most 700.
+     - serious
+     - 16 chains a bank, 96 at the slice.
+     - the floorplan and scan check on every placed bank
