@@ -39,7 +39,7 @@ proc sdc_path {name} {
 
 # Time one clock pin, midway between early and late, in ps
 proc clock_arrival {pin corner} {
-  sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]]
+  sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
