@@ -85,7 +85,7 @@ set_false_path -hold -from $reset_inputs
 # The first stages sample the other clock's signal at any time. Bound the wire to one core period,
 # so that the settling time stays with the synchronizer, and drop hold, which has no meaning here.
 set core_synchronizers [get_cells {u_status_sync.u_request_sync.stage1* u_status_sync.u_enable_sync.stage1*}]
-set fabric_synchronizers [get_cells {u_status_sync.u_acknowledge_sync.stage1*}]
+set fabric_synchronizers [get_cells {u_status_sync.u_acknowledge_sync.stage1* u_status_sync.u_active_sync.stage1*}]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to $core_synchronizers
 set_false_path -hold -from [get_clocks fabric_clk] -to $core_synchronizers
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_synchronizers
