@@ -637,10 +637,13 @@ def demand(grid, nets, detour, share):
 
 def bin_ratios(vertical, horizontal, capacity_h, capacity_v):
     """Demand over capacity of each unit line, and each bin's worst line in each direction"""
+    # A line with less than half a track is closed: demand on it shows as an infinite ratio
     line_cap_v = np.zeros_like(vertical)
     line_cap_v[:, 1:-1] = np.minimum(capacity_v[:, :-1], capacity_v[:, 1:])
+    line_cap_v[line_cap_v < 0.5] = 0.0
     line_cap_h = np.zeros_like(horizontal)
     line_cap_h[1:-1, :] = np.minimum(capacity_h[:-1, :], capacity_h[1:, :])
+    line_cap_h[line_cap_h < 0.5] = 0.0
     with np.errstate(divide="ignore", invalid="ignore"):
         ratio_v = np.where(vertical > 0, vertical / line_cap_v, 0.0)
         ratio_h = np.where(horizontal > 0, horizontal / line_cap_h, 0.0)
@@ -691,7 +694,8 @@ def summarize(grid, bin_v, bin_h, over_block, vertical, horizontal, capacity_h, 
     closed_h = (capacity_h[:-1, :] < 0.5) | (capacity_h[1:, :] < 0.5)
     closed_v = (capacity_v[:, :-1] < 0.5) | (capacity_v[:, 1:] < 0.5)
     closed_demand = float(horizontal[1:-1, :][closed_h].sum() + vertical[:, 1:-1][closed_v].sum())
-    order = np.argsort(finite, axis=None)[::-1][:worst_count]
+    # Rank the bins outside blocks, whose capacity the router can use
+    order = np.argsort(np.where(open_bins, finite, -1.0), axis=None)[::-1][:worst_count]
     worst = []
     for flat in order:
         i, k = np.unravel_index(flat, ratios.shape)
@@ -771,7 +775,7 @@ def main():
           f"{summary['share_over_100_open_pct']}% of the bins outside blocks")
     print(f"worst bin outside blocks: {summary['worst_open_ratio']:.0%}; overflow {summary['overflow_tracks']} tracks, "
           f"{summary['demand_on_closed_lines']} of {summary['total_demand']} tracks of demand on closed lines")
-    print("worst bins:")
+    print("worst bins outside blocks:")
     for spot in summary["worst_bins"]:
         print(f"  ({spot['x_um']:8.2f}, {spot['y_um']:8.2f}) um  {spot['ratio']:7.1%}  {spot['direction']:10s} "
               f"{spot['capacity_tracks']:6.1f} tracks")
