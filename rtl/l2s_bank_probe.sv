@@ -86,8 +86,11 @@ module l2s_bank_probe (
 
       // Collect the sector results
       if (result_valid) begin
-        state_result[3*result_sector +: 3] <= result_state;
-        data_result[result_sector]         <= result_data;
+        for (int s = 0; s < 4; s++) begin
+          if (result_sector == 2'(s))
+            state_result[3*s +: 3] <= result_state;
+        end
+        data_result[result_sector] <= result_data;
       end
       data_pending <= data_pending + 3'(result_valid && result_data) - 3'(data_accepted);
 

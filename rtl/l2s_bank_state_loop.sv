@@ -240,21 +240,31 @@ module l2s_bank_state_loop (
       else
         state_next[53] = !touch_way[0];
     end
-    if (tag_write)
-      state_next[13*victim +: 13] = {1'b1, 12'd0};
-    if (touch && write_hit)
-      state_next[13*hit_way + 3*op_sector +: 3] = STATE_M;
-    if (op_fill)
-      state_next[13*op_way + 3*op_sector +: 3] = op_fill_state;
-    if (op_probe && present)
-      state_next[13*hit_way + 3*op_sector +: 3] = probe_next;
+
+    // Decode the way and sector rather than write at a variable offset.
+    // Yosys reads such a write as a shift by a negative amount, and the
+    // mutant check's simulation of that netlist gets its result wrong.
+    for (int w = 0; w < 4; w++) begin
+      if (tag_write && victim == 2'(w))
+        state_next[13*w +: 13] = {1'b1, 12'd0};
+      for (int s = 0; s < 4; s++) begin
+        if (touch && write_hit && hit_way == 2'(w) && op_sector == 2'(s))
+          state_next[13*w + 3*s +: 3] = STATE_M;
+        if (op_fill && op_way == 2'(w) && op_sector == 2'(s))
+          state_next[13*w + 3*s +: 3] = op_fill_state;
+        if (op_probe && present && hit_way == 2'(w) && op_sector == 2'(s))
+          state_next[13*w + 3*s +: 3] = probe_next;
+      end
+    end
   end
 
   always_comb begin
-    for (int w = 0; w < 4; w++)
-      tags_next[33*w +: 33] = tag[w];
-    if (tag_write)
-      tags_next[33*victim +: 33] = op_tag;
+    for (int w = 0; w < 4; w++) begin
+      if (tag_write && victim == 2'(w))
+        tags_next[33*w +: 33] = op_tag;
+      else
+        tags_next[33*w +: 33] = tag[w];
+    end
   end
 
   // Plan the data macro access and the outputs
