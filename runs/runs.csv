@@ -13,3 +13,8 @@ bank-place-6,l2s_bank,"as bank-place-5, timing repair keeps logic and pin order"
 slice-place-6,l2s_slice,"as slice-place-5, timing repair keeps logic and pin order",placed (SS estimate),-1341.2,-54476.1,31.2,"9,225 tracks over 115%",,9604.1,71.60,73992,bank-place-6.rst
 bank-place-7,l2s_bank,"core grown to 249.372 x 166.05 um, RTL of 05:46 (28,118 cells)",placed (SS estimate),93.2,0.0,36.3,"0% of the die over 100%",,5645.4,45.09,38515,bank-place-7.rst
 slice-place-7,l2s_slice,"on the bank-place-7 abstract",placed (SS estimate),-1330.5,-50643.6,24.4,"2,550 tracks over 115%",,9679.7,72.18,74848,bank-place-7.rst
+slice-congestion-base,l2s_slice,"netlist of 06:00, settings as committed",placed (SS estimate),-199.5,-243.3,,"estimate: 28,091 tracks over 100%",,,,,slice-congestion-1.rst
+slice-congestion-north2,l2s_slice,"as slice-congestion-base, upstream pins at two tracks",placed (SS estimate),-816.6,-133703.9,,"estimate: 51,350 tracks over 100%",,,,,slice-congestion-1.rst
+slice-congestion-ctrl-end,l2s_slice,"as slice-congestion-base, control pins after the data",placed (SS estimate),-517.5,-399914.3,,"estimate: 44,975 tracks over 100%",,,,,slice-congestion-1.rst
+slice-congestion-swapped,l2s_slice,"as slice-congestion-base, merge buffer east and writeback west",placed (SS estimate),-920.7,-544267.9,,"estimate: 46,005 tracks over 100%",,,,,slice-congestion-1.rst
+slice-congestion-one-end,l2s_slice,"as slice-congestion-base, both buffers west",placed (SS estimate),-588.8,-190424.5,,"estimate: 52,692 tracks over 100%",,,,,slice-congestion-1.rst
