@@ -113,9 +113,9 @@ Not checked
 
 - A global route of each variant. A trial global route of the base run
   (``global_route -allow_congestion`` on M2 to M7) did not finish in the time
-  given. After 14 of its 50 extra iterations it still left 23,367 tracks of
-  overflow on 23,153 gcell edges, so the router's worst spot on the same
-  placement is not known.
+  given. It was stopped after 27 of its 50 extra iterations, with 8,137
+  tracks of overflow left on 8,003 gcell edges, so the router's worst spot on
+  the same placement is not known.
 - Placement noise, from a second seed of each arrangement.
 - Timing beyond the placement estimate, the clock tree, and the IR-drop rule
   of at most two buffer macros per 50 um bump cell for one_end. Its macros
