@@ -73,13 +73,14 @@ test-utilization:
 # Four-state reset check, whose simulator commands stand in tools/
 include tools/checks.mk
 
-# Every check on the current design, and every check on its bad input
+# Every check on the current design, and every check on its bad input, one at a time because
+# each scan build takes $(CHECK_THREADS) threads
 OWN_CHECKS := scan-bank scan-slice xcheck slvt-bank slvt-slice channel-gap utilization-bank
 OWN_CHECK_TESTS := test-scan-shift test-xcheck test-slvt-share test-channel-gap test-utilization
 
 .PHONY: own-checks test-own-checks
 own-checks:
-	@CHECK_LOGS=$(CHECK_BUILD)/logs scripts/run_checks.sh $(OWN_CHECKS)
+	@CHECK_JOBS=1 CHECK_LOGS=$(CHECK_BUILD)/logs scripts/run_checks.sh $(OWN_CHECKS)
 
 test-own-checks:
-	@CHECK_LOGS=$(CHECK_BUILD)/logs scripts/run_checks.sh $(OWN_CHECK_TESTS)
+	@CHECK_JOBS=1 CHECK_LOGS=$(CHECK_BUILD)/logs scripts/run_checks.sh $(OWN_CHECK_TESTS)
