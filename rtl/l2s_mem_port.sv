@@ -203,8 +203,15 @@ module l2s_mem_port (
       mem_req_valid_q <= req_load;
   end
 
+  // Reset the opcode so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mem_req_opcode <= 3'd0;
+    else if (req_load)
+      mem_req_opcode <= select_opcode;
+  end
+
   always_ff @(posedge req_clk) begin
-    mem_req_opcode <= select_opcode;
     mem_req_addr   <= select_addr;
     mem_req_sector <= select_sector;
     mem_req_buf    <= select_buf;

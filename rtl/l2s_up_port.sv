@@ -223,14 +223,20 @@ module l2s_up_port (
 
   always_ff @(posedge out_clk) begin
     if (skid_valid) begin
-      out_opcode <= skid_opcode;
-      out_id     <= skid_id;
-      out_data   <= skid_data;
+      out_id   <= skid_id;
+      out_data <= skid_data;
     end else begin
-      out_opcode <= in_opcode;
-      out_id     <= in_id;
-      out_data   <= in_data;
+      out_id   <= in_id;
+      out_data <= in_data;
     end
+  end
+
+  // Reset the opcode so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_opcode <= 2'd0;
+    else if (out_load)
+      out_opcode <= skid_valid ? skid_opcode : in_opcode;
   end
 
   always_ff @(posedge skid_clk) begin
