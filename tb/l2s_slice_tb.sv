@@ -415,27 +415,33 @@ module l2s_slice_tb;
   endfunction
 
   // Reset drivers
-  // A reset change that falls on a rising edge of its own clock is moved
-  // 10 ps after the edge, so the edge's transfers come before an assertion
-  // and are lost with it. A simulator may otherwise run the bench's drive
-  // and the ports' samples of that edge in either order.
-  function automatic bit on_rising_edge(real period, real start);
+  // A reset change that falls on an edge of either clock is moved in steps
+  // of 10 ps until it is clear of every edge. The resets are asynchronous, so
+  // this changes no test, and it fixes the outcome: a simulator may run the
+  // bench's drive and the samples of that edge in either order, and logic
+  // derived from a reset may miss a change made in the time step of an edge.
+  // On a rising edge of the reset's own clock the edge's transfers thus come
+  // before an assertion and are lost with it.
+  function automatic bit on_clock_edge(real period, real start);
     longint now_ps;
     longint half_ps;
     now_ps = $rtoi(($realtime - start) * 1000.0 + 0.5);
     half_ps = $rtoi(period * 500.0 + 0.5);
-    return now_ps > 0 && now_ps % (2 * half_ps) == half_ps;
+    return now_ps >= 0 && now_ps % half_ps == 0;
   endfunction
 
-  task automatic drive_core_reset(logic value);
-    if (on_rising_edge(core_period, 0.0))
+  task automatic clear_of_clock_edges();
+    while (on_clock_edge(core_period, 0.0) || on_clock_edge(fabric_period, fabric_start))
       #0.01;
+  endtask
+
+  task automatic drive_core_reset(logic value);
+    clear_of_clock_edges();
     core_rst_n = value;
   endtask
 
   task automatic drive_fabric_reset(logic value);
-    if (on_rising_edge(fabric_period, fabric_start))
-      #0.01;
+    clear_of_clock_edges();
     fabric_rst_n = value;
   endtask
 
