@@ -112,7 +112,7 @@ if [[ -f $pending ]]; then
   done < "$pending"
 fi
 if ((failed > ${#unlisted[@]})); then
-  echo "$((failed - ${#unlisted[@]})) of the failures are open items in $pending"
+  echo "$((failed - ${#unlisted[@]})) of the failures are listed open items"
 fi
 if ((${#unlisted[@]})); then
   echo "failed and not pending: ${unlisted[*]}"
