@@ -1,8 +1,9 @@
 bank-route-1: the bank from the new outline to a routed database
 ================================================================
 
-The bank was placed on its grown core (bank-place-7) and taken through the
-clock tree, global and detailed routing and fill with
+The bank was placed on its grown core from the synthesized netlist of 05:37
+(27,932 cells; bank-place-7 records the same core on the netlist of 05:46)
+and taken through the clock tree, global and detailed routing and fill with
 ``make route-bank views-bank gds-bank``. Timing before routing is the
 placement or global-route estimate. The routed figures use the extraction
 rules of the platform, at SS (0.63 V, 100 C) and FF together.
@@ -16,7 +17,7 @@ repair (6,022 um2), 46% asks for 41,400 um2 of core, which at 1.5:1 is
 249.4 x 166.1 um.
 
 =============================== ================= ==================
-figure                          bank-place-6      bank-place-7
+figure                          bank-place-6      this run
 =============================== ================= ==================
 core (um)                       239.382 x 159.57  249.372 x 166.05
 sites x rows                    4,433 x 591       4,618 x 615

@@ -13,8 +13,8 @@ bank-place-6,l2s_bank,"as bank-place-5, timing repair keeps logic and pin order"
 slice-place-6,l2s_slice,"as slice-place-5, timing repair keeps logic and pin order",placed (SS estimate),-1341.2,-54476.1,31.2,"9,225 tracks over 115%",,9604.1,71.60,73992,bank-place-6.rst
 bank-place-7,l2s_bank,"core grown to 249.372 x 166.05 um, RTL of 05:46 (28,118 cells)",placed (SS estimate),93.2,0.0,36.3,"0% of the die over 100%",,5645.4,45.09,38515,bank-place-7.rst
 slice-place-7,l2s_slice,"on the bank-place-7 abstract",placed (SS estimate),-1330.5,-50643.6,24.4,"2,550 tracks over 115%",,9679.7,72.18,74848,bank-place-7.rst
-bank-place-7,l2s_bank,"core 249.372 x 166.05 um, data row at 79.92 um",placed (SS estimate),65.5,0.0,31.2,"39 tracks over 115%",,5632.6,45.06,38421,bank-route-1.rst
-bank-cts-1,l2s_bank,"as bank-place-7, tree with a branch for each macro clock pin",clock tree (SS and FF estimate),43.4,0.0,8.0,,,5980.8,45.90,41811,bank-route-1.rst
+bank-route-1-placed,l2s_bank,"core 249.372 x 166.05 um, netlist of 05:37 (27,932 cells)",placed (SS estimate),65.5,0.0,31.2,"39 tracks over 115%",,5632.6,45.06,38421,bank-route-1.rst
+bank-cts-1,l2s_bank,"as bank-route-1-placed, tree with a branch for each macro clock pin",clock tree (SS and FF estimate),43.4,0.0,8.0,,,5980.8,45.90,41811,bank-route-1.rst
 bank-grt-1,l2s_bank,"as bank-cts-1, global route on M2 to M6",global route (SS and FF estimate),58.9,0.0,9.6,"no edge short of tracks, 2 over the adjusted capacity",,6113.5,46.22,43150,bank-route-1.rst
 bank-route-1,l2s_bank,"as bank-grt-1, routed and filled",routed (extracted SS and FF),75.7,0.0,7.9,,0,6113.5,46.22,43150,bank-route-1.rst
 slice-congestion-base,l2s_slice,"netlist of 06:00, settings as committed",placed (SS estimate),-199.5,-243.3,,"estimate: 28,091 tracks over 100%",,,,,slice-congestion-1.rst
