@@ -14,19 +14,19 @@ build/signoff-bank -j 8``. It took 17 minutes.
 The layout itself passes: timing in both modes at SS, TT and FF, the clock
 tree, port skew, placement, routing, DRC, LVS, macros and the grid.
 
-====================================== ============== ==================
-figure                                 sign-off       limit
-====================================== ============== ==================
-setup slack, SS / TT / FF (ns)         0.106 / 0.272 / 0.362   0
-hold slack, SS / TT / FF (ns)          0.011 / 0.011 / 0.007   0
-mean clock arrival at SS (ns)          0.220          0.330 (bank share)
-clock skew over the registers (ns)     0.023          0.070 (bank share)
-port skew (ns)                         0.013          0.059
-clock slew at TT (ps)                  34.3           60
-router violations / DRC violations     0 / 0
-utilization                            46.22%         46%
-placed cells (no fill or taps)         36,964
-====================================== ============== ==================
+================================== ===================== ==================
+figure                             sign-off              limit
+================================== ===================== ==================
+setup slack, SS / TT / FF (ns)     0.106 / 0.272 / 0.362 0
+hold slack, SS / TT / FF (ns)      0.011 / 0.011 / 0.007 0
+mean clock arrival at SS (ns)      0.220                 0.330 (bank share)
+clock skew over the registers (ns) 0.023                 0.070 (bank share)
+port skew (ns)                     0.013                 0.059
+clock slew at TT (ps)              34.3                  60
+router violations / DRC violations 0 / 0
+utilization                        46.22%                46%
+placed cells (no fill or taps)     36,964
+================================== ===================== ==================
 
 The DRC deck ran on 94 of the die's 468 windows, and its 39,038 markers all
 lie in the 11 rules that stock blocks break too. LVS traced the GDS's metal
