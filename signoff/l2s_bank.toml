@@ -35,6 +35,11 @@ model = ["sim/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.sv"]
 
+# The bank is tested where it stands, so the top's buffer macros run in its bench too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
