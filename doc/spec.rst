@@ -378,19 +378,18 @@ at most 700 flops. In the ``shift`` mode ``scan_en`` is 1 and both clocks
 run at 100 MHz.
 
 =============== ================ ============= ==================== ==========
-level           scan ports       chains        flops (estimate)     per chain
+level           scan ports       chains        flops                per chain
 =============== ================ ============= ==================== ==========
-bank            8 in, 8 out      8             8,700                1,090 (over)
-top, core_clk   chains 32 to 62  31            9,500                307
-top, fabric_clk chain 63         1             250                  250
+bank            16 in, 16 out    16            8,893                555 to 556
+top, core_clk   chains 64 to 94  31            12,740               411 to 412
+top, fabric_clk chain 95         1             185                  185
 =============== ================ ============= ==================== ==========
 
-The interface specification gives each bank 8 chains, which hold 5,600 flops
-at most. The bank's RTL as first written counts about 8,700 flops at
-``TXN_DEPTH`` 16 (a generic Yosys count, an estimate), which needs 13 chains
-of at most 673. The bank's scan ports therefore stay open until first
-synthesis counts the flops, and the interface's chain numbering follows from
-that count.
+The plan gave each bank 8 chains, which hold 5,600 flops at most. First
+synthesis counted 8,893 bank flops, so each bank has 16 chains and the slice
+96 (the interface specification numbers them). The flop counts are those of
+the stitched netlists of runs bank-route-1 and slice-place-7 (scan shift
+check, ``make scan-bank`` and ``make scan-slice``).
 
 Bank floorplan
 --------------
@@ -463,8 +462,10 @@ logic band                                      71.28
 **core height**                                 **159.57**
 =============================================== ==========================
 
-Macro positions are given in core coordinates. The floorplan script places
-the macros by query and snaps them to the site and row grid.
+Macro positions are the lower-left corners in die coordinates of the routed
+bank (run bank-route-1, core 249.372 x 166.05 um inside a die of 253.692 x
+170.37 um). The floorplan script places the macros by query and snaps them
+to the site and row grid. MY and R0 are the DEF orientations FN and N.
 
 .. list-table::
    :header-rows: 1
@@ -474,28 +475,28 @@ the macros by query and snaps them to the site and row grid.
      - y (um)
      - orientation
    * - channel 0, way 0 and 1 low (macros 0 and 2)
-     - 4.32 and 42.066
-     - 73.44
+     - 6.48 and 46.71
+     - 82.08
      - MY and R0
    * - channel 1, way 2 and 3 low (macros 4 and 6)
-     - 63.072 and 100.818
-     - 73.44
+     - 67.716 and 107.946
+     - 82.08
      - MY and R0
    * - channel 2, way 0 and 1 high (macros 1 and 3)
-     - 121.824 and 159.57
-     - 73.44
+     - 129.006 and 169.236
+     - 82.08
      - MY and R0
    * - channel 3, way 2 and 3 high (macros 5 and 7)
-     - 180.63 and 218.322
-     - 73.44
+     - 190.296 and 230.472
+     - 82.08
      - MY and R0
    * - tag
-     - 71.442
-     - 10.80
+     - 78.57
+     - 12.96
      - MY (pins east)
    * - state
-     - 134.676
-     - 10.80
+     - 141.858
+     - 12.96
      - R0 (pins west)
 
 The low halves of the four ways sit in the west half of the row and the high
