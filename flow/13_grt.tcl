@@ -17,8 +17,8 @@ estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
   [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Repair on the global routes
-repair_design
+# Repair on the global routes, the scan enable included
+repair_design -case_ports -slew_margin [backend repair slew_margin_pct]
 repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
 repair_timing -hold -hold_margin [backend repair hold_margin_ps]
 global_route -start_incremental
