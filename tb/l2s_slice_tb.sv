@@ -461,6 +461,28 @@ module l2s_slice_tb;
     fabric_released = 1;
   endtask
 
+  // Pulse both resets side by side, each after its own delay. The branches
+  // count themselves instead of a fork-join, because Verilator's split output
+  // can lose a join's state and then does not compile.
+  int reset_branches_done;
+
+  task automatic both_reset_pulses(real core_delay, real fabric_delay);
+    reset_branches_done = 0;
+    fork
+      begin
+        #(core_delay);
+        core_reset_pulse(reset_ns);
+        reset_branches_done++;
+      end
+      begin
+        #(fabric_delay);
+        fabric_reset_pulse(reset_ns);
+        reset_branches_done++;
+      end
+    join_none
+    wait (reset_branches_done == 2);
+  endtask
+
   task automatic check_first_register_access();
     scoreboard::register_expect(REG_ID, ID_VALUE, "ID in the first cycle after fabric_rst_n");
     scoreboard::register_expect(REG_CTRL, 32'd1, "CTRL after fabric_rst_n");
@@ -526,8 +548,6 @@ module l2s_slice_tb;
     // Both resets from the random start, judged once the core reset has acted
     @(posedge core_clk);
     fork
-      core_reset_pulse(reset_ns);
-      fabric_reset_pulse(reset_ns);
       begin
         repeat (4) @(posedge core_clk);
         #0.001;
@@ -535,7 +555,8 @@ module l2s_slice_tb;
         core_reset_settled = 1;
         check_core_quiet("4 core cycles into the first reset");
       end
-    join
+    join_none
+    both_reset_pulses(0.0, 0.0);
     wait_ready("the first reset");
     wait_fabric(1);
   endtask
@@ -830,16 +851,7 @@ module l2s_slice_tb;
     $display("[%0d] reset: both resets together, in either order", cycle);
     for (int k = 0; k < 4; k++) begin
       wait_cycles(200 + int'($urandom % 100));
-      fork
-        begin
-          #(k == 1 ? reset_ns / 2 : 0.0);
-          core_reset_pulse(reset_ns);
-        end
-        begin
-          #(k == 2 ? reset_ns / 2 : 0.0);
-          fabric_reset_pulse(reset_ns);
-        end
-      join
+      both_reset_pulses(k == 1 ? reset_ns / 2 : 0.0, k == 2 ? reset_ns / 2 : 0.0);
       wait_ready("both resets");
       check_first_register_access();
     end
@@ -889,13 +901,7 @@ module l2s_slice_tb;
     for (int k = 0; k < 12; k++) begin
       start_traffic(30, 8, 40, 20, 2);
       wait_cycles(20 + k);
-      fork
-        core_reset_pulse(reset_ns);
-        begin
-          #(core_period * k * 0.7);
-          fabric_reset_pulse(reset_ns);
-        end
-      join
+      both_reset_pulses(0.0, core_period * k * 0.7);
       stop_traffic();
       wait_ready("swept resets");
       check_first_register_access();
