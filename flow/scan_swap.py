@@ -43,8 +43,12 @@ def main():
             if iterm.getNet() is not None and not iterm.getSigType() in ("POWER", "GROUND"):
                 nets[iterm.getMTerm().getName()] = iterm.getNet()
         name = inst.getName()
+        group = inst.getGroup()
         odb.dbInst_destroy(inst)
         scan = odb.dbInst_create(block, scan_master, name)
+        # Keep the flop in its fenced strip, which the new instance would otherwise leave
+        if group is not None:
+            group.addInst(scan)
         for pin, net in nets.items():
             scan.findITerm(pin).connect(net)
         scan.findITerm("SE").connect(enable_net)
