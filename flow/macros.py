@@ -94,31 +94,57 @@ def strip_members(block, strip):
     """Registers named for the strip, and the unnamed logic that talks only to them and the strip's ports"""
     members = {i.getName() for i in block.getInsts()
                if not i.isBlock() and flow_settings.matches(i.getName().replace("\\", ""), strip["instances"])}
-    neighbours = {}
-    for inst in block.getInsts():
-        if inst.isBlock() or inst.getName() in members:
+
+    # Note each instance's drivers and loads, and bar those on other ports or on blocks
+    drivers = {}
+    loads = {}
+    barred = set()
+    net_ends = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
             continue
-        others = set()
+        sources = {i.getInst().getName() for i in net.getITerms() if i.isOutputSignal()}
+        sinks = {i.getInst().getName() for i in net.getITerms() if not i.isOutputSignal()}
+        outside = any(not flow_settings.matches(b.getName(), strip["ports"]) for b in net.getBTerms())
+        net_ends[net.getName()] = (sources, sinks, outside)
+    for inst in block.getInsts():
+        name = inst.getName()
+        drivers[name] = set()
+        loads[name] = set()
+        # Registers join only by name
+        if inst.isBlock() or inst.getMaster().isSequential():
+            barred.add(name)
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net is None or net.getSigType() in ("POWER", "GROUND"):
                 continue
-            for bterm in net.getBTerms():
-                others.add(("port", bterm.getName()))
-            for other in net.getITerms():
-                if other.getInst().getName() != inst.getName():
-                    others.add(("inst", other.getInst().getName()))
-        neighbours[inst.getName()] = others
-    grown = True
-    while grown:
-        grown = False
-        for name, others in neighbours.items():
-            if name in members:
-                continue
-            if others and all(flow_settings.matches(n, strip["ports"]) if kind == "port" else n in members
-                              for kind, n in others):
-                members.add(name)
-                grown = True
+            sources, sinks, outside = net_ends[net.getName()]
+            if outside:
+                barred.add(name)
+            if iterm.isOutputSignal():
+                loads[name] |= sinks - {name}
+            else:
+                drivers[name] |= sources - {name}
+
+    # Take in logic that only feeds the strip, or only listens to it
+    def joins(name):
+        if name in members or name in barred:
+            return False
+        if loads[name] and loads[name] <= members:
+            return True
+        return bool(drivers[name]) and drivers[name] <= members
+
+    users = {}
+    for name in drivers:
+        for other in drivers[name] | loads[name]:
+            users.setdefault(other, set()).add(name)
+    pending = [name for name in drivers if joins(name)]
+    while pending:
+        name = pending.pop()
+        if not joins(name):
+            continue
+        members.add(name)
+        pending += [other for other in users.get(name, ()) if joins(other)]
     return [block.findInst(name) for name in sorted(members)]
 
 
@@ -171,7 +197,7 @@ def place_slice(block, config):
         y1, y2 = (core.yMin(), core.yMin() + depth) if strip["edge"] == "south" else (core.yMax() - depth, core.yMax())
         region = odb.dbRegion_create(block, strip["name"])
         odb.dbBox_create(region, core.xMin(), y1, core.xMax(), y2)
-        region.setRegionType("EXCLUSIVE")
+        region.setRegionType(strip.get("region_type", "EXCLUSIVE"))
         group = odb.dbGroup_create(region, strip["name"])
         members = strip_members(block, strip)
         for inst in members:
