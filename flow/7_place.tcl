@@ -11,6 +11,12 @@ check_constrained 1
 
 global_placement -timing_driven -density [setting place density]
 
+# Legalize now, so that cells which the global placement left inside a fenced strip move out
+# before the chains are stitched and timing is repaired
+if {[llength [[ord::get_db_block] getRegions]]} {
+  detailed_placement
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -7,30 +7,152 @@ connect_supplies
 check_constrained 0
 
 # Buffer every port
+set block [ord::get_db_block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
 buffer_ports
 
-# Hold each port buffer in the fenced strip that it was put in, or legalization throws it out
-set block [ord::get_db_block]
-set joined 0
+# Cross the banks straight
+# No cell may stand over a bank, so a net between a strip and the spine gets a buffer at each bank
+# edge, one above the other, and the wire between them stays as it is. Repair then buffers only
+# inside the strip and the spine, and never leaves a chain of buffers that legalization splits
+# between the two edges.
+set crossings 0
+set north_strip ""
+set south_strip ""
 foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        lassign [$inst getLocation] x y
-        if {[$inst getGroup] eq "NULL" && ![$inst isBlock] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr joined
-        }
+  set box [lindex [$region getBoundaries] 0]
+  if {[$box yMin] > [[$block getCoreArea] yMin]} {
+    set north_strip $box
+  } else {
+    set south_strip $box
+  }
+}
+if {$north_strip ne "" && $south_strip ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set halo [expr {round([setting macros halo_um] * $dbu)}]
+  set spine_top [$core yMax]
+  set spine_bottom [$core yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq [setting floorplan block_master]} {
+      set box [$inst getBBox]
+      if {[$box yMin] > [$core yMin] + [$core dy] / 2} {
+        set spine_top [expr {min($spine_top, [$box yMin] - $halo)}]
+      } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax] + $halo)}]
       }
     }
   }
+  set crossing_cell [setting macros crossing_buffer]
+
+  # Row just inside the edge of one side that faces the other
+  proc edge_row {side other} {
+    if {$side eq "north"} {
+      return [expr {[$::north_strip yMin] + 270}]
+    } elseif {$side eq "south"} {
+      return [expr {[$::south_strip yMax] - 540}]
+    } elseif {$other eq "north"} {
+      return [expr {$::spine_top - 540}]
+    }
+    return [expr {$::spine_bottom + 270}]
+  }
+
+  proc side_of {y} {
+    if {$y >= [$::north_strip yMin]} {
+      return north
+    } elseif {$y < [$::south_strip yMax]} {
+      return south
+    }
+    return spine
+  }
+
+  proc pin_y {iterm_or_bterm} {
+    return [[$iterm_or_bterm getBBox] yMin]
+  }
+
+  set pending {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend pending $net
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+
+    # Find the driver, and skip clocks
+    set driver ""
+    set loads {}
+    set skip 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {core_clk fabric_clk}} {
+        set skip 1
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list [pin_y $bterm] [[$bterm getBBox] xMin]]
+      } else {
+        lappend loads [list [side_of [pin_y $bterm]] [[$bterm getBBox] xMin] "" [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set skip 1
+        }
+        set driver [list [pin_y $iterm] [[$iterm getBBox] xMin]]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list [side_of [pin_y $iterm]] [[$iterm getBBox] xMin] $iterm ""]
+      }
+    }
+    if {$skip || $driver eq ""} {
+      continue
+    }
+    lassign $driver driver_y driver_x
+    set from [side_of $driver_y]
+
+    # Group the loads on the far sides: a strip reaches the other strip through the spine
+    set far [dict create]
+    foreach load $loads {
+      lassign $load side x iterm port
+      if {$side eq $from || $iterm eq ""} {
+        continue
+      }
+      set to [expr {$from eq "spine" ? $side : "spine"}]
+      dict lappend far $to $load
+    }
+    dict for {to group} $far {
+      set pins {}
+      set xs {}
+      foreach load $group {
+        lassign $load side x iterm port
+        lappend pins [get_pins [$iterm getName /]]
+        lappend xs $x
+      }
+      # Run the vertical wire above the driver when it stands in a strip, else above the loads' middle
+      if {$from eq "spine"} {
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      } else {
+        set x $driver_x
+      }
+      set launch_y [edge_row $from $to]
+      set land_y [edge_row $to $from]
+      set land [insert_buffer -buffer_cell $crossing_cell -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($land_y) / $dbu}]] -buffer_name cross_land -net_name cross_land]
+      set land [$block findInst [get_full_name $land]]
+      set launch [insert_buffer -buffer_cell $crossing_cell -load_pins [get_pins [[$land findITerm A] getName /]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($launch_y) / $dbu}]] -buffer_name cross_launch -net_name cross_wire]
+      set launch [$block findInst [get_full_name $launch]]
+      set_dont_touch [get_nets [[[$launch findITerm Y] getNet] getName]]
+      lappend pending [[$land findITerm Y] getNet]
+      incr crossings
+    }
+  }
 }
-puts "$joined port buffers joined the strips"
+puts "$crossings bank crossings buffered at both edges"
 
 # Repair slew, load and fanout
 set_max_fanout [setting place max_fanout] [current_design]
@@ -41,6 +163,22 @@ repair_timing -setup -skip_pin_swap
 
 # Repair again after timing moves
 repair_design -case_ports
+
+# Hold each new buffer in the fenced strip that repair put it in, or legalization throws it out
+set joined 0
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {![dict exists $placed_before [$inst getName]] && [$inst getGroup] eq "NULL" && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+}
+puts "$joined new buffers joined the strips"
 
 detailed_placement
 improve_placement

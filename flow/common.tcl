@@ -67,6 +67,30 @@ proc read_constraints {{sdc ""}} {
       set_layer_rc -layer $layer -resistance $resistance
     }
   }
+  # Estimate signal wires on the layers that the level's long wires take, from the platform's values
+  if {[dict exists $::settings floorplan estimate_layers]} {
+    set stream [open $::platform/setRC.tcl]
+    set layer_values [dict create]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        dict set layer_values $layer [list $resistance $capacitance]
+      }
+    }
+    close $stream
+    set options {}
+    foreach {direction prefix} {horizontal h vertical v} {
+      set layers [setting floorplan estimate_layers $direction]
+      set resistance 0.0
+      set capacitance 0.0
+      foreach layer $layers {
+        lassign [dict get $layer_values $layer] r c
+        set resistance [expr {$resistance + $r / [llength $layers]}]
+        set capacitance [expr {$capacitance + $c / [llength $layers]}]
+      }
+      lappend options -${prefix}_resistance $resistance -${prefix}_capacitance $capacitance
+    }
+    set_wire_rc -signal {*}$options
+  }
   set_dont_use [setting place dont_use]
 }
 
