@@ -9,7 +9,11 @@ check_macros
 check_supplies
 check_constrained 1
 
-global_placement -timing_driven -density [setting place density]
+set place_options {}
+if {[dict exists $settings place routability_driven] && [setting place routability_driven]} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density [setting place density]
 
 # Legalize now, so that cells which the global placement left inside a fenced strip move out
 # before the chains are stitched and timing is repaired

@@ -6,6 +6,10 @@ open_stage 8_scan_stitch
 connect_supplies
 check_constrained 0
 
+# Take out the buffers that timing-driven placement kept, because their chains run back and forth
+# between the strips and the spine
+remove_buffers
+
 # Buffer every port
 set block [ord::get_db_block]
 set placed_before [dict create]
