@@ -145,11 +145,14 @@ repair_timing -hold -hold_margin [backend repair shift_hold_margin_ps]
 read_constraints
 estimate_parasitics -placement
 puts "func: worst setup [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
-# Repair slew and load, the scan enable included
-# Case analysis holds scan_en constant in both modes, so without -case_ports its tree keeps the
-# small drivers of placement and misses the slew limit once routed. The margin covers routed
-# wire, which came out about 12% slower than the estimate.
-repair_design -case_ports -slew_margin [backend repair slew_margin_pct]
+# Repair slew and load, the scan enable tree included
+# Case analysis holds scan_en constant in both modes and repair passes over constant nets, so the
+# tree would keep the small drivers of placement, which sign-off finds over the slew limit. Its
+# case is lifted for this repair and the constraints are read again after it.
+unset_case_analysis [get_ports [setting scan enable_port]]
+repair_design -slew_margin [backend repair slew_margin_pct]
+read_constraints
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
 repair_timing -hold -hold_margin [backend repair hold_margin_ps]
 

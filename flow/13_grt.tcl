@@ -17,8 +17,11 @@ estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
   [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Repair on the global routes, the scan enable included
-repair_design -case_ports -slew_margin [backend repair slew_margin_pct]
+# Repair on the global routes, the scan enable tree with its case lifted as after the tree
+unset_case_analysis [get_ports [setting scan enable_port]]
+repair_design -slew_margin [backend repair slew_margin_pct]
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
 repair_timing -hold -hold_margin [backend repair hold_margin_ps]
 global_route -start_incremental

@@ -32,6 +32,18 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 sta::redirect_file_end
+
+# Report slew with the scan enable's case lifted, as sign-off judges it
+unset_case_analysis [get_ports [setting scan enable_port]]
+set slew [report_file final_slew.rpt]
+sta::redirect_file_begin $slew
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+set stream [open $slew]
+puts "[regexp -all -line {VIOLATED} [read $stream]] pins over the slew or load limit, scan enable included"
+close $stream
+read_constraints
+
 file delete [report_file final_clock_tree.rpt]
 foreach corner [dict keys [backend corners]] {
   report_tree $corner [report_file final_clock_tree.rpt]
