@@ -1470,12 +1470,13 @@ module l2s_slice_tb;
     end
   endtask
 
-  task automatic race_silent_owner();
+  task automatic race_silent_owner(int bank);
     line_addr_t line;
     longint misses;
     logic [255:0] written;
-    $display("[%0d] protocol case M4: a silently written line evicted before an invalidating probe, and a clean one", cycle);
-    line = make_line(1, 53, 1720);
+    $display("[%0d] protocol case M4 in bank %0d: a silently written line evicted before an invalidating probe, and a clean one",
+             cycle, bank);
+    line = make_line(bank, 53, 1720 + 40 * bank);
     hold_exclusive(line);
     misses = miss_messages();
     written = random_sector_data();
@@ -1483,8 +1484,8 @@ module l2s_slice_tb;
     wait_idle(500, "a write hit on E");
     if (miss_messages() != misses)
       fail("a write hit on E sent a memory request");
-    use_request_credits(54);
-    evict_set(line, 1730);
+    use_request_credits(24 + bank);
+    evict_set(line, 1730 + 40 * bank);
     wait_cycles(40);
     probe_and_wait(line, 1, 4'b0001, 300, "invalidating probe of a written and evicted line");
     if (!u_home.evict_must.exists(make_sector(line, 0)))
@@ -1498,7 +1499,7 @@ module l2s_slice_tb;
     wait_idle(2000, "reading the written line back");
 
     // The clean copy ends at once
-    line = make_line(1, 55, 1720);
+    line = make_line(bank, 55, 1720 + 40 * bank);
     hold_exclusive(line);
     probe_and_wait(line, 1, 4'b0001, 300, "invalidating probe of a clean E line");
     if (u_home.evict_must.exists(make_sector(line, 0)))
@@ -1506,6 +1507,48 @@ module l2s_slice_tb;
     wait_idle(300, "the probe of a clean E line");
     read_line(3, line);
     wait_idle(2000, "reading the clean line back");
+  endtask
+
+  // Victims of mixed dirty and clean sectors in every bank
+  // Each round allocates four new lines in two sets of every bank with
+  // random written, read and absent sectors while fills and mem_req credits
+  // are withheld, so misses and the evictions of earlier rounds' lines fill
+  // all 16 table entries in a mixed order of WriteBack and CleanEvict. Reads
+  // are granted S, so a WriteBack of a clean sector fails at the home agent,
+  // and a CleanEvict of a written one fails the read-back.
+  task automatic race_victim_mix();
+    $display("[%0d] races: 16 rounds of victims with mixed dirty and clean sectors, table full in every bank", cycle);
+    home_grant_shared = 1;
+    for (int round = 0; round < 16; round++) begin
+      home_stall_fill = 1;
+      home_stall_req_credit = 1;
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 4; k++) begin
+          line_addr_t line;
+          line = make_line(b, 36 + k % 2, 1800 + 2 * round + k / 2);
+          for (int s = 0; s < 4; s++) begin
+            int roll;
+            roll = $urandom % 3;
+            if (roll == 0)
+              scoreboard::issue_write(b, make_sector(line, s), random_sector_data(), '1);
+            else if (roll == 1)
+              scoreboard::issue_read(b, make_sector(line, s));
+          end
+        end
+      wait_cycles(150);
+      home_stall_req_credit = 0;
+      home_stall_fill = 0;
+      wait_idle(4000, "a round of mixed victims");
+    end
+    home_grant_shared = 0;
+
+    // Read every line back, evicted or not
+    for (int round = 0; round < 16; round++) begin
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 4; k++)
+          read_line(b, make_line(b, 36 + k % 2, 1800 + 2 * round + k / 2));
+      wait_idle(3000, "reading the mixed victims back");
+    end
   endtask
 
   task automatic test_races();
@@ -1518,7 +1561,9 @@ module l2s_slice_tb;
     race_probe_backpressure();
     race_probe_overtakes_evict();
     race_answer_after_eviction();
-    race_silent_owner();
+    for (int bank = 0; bank < 4; bank++)
+      race_silent_owner(bank);
+    race_victim_mix();
     race_dirty_victim();
   endtask
 
@@ -1670,6 +1715,34 @@ module l2s_slice_tb;
     wait_idle(4000, "the credit stall");
   endtask
 
+  // Hits in a bank whose table holds WriteBacks without credits
+  // Three misses evict fully dirty victims, so 15 table entries of bank 3
+  // wait for mem_req credits, 12 of them WriteBacks. With three requests
+  // waiting in the bank, every hit must still be served.
+  task automatic limit_writebacks_waiting();
+    $display("[%0d] limits: hits in bank 3 while its table holds WriteBacks without credits", cycle);
+    for (int set = 0; set < 3; set++)
+      for (int t = 0; t < 4; t++)
+        write_line(t, make_line(3, 28 + set, 1440 + t), 4'b1111);
+    for (int set = 0; set < 4; set++)
+      read_line(3, make_line(3, 32 + set, 1440));
+    wait_idle(3000, "dirtying three sets of bank 3");
+    home_stall_req_credit = 1;
+    for (int set = 0; set < 3; set++)
+      scoreboard::issue_read(set, make_sector(make_line(3, 28 + set, 1444), set));
+    wait_cycles(100);
+    for (int k = 0; k < 32; k++) begin
+      scoreboard::issue_read(3, make_sector(make_line(3, 32 + k % 4, 1440), k / 4 % 4));
+      wait_answers(3, 100, "read hit in a bank with WriteBacks waiting");
+    end
+    home_stall_req_credit = 0;
+    wait_idle(4000, "WriteBacks waiting for credits");
+    for (int set = 0; set < 3; set++)
+      for (int t = 0; t < 5; t++)
+        read_line(t % 4, make_line(3, 28 + set, 1440 + t));
+    wait_idle(4000, "reading the evicted sets back");
+  endtask
+
   task automatic limit_illegal();
     $display("[%0d] limits: illegal opcodes and the error flag", cycle);
     for (int k = 0; k < 8; k++)
@@ -1775,6 +1848,7 @@ module l2s_slice_tb;
     limit_probe_upgrade();
     limit_probe_writeback();
     limit_credit_stall();
+    limit_writebacks_waiting();
     limit_illegal();
     limit_count_enable();
     limit_long_reset();
