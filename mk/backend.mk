@@ -49,7 +49,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 route-bank: bank-15_finish
 	@grep -h "routed:" $(bank_DIR)/logs/15_finish.log
 
+# Hand the routed abstract and slow view to the top, in place of the placed abstract of the same pins
 views-bank: $(addprefix bank-16_views-,$(VIEW_CORNERS))
+	@cp $(bank_DIR)/views/l2s_bank.lef $(bank_DIR)/l2s_bank.lef
+	@cp $(bank_DIR)/views/l2s_bank_ss.lib $(bank_DIR)/l2s_bank.lib
 	@ls $(bank_DIR)/views
 
 # GDS through KLayout, with the platform's cell layouts; the fakeram views ship no layout
