@@ -20,6 +20,8 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+# Shade the placement density, because single cells are too small to see at this scale
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 # Name the area: without it the offscreen view has no size and writes nothing
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
