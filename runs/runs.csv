@@ -23,3 +23,7 @@ slice-congestion-ctrl-end,l2s_slice,"as slice-congestion-base, control pins afte
 slice-congestion-swapped,l2s_slice,"as slice-congestion-base, merge buffer east and writeback west",placed (SS estimate),-920.7,-544267.9,,"estimate: 46,005 tracks over 100%",,,,,slice-congestion-1.rst
 slice-congestion-one-end,l2s_slice,"as slice-congestion-base, both buffers west",placed (SS estimate),-588.8,-190424.5,,"estimate: 52,692 tracks over 100%",,,,,slice-congestion-1.rst
 bank-signoff-1,l2s_bank,"bank-route-1, whole sign-off",sign-off (extracted SS TT FF),105.8,0.0,6.9,,0,5933.1,46.22,36964,bank-signoff-1.rst
+bank-scan-enable-1,l2s_bank,"as bank-route-1 on the committed netlist, slew repair with the scan enable's case ports and a 20% margin",routed (extracted SS and FF),42.7,0.0,9.1,,0,,,,bank-route-2.rst
+bank-cts-2,l2s_bank,"committed netlist of 28,118 cells, slew repair with the scan enable's case lifted",clock tree (SS and FF estimate),45.3,0.0,8.0,,,5912.3,45.74,41041,bank-route-2.rst
+bank-grt-2,l2s_bank,"as bank-cts-2, global route on M2 to M6",global route (SS and FF estimate),53.7,0.0,9.2,"no overflow",,6027.3,46.01,42559,bank-route-2.rst
+bank-route-2,l2s_bank,"as bank-grt-2, routed and filled",routed (extracted SS and FF),66.2,0.0,7.8,,0,6027.3,46.01,42559,bank-route-2.rst
