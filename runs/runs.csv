@@ -27,3 +27,12 @@ bank-scan-enable-1,l2s_bank,"as bank-route-1 on the committed netlist, slew repa
 bank-cts-2,l2s_bank,"committed netlist of 28,118 cells, slew repair with the scan enable's case lifted",clock tree (SS and FF estimate),45.3,0.0,8.0,,,5912.3,45.74,41041,bank-route-2.rst
 bank-grt-2,l2s_bank,"as bank-cts-2, global route on M2 to M6",global route (SS and FF estimate),53.7,0.0,9.2,"no overflow",,6027.3,46.01,42559,bank-route-2.rst
 bank-route-2,l2s_bank,"as bank-grt-2, routed and filled",routed (extracted SS and FF),66.2,0.0,7.8,,0,6027.3,46.01,42559,bank-route-2.rst
+slice-place-8,l2s_slice,"RTL of 23 December 05:43 (51,053 cells), flow as handed over",placed (SS estimate),-339.2,-2031.0,29.0,"5,933 tracks over 115%",,12174.8,73.16,85439,slice-place-8.rst
+slice-place-9,l2s_slice,"as slice-place-8, swapped scan flops kept in their strips",placed (SS estimate),-1081.1,-1027524.5,18.9,"1,021,326 tracks over 115%",,13307.4,73.60,96924,slice-place-8.rst
+slice-place-10,l2s_slice,"strips take logic that only feeds or only listens to them, new cells in a strip join it",placed (SS estimate),-881.5,-587141.1,19.2,"32,526 tracks over 115%",,12720.9,73.37,91408,slice-place-8.rst
+slice-place-11,l2s_slice,"legalized after global placement, only repair buffers join a strip",placed (SS estimate),-814.0,-228514.0,18.8,"126,900 tracks over 115%",,12814.6,73.41,90895,slice-place-8.rst
+slice-place-12,l2s_slice,"as slice-place-11, strips that admit other cells (taken back)",placed (SS estimate),-969.0,-781296.0,19.4,"176,248 tracks over 115%",,12793.3,73.40,90826,slice-place-8.rst
+slice-place-13,l2s_slice,"a buffer at each bank edge on every crossing net, estimates on M4, M6 and M7",placed (SS estimate),66.2,0.0,19.4,"24,174 tracks over 115%",,13071.9,73.51,96259,slice-place-13.rst
+slice-place-14,l2s_slice,"placement buffers removed before the crossings",placed (SS estimate),-6.3,-6.3,19.6,"8,578 tracks over 115%",,12294.2,73.20,86448,slice-place-13.rst
+slice-place-15,l2s_slice,"as slice-place-14, density 0.45 (taken back)",placed (SS estimate),25.6,0.0,20.5,"no pin access for the writeback buffer",,12283.4,73.20,86723,slice-place-13.rst
+slice-place-16,l2s_slice,"as slice-place-14, routability-driven global placement",placed (SS estimate),70.9,0.0,19.4,"778 tracks over 115%",,12235.2,73.18,86501,slice-place-13.rst
