@@ -1551,6 +1551,33 @@ module l2s_slice_tb;
     end
   endtask
 
+  // Evictions in every table entry of bank 3
+  // With every mem_req credit taken, nothing leaves the table. Each pass
+  // first allocates 0 or 1 misses without a victim, then misses whose
+  // victims hold one written sector, so a WriteBack and its miss take two
+  // entries and the two passes put WriteBacks at every index from 0 to 14.
+  task automatic race_table_shapes();
+    $display("[%0d] races: WriteBacks of bank 3 held in the table at every index", cycle);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int set = 0; set < 8; set++)
+        for (int t = 0; t < 4; t++)
+          write_line(t, make_line(3, 2 + set, 1900 + 10 * pass + t), 4'b0001 << (t % 4));
+      wait_idle(4000, "one written sector in every line of eight sets");
+      use_request_credits(40 + pass);
+      if (pass == 1)
+        scoreboard::issue_read(0, make_sector(make_line(3, 12, 1900), 0));
+      for (int set = 0; set < 8 - pass; set++)
+        scoreboard::issue_read(set % 4, make_sector(make_line(3, 2 + set, 1904 + 10 * pass), 2));
+      wait_cycles(200);
+      home_stall_req_credit = 0;
+      wait_idle(4000, "a table of WriteBacks without credits");
+      for (int set = 0; set < 8; set++)
+        for (int t = 0; t < 5; t++)
+          read_line(t % 4, make_line(3, 2 + set, 1900 + 10 * pass + t));
+      wait_idle(6000, "reading the evicted sets back");
+    end
+  endtask
+
   task automatic test_races();
     make_pool(1, 4, 900);
     race_last_fill();
@@ -1564,6 +1591,7 @@ module l2s_slice_tb;
     for (int bank = 0; bank < 4; bank++)
       race_silent_owner(bank);
     race_victim_mix();
+    race_table_shapes();
     race_dirty_victim();
   endtask
 
