@@ -51,6 +51,9 @@ if {$north_strip ne "" && $south_strip ne ""} {
     }
   }
   set crossing_cell [setting macros crossing_buffer]
+  # Land the crossings clear of the band where the bank pins' wires leave the bank; landed at its
+  # edge, their via stacks met those wires and the global route took them round to other columns
+  set spine_inset [expr {round([setting macros crossing_spine_inset_um] * $dbu)}]
 
   # Row just inside the edge of one side that faces the other
   proc edge_row {side other} {
@@ -59,9 +62,9 @@ if {$north_strip ne "" && $south_strip ne ""} {
     } elseif {$side eq "south"} {
       return [expr {[$::south_strip yMax] - 540}]
     } elseif {$other eq "north"} {
-      return [expr {$::spine_top - 540}]
+      return [expr {$::spine_top - $::spine_inset}]
     }
-    return [expr {$::spine_bottom + 270}]
+    return [expr {$::spine_bottom + $::spine_inset}]
   }
 
   proc side_of {y} {
