@@ -36,3 +36,5 @@ slice-place-13,l2s_slice,"a buffer at each bank edge on every crossing net, esti
 slice-place-14,l2s_slice,"placement buffers removed before the crossings",placed (SS estimate),-6.3,-6.3,19.6,"8,578 tracks over 115%",,12294.2,73.20,86448,slice-place-13.rst
 slice-place-15,l2s_slice,"as slice-place-14, density 0.45 (taken back)",placed (SS estimate),25.6,0.0,20.5,"no pin access for the writeback buffer",,12283.4,73.20,86723,slice-place-13.rst
 slice-place-16,l2s_slice,"as slice-place-14, routability-driven global placement",placed (SS estimate),70.9,0.0,19.4,"778 tracks over 115%",,12235.2,73.18,86501,slice-place-13.rst
+slice-place-17,l2s_slice,"as slice-place-16, crossings land 5.4 um inside the spine (taken back)",placed (SS estimate),42.9,0.0,19.2,"no pin access for the buffer macros",,12327.1,73.22,86230,slice-place-13.rst
+slice-place-18,l2s_slice,"as slice-place-16, crossings land 10.8 um inside the spine",placed (SS estimate),85.1,0.0,19.1,"2,587 tracks over 115%",,12376.6,73.24,86277,slice-place-13.rst

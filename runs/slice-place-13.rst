@@ -1,4 +1,4 @@
-slice-place-13 to slice-place-16: bank crossings and a routable top
+slice-place-13 to slice-place-18: bank crossings and a routable top
 ===================================================================
 
 These runs follow slice-place-8 on the same netlist (51,053 cells from
@@ -60,15 +60,8 @@ slice-place-13  +66.2          0              12%             24,174            
 slice-place-14  -6.3           -6.3           6%              8,578              no
 slice-place-15  +25.6          0              (no pin access) (no pin access)    no
 slice-place-16  +70.9          0              3%              778                yes
+slice-place-18  +85.1          0              3%              2,587              yes
 =============== ============== ============== =============== ================== ========
-
-slice-place-16 places 86,501 cells (12,235 um2, 2.2% SLVT) at 73.18%
-utilization with the banks, with +19.4 ps hold, and ``make
-check-floorplan-slice`` passes (32 chains of at most 572 flops). Its worst
-paths are the bank scan outputs to the west pins (+70.8 ps), the writeback
-buffer's read pointers into the macros (+89 ps) and the fill credit logic
-(+92 ps). The core reset tree has 190 ps of slack. The layout picture is
-``make picture-slice``.
 
 Spine height
 ------------
@@ -94,28 +87,69 @@ run             WNS (ps)         TNS (ps)          overflow (tracks)
 slice-place-13  -548.1           -35,280           29
 slice-place-14  -361.3           -80,905           53
 slice-place-16  -84.9            -3,311            8
+slice-place-18  -28.0            -65.9             8
 =============== ================ ================= ===================
 
-On global routes slice-place-16 misses by 84.9 ps, 26 ps more than the 59 ps
-allowed. Every worst path runs from a port's head (``first_addr``,
+On global routes slice-place-16 missed by 84.9 ps, 26 ps more than the 59 ps
+allowed. Every worst path ran from a port's head (``first_addr``,
 ``first_opcode``) through one crossing to a request crossbar's arbiter and
 then through the grant's select tree, which fans out to 345 AND-OR gates
 along the bank's pins (about 350 ps of buffers), into the crossbar
-register. On these routes a crossing costs 290 to 380 ps, not the 60 to 75
-ps of a straight M7 wire: the router runs the crossing nets along the strip
+register. On these routes a crossing cost 290 to 380 ps, not the 60 to 75
+ps of a straight M7 wire: the router ran the crossing nets along the strip
 or the spine to a free M7 column (one had 119 fF of wire, about 800 um),
 because the via stacks down to the landing buffers meet the bank pins'
 escapes at the north banks' pin edge, the tightest spot of the die.
 
+Landing depth
+-------------
+
+The crossings then landed 5.4 um (slice-place-17) and 10.8 um
+(slice-place-18) inside the spine instead of at its edge. Both cut the
+detours, and slice-place-18 keeps the trial route's verdict:
+
+=============== ============ ============ ================ ==================
+run             placed WNS   routable     global-route WNS global-route TNS
+=============== ============ ============ ================ ==================
+slice-place-16  +70.9 ps     yes          -84.9 ps         -3,311 ps
+slice-place-17  +42.9 ps     no (pins)    -6.2 ps          -9.5 ps
+slice-place-18  +85.1 ps     yes          -28.0 ps         -65.9 ps
+=============== ============ ============ ================ ==================
+
+The trial route of slice-place-17 (and of slice-place-15) stopped on pin
+access, not on congestion: it found no access point on any pin of the eight
+128x64 buffer macros (``DRT-0073``), whose places and grid are the same in
+every run. That stays unexplained.
+
+slice-place-18 is the flow's result. It places 86,277 cells (12,377 um2,
+2.2% SLVT) at 73.24% utilization with the banks, with +19.1 ps hold and
+3,985 crossings, and ``make check-floorplan-slice`` passes (32 chains of at
+most 572 flops). Its trial route finds it routable (tightest 128% at
+(103.7, 321.5) um, 3% of the die over 100%, 2,587 tracks over 115%). Its
+worst placed paths are the bank scan outputs to the west pins (+85.0 ps),
+the HITS counter's carry chain (+93.0 ps) and the fill credit logic (+100.1
+ps). The core reset tree has 203 ps of slack. The layout picture is ``make
+picture-slice``. On global routes its worst paths are the bank scan
+outputs of bank 1 to the west scan pins (-28.0 ps, about 500 um after the
+bank's own 340 ps to its pin), then the port heads into the request
+crossbars. Its tightest spot on the global route asks 160% at
+(125.4, 321.5) um, the north banks' pin edge, with 3.8% of the die over
+100%.
+
 Open
 ----
 
-- The crossings must land clear of the bank pins' escapes, or the pins must
-  spread (the bank's pins stand at two M5 tracks).
+- The bank pins stand at two M5 tracks, so their wires crowd the north
+  banks' pin edge, the tightest spot of every run. Pins at three or four
+  tracks would spread them over the bank's width.
 - The request crossbar computes its grant from the port heads after the
   crossing, and the grant then drives all 345 select inputs. Four copies of
   the grant, one per quarter of the pin edge, or a head request that the
   port registers directly, would take most of the select tree off this
   path.
+- The trial route's pin access verdict on the buffer macros changes from
+  one placement to the next (slice-place-15 and slice-place-17).
+- The global-route timing above comes from a route outside the flow; the
+  flow itself reports only the placement estimate and the trial route.
 - Not checked: clock tree, detailed routing and sign-off timing. The figures
   rest on the placed bank's abstract, so they are estimates.
