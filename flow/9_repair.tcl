@@ -8,7 +8,9 @@ check_constrained 0
 
 # Take out the buffers that timing-driven placement kept, because their chains run back and forth
 # between the strips and the spine
-remove_buffers
+if {[llength [[ord::get_db_block] getRegions]]} {
+  remove_buffers
+}
 
 # Buffer every port
 set block [ord::get_db_block]
