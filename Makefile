@@ -21,7 +21,7 @@ signoff-design-slice:
 
 .PHONY: signoff-mutants-slice signoff-coverage-bank signoff-coverage-slice
 signoff-mutants-slice:
-	signoff run signoff/l2s_slice.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/signoff-mutants-slice
+	signoff run signoff/l2s_slice.toml --only mutants -j 8 --out $(SIGNOFF_OUT)/signoff-mutants-slice
 
 signoff-coverage-bank:
 	signoff run signoff/l2s_bank.toml --only coverage -j 2 --out $(SIGNOFF_OUT)/signoff-coverage-bank
