@@ -29,4 +29,8 @@ set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$
 if {[info exists ::env(PICTURE_AREA)]} {
   set area $::env(PICTURE_AREA)
 }
-save_image -area $area -width 1600 $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -area $area -width $width $::env(PICTURE_PNG)

@@ -103,6 +103,14 @@ picture-bank picture-slice: picture-%: %-9_repair
 	  PICTURE_PNG=$($*_DIR)/pictures/9_repair.png openroad -gui -no_splash -exit flow/picture.tcl > $($*_DIR)/logs/picture.log 2>&1
 	@echo "wrote $($*_DIR)/pictures/9_repair.png"
 
+# Small picture of the routed bank for the README
+.PHONY: picture-readme
+picture-readme:
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/l2s_bank/pnr/final.def PICTURE_WIDTH=640 \
+	  PICTURE_PNG=doc/images/l2s_bank_routed.png openroad -gui -no_splash -exit flow/picture.tcl > build/picture-readme.log 2>&1
+	@echo "wrote doc/images/l2s_bank_routed.png"
+
 # Top, placed on the abstract of the placed bank
 slice_DIR ?= build/l2s_slice/pnr
 slice_SETTINGS := flow/l2s_slice.json
