@@ -1,0 +1,81 @@
+# Gorget-L2S
+
+Gorget-L2S is one slice of a GPU L2 cache in ASAP7 at 850 MHz. It holds
+128 KB in four banks of 32 KB with a MOESI state for every 32-byte sector,
+and it connects four upstream clients to one home agent through a credit-based
+memory-side port. The slice is built at two levels: the bank partition
+`l2s_bank`, hardened once and placed four times, and the top `l2s_slice`
+with the crossbars, the fill merge and writeback buffers, the memory-side
+port and the AHB-Lite registers. It has 48 SRAM macros.
+
+![Routed bank partition](doc/images/l2s_bank_routed.png)
+
+The picture shows the routed bank (run bank-route-2): the eight data macros
+stand in a row along the north edge as four mirrored pairs, and the tag and
+state macros sit in the logic band above the pin edge on the south side.
+
+**Status: not signed off.** The bank is routed and has had whole sign-off
+runs. The top is placed and closed at the placement estimate, and its clock
+tree and routing are in progress. No level has a SIGNOFF PASS yet, so the
+design is not signed off, and RTL freeze has not been declared.
+
+## Targets and results
+
+Each figure names the run that made it. Runs are recorded in `runs/`
+(`runs/runs.csv` and one record per run), and the bench figures come from
+`tests/run_bench.sh` and the sign-off command's function checks.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +106 ps sign-off; +66 ps on the rebuilt layout (own extraction) | bank-signoff-1; bank-route-2 |
+| hold, bank (SS / TT / FF) | at least 0 | +11 / +11 / +7 ps | bank-signoff-1 |
+| core clock, top at placement | within 59 ps of closure | +85.1 ps placed, -28.0 ps on global routes | slice-place-18 |
+| core insertion, top pin to every sink | at most 595 ps | bank 233 ps inside (share 330); top not yet built | bank-route-2 |
+| core skew | at most 100 ps | bank 36 ps; slice not yet built | bank-route-2 |
+| SLVT share | at most 28% of cells | bank 0.5%, top 13.7%, slice 4.9% | `make slvt-bank slvt-slice` on bank-place-7 and slice-place-18 |
+| bank utilization | 46% | 46.0% routed | bank-route-2 |
+| channel between banks | at most 12 um | 4.64 um | `make channel-gap` on slice-place-18 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | not yet measured | |
+| sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
+| read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
+| partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
+| coverage, lines and branches | at least 90% | 100% and 99.8% | sign-off coverage check |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off mutant check in CI |
+| DRC and LVS, bank | no class of error beyond a stock block's | 0 router violations; deck classes as a stock block; LVS pass | bank-signoff-1 |
+
+## Using the repository
+
+You need the installed sign-off command `signoff` (read `signoff help`),
+which judges every level and is the only source of SIGNOFF PASS, and the
+team's design tools, which `tools/README.rst` lists with their versions and
+the steps that each runs. The open tools used are Verilator, Yosys,
+OpenROAD, KLayout and rumur.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the CI test command: installs what it needs and runs `make ci` |
+| `make ci` | function sign-off of both levels, mutants, coverage, synthesis, the bank through placement, the floorplan check, equivalence, early sign-off of both levels |
+| `make synth` | synthesis of both levels into `build/` |
+| `make place-bank`, `make place-slice` | layout stages through placement |
+| `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, LEF and Liberty |
+| `make own-checks` | scan shift through every chain, the four-state reset check, SLVT share, channel gap, routed utilization |
+| `make model` | the protocol models (outside CI) |
+| `make congestion-slice` | the probabilistic congestion estimate of the top |
+
+`build/` holds every result and is never committed.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with floorplan, clocking and the derived sizes
+- `doc/interface.rst`: every port and register, and the outcome where requests meet
+- `doc/bank.rst` and `doc/top.rst`: the bank pipeline and the top's units
+- `doc/protocol_models.rst`: the Murphi models and what they found
+- `doc/verification.rst`: the test plan and its results
+- `doc/design_review.rst`: the review findings and the tests that cover them
+
+## Open items
+
+Misses of the sign-off command stand in `signoff/pending`. The main open work is the top's clock
+tree, routing and whole sign-off, the static IR drop and its sum over the
+levels, flat timing across the hierarchy, and `make signoff` from a clean
+checkout.
