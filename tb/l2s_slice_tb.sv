@@ -1551,13 +1551,13 @@ module l2s_slice_tb;
     end
   endtask
 
-  // Evictions in every table entry of bank 3
+  // Bank 3's table held full of WriteBacks and misses
   // With every mem_req credit taken, nothing leaves the table. Each pass
   // first allocates 0 or 1 misses without a victim, then misses whose
-  // victims hold one written sector, so a WriteBack and its miss take two
-  // entries and the two passes put WriteBacks at every index from 0 to 14.
+  // victims hold one written sector, so WriteBacks and misses alternate in
+  // 16 and 15 entries, shifted by one entry between the passes.
   task automatic race_table_shapes();
-    $display("[%0d] races: WriteBacks of bank 3 held in the table at every index", cycle);
+    $display("[%0d] races: bank 3's table held full of WriteBacks and misses", cycle);
     for (int pass = 0; pass < 2; pass++) begin
       for (int set = 0; set < 8; set++)
         for (int t = 0; t < 4; t++)
