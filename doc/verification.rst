@@ -57,10 +57,17 @@ at 2.5 ns, started 0.313 ns later so that the two clocks drift against each
 other. Both resets are asserted from time 0 and released after their minimum
 length, 20 ns, which is both 16 core and 8 fabric cycles.
 
-A reset change that falls on a rising edge of its own clock is moved 10 ps
-after that edge. A simulator may run the bench's drive and the ports' samples
-of one edge in either order, and the move makes the outcome fixed: every
-transfer of that edge comes before the assertion and is lost with it.
+A reset change that falls on an edge of either clock is moved in steps of
+10 ps until it is clear of every edge of both clocks. The resets are
+asynchronous, so this changes no test. A simulator may run the bench's drive
+and the samples of one edge in either order, and logic derived from a reset
+may miss a change made in the time step of a clock edge, as the mutant
+check's reset instrumentation did. On a rising edge of the reset's own clock
+the move makes the outcome fixed: every transfer of that edge comes before
+the assertion and is lost with it. The bench pulses both resets side by side
+from one task whose branches count themselves, because Verilator's split
+output lost the state of a fork-join and the mutant check's build did not
+compile.
 
 What is checked
 ---------------
@@ -190,10 +197,14 @@ run                 content                                               covers
                     of protocol cases M1 and P1                           protocol cases M1 and P1
 ``+test=races``     directed tests of the second review's cases 1 to 4,   second review cases 1 to 4; protocol cases M2 to M4
                     a table of dirty evictions, probes behind withheld
-                    credits, and protocol cases M2 to M4
+                    credits, protocol cases M2 and M3, M4 in every bank,
+                    16 rounds of victims with mixed dirty and clean
+                    sectors in every bank with the table full, and
+                    bank 3's table held full of WriteBacks and misses
 ``+test=limits``    the limit cases of the Client requests and            interface, Client requests, Memory-side protocol,
-                    Memory-side protocol tables, the registers, and       Registers, AHB-Lite port
-                    random traffic with unexpected fills
+                    Memory-side protocol tables, the registers, hits in   Registers, AHB-Lite port
+                    a bank whose table holds WriteBacks without credits,
+                    and random traffic with unexpected fills
 ``+test=stress``    with ``+seed=1`` to ``+seed=4``: random traffic,      every rule above under random timing
                     probes and other-slice writes on 24 or 60 lines;
                     seeds 1 and 3 add long stalls of fills and of each
@@ -263,6 +274,18 @@ entry of the bank. Case 3 fills the rest of the table with writebacks of
 dirty victims, and in its second pass withholds ``mem_req`` credits so that
 those writebacks stay in the table.
 
+Two more cases of the races run fill the table with evictions.
+``race_victim_mix`` runs 16 rounds in which every bank allocates four new
+lines in two sets, each sector randomly written, read or left absent, while
+fills and ``mem_req`` credits are withheld. Reads are granted S, so a
+WriteBack of a clean sector fails at the home agent and a CleanEvict of a
+written one fails the read-back. ``race_table_shapes`` first takes every
+``mem_req`` credit, so nothing leaves the table, and then allocates in bank 3
+0 or 1 misses without a victim followed by misses whose victims hold one
+written sector. The two passes hold 16 and 15 table entries, WriteBacks and
+misses in alternating order and shifted by one entry between the passes,
+until the credits return.
+
 Protocol model cases
 --------------------
 
@@ -284,10 +307,10 @@ M3    a sector held in E is probed shared with the answer held back 20 to 50    
       cycles while its line is evicted and read again; the CleanEvict and the
       new ReadShared reach the directory before the answer, which must not
       bring back S
-M4    a sector held in E is written (E to M without a request) and evicted        ``race_silent_owner``
-      while ``mem_req`` credits are withheld; an invalidating probe finds I,
-      and the WriteBack that follows must bring the written data. A clean E
-      sector probed the same way is found in E and owes nothing
+M4    in every bank, a sector held in E is written (E to M without a request)     ``race_silent_owner``
+      and evicted while ``mem_req`` credits are withheld; an invalidating probe
+      finds I, and the WriteBack that follows must bring the written data. A
+      clean E sector probed the same way is found in E and owes nothing
 P1    a write miss and two or three reads of its line from one port in the        ``review_parked_retry``
       following cycles, with the fill released 0 to 11 cycles after the miss
       and no other traffic; every read must be answered within 500 cycles
@@ -317,7 +340,11 @@ ways                                                ``race_table_of_writebacks``
 zero memory-side credits                            ``limit_credit_stall`` (over 2,200 cycles
                                                     without credits; 32 hits of port 3
                                                     each answered within 100 cycles),
-                                                    stress seeds 1 and 3
+                                                    ``limit_writebacks_waiting`` (32 hits
+                                                    in bank 3, each within 100 cycles,
+                                                    while 15 of its table entries wait
+                                                    for mem_req credits), stress seeds 1
+                                                    and 3
 illegal opcode                                      ``limit_illegal``, every random run
 probe against a pending ReadShared or ReadUnique    ``limit_probe_fill``
 probe against a pending Upgrade                     ``limit_probe_upgrade`` (shared and
@@ -335,25 +362,26 @@ unmapped addresses, other transfer sizes            ``limit_count_enable``,
 Results
 -------
 
-``tests/run_bench.sh`` on the RTL of commit 1e9408d, in Verilator 5.046:
+``tests/run_bench.sh`` with the bench of commit 9931fa7 on the RTL of commit
+a6a1336, in Verilator 5.046, four runs side by side:
 
 =================== ======= ========== ================
 run                 result  wall time  core cycles
 =================== ======= ========== ================
-workload            pass    0.5 s      8,178
-reset               pass    1.0 s      17,728
-review              pass    0.4 s      7,271
-races               pass    0.6 s      13,929
-limits              pass    0.5 s      9,998
-stress seed 1 to 4  pass    0.8 to     13,087 to 20,132
-                            1.1 s
+workload            pass    0.7 s      8,178
+reset               pass    1.5 s      17,531
+review              pass    0.5 s      7,271
+races               pass    2.3 s      28,389
+limits              pass    0.8 s      11,442
+stress seed 1 to 4  pass    0.6 to     13,087 to 20,132
+                            1.0 s
 =================== ======= ========== ================
 
-The runs take 6.8 s together, and the whole list about 40 s with the build.
+The runs take 9.2 s together, and the whole list about 40 s with the build.
 Every run also passes with ``BENCH_RANDOM_START`` 1 to 3, and in the
-four-state simulator on commit 2a8bc30 before the last fix of the home-agent
-model, which only removed a false failure. In the reset run, 172 requests
-and 107 memory-side messages were transferred after an assertion and
+four-state simulator (commit 286153c for all nine runs, and the races run
+again on commit 9931fa7). In the reset run, 105
+requests and 99 memory-side messages were transferred after an assertion and
 dropped, so the clocked reset rule is exercised.
 
 The workload run printed these figures:
@@ -374,33 +402,79 @@ which it held a request with ``upP_req_ready`` low, and the cycles in which it
 had no request, and the run prints all three with the first cycles of low
 ready. In every window the ports had a request in every cycle.
 
-The sign-off command's function checks, on the RTL of commits 2a8bc30 to
-1e9408d:
+The sign-off command's function checks on the RTL of commit a6a1336. Each
+figure names the output folder of its run under ``build/``:
 
-============ ======= ===========================================================
-check        result  figures
-============ ======= ===========================================================
-design       pass    14 of 14 items
-bench        pass    9 runs, 27 s in all with the build
-coverage     pass    lines 100%, branches 99.8% (one branch not reached)
-mutants      error   with the design description's file list, the RTL does not
-                     elaborate (``l2s_skid_buffer`` is not listed); with that
-                     file added, every run fails on the RTL as synthesis reads
-                     it with no mutant on, so no mutant was judged
-============ ======= ===========================================================
+============ ======= ============================================ =================
+check        result  figures                                      run
+============ ======= ============================================ =================
+design       pass    14 of 14 items                               signoff-bench5
+bench        pass    9 runs, 37 s in all with the build           signoff-bench5
+coverage     pass    lines 100% (1,232), branches 100% (505)      signoff-cov5
+mutants      pass    29 of 30 caught over all modules (bar 26),   signoff-mut5,
+                     16 of 20 in control logic (bar 14)           bench of 50679fc
+mutants      pass    29 of 30 and 17 of 20                        signoff-mut6,
+                                                                  bench of e21e2ff
+mutants      pass    29 of 30 and 17 of 20                        signoff-mut7,
+                                                                  bench of 9931fa7
+============ ======= ============================================ =================
 
-The branch that no run reaches is the wrap of the transaction table's send
-pointer after entry 15. The wrap needs all 16 entries of one bank in use at
-once with a memory request in the last.
+Each was run as ``signoff run signoff/l2s_slice.toml --only CHECKS --out
+build/RUN``, the mutant check with ``-j 8``. The first mutant run with every
+run passing with no mutant on was ``signoff-mut5``. Before it, the reset run
+failed inside the check at cycle 2518, because the check's lost-reset
+instrumentation derives a flop's reset from ``fabric_rst_n`` and Verilator
+missed that net's fall in the time step of a ``core_clk`` edge, and then the
+bench did not compile with split output (see Bench structure). In
+``signoff-mut6`` the check set aside mutant 101 by its RAM rule instead of
+leaving it a survivor, and drew another, which was caught.
 
-On the RTL as synthesis reads it, every run sends a second memory request
-for a sector that the slice already holds, with no eviction in between, in
-the first 3,900 ns. In ``+test=stress +seed=4`` line ``096057`` (bank 3, set
-21) sends ReadShared for sector 3 with merge entry 24 in cycle 103, gets its
-fill in state E in cycle 105, and sends ReadShared for the same sector again
-with entry 30 in cycle 132. The workload run does the same for a sector held
-in M in cycle 3,313, after the warm-up wrote every line. The RTL as written
-passes the same runs, also from random start states.
+Coverage and the bench ran with the bench of commit 9931fa7. The branch
+that no run reached before, the wrap of the transaction table's send pointer
+after entry 15, is now reached with the cases added to the races run, which
+hold bank 3's table full while no memory request can leave.
+
+Mutant survivors
+----------------
+
+The places are as the mutant check prints them, with the survivors of
+``signoff-mut5``. Mutant 92 is killed by a new case. Mutants 6, 109 and 112
+have no effect at the ports within the interface's rules, and for mutant 101
+no effect was found. These four survive in ``signoff-mut7``, and both draws
+stay above their bars with them.
+
+===== ================================================= ====================================================
+#     change                                            answer
+===== ================================================= ====================================================
+6     the reset of the first stage of the count         none possible. The stage then follows CTRL[0] through
+      enable's synchronizer into ``core_clk`` is lost   the core reset, so counting may start one core cycle
+      (``l2s_sync``, line 16)                           earlier after the release. No counted transfer can
+                                                        happen then: the ports are not ready, ``mem_req`` is
+                                                        quiet and no fill is owed until ``mem_active`` rises,
+                                                        and the counters must read 0 until then
+92    an eviction at one index of bank 3's table no     killed in ``signoff-mut7`` by ``race_table_shapes``
+      longer updates that entry's dirty flag            (a write stays unanswered). ``race_victim_mix``,
+      (``l2s_bank_table``, line 359)                    M4 in every bank and ``limit_writebacks_waiting``
+                                                        came first and did not kill it
+101   the reset of bank 2's table entry kinds is lost   no effect found. Random starts, core resets in
+      (``l2s_bank_table``, line 336)                    mid-traffic and the stress seeds 5 to 28 pass with
+                                                        it. The interface defines no behaviour of a free
+                                                        entry, and the check set the same mutant aside in
+                                                        ``signoff-mut6``
+109   the response crossbar's merge-data arbiter        none possible. The arbiter then rotates only in
+      updates its round-robin priority when it does     cycles without a transfer, which changes only the
+      not advance (``l2s_rr_arbiter``, line 27)         order in which two banks' write data enter the merge
+                                                        buffer. Each bank owns its merge entries, and with
+                                                        eight entries a bank cannot present data every
+                                                        cycle, so no bank is starved and no order the
+                                                        interface fixes changes
+112   the fabric side copies the status holding         none possible in simulation. The copy then follows
+      register in every fabric cycle instead of behind  the holding register a fabric cycle after each load,
+      the synchronized acknowledge                      so a read shows values no older than before. The
+      (``l2s_status_sync``, line 137)                   interface bounds only the age of a read, and the
+                                                        fault is a capture across clock domains, which the
+                                                        crossing check covers
+===== ================================================= ====================================================
 
 Readings of the interface
 -------------------------
