@@ -38,3 +38,4 @@ slice-place-15,l2s_slice,"as slice-place-14, density 0.45 (taken back)",placed (
 slice-place-16,l2s_slice,"as slice-place-14, routability-driven global placement",placed (SS estimate),70.9,0.0,19.4,"778 tracks over 115%",,12235.2,73.18,86501,slice-place-13.rst
 slice-place-17,l2s_slice,"as slice-place-16, crossings land 5.4 um inside the spine (taken back)",placed (SS estimate),42.9,0.0,19.2,"no pin access for the buffer macros",,12327.1,73.22,86230,slice-place-13.rst
 slice-place-18,l2s_slice,"as slice-place-16, crossings land 10.8 um inside the spine",placed (SS estimate),85.1,0.0,19.1,"2,587 tracks over 115%",,12376.6,73.24,86277,slice-place-13.rst
+bank-signoff-2,l2s_bank,"bank-route-2, whole sign-off",sign-off (extracted SS TT FF),80.1,0.0,7.8,,0,5846.9,46.01,,bank-signoff-2.rst
