@@ -123,7 +123,9 @@ mem_prs_slot       out 7     first of four probe slots, sector s in slot+s
 
 Credits are counted per channel. When ``mem_active`` rises, the slice holds
 the credits of the first column and the home agent holds those of the second.
-Neither side pulses a credit for this initial count.
+Neither side pulses a credit for this initial count. While ``mem_active``
+is low, neither side holds a credit, so no message crosses the memory-side
+port in either direction.
 
 =========== ===================================== ================================
 channel     credits held by the slice at start    credits held by the home agent
