@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--tech", required=True, help="the platform's KLayout technology file")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, each with the block as its top cell")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -48,6 +49,22 @@ def main():
                 replaced.add(cell.name)
         print(f"read {path}: {len(replaced)} of {len(wanted)} cells laid so far")
 
+    # Read each hardened block into the layout itself
+    # Overwriting by name replaces the block's abstract and takes its standard cells as the ones
+    # already laid, so that the block does not bring a second, renamed copy of each.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+    for path in args.blocks:
+        library = db.Layout()
+        library.read(path)
+        name = library.top_cell().name
+        if name not in wanted:
+            print(f"error: {path} holds {name}, which the DEF does not place", file=sys.stderr)
+            return 1
+        layout.read(path, block_options)
+        replaced.add(name)
+        print(f"read {path}: block {name}")
+
     # Empty the cells that may stay without a layout
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     missing = []
@@ -65,6 +82,10 @@ def main():
 
     # Drop the abstracts that the cell layouts brought along under other names
     layout.cleanup()
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top.name]:
+        print(f"error: the layout has top cells {tops[:5]}", file=sys.stderr)
+        return 1
     layout.write(args.out)
     print(f"wrote {args.out}")
     return 0
