@@ -7,11 +7,27 @@ connect_supplies
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm [backend cts clock_port]] getNet]
 
+# Open the fenced strips to the tree
+# The fences are full of their own flops and admit no other cell, so the tree builder would put
+# every strip flop's leaf buffer outside, across a bank, one buffer a flop. The strips' cells are
+# placed by now, and the fences are not needed again.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Take the macro clock pins off the clock net
 # The tree builder would put the macros on a tree of their own, clocked well before the flops.
+# Hardened blocks stay on the net, so that the builder balances them by the insertion of their views.
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] isBlock]} {
+  set inst [$iterm getInst]
+  if {[$inst isBlock] && [lsearch -exact [tree_masters] [[$inst getMaster] getName]] < 0} {
     lappend macro_pins $iterm
   }
 }

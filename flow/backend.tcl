@@ -18,7 +18,39 @@ proc corner_libraries {process} {
   foreach macro $::macro_masters {
     lappend files $::platform/lib/NLDM/$macro.lib
   }
+  foreach lib [block_libraries $process] {
+    lappend files $lib
+  }
   return $files
+}
+
+# List the hardened blocks' timing views of one process corner
+proc block_libraries {process} {
+  set files {}
+  if {[info exists ::env(FLOW_BLOCK_LIBS)]} {
+    foreach lib $::env(FLOW_BLOCK_LIBS) {
+      if {[string match *_[string tolower $process].lib $lib]} {
+        lappend files $lib
+      }
+    }
+  }
+  return $files
+}
+
+# Read a block's clock insertion from its view, midway between earliest and latest sink, in ps
+# The first entry of each table is taken, which is for the sharpest clock edge at the block pin.
+proc block_latency {master process} {
+  foreach lib [block_libraries $process] {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {[regexp "cell \\(\"?$master\"?\\)" $text]
+        && [regexp {min_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> early]
+        && [regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  return 0.0
 }
 
 # Open a stage at its corners
@@ -46,13 +78,26 @@ proc clock_arrival {pin corner} {
   return ""
 }
 
+# List the hardened blocks that stay on the clock net for the tree builder
+proc tree_masters {} {
+  if {[dict exists $::backend cts tree_masters]} {
+    return [backend cts tree_masters]
+  }
+  return {}
+}
+
 # Report insertion and skew over flops and macro clock pins
+# A hardened block counts as its clock pin's arrival plus the insertion that its view gives.
 proc report_tree {corner file} {
   set block [ord::get_db_block]
   set arrivals {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    set latency 0.0
+    if {[lsearch -exact [tree_masters] [$master getName]] >= 0} {
+      set kind block
+      set latency [block_latency [$master getName] [dict get [backend corners] $corner]]
+    } elseif {[$master isBlock]} {
       set kind macro
     } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
       set kind flop
@@ -67,7 +112,7 @@ proc report_tree {corner file} {
         }
         set time [clock_arrival $pin $corner]
         if {$time ne ""} {
-          dict lappend arrivals $kind [list $time [get_full_name $pin]]
+          dict lappend arrivals $kind [list [expr {$time + $latency}] [get_full_name $pin]]
         }
       }
     }

@@ -16,11 +16,12 @@ STAGE_15_finish_OUT := final.odb final.def final.v final.spef
 # $(1) level prefix, $(2) stage, $(3) extra environment, $(4) outputs, $(5) stage name for the log
 define backend_stage
 	@python3 flow/run_stage.py --dir $$($(1)_DIR) --stage $(5) \
-	  --inputs flow/$(2).tcl $$(BACKEND_COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC_FILES) $$(subst _func,_shift,$$($(1)_SDC)) \
+	  --inputs flow/$(2).tcl $$(BACKEND_COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC_FILES) $$(subst _func,_shift,$$($(1)_SDC)) $$($(1)_BLOCK_LIBS) \
 	    $$(addprefix $$($(1)_DIR)/,$$(filter %.odb,$$(STAGE_$$(STAGE_$(2)_AFTER)_OUT))) \
 	  --outputs $(4) -- \
 	  env FLOW_DIR=$$($(1)_DIR) FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$($(1)_SDC) \
-	    FLOW_BACKEND=$$($(1)_BACKEND) FLOW_EXTRA_LEFS="$$($(1)_EXTRA_LEFS)" FLOW_EXTRA_LIBS="$$($(1)_EXTRA_LIBS)" $(3) \
+	    FLOW_BACKEND=$$($(1)_BACKEND) FLOW_EXTRA_LEFS="$$($(1)_EXTRA_LEFS)" FLOW_EXTRA_LIBS="$$($(1)_EXTRA_LIBS)" \
+	    FLOW_BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" $(3) \
 	    $$(PNR) flow/$(2).tcl
 endef
 
@@ -75,3 +76,32 @@ SIGNOFF_BANK_OUT ?= build/signoff-bank
 .PHONY: signoff-bank
 signoff-bank: gds-bank views-bank
 	signoff run signoff/l2s_bank.toml --out $(SIGNOFF_BANK_OUT) -j 8
+
+# Top on the routed bank's abstract, with the bank's views at each corner of the tree and repair
+slice_BACKEND := flow/l2s_slice_backend.json
+slice_BLOCK_LIBS = $(bank_DIR)/views/l2s_bank_ss.lib $(bank_DIR)/views/l2s_bank_ff.lib
+$(eval $(call backend_level,slice))
+slice-12_cts: views-bank
+
+.PHONY: route-slice
+route-slice: slice-15_finish
+	@grep -h "routed:" $(slice_DIR)/logs/15_finish.log
+
+# GDS of the top, with the routed bank's GDS in place of its abstract
+SLICE_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeregfile_128x64.lef $(slice_EXTRA_LEFS)
+
+.PHONY: gds-slice
+gds-slice: slice-15_finish gds-bank
+	@python3 flow/run_stage.py --dir $(slice_DIR) --stage gds --inputs flow/merge_gds.py $(slice_DIR)/final.def $(bank_DIR)/final.gds \
+	  --outputs final.gds -- \
+	  $(PYTHON_EXE) flow/merge_gds.py --def $(slice_DIR)/final.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lef $(SLICE_LEFS) --gds $(BANK_CELL_GDS) --blocks $(bank_DIR)/final.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(slice_DIR)/final.gds
+
+# Whole sign-off of the routed top, drc included, which takes most of the run
+SIGNOFF_SLICE_OUT ?= build/signoff-slice
+
+.PHONY: signoff-slice
+signoff-slice: gds-slice
+	signoff run signoff/l2s_slice.toml --out $(SIGNOFF_SLICE_OUT) -j 8
