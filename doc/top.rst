@@ -19,14 +19,12 @@ module               instances function
                                behind it, error answers for opcodes 2 and 3,
                                output register with a skid register
 ``l2s_req_xbar``     4         round-robin over the four port heads that name the
-                               bank, in five copies, register that drives the
-                               bank's ``req_``
+                               bank, register that drives the bank's ``req_``
 ``l2s_skid_buffer``  16        two-entry arrival buffer of a bank's ``rsp_``,
                                ``rsp_buf_``, ``rsp_prb_`` or ``mreq_`` at the spine
 ``l2s_rsp_xbar``     1         round-robin per port over the four banks and the
-                               port's error answer, a copy of each port's error
-                               register, a register per port, and the write
-                               registers of the merge and writeback buffers
+                               port's error answer, a register per port, and the
+                               write registers of the merge and writeback buffers
 ``l2s_merge_buf``    1         merge entry records, four 128x64 macros, fill and
                                probe intake, home queues, home registers
 ``l2s_home_queue``   4         ordered queue of fills and probes of one bank
@@ -39,14 +37,12 @@ module               instances function
 ``l2s_status_sync``  1         snapshot from core_clk to fabric_clk, count enable
                                and ERROR clear back to core_clk
 ``l2s_regs``         1         AHB-Lite slave on fabric_clk
-``l2s_rr_arbiter``   30        round-robin arbiter
+``l2s_rr_arbiter``   14        round-robin arbiter
 ==================== ========= ==================================================
 
 Every port input and output is a flop at the pin with no logic in between,
 except ``upP_rsp_ready``, which reaches the output register's clock gate and
-valid flops through one or two gates, ``upP_req_valid``, ``upP_req_opcode[1]``
-and ``upP_req_addr[8:7]``, which reach the port's head request flops through a
-bank decode and a three-way select, the AHB address-phase inputs, which
+valid flops through one or two gates, the AHB address-phase inputs, which
 are decoded into the read register, and ``ahb_hreadyout``, which is a flop of
 the fabric reset synchronizer (see Resets). The top drives every bank input from a flop (or a constant, for the
 bank bits of ``req_addr``), and every bank output that it uses lands in a
@@ -73,25 +69,10 @@ grants one of the four heads round-robin and loads its register when the
 register is empty or the bank takes its request in the same cycle. The
 register drives the bank's ``req_`` directly.
 
-The port keeps its head's request to each bank in four flops (head valid,
-opcode 0 or 1, bank), loaded from the head that the port will present after
-the edge: the skid register if it keeps its request, else the input register
-if it keeps its request, else the request arriving at the pins. The request
-wires cross a bank from these flops straight into the arbiters, and the port
-removes its head when any crossbar grants it. Each crossbar holds five copies
-of its arbiter, one for each group of register bits in the order of the
-bank's pins (data bits 0 to 71, data bits 72 to 127 with mask bits 0 to 15,
-the control fields, data bits 128 to 199, data bits 200 to 255 with mask
-bits 16 to 31). The copies see the same requests and advance together, so
-they always grant alike, and each grant bit drives at most 72 select gates
-beside its own pins. The control copy's grant goes back to the ports.
-
 A head with opcode 2 or 3 never reaches a crossbar. It moves to the port's
 error register, which asks the port's response crossbar for a slot like a
-fifth bank. The response crossbar keeps its own copy of the error register,
-set by the same move and cleared by the same grant, so its arbiter never
-waits for a wire from the strip. The answer has opcode 2 and zero data,
-and the event sets the ERROR flag.
+fifth bank. The answer has opcode 2 and zero data, and the event sets the
+ERROR flag.
 
 Response path
 -------------
@@ -352,12 +333,12 @@ the plan does not list, about 2,000. Gorget-L2S architecture, Size expects
 =================== ========= ====== ==========================================
 unit                instances flops  largest part
 =================== ========= ====== ==========================================
-``l2s_up_port``     4         4,936  input and skid registers 2 x 341, output
+``l2s_up_port``     4         4,920  input and skid registers 2 x 341, output
                                      and skid registers 2 x 267
 arrival buffers     16        5,208  ``rsp_`` 2 x 267 and ``rsp_buf_`` 2 x 294
                                      per bank
-``l2s_req_xbar``    4         1,444  request register 341, five arbiters
-``l2s_rsp_xbar``    1         1,660  port registers 4 x 267, merge write 296,
+``l2s_req_xbar``    4         1,380  request register 345
+``l2s_rsp_xbar``    1         1,656  port registers 4 x 267, merge write 296,
                                      writeback write 264
 ``l2s_mem_port``    1         709    fill input 268, ``mem_wb`` beat 264
 ``l2s_merge_buf``   1         3,309  records 1,312, home registers 4 x 300,
@@ -366,13 +347,12 @@ arrival buffers     16        5,208  ``rsp_`` 2 x 267 and ``rsp_buf_`` 2 x 294
 ``l2s_counters``    1         181    counters 160
 ``l2s_status_sync`` 1         338    holding register and copy, 2 x 163
 other               3         55     AHB read register 32
-total                         18,024
+total                         17,940
 =================== ========= ====== ==========================================
 
-Synthesis of this RTL (``make synth-slice``) gives 51,392 cells and 18,024
-flops for the top, against 39,380 cells and 12,933 flops before the arrival
-buffers and the port input registers. The head request flops and the
-arbiter copies add 84 flops and about 1,100 cells. The cells beyond the flops are mostly the crossbar multiplexers
+Synthesis of this RTL gives 50,371 cells and 17,940 flops for the top,
+against 39,380 cells and 12,933 flops before the arrival buffers and the
+port input registers. The cells beyond the flops are mostly the crossbar multiplexers
 and an inverter on each flop-to-flop data bit, because the scan flop has an
 inverted output.
 
