@@ -14,7 +14,7 @@ module l2s_rsp_xbar (
   input  logic [255:0] bank_rsp_data  [4],
 
   // Error answers of the ports
-  input  logic [3:0]   error_push,
+  input  logic [3:0]   error_valid,
   input  logic [7:0]   error_id [4],
   output logic [3:0]   error_taken,
 
@@ -52,7 +52,6 @@ module l2s_rsp_xbar (
 
   // Port response registers
   logic [4:0] port_grant [4];
-  logic [3:0] error_valid;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic [4:0]   request;
@@ -127,17 +126,6 @@ module l2s_rsp_xbar (
     assign port_data[p]   = data_q;
 
     assign error_taken[p] = port_grant[p][4];
-
-    // Follow the port's error register here, beside the arbiter, so that the
-    // grant and its select tree start from a flop and not from the strip
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        error_valid[p] <= 1'b0;
-      else if (error_push[p])
-        error_valid[p] <= 1'b1;
-      else if (error_taken[p])
-        error_valid[p] <= 1'b0;
-    end
   end
 
   // Only the port that a bank names can grant it

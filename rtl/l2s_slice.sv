@@ -264,7 +264,7 @@ module l2s_slice (
   logic [255:0] head_data  [4];
   logic [31:0]  head_mask  [4];
   logic [3:0]   head_taken;
-  logic [3:0]   error_push;
+  logic [3:0]   error_valid;
   logic [7:0]   error_id   [4];
   logic [3:0]   error_taken;
   logic [3:0]   xbar_valid;
@@ -301,7 +301,7 @@ module l2s_slice (
       .head_data     (head_data[p]),
       .head_mask     (head_mask[p]),
       .head_taken    (head_taken[p]),
-      .error_push    (error_push[p]),
+      .error_valid   (error_valid[p]),
       .error_id      (error_id[p]),
       .error_taken   (error_taken[p]),
       .in_valid      (xbar_valid[p]),
@@ -665,7 +665,7 @@ module l2s_slice (
     .bank_rsp_id    (spine_rsp_id),
     .bank_rsp_write (spine_rsp_write),
     .bank_rsp_data  (spine_rsp_data),
-    .error_push     (error_push),
+    .error_valid    (error_valid),
     .error_id       (error_id),
     .error_taken    (error_taken),
     .port_valid     (xbar_valid),

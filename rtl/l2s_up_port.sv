@@ -32,7 +32,7 @@ module l2s_up_port (
   input  logic         head_taken,
 
   // Error answers toward the response crossbar
-  output logic         error_push,
+  output logic         error_valid,
   output logic [7:0]   error_id,
   input  logic         error_taken,
 
@@ -120,7 +120,6 @@ module l2s_up_port (
   logic         head_present;
   logic         head_illegal;
   logic [1:0]   head_opcode;
-  logic         error_valid;
   logic         illegal_pop;
   logic         pop;
   logic         pop_second;
@@ -211,8 +210,6 @@ module l2s_up_port (
     if (illegal_pop)
       error_id <= head_id;
   end
-
-  assign error_push = illegal_pop;
 
   // Count accepted requests and illegal opcodes
   assign request_event = arrive_valid & arrive_open;
