@@ -257,7 +257,8 @@ module l2s_slice (
 
   // Close the ports one edge before the synchronous reset acts
   assign port_open = opening & core_rst_n_early;
-  logic [3:0]   head_request [4];
+  logic [3:0]   head_valid;
+  logic [1:0]   head_bank  [4];
   logic [7:0]   head_id    [4];
   logic         head_write [4];
   logic [42:0]  head_addr  [4];
@@ -294,7 +295,8 @@ module l2s_slice (
       .up_rsp_opcode (port_rsp_opcode[p]),
       .up_rsp_id     (port_rsp_id[p]),
       .up_rsp_data   (port_rsp_data[p]),
-      .head_request  (head_request[p]),
+      .head_valid    (head_valid[p]),
+      .head_bank     (head_bank[p]),
       .head_id       (head_id[p]),
       .head_write    (head_write[p]),
       .head_addr     (head_addr[p]),
@@ -319,17 +321,17 @@ module l2s_slice (
   logic [3:0] head_grant [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_req_xbar
-    logic [3:0] bank_request;
+    logic [3:0] head_request;
 
     for (genvar p = 0; p < 4; p++) begin : g_request
-      assign bank_request[p] = head_request[p][b];
+      assign head_request[p] = head_valid[p] & (head_bank[p] == 2'(b));
     end
 
     l2s_req_xbar #(.BANK(b)) u_req_xbar (
       .clk          (core_clk),
       .rst_n        (core_rst_n_sync),
       .scan_en      (scan_en),
-      .head_request (bank_request),
+      .head_request (head_request),
       .head_id      (head_id),
       .head_write   (head_write),
       .head_addr    (head_addr),

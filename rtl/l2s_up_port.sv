@@ -22,8 +22,9 @@ module l2s_up_port (
   output logic [7:0]   up_rsp_id,
   output logic [255:0] up_rsp_data,
 
-  // Request head toward the crossbars, one request bit per bank
-  output logic [3:0]   head_request,
+  // Request head toward the crossbar
+  output logic         head_valid,
+  output logic [1:0]   head_bank,
   output logic [7:0]   head_id,
   output logic         head_write,
   output logic [42:0]  head_addr,
@@ -125,63 +126,31 @@ module l2s_up_port (
   logic         pop_second;
   logic         pop_first;
   logic         second_keep;
-  logic         first_stays;
   logic         second_next;
   logic         hold_next;
 
   assign head_present = second_valid | first_valid;
   assign head_opcode  = second_valid ? second_opcode : first_opcode;
   assign head_illegal = head_opcode[1];
+  assign head_valid   = head_present & ~head_illegal;
   assign head_addr    = second_valid ? second_addr : first_addr;
+  assign head_bank    = head_addr[3:2];
   assign head_id      = second_valid ? second_id : first_id;
   assign head_write   = head_opcode[0];
   assign head_data    = second_valid ? second_data : first_data;
   assign head_mask    = second_valid ? second_mask : first_mask;
 
-  // Move an illegal request to the error register. A grant only ever names a
-  // requesting port, so head_taken alone pops a legal head.
+  // Move an illegal request to the error register
   assign illegal_pop = head_present & head_illegal & (~error_valid | error_taken);
-  assign pop         = head_taken | illegal_pop;
+  assign pop         = (head_valid & head_taken) | illegal_pop;
   assign pop_second  = pop & second_valid;
   assign pop_first   = pop & ~second_valid;
 
   // Move the input register behind whenever the skid register is free
   assign second_keep = second_valid & ~pop_second;
-  assign first_stays = first_valid & ~pop_first;
-  assign move        = first_stays & ~second_keep;
+  assign move        = first_valid & ~pop_first & ~second_keep;
   assign second_next = second_keep | move;
-  assign hold_next   = first_stays & ~move;
-
-  // Decode the bank request of each entry and of the arriving request
-  logic [3:0] second_request;
-  logic [3:0] first_request;
-  logic [3:0] arrive_request;
-  logic [3:0] head_request_next;
-
-  for (genvar b = 0; b < 4; b++) begin : g_request
-    assign second_request[b] = ~second_opcode[1] & (second_addr[3:2] == 2'(b));
-    assign first_request[b]  = ~first_opcode[1] & (first_addr[3:2] == 2'(b));
-    assign arrive_request[b] = up_req_valid & ready_q & ~up_req_opcode[1] & (up_req_addr[8:7] == 2'(b));
-  end
-
-  // Register the next head's request, so that the crossbars' arbiters see
-  // flops after the long wires from the strip. The arriving request is the
-  // next head only when neither register keeps an older one.
-  always_comb begin
-    if (second_keep)
-      head_request_next = second_request;
-    else if (first_stays)
-      head_request_next = first_request;
-    else
-      head_request_next = arrive_request;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      head_request <= '0;
-    else
-      head_request <= head_request_next;
-  end
+  assign hold_next   = first_valid & ~pop_first & ~move;
 
   // Raise ready only if the input register is sure to be free at the next
   // edge, counting a transfer at this edge whenever ready is high
