@@ -39,3 +39,6 @@ slice-place-16,l2s_slice,"as slice-place-14, routability-driven global placement
 slice-place-17,l2s_slice,"as slice-place-16, crossings land 5.4 um inside the spine (taken back)",placed (SS estimate),42.9,0.0,19.2,"no pin access for the buffer macros",,12327.1,73.22,86230,slice-place-13.rst
 slice-place-18,l2s_slice,"as slice-place-16, crossings land 10.8 um inside the spine",placed (SS estimate),85.1,0.0,19.1,"2,587 tracks over 115%",,12376.6,73.24,86277,slice-place-13.rst
 bank-signoff-2,l2s_bank,"bank-route-2, whole sign-off",sign-off (extracted SS TT FF),80.1,0.0,7.8,,0,5846.9,46.01,,bank-signoff-2.rst
+slice-place-19a,l2s_slice,"baseline RTL placed again in the current flow",placed (SS estimate),101.4,0.0,,,,,,,slice-place-19.rst
+slice-place-19b,l2s_slice,"registered head requests and arbiter copies (reverted)",placed (SS estimate),-12.7,-19.5,,,,,,,slice-place-19.rst
+slice-place-19c,l2s_slice,"registered head requests without arbiter copies (reverted)",placed (SS estimate),61.6,0.0,,,,,,,slice-place-19.rst
