@@ -40,12 +40,12 @@ synth = "build/l2s_slice/synth/synth.v"
 def = "build/l2s_slice/pnr/final.def"
 gds = "build/l2s_slice/pnr/final.gds"
 
-# The bank's views come from its own layout; until it is routed, the placed abstract stands in at every corner
+# The routed bank's abstract, layout and a timing view for each corner
 [[macro]]
 name = "l2s_bank"
-lef = "build/l2s_bank/pnr/l2s_bank.lef"
+lef = "build/l2s_bank/pnr/views/l2s_bank.lef"
 gds = "build/l2s_bank/pnr/final.gds"
-lib = { slow = "build/l2s_bank/pnr/l2s_bank.lib", typical = "build/l2s_bank/pnr/l2s_bank.lib", fast = "build/l2s_bank/pnr/l2s_bank.lib" }
+lib = { slow = "build/l2s_bank/pnr/views/l2s_bank_ss.lib", typical = "build/l2s_bank/pnr/views/l2s_bank_tt.lib", fast = "build/l2s_bank/pnr/views/l2s_bank_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
