@@ -42,3 +42,8 @@ bank-signoff-2,l2s_bank,"bank-route-2, whole sign-off",sign-off (extracted SS TT
 slice-place-19a,l2s_slice,"baseline RTL placed again in the current flow",placed (SS estimate),101.4,0.0,,,,,,,slice-place-19.rst
 slice-place-19b,l2s_slice,"registered head requests and arbiter copies (reverted)",placed (SS estimate),-12.7,-19.5,,,,,,,slice-place-19.rst
 slice-place-19c,l2s_slice,"registered head requests without arbiter copies (reverted)",placed (SS estimate),61.6,0.0,,,,,,,slice-place-19.rst
+slice-route-1-placed,l2s_slice,"committed netlist of 06:51 (50,292 cells), routed bank abstract, buffer macros 0.81 um higher",placed (SS estimate),-24.6,-42.8,20.5,routable,,12358.1,73.23,83340,slice-route-1.rst
+slice-cts-1,l2s_slice,"as slice-route-1-placed, banks balanced by their views' insertion, strips' fences opened",clock tree (SS and FF estimate),37.5,0.0,8.0,,,,73.8,99241,slice-route-1.rst
+slice-grt-1,l2s_slice,"as slice-cts-1, global route on M2 to M7, adjustments 0.1 to 0.15",global route (SS and FF estimate),-18.2,-43.7,9.1,"401 tracks",,,74.2,112453,slice-route-1.rst
+slice-route-1,l2s_slice,"as slice-grt-1, routed and filled; extraction refused on 287 shorts",routed (not extracted),,,,,998,,74.2,112453,slice-route-1.rst
+slice-grt-2,l2s_slice,"netlist of 07:09 (51,392 cells, head requests registered), no layer adjustments",global route (SS and FF estimate),-339.8,-2852.2,8.5,"2 tracks",,,,119277,slice-route-1.rst
