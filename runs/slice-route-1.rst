@@ -114,9 +114,12 @@ Open
 
 - The buffer macros' height must become a multiple of 2.16 um in the
   committed placement.
-- The writeback macros' pins meet their own supply shapes on M4. The merge
-  macros, the mirror image at the west end, route clean, so the writeback
-  macros' x positions against the M5 tracks are the first suspect.
+- The pins of ``u_wb_buf.g_sram[2]`` meet the macro's own supply shapes on
+  M4, and its seven neighbours route clean. Its pin column (485.224 to
+  485.248 um) is the only one with an M5 track through it and no M5 strap
+  within 1 um, so the router reaches it by vias whose M4 enclosure runs
+  into the macro. A few nanometres of shift in x, keeping the pins off
+  the M5 tracks, is the first thing to try.
 - The spine column at x = 219 um is the global route's tightest spot in
   every run. Spreading its cells, or a gap in the M5 straps there, is
   needed before the detailed route can close.
