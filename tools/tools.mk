@@ -54,7 +54,7 @@ equiv-bank: build/l2s_bank/synth/synth.v $(BANK_EQUIV_PLACED)
 	  --golden-x $(BANK_GOLDEN_X) --hints in/stages $(addprefix --lib ,$(SLOW_LIBS) $(BANK_MACRO_LIBS)) \
 	  > $(BANK_EQUIV_DIR)/job.yaml
 	@cd $$(realpath $(BANK_EQUIV_DIR)) && start=$$(date +%s); eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  tail -1 eqcheck.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	  tail -1 eqcheck.log; echo "equivalence check exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The team's tools, with the versions that tools/README.rst records
 .PHONY: tools-present
