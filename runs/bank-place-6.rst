@@ -38,8 +38,8 @@ ports buffered, repaired) equal to the RTL with ``scan_en`` at 0:
 
 ::
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace ...
-   eqcheck exit 0 after 10 s
+   Verdict: EQUIVALENT (exit 0)
+   equivalence check exit 0 after 10 s
 
 So the runs above do not show whether the rebuilt cones slowed the check.
 Not checked: clock tree and routing.

@@ -44,7 +44,7 @@ finish() {
   if [[ ${verdict[$target]} != PASS ]]; then
     tail -15 "$log" | sed 's/^/    /'
   fi
-  grep -hE '^(SIGNOFF|l2s_[a-z]+:|eqcheck exit)' "$log" | tail -3 | sed 's/^/    /'
+  grep -hE '^(SIGNOFF|l2s_[a-z]+:|equivalence check exit)' "$log" | tail -3 | sed 's/^/    /'
 }
 
 # Start each check once the checks before it are done, at most $jobs at a time
