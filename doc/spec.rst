@@ -840,3 +840,12 @@ or moved in a bank and 150 at the top. The bank keeps whitespace and setup
 slack beside the state loop for the sector-overlap term of the first ECO. The
 top keeps whitespace beside the status path for the second ECO's flag, whose
 two flops join an existing clock leaf and an existing core_clk chain.
+
+The sector-overlap term of the first ECO adds about six gates per table
+entry at the park gate, which the table match reaches from registers, so it
+adds about two gate levels (about 60 ps at SS) to that branch and nothing
+to the path from the macros. At placement the state loop had 230 ps of slack
+from the state macro and 195 ps from the tag macro to the B3 register (run
+bank-place-2), and the routed bank signs off with 76 ps of setup slack at
+its worst path, which is not in the state loop (run bank-signoff-3). Both
+figures are estimates, because the macros have typical-only timing views.
