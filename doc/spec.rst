@@ -846,6 +846,10 @@ entry at the park gate, which the table match reaches from registers, so it
 adds about two gate levels (about 60 ps at SS) to that branch and nothing
 to the path from the macros. At placement the state loop had 230 ps of slack
 from the state macro and 195 ps from the tag macro to the B3 register (run
-bank-place-2), and the routed bank signs off with 76 ps of setup slack at
-its worst path, which is not in the state loop (run bank-signoff-3). Both
-figures are estimates, because the macros have typical-only timing views.
+bank-place-2). The routed bank signs off with 76 ps of setup slack (run
+bank-signoff-3), and its worst path runs from the tag macro through the tag
+compare and the park gate into a replay-buffer clock gate. The ECO's term
+joins that gate from registers, so it leaves the path from the macro as it
+is while its own branch stays faster, which the ECO's run must confirm. The
+slack of that register-fed branch was not measured. All these figures are
+estimates, because the macros have typical-only timing views.
