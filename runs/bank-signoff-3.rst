@@ -54,7 +54,16 @@ build/signoff-bank3 -j 8`` in 15 minutes:
 The state macro is still the worst point, but it is now about level with the
 next ones, a clock leaf buffer beside the tag macro on VDD (2.27 mV, 0.32%)
 and the clock buffers on the north edge on VSS (2.07 mV, 0.30%). The record check writes
-``runs/signoff.csv`` in that run and does not compare it.
+``runs/signoff.csv`` in that run and does not compare it. A second whole run
+from the same export, with that file committed (``--out
+build/signoff-bank3c``, 19 minutes beside the top's sign-off), gave the same
+drops and compared the record:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS l2s_bank: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults
 
 Figures
 -------
