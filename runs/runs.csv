@@ -47,3 +47,4 @@ slice-cts-1,l2s_slice,"as slice-route-1-placed, banks balanced by their views' i
 slice-grt-1,l2s_slice,"as slice-cts-1, global route on M2 to M7, adjustments 0.1 to 0.15",global route (SS and FF estimate),-18.2,-43.7,9.1,"401 tracks",,,74.2,112453,slice-route-1.rst
 slice-route-1,l2s_slice,"as slice-grt-1, routed and filled; extraction refused on 287 shorts",routed (not extracted),,,,,998,,74.2,112453,slice-route-1.rst
 slice-grt-2,l2s_slice,"netlist of 07:09 (51,392 cells, head requests registered), no layer adjustments",global route (SS and FF estimate),-339.8,-2852.2,8.5,"2 tracks",,,,119277,slice-route-1.rst
+bank-signoff-3,l2s_bank,"bank rebuilt with the state macro's own M5 straps, whole sign-off",sign-off (extracted SS TT FF),75.9,0.0,6.5,"no overflow",0,5966.8,46.30,37639,bank-signoff-3.rst
