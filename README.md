@@ -14,10 +14,11 @@ The picture shows the routed bank (run bank-route-2): the eight data macros
 stand in a row along the north edge as four mirrored pairs, and the tag and
 state macros sit in the logic band above the pin edge on the south side.
 
-**Status: not signed off.** The bank is routed and has had whole sign-off
-runs. The top is placed and closed at the placement estimate, and its clock
-tree and routing are in progress. No level has a SIGNOFF PASS yet, so the
-design is not signed off, and RTL freeze has not been declared.
+**Status: not signed off.** The bank partition signs off (SIGNOFF PASS in
+run bank-signoff-3). The top is placed, clock-tree built and routed, but its
+detailed route still has violations and its sign-off has misses, which stand
+in `signoff/pending`. The design is therefore not signed off, and RTL freeze
+has not been declared.
 
 ## Targets and results
 
@@ -27,21 +28,22 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +106 ps sign-off; +66 ps on the rebuilt layout (own extraction) | bank-signoff-1; bank-route-2 |
-| hold, bank (SS / TT / FF) | at least 0 | +11 / +11 / +7 ps | bank-signoff-1 |
+| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | bank-signoff-3 |
+| hold, bank (worst corner, FF) | at least 0 | +6.5 ps | bank-signoff-3 |
 | core clock, top at placement | within 59 ps of closure | +85.1 ps placed, -28.0 ps on global routes | slice-place-18 |
-| core insertion, top pin to every sink | at most 595 ps | bank 233 ps inside (share 330); top not yet built | bank-route-2 |
-| core skew | at most 100 ps | bank 36 ps; slice not yet built | bank-route-2 |
+| core insertion, top pin to every sink | at most 595 ps | bank 219 ps mean inside (share 330); slice-wide figure not yet measured | bank-signoff-3 |
+| core skew | at most 100 ps | bank 30 ps; slice-wide figure not yet measured | bank-signoff-3 |
 | SLVT share | at most 28% of cells | bank 0.5%, top 13.7%, slice 4.9% | `make slvt-bank slvt-slice` on bank-place-7 and slice-place-18 |
-| bank utilization | 46% | 46.0% routed | bank-route-2 |
+| bank utilization | 46% | 46.3% routed | bank-signoff-3, `make utilization-bank` |
 | channel between banks | at most 12 um | 4.64 um | `make channel-gap` on slice-place-18 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | not yet measured | |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.34% VDD, 0.32% VSS; top not yet measured | bank-signoff-3 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
 | partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
-| coverage, lines and branches | at least 90% | 100% and 99.8% | sign-off coverage check |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off mutant check in CI |
-| DRC and LVS, bank | no class of error beyond a stock block's | 0 router violations; deck classes as a stock block; LVS pass | bank-signoff-1 |
+| coverage, lines and branches | at least 90% | 100% and 100% | sign-off coverage check, run signoff-cov5 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | sign-off mutant check, run signoff-mut7 (slice-mutants-1) |
+| DRC and LVS, bank | no class of error beyond a stock block's | 0 violations beyond a stock block's classes; LVS pass | bank-signoff-3 |
+| workload power, bank | none | 69.2 mW (estimate, typical-only macro views) | bank-signoff-3 |
 
 ## Using the repository
 
