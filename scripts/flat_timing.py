@@ -156,11 +156,11 @@ def main():
                 continue
             rows.append((mode, corner, figures))
     if rows:
-        print(f"{'mode':6} {'corner':6} {'setup ps':>9} {'TNS ps':>9} {'hold ps':>9} {'THS ps':>9} "
+        print(f"{'mode':6} {'corner':6} {'setup ps':>9} {'TNS ps':>12} {'hold ps':>9} {'THS ps':>12} "
               f"{'unlinked':>8} {'unannotated':>11}")
         for mode, corner, figures in rows:
-            print(f"{mode:6} {corner:6} {float(figures['setup_slack_ps']):9.1f} {float(figures['setup_total_ps']):9.1f} "
-                  f"{float(figures['hold_slack_ps']):9.1f} {float(figures['hold_total_ps']):9.1f} "
+            print(f"{mode:6} {corner:6} {float(figures['setup_slack_ps']):9.1f} {float(figures['setup_total_ps']):12.1f} "
+                  f"{float(figures['hold_slack_ps']):9.1f} {float(figures['hold_total_ps']):12.1f} "
                   f"{figures['unlinked']:>8} {figures['unannotated']:>11}")
 
     print(f"{'FAIL' if failed else 'PASS'} flat {args.check}")
