@@ -15,10 +15,11 @@ stand in a row along the north edge as four mirrored pairs, and the tag and
 state macros sit in the logic band above the pin edge on the south side.
 
 **Status: not signed off.** The bank partition signs off (SIGNOFF PASS in
-run bank-signoff-3). The top is placed, clock-tree built and routed, but its
-detailed route still has violations and its sign-off has misses, which stand
-in `signoff/pending`. The design is therefore not signed off, and RTL freeze
-has not been declared.
+run bank-signoff-3). The top is placed, its clock tree is built and it is
+routed (slice-route-1), but the detailed route left 998 violations, and its
+one whole sign-off run (slice-signoff-1) stopped before its last checks. Its
+misses stand in `signoff/pending`. The design is therefore not signed off,
+and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -31,8 +32,10 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | bank-signoff-3 |
 | hold, bank (worst corner, FF) | at least 0 | +6.5 ps | bank-signoff-3 |
 | core clock, top at placement | within 59 ps of closure | +85.1 ps placed, -28.0 ps on global routes | slice-place-18 |
-| core insertion, top pin to every sink | at most 595 ps | bank 219 ps mean inside (share 330); slice-wide figure not yet measured | bank-signoff-3 |
-| core skew | at most 100 ps | bank 30 ps; slice-wide figure not yet measured | bank-signoff-3 |
+| core clock, top after the tree and on global routes | slack at least 0 | +37.5 ps after the tree, -18.2 ps on global routes (flow estimates) | slice-cts-1, slice-grt-1 |
+| top detailed route | no violation | 998 router violations left, 135 shorts in LVS; sign-off slack passes at every corner on that layout | slice-route-1, slice-signoff-1 |
+| core insertion, top pin to every sink | at most 595 ps | 594.2 ps after the tree (flow estimate); bank clock pins at 335 to 350 ps against the 230 ps share; bank 219 ps inside | slice-cts-1, bank-signoff-3 |
+| core skew | at most 100 ps | slice 63.3 ps after the tree (flow estimate); bank 30 ps | slice-cts-1, bank-signoff-3 |
 | SLVT share | at most 28% of cells | bank 0.5%, top 13.7%, slice 4.9% | `make slvt-bank slvt-slice` on bank-place-7 and slice-place-18 |
 | bank utilization | 46% | 46.3% routed | bank-signoff-3, `make utilization-bank` |
 | channel between banks | at most 12 um | 4.64 um | `make channel-gap` on slice-place-18 |
