@@ -105,3 +105,79 @@ reason = "the clear mask is held from the request's rise until the acknowledge r
 scheme = "qualified"
 from = ["u_status_sync.holding*"]
 reason = "the holding register is loaded before the acknowledge rises and the fabric copies it only behind the synchronized acknowledge"
+
+# Status snapshot gate
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mem_port.active"]
+to = ["u_status_sync.u_active_sync.stage1*"]
+reason = "mem_active into a two-flop synchronizer on fabric_clk, which zeroes the register reads while the core is out of service"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]",
+  "ahb_haddr[1]",
+  "ahb_htrans[0]",
+  "ahb_hsize[0]",
+  "ahb_hsize[1]",
+  "ahb_hsize[2]",
+  "ahb_hwdata[1]",
+  "ahb_hwdata[2]",
+  "ahb_hwdata[3]",
+  "ahb_hwdata[4]",
+  "ahb_hwdata[5]",
+  "ahb_hwdata[6]",
+  "ahb_hwdata[7]",
+  "ahb_hwdata[8]",
+  "ahb_hwdata[9]",
+  "ahb_hwdata[10]",
+  "ahb_hwdata[11]",
+  "ahb_hwdata[12]",
+  "ahb_hwdata[13]",
+  "ahb_hwdata[14]",
+  "ahb_hwdata[15]",
+  "ahb_hwdata[16]",
+  "ahb_hwdata[17]",
+  "ahb_hwdata[18]",
+  "ahb_hwdata[19]",
+  "ahb_hwdata[20]",
+  "ahb_hwdata[21]",
+  "ahb_hwdata[22]",
+  "ahb_hwdata[23]",
+  "ahb_hwdata[24]",
+  "ahb_hwdata[25]",
+  "ahb_hwdata[26]",
+  "ahb_hwdata[27]",
+  "ahb_hwdata[28]",
+  "ahb_hwdata[29]",
+  "ahb_hwdata[30]",
+  "ahb_hwdata[31]",
+  "up0_req_addr[0]",
+  "up0_req_addr[1]",
+  "up0_req_addr[2]",
+  "up0_req_addr[3]",
+  "up0_req_addr[4]",
+  "up1_req_addr[0]",
+  "up1_req_addr[1]",
+  "up1_req_addr[2]",
+  "up1_req_addr[3]",
+  "up1_req_addr[4]",
+  "up2_req_addr[0]",
+  "up2_req_addr[1]",
+  "up2_req_addr[2]",
+  "up2_req_addr[3]",
+  "up2_req_addr[4]",
+  "up3_req_addr[0]",
+  "up3_req_addr[1]",
+  "up3_req_addr[2]",
+  "up3_req_addr[3]",
+  "up3_req_addr[4]"
+]
+reason = "the interface specification ignores these: byte address bits below the word and the sector, htrans bit 0 (NONSEQ and SEQ are both transfers), hsize (every transfer is taken as 32 bits) and the write data above the one writable bit of CTRL and ERROR"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every AHB-Lite transfer completes with OKAY, as the interface specification states"
