@@ -48,3 +48,5 @@ slice-grt-1,l2s_slice,"as slice-cts-1, global route on M2 to M7, adjustments 0.1
 slice-route-1,l2s_slice,"as slice-grt-1, routed and filled; extraction refused on 287 shorts",routed (not extracted),,,,,998,,74.2,112453,slice-route-1.rst
 slice-grt-2,l2s_slice,"netlist of 07:09 (51,392 cells, head requests registered), no layer adjustments",global route (SS and FF estimate),-339.8,-2852.2,8.5,"2 tracks",,,,119277,slice-route-1.rst
 bank-signoff-3,l2s_bank,"bank rebuilt with the state macro's own M5 straps, whole sign-off",sign-off (extracted SS TT FF),75.9,0.0,6.5,"no overflow",0,5966.8,46.30,37639,bank-signoff-3.rst
+slice-signoff-1,l2s_slice,"slice-route-1 layout with shorts, whole sign-off stopped during its IR step",sign-off (extracted SS TT FF),74.5,0.0,6.8,,"drc 5 rules, lvs 135 shorts",,74.2,,slice-signoff-1.rst
+slice-flat-1,l2s_slice,"flat timing of both levels on slice-signoff-1 and bank-signoff-3 data",flat timing (extracted SS FF),75.8,0.0,6.4,,,,,,slice-flat-1.rst

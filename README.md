@@ -34,8 +34,9 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | core clock, top at placement | within 59 ps of closure | +85.1 ps placed, -28.0 ps on global routes | slice-place-18 |
 | core clock, top after the tree and on global routes | slack at least 0 | +37.5 ps after the tree, -18.2 ps on global routes (flow estimates) | slice-cts-1, slice-grt-1 |
 | top detailed route | no violation | 998 router violations left, 135 shorts in LVS; sign-off slack passes at every corner on that layout | slice-route-1, slice-signoff-1 |
-| core insertion, top pin to every sink | at most 595 ps | 594.2 ps after the tree (flow estimate); bank clock pins at 335 to 350 ps against the 230 ps share; bank 219 ps inside | slice-cts-1, bank-signoff-3 |
-| core skew | at most 100 ps | slice 63.3 ps after the tree (flow estimate); bank 30 ps | slice-cts-1, bank-signoff-3 |
+| core insertion, top pin to every sink | at most 595 ps | 568.1 ps flat on extracted data, bank clock pins about 280 ps against the 230 ps share | slice-flat-1 |
+| core skew | at most 100 ps | 92.2 ps flat over 53,352 sinks; bank 30 ps alone | slice-flat-1, bank-signoff-3 |
+| flat timing across the hierarchy | slack at least 0 | setup +75.8 ps at SS, hold +6.4 ps at FF, both modes | slice-flat-1 (on the layout with shorts) |
 | SLVT share | at most 28% of cells | bank 0.5%, top 13.7%, slice 4.9% | `make slvt-bank slvt-slice` on bank-place-7 and slice-place-18 |
 | bank utilization | 46% | 46.3% routed | bank-signoff-3, `make utilization-bank` |
 | channel between banks | at most 12 um | 4.64 um | `make channel-gap` on slice-place-18 |
