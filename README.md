@@ -81,7 +81,19 @@ OpenROAD, KLayout and rumur.
 
 ## Open items
 
-Misses of the sign-off command stand in `signoff/pending`. The main open work is the top's clock
-tree, routing and whole sign-off, the static IR drop and its sum over the
-levels, flat timing across the hierarchy, and `make signoff` from a clean
-checkout.
+Misses of the sign-off command and of the project's own checks stand in
+`signoff/pending`, each with its figure and the run that found it. The main
+open work is at the top:
+
+- the detailed route of the top leaves 998 violations at the spine column
+  near x = 219 um and on one writeback buffer macro's pins, which gives the
+  LVS shorts and DRC markers;
+- 36 pins on the bank crossings miss the slew limit;
+- the top's whole sign-off run has not completed, so its IR drop, the IR
+  sum over the levels and the levels check are not measured;
+- the clock tree reaches the bank clock pins at about 280 ps against the
+  230 ps share of the plan, although the total insertion and skew meet
+  their limits;
+- `make signoff`, which rebuilds every level from a clean checkout and runs
+  the sign-off command and the own checks, is not written yet, and RTL
+  freeze is not declared.
