@@ -581,27 +581,31 @@ Die outline
 =========================================== ================= ===============
 item                                        x (um)            y (um)
 =========================================== ================= ===============
-die                                         0 to 496.044      0 to 491.400
-core (2.16 um inside the die)               2.16 to 493.884   2.16 to 489.24
+die                                         0 to 516.348      0 to 504.36
+core (2.16 um inside the die)               2.16 to 514.188   2.16 to 502.2
 south strip (memory-side registers)                           2.16 to 7.56
-bank 2 (MX) and bank 3 (MX)                 2.16 and 250.182  7.56 to 171.45
-spine                                                         171.45 to 314.55
-bank 0 (R0) and bank 1 (R0)                 2.16 and 250.182  314.55 to 478.44
-north strip (port registers)                                  478.44 to 489.24
-gap between west and east banks             245.862 to
-                                            250.182 (4.32)
-central cut                                 248.022
-merge buffer macros (west end)              10.5, 31.1, 60.5, 258.39 to 291.99
+bank 2 (MX) and bank 3 (MX)                 2.16 and 260.496  7.56 to 177.93
+spine                                                         177.93 to 321.03
+bank 0 (R0) and bank 1 (R0)                 2.16 and 260.496  321.03 to 491.4
+north strip (port registers)                                  491.4 to 502.2
+gap between west and east banks             255.852 to
+                                            260.496 (4.644)
+central cut                                 258.174
+merge buffer macros (west end)              10.5, 31.1, 60.5, 265.68 to 299.28
                                             81.1
-writeback buffer macros (east end)          410.5, 431.1,     258.39 to 291.99
-                                            460.5, 481.1
+writeback buffer macros (east end)          426.888, 447.488, 265.68 to 299.28
+                                            476.888, 497.488
 =========================================== ================= ===============
 
-The width is 2.16 + 243.702 + 4.32 + 243.702 + 2.16 = 496.044 um (9,186
-sites). The height is 2.16 + 5.4 + 163.89 + 143.10 + 163.89 + 10.8 + 2.16 =
-491.40 um (1,820 rows). The gap between the banks of a pair is 4.32 um
-against the limit of 12 um, and it holds no cells, only straps. Each buffer's
-four macros form two mirrored pairs with their pins facing a shared channel.
+These are the positions of the routed top (run slice-route-1), around the
+bank die of 253.692 x 170.37 um. The width is 2.16 + 253.692 + 4.644 +
+253.692 + 2.16 = 516.348 um, where the gap of 4.644 um keeps the east banks'
+M5 pins on the track grid. The height is 2.16 + 5.4 + 170.37 + 143.1 +
+170.37 + 10.8 + 2.16 = 504.36 um. The gap between the banks of a pair is
+4.644 um against the limit of 12 um, and it holds no cells, only straps. The
+buffer macros stand 87.75 um into the spine, on the 2.16 um grid on which
+their pins meet the M4 tracks. Each buffer's four macros form two mirrored
+pairs with their pins facing a shared channel.
 
 The north strip holds the four ports' registers and skid buffers, about 4,900
 flops or 2,500 um2 with their multiplexers (estimate), at about 46% in
