@@ -438,7 +438,10 @@ Mutant survivors
 ----------------
 
 The places are as the mutant check prints them, with the survivors of
-``signoff-mut5``. Mutant 92 is killed by a new case. Mutants 6, 109 and 112
+``signoff-mut5``. To answer a survivor, its place and change in the check's
+mutant list (one line of the RTL each) were read to learn which behaviour it
+alters. The expected behaviour of each new case comes from the interface
+specification, and no other part of the RTL was read for the bench. Mutant 92 is killed by a new case. Mutants 6, 109 and 112
 have no effect at the ports within the interface's rules, and for mutant 101
 no effect was found. These four survive in ``signoff-mut7``, and both draws
 stay above their bars with them.
