@@ -30,17 +30,19 @@ module l2s_reset_sync #(
   assign rst_n_early = settle[0];
 
   // Drive a ready pin that must fall at the assertion and rise with rst_n_sync
+  // A chain of its own, cleared by the reset pin, so that each first stage feeds one flop;
+  // it follows the synchronizer's second stage and rises on the same edge as rst_n_sync.
   if (READY_OUTPUT) begin : g_ready
-    logic ready_q;
+    logic [1:0] ready_stage;
 
     always_ff @(posedge clk or negedge rst_n_in) begin
       if (!rst_n_in)
-        ready_q <= 1'b0;
+        ready_stage <= 2'b00;
       else
-        ready_q <= settle[0];
+        ready_stage <= {ready_stage[0], meta[1]};
     end
 
-    assign ready = ready_q;
+    assign ready = ready_stage[1];
   end else begin : g_no_ready
     assign ready = 1'b0;
   end
