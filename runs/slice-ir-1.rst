@@ -89,6 +89,11 @@ VSS pads (edge pads cut at the die), with 2,000 and 2,079 squares on the
 committed grid. On the committed
 grid this feed changes nothing that matters (VDD 402 V, VSS 62.1 V).
 
+The pad figures here, and those of the fix below, are diagnostic estimates
+from a changed copy of the check's generated solver script, not sign-off
+results. The sign-off's own figure for the top comes only from a whole run
+on a routed top with ``power.sources`` in the configuration.
+
 Cause
 -----
 
