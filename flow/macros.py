@@ -19,6 +19,25 @@ def place(inst, x, y, orient, halo):
           f"({box.xMin() / 1000:.3f}, {box.yMin() / 1000:.3f}) to ({box.xMax() / 1000:.3f}, {box.yMax() / 1000:.3f})")
 
 
+def between_tracks(block, inst, layer_name):
+    """Shift a placed macro in x so that its pin column lies midway between two tracks of a layer"""
+    layer = block.getDataBase().getTech().findLayer(layer_name)
+    origin, _, step = block.findTrackGrid(layer).getGridPatternX(0)
+    columns = {(term.getBBox().xMin(), term.getBBox().xMax())
+               for term in inst.getITerms() if term.getSigType() == "SIGNAL" and term.getMTerm().getMPins()}
+    if len(columns) != 1:
+        design_db.fail(f"{inst.getName()}: pins in {len(columns)} columns, expected one")
+    left, right = columns.pop()
+    shift = (origin + step // 2 - (left + right) // 2) % step
+    if shift > step // 2:
+        shift -= step
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x + shift, y)
+    inst.setPlacementStatus("FIRM")
+    print(f"  {inst.getName()}: pins at {(left + shift) / 1000:.3f} um, between {layer_name} tracks ({shift:+d} nm)")
+
+
 def instances_of(block, master):
     return sorted((i for i in block.getInsts() if i.getMaster().getName() == master), key=lambda i: i.getName())
 
@@ -188,6 +207,9 @@ def place_slice(block, config):
             places = sorted(core.xMax() - design_db.um(block, offset) - macro_width for offset in buffer["offsets_um"])
         for k, (inst, x) in enumerate(zip(macros, places)):
             place(inst, x, y, "MY" if k % 2 == 0 else "R0", halo)
+            # A pin column that an upper-layer track runs through is reached only by vias whose
+            # enclosure meets the macro's own supply shapes, unless a strap happens to lie beside it
+            between_tracks(block, inst, config["pin_track_layer"])
             if inst.getBBox().xMin() <= centre <= inst.getBBox().xMax():
                 design_db.fail(f"{inst.getName()} lies on the central cut")
 
