@@ -642,11 +642,18 @@ level            grid
 bank             M1 and M2 rails on every row, M5 straps (0.12 um, each
                  rail every 5.4 um), M6 straps (0.288 um, each rail every
                  5.4 um), supply pins on all M6 straps
-top              M1 and M2 rails and M5 straps in the spine and strips, M7
-                 straps over the whole die (0.544 um, a pair every
-                 10.24 um), M8 and M9 straps (1.6 um, each rail every
-                 10 um), bumps on M9
+top              M1 and M2 rails, M5 straps (0.12 um, each rail every
+                 5.4 um) and M6 straps (0.288 um, each rail every 10.8 um)
+                 in the spine and strips, M5 straps at 1.08 um over the
+                 eight buffer macros, M7 straps over the whole die
+                 (0.544 um, a pair every 10.24 um), M8 and M9 straps
+                 (2.0 um, each rail every 6 um), bumps on M9
 ================ ========================================================
+
+M5 and M7 both run vertically, so the top's M6 straps join them. Without
+M6, the grid could join M5 to M7 only where two straps of one net overlap,
+which left the spine fed through a few via stacks and put 138 um columns of
+M6 across the spine's horizontal routes (run slice-ir-1).
 
 The drop is analysed with the specification's assumed macro power.
 
@@ -698,6 +705,9 @@ lower-left corner (VSS bumps at multiples of 50 um). Each bump is modelled as
 its pad footprint, 16 x 16 um on the M9 straps, which covers two straps of
 its rail, and not as one point.
 
+The estimate below was made for the first plan's M8 and M9 straps (1.6 um
+every 10 um); the wider straps now in the plan give about half its sheet
+resistance, so the figures are conservative.
 One rail's M8 and M9 straps form a sheet of 0.4 x 10 / 1.6 = 2.5 ohm a square
 in each direction. A bump cell of 2,500 um2 is taken as a disc of radius R =
 28.2 um and the pad as a disc of r0 = 4 um (a 16 um strap segment counts as a

@@ -14,3 +14,9 @@ test-ir-sum:
 	  --top $(IR_CASE)/top_report.json,$(CHECK_BUILD)/ir_sum/bad.log,$(IR_CASE)/expected.txt)
 	$(call expect_failure,python3 scripts/ir_sum.py --bank $(IR_CASE)/bank_report.json \
 	  --top $(IR_CASE)/absent/report.json,$(CHECK_BUILD)/ir_sum/missing.log,$(IR_CASE)/expected_missing.txt)
+
+# Bump feed points of the top's sign-off, from the top's grid
+.PHONY: bump-sources
+bump-sources: slice-4_grid
+	@python3 scripts/bump_sources.py --def $(slice_DIR)/4_grid.def --config signoff/l2s_slice.toml \
+	  --offset-um VSS=0 --offset-um VDD=25
