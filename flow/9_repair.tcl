@@ -78,6 +78,49 @@ if {$north_strip ne "" && $south_strip ne ""} {
     return spine
   }
 
+  # Give each crossing a track of its own on the top layer over its banks
+  # Over a bank only the top layer is open, and the wires can move sideways only in the strips.
+  # Wires left to find their tracks crowded the columns above the port registers, and the router
+  # ended with shorts between them and detours through the gap between the banks.
+  set top_layer [[ord::get_db_tech] findLayer [lindex [setting floorplan signal_layers] 1]]
+  lassign [[$block findTrackGrid $top_layer] getGridPatternX 0] track_origin track_count track_step
+  set ::track_origin $track_origin
+  set ::track_count $track_count
+  set ::track_step $track_step
+  set ::blocked_tracks [dict create]
+  foreach supply [$block getNets] {
+    if {![$supply isSpecial]} {
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $top_layer} {
+          continue
+        }
+        set first [expr {int(ceil(double([$box xMin] - $track_step - $track_origin) / $track_step))}]
+        set last [expr {int(floor(double([$box xMax] + $track_step - $track_origin) / $track_step))}]
+        for {set k $first} {$k <= $last} {incr k} {
+          dict set ::blocked_tracks $k 1
+        }
+      }
+    }
+  }
+  set ::used_tracks [dict create north {} south {}]
+  proc crossing_track {side x} {
+    set nearest [expr {round(double($x - $::track_origin) / $::track_step)}]
+    for {set d 0} {$d < $::track_count} {incr d} {
+      foreach k [list [expr {$nearest + $d}] [expr {$nearest - $d}]] {
+        if {$k < 0 || $k >= $::track_count || [dict exists $::blocked_tracks $k]
+            || [dict exists $::used_tracks $side $k]} {
+          continue
+        }
+        dict set ::used_tracks $side $k 1
+        return [expr {$::track_origin + $k * $::track_step}]
+      }
+    }
+    error "no free track for a crossing near $x"
+  }
+
   proc pin_y {iterm_or_bterm} {
     return [[$iterm_or_bterm getBBox] yMin]
   }
@@ -147,6 +190,7 @@ if {$north_strip ne "" && $south_strip ne ""} {
       } else {
         set x $driver_x
       }
+      set x [crossing_track [expr {"north" in [list $from $to] ? "north" : "south"}] $x]
       set launch_y [edge_row $from $to]
       set land_y [edge_row $to $from]
       set land [insert_buffer -buffer_cell $crossing_cell -load_pins $pins \
@@ -155,7 +199,10 @@ if {$north_strip ne "" && $south_strip ne ""} {
       set launch [insert_buffer -buffer_cell $crossing_cell -load_pins [get_pins [[$land findITerm A] getName /]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($launch_y) / $dbu}]] -buffer_name cross_launch -net_name cross_wire]
       set launch [$block findInst [get_full_name $launch]]
+      # Keep the launch buffer's size too: sized down for area, it left the wire over the bank
+      # with edges of up to 550 ps at the slow corner
       set_dont_touch [get_nets [[[$launch findITerm Y] getNet] getName]]
+      set_dont_touch [get_cells [$launch getName]]
       lappend pending [[$land findITerm Y] getNet]
       incr crossings
     }
