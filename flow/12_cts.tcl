@@ -21,20 +21,20 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Take the macro clock pins off the clock net
-# The tree builder would put the macros on a tree of their own, clocked well before the flops.
-# Hardened blocks stay on the net, so that the builder balances them by the insertion of their views.
+# Take the macro and block clock pins off the clock net
+# The tree builder would put the macros on a tree of their own, clocked well before the flops,
+# and it balances a hardened block by its view's insertion only by delaying every register to
+# the block's late pin: each pin is hung on an early branch of the built tree instead.
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst isBlock] && [lsearch -exact [tree_masters] [[$inst getMaster] getName]] < 0} {
+  if {[[$iterm getInst] isBlock]} {
     lappend macro_pins $iterm
   }
 }
 foreach iterm $macro_pins {
   $iterm disconnect
 }
-puts "[llength $macro_pins] macro clock pins taken off [$clock_net getName]"
+puts "[llength $macro_pins] macro and block clock pins taken off [$clock_net getName]"
 
 # Build the tree
 clock_tree_synthesis -buf_list [backend cts buffers] -root_buf [backend cts root_buffer] \
@@ -86,26 +86,37 @@ foreach entry [lrange $tree_nets 1 end] {
   }
 }
 
-# Hang each macro clock pin on a branch of its own from the ungated tree
+# Hang each macro and block clock pin on a branch of its own from the ungated tree
 # The data macros' clock pins lie at the north edge, about 100 um from the nearest ungated
 # leaf. A strong buffer by a tree net's driver drives the long wire to a buffer at the pin,
 # so neither the tree net nor the long wire carries the macro's 25 fF. The tree nets that
-# reach the pin early enough to spend two buffers and the wire are tried in turn.
+# reach the pin early enough to spend two buffers and the wire are tried in turn. A block's
+# pin aims at the flops' mean less the insertion that its view gives.
 set candidates [backend cts macro_candidates]
+set slow_process [dict get [backend corners] $slow_corner]
 set count 0
 foreach iterm $macro_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [[$iterm getInst] getMaster]
+  set target [expr {$flop_mean - [block_latency [$master getName] $slow_process]}]
   set early [lmap entry $timed_nets {
-    if {[lindex $entry 3] > $flop_mean - [backend cts branch_min_ps] || [lindex $entry 3] < $flop_mean - [backend cts branch_max_ps]} {
+    if {[lindex $entry 3] > $target - [backend cts branch_min_ps] || [lindex $entry 3] < $target - [backend cts branch_max_ps]} {
       continue
     }
     list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] {*}$entry
   }]
+  if {$early eq ""} {
+    puts [format "  no tree net reaches %s in time for %.1f ps: the earliest are tried" [[$iterm getInst] getName] $target]
+    set early [lmap entry [lrange [lsort -real -index 3 $timed_nets] 0 [expr {4 * $candidates - 1}]] {
+      list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] {*}$entry
+    }]
+  }
   set ranked [lrange [lsort -real -index 0 $early] 0 [expr {$candidates - 1}]]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster [backend cts branch_buffer]] macro_clock_driver_$count]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [backend cts macro_buffer]] macro_clock_buffer_$count]
+  set pin_buffer [expr {[lsearch -exact [tree_masters] [$master getName]] >= 0 ? [backend cts branch_buffer] : [backend cts macro_buffer]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pin_buffer] macro_clock_buffer_$count]
   set branch [odb::dbNet_create $block macro_clock_branch_$count]
   set net [odb::dbNet_create $block macro_clock_$count]
   foreach item [list $branch $net] {
@@ -116,28 +127,124 @@ foreach iterm $macro_pins {
   }
   $buffer setLocation $x $y
   [$driver findITerm Y] connect $branch
-  [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  # A block's pin lies across the spine from most early nets: a repeater halves the long wire
+  set repeater ""
+  if {[lsearch -exact [tree_masters] [$master getName]] >= 0} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster [backend cts branch_buffer]] macro_clock_repeater_$count]
+    $repeater setPlacementStatus PLACED
+    set middle [odb::dbNet_create $block macro_clock_middle_$count]
+    $middle setSigType CLOCK
+    [$repeater findITerm A] connect $branch
+    [$repeater findITerm Y] connect $middle
+    [$buffer findITerm A] connect $middle
+  } else {
+    [$buffer findITerm A] connect $branch
+  }
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set best ""
   foreach entry $ranked {
     lassign $entry distance candidate driver_x driver_y
     [$driver findITerm A] connect $candidate
     $driver setLocation $driver_x $driver_y
+    if {$repeater ne ""} {
+      $repeater setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    }
     estimate_parasitics -placement
     set time [clock_arrival $pin $slow_corner]
-    if {$time ne "" && ($best eq "" || abs($time - $flop_mean) < abs([lindex $best 0] - $flop_mean))} {
+    if {$time ne "" && ($best eq "" || abs($time - $target) < abs([lindex $best 0] - $target))} {
       set best [list $time $candidate $driver_x $driver_y]
     }
   }
   lassign $best time candidate driver_x driver_y
   [$driver findITerm A] connect $candidate
   $driver setLocation $driver_x $driver_y
-  puts [format "  %s/%s on %s from %s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$candidate getName] $time]
+  if {$repeater ne ""} {
+    $repeater setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+  }
+  puts [format "  %s/%s on %s from %s at %.1f ps, aimed at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$candidate getName] $time $target]
   incr count
 }
+# Move each late clock gate up the tree
+# The builder balances a gated branch coarsely, and the registers behind a clock gate reach their
+# clock up to 100 ps after the flops' mean, where the port budgets count from. Each such gate takes
+# its clock from a nearby ungated tree net that arrives earlier by the difference.
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    foreach iterm [[lindex $nets $k] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$iterm isClocked]} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+set moved 0
+set gates [expr {[dict exists $::backend cts gate_radius_um] ? [$block getInsts] : {}}]
+if {$gates ne ""} {
+  set radius [expr {round([backend cts gate_radius_um] * [$block getDbUnitsPerMicron])}]
+}
+foreach gate $gates {
+  if {![string match ICG* [[$gate getMaster] getName]] || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  set times [lmap pin [gated_sinks $gate] {clock_arrival $pin $slow_corner}]
+  set times [lsearch -all -inline -not -exact $times ""]
+  if {$times eq ""} {
+    continue
+  }
+  set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $flop_mean}]
+  if {$late < [backend cts gate_tolerance_ps]} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  set clock_name [get_pins [$gate getName]/CLK]
+  set now [clock_arrival $clock_name $slow_corner]
+  set wanted [expr {$now - $late}]
+  lassign [$gate getLocation] x y
+  set near {}
+  foreach entry $timed_nets {
+    lassign $entry net driver_x driver_y time
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$time <= $wanted && $time >= $wanted - [backend cts gate_window_ps] && $distance <= $radius} {
+      lappend near [list $distance $net]
+    }
+  }
+  # The nearest few are timed with their wire, and the one that brings the registers nearest the mean wins
+  set best [list $old_net $late]
+  foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {[backend cts gate_candidates] - 1}]] {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $entry 1]
+    estimate_parasitics -placement
+    set left [expr {[clock_arrival $clock_name $slow_corner] - $now + $late}]
+    if {abs($left) < abs([lindex $best 1])} {
+      set best [list [lindex $entry 1] $left]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  if {[lindex $best 0] ne $old_net} {
+    puts [format "  %s: registers %.1f ps late, now %.1f ps, clock from %s" [$gate getName] $late [lindex $best 1] \
+      [[lindex $best 0] getName]]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+puts "$moved clock gates moved up the tree"
+
 connect_supplies
 detailed_placement
 
