@@ -55,7 +55,7 @@ test-slvt-share:
 # Gap between the banks of each pair at the top
 .PHONY: channel-gap test-channel-gap
 channel-gap:
-	@python3 scripts/channel_gap.py --def $(CHECK_SLICE_DIR)/9_repair.def --lef $(CHECK_BANK_DIR)/l2s_bank.lef
+	@python3 scripts/channel_gap.py --def $(CHECK_SLICE_DIR)/9_repair.def --lef $(CHECK_BANK_DIR)/views/l2s_bank.lef
 
 test-channel-gap:
 	$(call expect_failure,python3 scripts/channel_gap.py --def tests/cases/channel_gap/bad_top.def \

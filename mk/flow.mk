@@ -111,16 +111,16 @@ picture-readme:
 	  PICTURE_PNG=doc/images/l2s_bank_routed.png openroad -gui -no_splash -exit flow/picture.tcl > build/picture-readme.log 2>&1
 	@echo "wrote doc/images/l2s_bank_routed.png"
 
-# Top, placed on the abstract of the placed bank
+# Top, placed on the routed bank's abstract and slow view
 slice_DIR ?= build/l2s_slice/pnr
 slice_SETTINGS := flow/l2s_slice.json
 slice_NETLIST ?= build/l2s_slice/synth/synth.v
 slice_SDC ?= constraints/l2s_slice_func.sdc
 slice_SDC_FILES = $(slice_SDC) $(dir $(slice_SDC))l2s_slice.sdc
-slice_EXTRA_LEFS := $(bank_DIR)/l2s_bank.lef
-slice_EXTRA_LIBS := $(bank_DIR)/l2s_bank.lib
+slice_EXTRA_LEFS := $(bank_DIR)/views/l2s_bank.lef
+slice_EXTRA_LIBS := $(bank_DIR)/views/l2s_bank_ss.lib
 $(eval $(call flow_level,slice,$(FLOW_STAGES)))
-slice-1_floorplan: bank-11_abstract
+slice-1_floorplan: views-bank
 
 .PHONY: place-slice
 place-slice: slice-10_report
