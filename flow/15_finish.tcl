@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 
 set ::clock_tree_built 1
-open_corners 14_route [backend corners]
+open_corners 14_fix [backend corners]
 set_propagated_clock [all_clocks]
 
 # Fill every row gap

@@ -9,7 +9,9 @@ STAGE_13_grt_AFTER := 12_cts
 STAGE_13_grt_OUT := 13_grt.odb 13_grt.def 13_grt.v 13_grt.guide
 STAGE_14_route_AFTER := 13_grt
 STAGE_14_route_OUT := 14_route.odb 14_route.def 14_route.v
-STAGE_15_finish_AFTER := 14_route
+STAGE_14_fix_AFTER := 14_route
+STAGE_14_fix_OUT := 14_fix.odb 14_fix.def 14_fix.v
+STAGE_15_finish_AFTER := 14_fix
 STAGE_15_finish_OUT := final.odb final.def final.v final.spef
 
 # Run one stage of one level from the database of the stage before it
@@ -26,7 +28,7 @@ define backend_stage
 endef
 
 define backend_level
-$(foreach stage,12_cts 13_grt 14_route 15_finish,
+$(foreach stage,12_cts 13_grt 14_route 14_fix 15_finish,
 .PHONY: $(1)-$(stage)
 $(1)-$(stage): $(1)-$(STAGE_$(stage)_AFTER)
 $(call backend_stage,$(1),$(stage),,$(STAGE_$(stage)_OUT),$(stage))
@@ -101,7 +103,8 @@ gds-slice: slice-15_finish gds-bank
 
 # Whole sign-off of the routed top, drc included, which takes most of the run
 SIGNOFF_SLICE_OUT ?= build/signoff-slice
+SIGNOFF_SLICE_JOBS ?= 6
 
 .PHONY: signoff-slice
 signoff-slice: gds-slice
-	signoff run signoff/l2s_slice.toml --out $(SIGNOFF_SLICE_OUT) -j 8
+	signoff run signoff/l2s_slice.toml --out $(SIGNOFF_SLICE_OUT) -j $(SIGNOFF_SLICE_JOBS)
