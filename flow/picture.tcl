@@ -15,7 +15,11 @@ read_def $::env(PICTURE_DEF)
 
 # Visible layers
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6} {
+set layers {M1 M2 M3 M4 M5 M6}
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  set layers $::env(PICTURE_LAYERS)
+}
+foreach layer $layers {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Nets/Power" visible false

@@ -111,6 +111,15 @@ picture-readme:
 	  PICTURE_PNG=doc/images/l2s_bank_routed.png openroad -gui -no_splash -exit flow/picture.tcl > build/picture-readme.log 2>&1
 	@echo "wrote doc/images/l2s_bank_routed.png"
 
+# Picture of the routed top, with the banks as abstracts and the crossing wires on M7
+.PHONY: picture-slice-routed
+picture-slice-routed:
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen FLOW_EXTRA_LEFS="$(slice_EXTRA_LEFS)" PICTURE_DEF=$(slice_DIR)/final.def PICTURE_WIDTH=1000 \
+	  PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=doc/images/l2s_slice_routed.png \
+	  openroad -gui -no_splash -exit flow/picture.tcl > build/picture-slice.log 2>&1
+	@echo "wrote doc/images/l2s_slice_routed.png"
+
 # Top, placed on the routed bank's abstract and slow view
 slice_DIR ?= build/l2s_slice/pnr
 slice_SETTINGS := flow/l2s_slice.json
