@@ -25,18 +25,18 @@ SCAN_SHIFT := python3 scripts/scan_shift.py --threads $(CHECK_THREADS)
 
 .PHONY: scan-bank scan-slice test-scan-shift
 scan-bank:
-	@$(SCAN_SHIFT) --level bank --netlist $(CHECK_BANK_DIR)/9_repair.v --chains $(CHECK_BANK_DIR)/scan_chains.json \
+	@$(SCAN_SHIFT) --level bank --netlist $(CHECK_BANK_DIR)/final.v --chains $(CHECK_BANK_DIR)/scan_chains.json \
 	  --out $(CHECK_BUILD)/scan_bank
 
 scan-slice:
-	@$(SCAN_SHIFT) --level slice --netlist $(CHECK_SLICE_DIR)/9_repair.v --chains $(CHECK_SLICE_DIR)/scan_chains.json \
+	@$(SCAN_SHIFT) --level slice --netlist $(CHECK_SLICE_DIR)/final.v --chains $(CHECK_SLICE_DIR)/scan_chains.json \
 	  --out $(CHECK_BUILD)/scan_slice
 
 SCAN_CASE := tests/cases/scan_broken
 
 test-scan-shift:
 	@mkdir -p $(CHECK_BUILD)/scan_broken
-	@python3 $(SCAN_CASE)/break_chains.py --netlist $(CHECK_BANK_DIR)/9_repair.v --chains $(CHECK_BANK_DIR)/scan_chains.json \
+	@python3 $(SCAN_CASE)/break_chains.py --netlist $(CHECK_BANK_DIR)/final.v --chains $(CHECK_BANK_DIR)/scan_chains.json \
 	  --edits $(SCAN_CASE)/edits.txt --out $(CHECK_BUILD)/scan_broken/9_repair.v
 	$(call expect_failure,$(SCAN_SHIFT) --level bank --netlist $(CHECK_BUILD)/scan_broken/9_repair.v \
 	  --chains $(CHECK_BANK_DIR)/scan_chains.json --out $(CHECK_BUILD)/scan_broken/run,$(CHECK_BUILD)/scan_broken/check.log,$(SCAN_CASE)/expected.txt)
@@ -44,10 +44,10 @@ test-scan-shift:
 # SLVT share: each level alone, and the whole slice with its four banks
 .PHONY: slvt-bank slvt-slice test-slvt-share
 slvt-bank:
-	@python3 scripts/slvt_share.py $(CHECK_BANK_DIR)/9_repair.def
+	@python3 scripts/slvt_share.py $(CHECK_BANK_DIR)/final.def
 
 slvt-slice:
-	@python3 scripts/slvt_share.py $(CHECK_SLICE_DIR)/9_repair.def --block l2s_bank=$(CHECK_BANK_DIR)/9_repair.def
+	@python3 scripts/slvt_share.py $(CHECK_SLICE_DIR)/final.def --block l2s_bank=$(CHECK_BANK_DIR)/final.def
 
 test-slvt-share:
 	$(call expect_failure,python3 scripts/slvt_share.py tests/cases/slvt_share/bad.v,$(CHECK_BUILD)/slvt_share/bad.log,tests/cases/slvt_share/expected.txt)
