@@ -50,3 +50,9 @@ slice-grt-2,l2s_slice,"netlist of 07:09 (51,392 cells, head requests registered)
 bank-signoff-3,l2s_bank,"bank rebuilt with the state macro's own M5 straps, whole sign-off",sign-off (extracted SS TT FF),75.9,0.0,6.5,"no overflow",0,5966.8,46.30,37639,bank-signoff-3.rst
 slice-signoff-1,l2s_slice,"slice-route-1 layout with shorts, whole sign-off stopped during its IR step",sign-off (extracted SS TT FF),74.5,0.0,6.8,,"drc 5 rules, lvs 135 shorts",,74.2,,slice-signoff-1.rst
 slice-flat-1,l2s_slice,"flat timing of both levels on slice-signoff-1 and bank-signoff-3 data",flat timing (extracted SS FF),75.8,0.0,6.4,,,,,,slice-flat-1.rst
+bank-signoff-4,l2s_bank,"bank rebuilt from an empty build folder, whole sign-off",sign-off (extracted SS TT FF),75.9,0.0,6.5,"no overflow",0,5966.8,46.30,37639,bank-signoff-4.rst
+slice-route-2,l2s_slice,"netlist of RTL 1517ea4 (50,358 cells), M6 grid, crossing tracks, banks hung by view latency",routed after the ECO stage (router extraction SS FF),82.9,0.0,8.8,"42 edges over adjusted capacity, all with free tracks","214 router markers, 0 after 14_fix",,,100968,slice-route-2.rst
+slice-route-3b,l2s_slice,"as slice-route-2 with BUFx24 crossing launch buffers and the ECO check on wires",routed after the ECO stage (router extraction SS FF),45.6,0.0,4.2,,0,,,,slice-route-3.rst
+slice-route-3c,l2s_slice,"as slice-route-3b with the crossing buffers held in place, stopped at global route",global route (SS and FF estimate),-394.2,-47115.6,-12.8,,,,,,slice-route-3.rst
+slice-signoff-2,l2s_slice,"slice-route-2 layout, whole sign-off in both modes",sign-off (extracted SS TT FF),54.3,0.0,9.1,"no overflow",0,14132.7,74.02,100968,slice-signoff-2.rst
+slice-flat-2,l2s_slice,"flat timing of both levels on slice-signoff-2 and bank-signoff-4 data",flat timing (extracted SS FF),54.3,0.0,6.5,,,,,,slice-flat-2.rst
