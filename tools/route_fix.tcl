@@ -1,0 +1,13 @@
+# Commands of the place-and-route tool's own that the ECO stage of the routed database uses
+# (flow/14_fix.tcl); the stage itself keeps to OpenROAD's commands
+
+# Mend the router's markers in place, with the wiring around them held
+proc mend_in_place {} {
+  finish_route
+}
+
+# Repair slew and load on extracted wires, route the repairs and extract again
+proc repair_on_wires {rules slew_margin_pct} {
+  repair_routed_timing -rounds 2 -skip_hold -extract_args "-ext_model_file $rules" \
+    -design_args "-slew_margin $slew_margin_pct"
+}
