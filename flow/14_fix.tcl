@@ -5,6 +5,7 @@
 # A database without markers passes through unchanged.
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. tools route_fix.tcl]
 
 set ::clock_tree_built 1
 open_corners 14_route [backend corners]
@@ -31,7 +32,7 @@ proc mend_markers {} {
   while {$left > 0 && $tries < 3} {
     incr tries
     incr ::fix_round
-    finish_route
+    mend_in_place
     set report [report_file fix_drc_$::fix_round.rpt]
     set left [marker_count $report]
     puts "round $::fix_round: $left markers left after mending in place"
@@ -76,8 +77,7 @@ set over [regexp -all -line {VIOLATED} [read $stream]]
 close $stream
 puts "pins over the slew or load limit on extracted wires: $over"
 if {$over > 0} {
-  repair_routed_timing -rounds 2 -skip_hold -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
-    -design_args "-slew_margin [backend repair slew_margin_pct]"
+  repair_on_wires $platform/rcx_patterns.rules [backend repair slew_margin_pct]
   set left [mend_markers]
 }
 read_constraints

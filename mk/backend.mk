@@ -11,6 +11,8 @@ STAGE_14_route_AFTER := 13_grt
 STAGE_14_route_OUT := 14_route.odb 14_route.def 14_route.v
 STAGE_14_fix_AFTER := 14_route
 STAGE_14_fix_OUT := 14_fix.odb 14_fix.def 14_fix.v
+# The ECO stage's own commands of the place-and-route tool
+STAGE_14_fix_EXTRA := tools/route_fix.tcl
 STAGE_15_finish_AFTER := 14_fix
 STAGE_15_finish_OUT := final.odb final.def final.v final.spef
 
@@ -18,7 +20,7 @@ STAGE_15_finish_OUT := final.odb final.def final.v final.spef
 # $(1) level prefix, $(2) stage, $(3) extra environment, $(4) outputs, $(5) stage name for the log
 define backend_stage
 	@python3 flow/run_stage.py --dir $$($(1)_DIR) --stage $(5) \
-	  --inputs flow/$(2).tcl $$(BACKEND_COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC_FILES) $$(subst _func,_shift,$$($(1)_SDC)) $$($(1)_BLOCK_LIBS) \
+	  --inputs flow/$(2).tcl $$(STAGE_$(2)_EXTRA) $$(BACKEND_COMMON) $$($(1)_SETTINGS) $$($(1)_BACKEND) $$($(1)_SDC_FILES) $$(subst _func,_shift,$$($(1)_SDC)) $$($(1)_BLOCK_LIBS) \
 	    $$(addprefix $$($(1)_DIR)/,$$(filter %.odb,$$(STAGE_$$(STAGE_$(2)_AFTER)_OUT))) \
 	  --outputs $(4) -- \
 	  env FLOW_DIR=$$($(1)_DIR) FLOW_SETTINGS=$$($(1)_SETTINGS) FLOW_SDC=$$($(1)_SDC) \
