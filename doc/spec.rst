@@ -221,6 +221,16 @@ data macros, with six buffer levels of about 40 ps, one clock gate of about
 the clock-tree runs of each level replace them. The trunk is the tightest
 part, so keep its segments on M7 and its repeaters large.
 
+As built (run slice-flat-2, flat at SS on the signed-off data): the
+insertion from the top clock pin is 465.9 ps to the latest sink, and the
+skew over all 53,352 sinks is 84.4 ps. Each bank's flops arrive 424.6 to
+448.6 ps on average, which with the bank's own mean latency of 219.1 ps
+(bank-signoff-4) puts the bank clock pins at about 205 to 230 ps. The top's
+tree differs from the trunk planned above: the banks are hung on the
+register tree after it is built, at the tree net whose arrival best matches
+the registers' mean less the bank's view latency, so that the bank sinks
+and the top's registers arrive together.
+
 Skew is planned at 70 ps against the limit of 100 ps.
 
 =========================================== =========

@@ -31,7 +31,7 @@ as large as the driver's share. The one that stays over with BUFx24 has a
 A second fault was found in the ECO stage: its check of the limits on
 extracted wires read no wires, because the router's extraction reaches
 timing only through write_spef and read_spef unless it is run with
-``-for_timing`` (LPN-0014). It reported 0 pins over where the finishing stage
+``-for_timing``. It reported 0 pins over where the finishing stage
 reported five. That stage is committed as it ran, so that the committed flow
 repeats the signed-off layout; the fix is a listed open item.
 
