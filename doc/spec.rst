@@ -601,20 +601,21 @@ north strip (port registers)                                  491.4 to 502.2
 gap between west and east banks             255.852 to
                                             260.496 (4.644)
 central cut                                 258.174
-merge buffer macros (west end)              10.5, 31.1, 60.5, 265.68 to 299.28
-                                            81.1
-writeback buffer macros (east end)          426.888, 447.488, 265.68 to 299.28
-                                            476.888, 497.488
+merge buffer macros (west end)              10.504, 31.08,    265.68 to 299.28
+                                            60.52, 81.096
+writeback buffer macros (east end)          426.904, 447.48,  265.68 to 299.28
+                                            476.872, 497.496
 =========================================== ================= ===============
 
-These are the positions of the routed top (run slice-route-1), around the
+These are the positions of the routed top (run slice-route-2), around the
 bank die of 253.692 x 170.37 um. The width is 2.16 + 253.692 + 4.644 +
 253.692 + 2.16 = 516.348 um, where the gap of 4.644 um keeps the east banks'
 M5 pins on the track grid. The height is 2.16 + 5.4 + 170.37 + 143.1 +
 170.37 + 10.8 + 2.16 = 504.36 um. The gap between the banks of a pair is
 4.644 um against the limit of 12 um, and it holds no cells, only straps. The
 buffer macros stand 87.75 um into the spine, on the 2.16 um grid on which
-their pins meet the M4 tracks. Each buffer's four macros form two mirrored
+their pins meet the M4 tracks; in x each is shifted by under half an M5
+track pitch so that its pin column lies between two M5 tracks. Each buffer's four macros form two mirrored
 pairs with their pins facing a shared channel.
 
 The north strip holds the four ports' registers and skid buffers, about 4,900
