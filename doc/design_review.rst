@@ -86,7 +86,8 @@ First review
      - 0.5% in the bank and 2.5% at the top, bumps modelled as pad footprints
        on the M9 straps, and at most two buffer macros in a 50 um bump cell.
      - static IR drop at both levels in sign-off, and the project's script
-       that adds the bank's and the top's drop per rail
+       that adds the bank's and the top's drop per rail (runs bank-signoff-4,
+       slice-signoff-2 and slice-flat-2: 2.42% VDD, 2.36% VSS)
    * - 10
      - The top's registers and multiplexers come to about 18,400 cells, and
        about 30,000 with hold buffers, against 19,000 estimated.
@@ -244,3 +245,11 @@ outside the design.
      - serious
      - 16 chains a bank, 96 at the slice.
      - the floorplan and scan check on every placed bank
+   * - L4
+     - ``ahb_hreadyout`` was driven from the first stage of the fabric reset
+       synchronizer's ready chain, so that stage fed more than one flop.
+     - serious
+     - The ready output comes from a two-flop chain of its own, cleared by
+       ``fabric_rst_n`` and fed by the synchronizer's second stage.
+     - ``test=reset``; the sign-off's crossings check in slice-signoff-2
+       (9 of 9)
