@@ -26,8 +26,10 @@ port and memory-side registers.
 bank-signoff-4, rebuilt from an empty build folder). The top is routed with
 no router marker, LVS and DRC pass, and its whole sign-off run in both modes
 (slice-signoff-2) passes timing at every corner, the clocks, IR drop and the
-rest, but misses the slew limit at 41 pins: the top is therefore not signed
-off. Every miss stands in `signoff/pending` with its figure and cause.
+rest, but misses the slew limit at 41 pins, and its record check found no
+figures of the top to compare, since that run was made without `--record`:
+the top is therefore not signed off. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
