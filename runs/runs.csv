@@ -56,3 +56,4 @@ slice-route-3b,l2s_slice,"as slice-route-2 with BUFx24 crossing launch buffers a
 slice-route-3c,l2s_slice,"as slice-route-3b with the crossing buffers held in place, stopped at global route",global route (SS and FF estimate),-394.2,-47115.6,-12.8,,,,,,slice-route-3.rst
 slice-signoff-2,l2s_slice,"slice-route-2 layout, whole sign-off in both modes",sign-off (extracted SS TT FF),54.3,0.0,9.1,"no overflow",0,14132.7,74.02,100968,slice-signoff-2.rst
 slice-flat-2,l2s_slice,"flat timing of both levels on slice-signoff-2 and bank-signoff-4 data",flat timing (extracted SS FF),54.3,0.0,6.5,,,,,,slice-flat-2.rst
+make-signoff-1,both,"make signoff from a clean clone of 2bb0dcf, stopped at the top's sign-off",to GDS and the bank's sign-off,,,,,,,,,make-signoff-1.rst

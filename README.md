@@ -136,6 +136,8 @@ Misses of the sign-off command and of the project's own checks stand in
   stage is the one that built the signed-off layout.
 - The top's whole run was made once, without `--record`, so the record
   check has no figures of the top to compare.
-- `make signoff` was written in this pass, and each of its steps ran here
-  on its own (slice-route-2, bank-signoff-4, slice-signoff-2, slice-flat-2);
-  it has not yet run end to end as one command from a clean checkout.
+- `make signoff` ran from a clean checkout through the bank's sign-off
+  (SIGNOFF PASS) and the top's GDS, with every DEF byte for byte the
+  signed-off ones, and was stopped at the top's two-hour sign-off
+  (make-signoff-1); the remaining steps ran on the same data on their own
+  (slice-signoff-2, slice-flat-2). It has not run to its end as one command.
