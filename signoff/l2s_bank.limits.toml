@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"            # outline at 46% utilization, frozen at RTL freeze: 253.692 x 170.37 um
+max = 43222

@@ -73,6 +73,10 @@ min = 4.0
 figure = "bench_read_hit_cycles"   # FIGURE read_hit_cycles, worst uncontended read hit, port to port
 max = 10
 
+[[goal]]
+figure = "die_area_um2"            # outline frozen at RTL freeze: 516.348 x 504.36 um, 4.64 um channels
+max = 260426
+
 [[timing.port]]
 name = "*"                         # clocks and resets: the driver and load alone
 modes = ["func", "shift"]
