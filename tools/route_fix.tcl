@@ -6,6 +6,11 @@ proc mend_in_place {} {
   finish_route
 }
 
+# Extract the routed wires into the timer, not only for SPEF
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
 # Repair slew and load on extracted wires, route the repairs and extract again
 proc repair_on_wires {rules slew_margin_pct} {
   repair_routed_timing -rounds 2 -skip_hold -extract_args "-ext_model_file $rules" \
