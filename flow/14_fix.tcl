@@ -65,8 +65,10 @@ set left [mend_markers]
 # Slew on the routed wires: long repeater nets whose routes turned out longer than their
 # global routes broke the 320 ps limit at five pins (slice-route-2). Judge them on extracted
 # wires with the scan enable's case lifted, as sign-off does, and route the repairs.
-# A layout whose extracted slews all meet their limits is left as it is.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A layout whose extracted slews all meet their limits is left as it is. The extraction must
+# reach the timer: extracted for SPEF alone, the check read no wires and passed a layout with
+# five pins over (slice-route-3).
+extract_for_timing $platform/rcx_patterns.rules
 unset_case_analysis [get_ports [setting scan enable_port]]
 set limits [report_file fix_limits.rpt]
 sta::redirect_file_begin $limits
