@@ -15,11 +15,6 @@ set macro_cells [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
-# Derate the banks by 10% too, while one placed view of the bank stands in at every corner
-set bank_cells [get_lib_cells */l2s_bank]
-set_timing_derate -early 0.90 -cell_delay $bank_cells
-set_timing_derate -late 1.10 -cell_delay $bank_cells
-
 # Load the outputs
 set_load 4 [all_outputs]
 

@@ -247,6 +247,18 @@ Every sink then arrives within 35 ps of the mean arrival at the slow corner.
 At the fast corner the insertion delays are about half as long, and the
 spread is taken as about 18 ps either side (estimate).
 
+Variation
+~~~~~~~~~
+
+Every cell and net is derated by 5% in both modes (0.95 early, 1.05 late).
+The buffer macros' cell delays are derated by 10%, because their one timing
+view is typical and stands in at every corner. The banks take the common
+5%. The top reads the routed bank's own timing view at each corner, each
+written in a session of its own from the bank's extracted wires, so a
+bank arc carries the same variation as any other cell's. An early top
+layout still used one placed view of the bank at every corner and derated
+it by 10%.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
