@@ -16,3 +16,9 @@ proc repair_on_wires {rules slew_margin_pct} {
   repair_routed_timing -rounds 2 -skip_hold -extract_args "-ext_model_file $rules" \
     -design_args "-slew_margin $slew_margin_pct"
 }
+
+# Repair setup alone on extracted wires, route the repairs and extract again
+proc repair_setup_on_wires {rules margin_ps} {
+  repair_routed_timing -rounds 2 -skip_hold -skip_design -extract_args "-ext_model_file $rules" \
+    -setup_margin $margin_ps
+}
