@@ -53,6 +53,7 @@ if {$north_strip ne "" && $south_strip ne ""} {
     }
   }
   set crossing_cell [setting macros crossing_buffer]
+  set launch_cell [setting macros crossing_launch_buffer]
   # Land the crossings clear of the band where the bank pins' wires leave the bank; landed at its
   # edge, their via stacks met those wires and the global route took them round to other columns
   set spine_inset [expr {round([setting macros crossing_spine_inset_um] * $dbu)}]
@@ -196,11 +197,12 @@ if {$north_strip ne "" && $south_strip ne ""} {
       set land [insert_buffer -buffer_cell $crossing_cell -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($land_y) / $dbu}]] -buffer_name cross_land -net_name cross_land]
       set land [$block findInst [get_full_name $land]]
-      set launch [insert_buffer -buffer_cell $crossing_cell -load_pins [get_pins [[$land findITerm A] getName /]] \
+      set launch [insert_buffer -buffer_cell $launch_cell -load_pins [get_pins [[$land findITerm A] getName /]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($launch_y) / $dbu}]] -buffer_name cross_launch -net_name cross_wire]
       set launch [$block findInst [get_full_name $launch]]
       # Keep the launch buffer's size too: sized down for area, it left the wire over the bank
-      # with edges of up to 550 ps at the slow corner
+      # with edges of up to 550 ps at the slow corner. Its strength is set by the wire's own RC,
+      # about 3.8 kOhm and 56 fF over a bank (specification, Top floorplan).
       set_dont_touch [get_nets [[[$launch findITerm Y] getNet] getName]]
       set_dont_touch [get_cells [$launch getName]]
       lappend pending [[$land findITerm Y] getNet]
