@@ -255,6 +255,19 @@ foreach corner [dict keys [backend corners]] {
   report_tree $corner [report_file clock_tree.rpt]
 }
 
+# Repair hold with the level's delay cells allowed for it alone
+# With buffers only, a hop took a chain of about four (slice-route-2, 14,407 hold buffers at the top).
+proc repair_hold {margin} {
+  set cells [expr {[dict exists $::backend repair hold_cells] ? [get_lib_cells [backend repair hold_cells]] : {}}]
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}
+
 # Repair hold in scan shift, against the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints [sdc_path [backend repair shift_sdc]]
@@ -262,7 +275,7 @@ estimate_parasitics -placement
 puts "shift: worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
 # Keep a smaller margin on the chains than in the functional mode, because each of some 4,000
 # short paths from one scan flop to the next would take a buffer for every picosecond asked
-repair_timing -hold -hold_margin [backend repair shift_hold_margin_ps]
+repair_hold [backend repair shift_hold_margin_ps]
 
 # Repair the functional mode
 read_constraints
@@ -276,8 +289,8 @@ unset_case_analysis [get_ports [setting scan enable_port]]
 repair_design -slew_margin [backend repair slew_margin_pct]
 read_constraints
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
-repair_timing -hold -hold_margin [backend repair hold_margin_ps]
+repair_setup
+repair_hold [backend repair hold_margin_ps]
 
 detailed_placement
 check_placement -verbose

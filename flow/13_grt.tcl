@@ -22,7 +22,7 @@ unset_case_analysis [get_ports [setting scan enable_port]]
 repair_design -slew_margin [backend repair slew_margin_pct]
 read_constraints
 estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
+repair_setup
 repair_timing -hold -hold_margin [backend repair hold_margin_ps]
 global_route -start_incremental
 detailed_placement

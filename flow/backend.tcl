@@ -7,6 +7,19 @@ proc backend {args} {
   return [dict get $::backend {*}$args]
 }
 
+# Repair setup after the tree, with cells held in place where the level asks for it
+# At the top, timing repair moved cells of the strips across a bank into the spine, landing
+# buffers of crossings among them, and their wires then took tracks over the banks that the
+# crossings need (slice-route-4).
+source [file join [file dirname [info script]] .. tools repair_setup.tcl]
+proc repair_setup {} {
+  if {[dict exists $::backend repair keep_placed] && [backend repair keep_placed]} {
+    repair_setup_in_place [backend repair setup_margin_ps]
+  } else {
+    repair_timing -setup -skip_pin_swap -setup_margin [backend repair setup_margin_ps]
+  }
+}
+
 # List the libraries of one process corner, macros included
 proc corner_libraries {process} {
   set files {}

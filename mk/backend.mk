@@ -1,6 +1,6 @@
 # Layout stages from the clock tree to the hand-off views and sign-off
 
-BACKEND_COMMON := flow/backend.tcl flow/common.tcl flow/settings.py
+BACKEND_COMMON := flow/backend.tcl flow/common.tcl flow/settings.py tools/repair_setup.tcl
 bank_BACKEND := flow/l2s_bank_backend.json
 
 STAGE_12_cts_AFTER := 9_repair
@@ -76,10 +76,12 @@ gds-bank: bank-15_finish
 
 # Whole sign-off of the routed bank, in the background of a working session: 20 to 40 minutes
 SIGNOFF_BANK_OUT ?= build/signoff-bank
+# --record writes a run's figures into runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff-bank
 signoff-bank: gds-bank views-bank
-	signoff run signoff/l2s_bank.toml --out $(SIGNOFF_BANK_OUT) -j 8
+	signoff run signoff/l2s_bank.toml --out $(SIGNOFF_BANK_OUT) -j 8 $(SIGNOFF_RECORD)
 
 # Top on the routed bank's abstract, with the bank's views at each corner of the tree and repair
 slice_BACKEND := flow/l2s_slice_backend.json
@@ -109,4 +111,4 @@ SIGNOFF_SLICE_JOBS ?= 6
 
 .PHONY: signoff-slice
 signoff-slice: gds-slice
-	signoff run signoff/l2s_slice.toml --out $(SIGNOFF_SLICE_OUT) -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/l2s_slice.toml --out $(SIGNOFF_SLICE_OUT) -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_RECORD)
