@@ -84,6 +84,19 @@ if {$over > 0} {
 }
 read_constraints
 
+# Setup on the routed wires, in the functional mode's own constraints
+# With the scan enable's case lifted, the repair above times scan_en as data into every scan
+# input, finds setup out of reach and repairs none; a path that global routing left short
+# stayed short (slice-route-4).
+extract_for_timing $platform/rcx_patterns.rules
+set slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+puts [format "setup on extracted wires: %.1f ps" $slack]
+if {$slack < [backend repair setup_margin_ps]} {
+  repair_setup_on_wires $platform/rcx_patterns.rules [backend repair setup_margin_ps]
+  set left [mend_markers]
+  puts [format "setup after repair on wires: %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+}
+
 # The last check's report is the stage's result
 file copy -force [report_file fix_drc_$::fix_round.rpt] [report_file fix_drc.rpt]
 puts "routing markers left: $left"
