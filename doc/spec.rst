@@ -868,6 +868,31 @@ static IR drop, bank and top        0.8 and 5.4 mV           routed grids
 cell power, bank and top            6 and 8 mW               workload power
 =================================== ======================== ===============
 
+Placed cells by kind, counted by ``scripts/cell_kinds.py`` from the routed
+DEF of each level (bank-signoff-4 for the bank, the committed flow of
+slice-route-4 for the top). The top's previous layout (slice-route-2) had
+15,080 hold cells of 100,980 placed cells besides its taps.
+
+==================== ============== ==============
+kind                 bank           top
+==================== ============== ==============
+synthesized cells    28,118         50,358
+logic                19,218         32,608
+flops                8,893          17,941
+taps                 6,186          8,539
+clock tree           462            757
+hold                 4,847          12,839
+repair               2,832          17,600
+crossing             0              7,960
+port buffers         1,387          3,365
+**placed cells**     **43,825**     **101,609**
+==================== ============== ==============
+
+With four banks the slice holds 276,909 placed cells, taps included, against
+the planned 127,000. Taps (33,283), hold cells (32,227) and repair and
+crossing buffers (about 37,000) make most of the difference, with the top's
+own logic at twice its estimate.
+
 ECO readiness
 -------------
 
