@@ -95,7 +95,9 @@ First review
      - A rank stays only where needed, and first synthesis sets a corrected
        planned size without padding or cuts. The chain count follows the
        flop count.
-     - first-synthesis cell and flop counts of both levels, in runs/
+     - first-synthesis cell and flop counts of both levels, in runs/; placed
+       cells by kind in slice-route-4 (hold cells 15,080 in slice-route-2,
+       12,839 with delay cells)
    * - 11
      - A faulty fill to an allocated merge entry but another sector overwrites
        a dirty sector.
