@@ -403,14 +403,14 @@ run at 100 MHz.
 level           scan ports       chains        flops                per chain
 =============== ================ ============= ==================== ==========
 bank            16 in, 16 out    16            8,893                555 to 556
-top, core_clk   chains 64 to 94  31            12,740               411 to 412
-top, fabric_clk chain 95         1             185                  185
+top, core_clk   chains 64 to 94  31            17,718               571 to 572
+top, fabric_clk chain 95         1             217                  217
 =============== ================ ============= ==================== ==========
 
 The plan gave each bank 8 chains, which hold 5,600 flops at most. First
 synthesis counted 8,893 bank flops, so each bank has 16 chains and the slice
 96 (the interface specification numbers them). The flop counts are those of
-the stitched netlists of runs bank-route-1 and slice-place-7 (scan shift
+the stitched netlists of runs bank-route-1 and slice-route-4 (scan shift
 check, ``make scan-bank`` and ``make scan-slice``).
 
 Bank floorplan
