@@ -528,8 +528,8 @@ logic at the middle of the logic band. Leave whitespace there for the first
 ECO. The B0 input registers and the output registers sit in the 10.8 um below
 the macros, along the pin edge.
 
-The bank has 1,373 signal, clock and scan pins. On M5 at two tracks
-(0.096 um) they take 131.8 um, 55% of the core's south edge. Order them by
+The bank has 1,389 signal, clock and scan pins. On M5 at two tracks
+(0.096 um) they take 133.3 um, 53% of the core's south edge. Order them by
 bus, with ``req_`` and ``home_`` in front of the B0 registers and ``rsp_``
 and ``mreq_`` in front of the output registers.
 
@@ -648,8 +648,8 @@ credit flops, and its 5.4 um is set by routing rather than area.
      - 679
      - 65.2 um
    * - west (``ahb_``, ``scan_``, clocks and resets)
-     - 219
-     - 21.0 um on M4
+     - 283
+     - 27.2 um on M4
 
 The upstream wires drop over banks 0 and 1 on M7, 1,232 over each bank.
 Each bank is 243.7 um wide, which gives 3,807 M7 tracks, of which the M7
