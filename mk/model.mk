@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
-MODEL_NAMES := l2s_message l2s_pipeline
+MODEL_NAMES := l2s_message l2s_pipeline l2s_message_2sector l2s_pipeline_2sector
 MODEL_THREADS := 4
 
 .PHONY: model $(addprefix model-,$(MODEL_NAMES))
