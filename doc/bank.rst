@@ -88,8 +88,17 @@ entries and the ``b3_`` allocation), so it settles while the macros are read
 and joins the loop only at the final park gate. The per-entry sector term
 (pending sectors of the entry AND the requested sector) is kept beside the
 line term, and the conflict is their AND with the sector term forced true by
-one constant. The sector-granular ECO clears that constant, which adds about
-six gates per entry at the park gate, where the loop has its slack.
+one constant.
+
+The eco revision (Gorget-L2S specification, ECO revision) removes that
+constant. An entry then conflicts when its line matches and its pending
+sectors include the requested sector, or, for any sector, while the entry is
+a fill that waits for the eviction of its way. A sector of an eviction entry
+stays pending until its WriteBack or CleanEvict has been sent. The B3
+allocation conflicts on its own sector, and on the whole line while it
+evicts. The B3 eviction conflicts only on the sectors that were valid in the
+victim. This adds about six gates per entry at the park gate, where the loop
+has its slack.
 
 The victim is the lowest free way that is not valid, else the tree-PLRU way
 among the free ways. An allocated way gets the new tag and all four sectors

@@ -424,3 +424,98 @@ WriteBack only after its data has been accepted there.
 The bank keeps ``home_ready`` low while it clears its sets after reset, and
 while it cannot take a probe because its previous probe has not finished.
 Fills are always taken after the clearing.
+
+ECO revision
+------------
+
+The slice is delivered as ``base``, which this page describes above, and as
+``eco``, which differs from it only as this section states. Gorget-L2S
+specification (ECO revision) gives the reasons and the bank's side.
+
+Client requests
+~~~~~~~~~~~~~~~
+
+In ``eco`` the bank orders requests per sector instead of per line. Two rows
+of the table in Client requests change.
+
+============================================ ==================================
+case                                         outcome in ``eco``
+============================================ ==================================
+one port, same line, different sectors       the order of responses is free;
+                                             use the id
+read or write to a line with a pending       the request waits inside the bank
+transaction                                  only if the transaction is pending
+                                             on its sector or is a miss that
+                                             waits for the eviction of the
+                                             line its way held, or if an older
+                                             request to its line, of any
+                                             sector, waits inside the bank, in
+                                             which case it is served after
+                                             that request. Otherwise it is
+                                             served at once.
+============================================ ==================================
+
+A hit can therefore wait behind misses that wait for the memory side when an
+older request to its line, of any sector, waits inside the bank. In every
+other case the promise of Client requests that a hit is never held behind
+misses still holds.
+
+One port's requests to one sector are still served in the order sent. On
+``mem_req`` the home agent can see requests for several sectors of one line
+outstanding at once, and a ReadShared or ReadUnique for a sector of a line
+before the WriteBacks of that line's other sectors. A request for a sector
+still follows every WriteBack or CleanEvict of the same sector. The ``eco``
+revision assumes that the home agent accepts this sector-level ordering and
+applies the rules of Memory-side protocol to each sector on its own.
+
+Unexpected-fill flag
+~~~~~~~~~~~~~~~~~~~~
+
+``eco`` adds bit 1 to the ERROR register.
+
+======= ========= ====== ====== ==============================================
+offset  name      access reset  content
+======= ========= ====== ====== ==============================================
+0x00C   ERROR     W1C    0      [0] illegal opcode seen on any port,
+                                [1] unexpected fill (``eco`` only), [31:2] 0
+======= ========= ====== ====== ==============================================
+
+A merge entry is allocated while one of its sectors is pending, from the
+cycle before its ReadShared, ReadUnique or Upgrade is first valid on
+``mem_req`` until the fill for that sector is taken. ERROR[1] is set by a
+transfer on ``mem_fill`` whose ``mem_fill_entry`` names an entry that is not
+allocated when the fill arrives. A fill for an allocated entry that names a
+sector other than the pending one does not set it. The flag is sticky and
+stays set until it is cleared or ``core_rst_n`` is asserted. Fills cross the
+port only while ``mem_active`` is high, so only those fills can set it.
+
+The flag does not change what the fill does, which is the same as in
+``base``. The fill is dropped: nothing is written into the merge buffer, no
+entry record changes, nothing is sent to a bank, its ``mem_fill_credit`` is
+returned, and FILLS counts it.
+
+A write with bit 1 of the data set clears the flag, and a write with bit 1
+clear leaves it as it is. The two bits of ERROR are cleared independently.
+The flag is kept on core_clk and is read through the status snapshot, so a
+read 32 fabric_clk cycles after the clearing write returns 0 unless an
+unexpected fill has set the flag again. The clear takes effect at one
+core_clk edge between the write and that read. An unexpected fill taken at
+that edge or later leaves the flag set, because a set wins over a clear in
+the same cycle, and one taken before that edge is cleared. For a fill that
+arrives between the write and the read, the outcome is therefore free.
+
+======================= ======================================================
+reset                   effect on ERROR[1]
+======================= ======================================================
+``core_rst_n``          clears the flag. ERROR reads 0 from 8 fabric_clk
+                        cycles after the assertion, and keeps reading 0 after
+                        ``mem_active`` rises until an unexpected fill sets the
+                        flag again.
+``fabric_rst_n`` alone  leaves the flag as it is, and drops a clearing write
+                        that has not yet reached the core, which must then be
+                        written again. ERROR reads 0 until the first snapshot
+                        after the release has reached the register side, at
+                        most 4 core_clk plus 5 fabric_clk cycles after
+                        ``ahb_hreadyout`` rises (5 fabric_clk cycles at the
+                        nominal clocks), and reads the flag from then on.
+======================= ======================================================

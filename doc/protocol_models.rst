@@ -72,7 +72,7 @@ What it leaves out
 
 - A second sector. With two sectors the model did not finish in 30 minutes.
   The races between sectors of one line, which the first ECO opens, are
-  therefore not checked.
+  checked by the two-sector models below.
 - Probes of several sectors at once. Every probe names one sector.
 - A second line. Beats of different lines meeting in one slot are not
   checked here (see the interface rule on slot reuse).
@@ -161,13 +161,54 @@ What it leaves out
   model did not finish in 5 minutes. Victim choice between free ways is
   therefore not checked.
 - Sectors. A line match and a sector match are the same in the model, so the
-  first ECO is not checked.
+  first ECO is checked only by the two-sector models below.
 - Partial writes and the bubble behind them. Every write is a full sector.
 - More than one probe in a run, and reset during traffic.
 - Back pressure of the top on ``rsp_buf_``, ``rsp_prb_`` and ``mreq_``
   beyond the response queue and the memory request queue.
 - More than one port. The order check is per port, so one port is enough for
   it, but arbitration between ports is not modelled.
+
+Two-sector models
+-----------------
+
+Two more models in ``model/murphi`` hold two sectors of one line, the
+smallest size at which requests to different sectors meet. They model the
+``eco`` revision, and ``make model`` runs them with the others.
+
+``l2s_message_2sector.m`` is the message model with two merge entries, so
+both sectors can be pending at once, each with its own request, fill, probe
+transaction and probe answer. It checks single writer, data and deadlock as
+the message model does. To finish in 5 minutes every write covers the whole
+sector, the request queue holds 3 messages, no stray fill is sent, and the
+line is evicted only while neither sector is pending.
+
+``l2s_pipeline_2sector.m`` is the pipeline model with two sectors per line
+and the ``eco`` table match, including the wait of a fill for the eviction of
+its way. The way starts holding a second line, whose sectors are I, clean or
+dirty, so that the port's first miss evicts it, and the buffer output can
+stall to hold eviction reads back. It checks each read against the port's
+last write to its sector, each WriteBack against the last data of its
+sector, that no two entries are pending on one sector, that a fill or
+Upgrade names the way that holds its line, and that the bank empties within
+40 cycles once traffic stops. Without the fill's wait term a WriteBack
+carries the new line's data.
+
+Both leave out partial writes, stray fills, probes of more than one sector
+and reset. The pipeline model also leaves out a second way and a third line,
+requests to the second line, back pressure beyond the stall of the buffer
+output, and ports other than the first, and it takes at most three client
+requests in a run. Gorget-L2S specification (Two-sector models) gives the
+sizes of both models and the two cases that the wait term fixes.
+
+The figures come from one ``make model`` run on 23 December 2026.
+
+===================== ============ ============ =========================
+model                 states       rules fired  run time (4 threads)
+===================== ============ ============ =========================
+l2s_message_2sector   5,560,724    23,964,720   191 s
+l2s_pipeline_2sector  6,933,495    21,771,143   223 s
+===================== ============ ============ =========================
 
 Decisions
 ---------

@@ -915,3 +915,323 @@ joins that gate from registers, so it leaves the path from the macro as it
 is while its own branch stays faster, which the ECO's run must confirm. The
 slack of that register-fed branch was not measured. All these figures are
 estimates, because the macros have typical-only timing views.
+
+ECO revision
+------------
+
+The slice is delivered in two revisions. ``base`` is the signed-off design,
+and everything above describes it. ``eco`` is ``base`` with two functional
+changes, each kept as a patch of the frozen RTL in ``eco/`` and applied to a
+copy of the sources (``make eco-source``). This section gives the first
+change, which only the bank sees, and the cost of the second, a status flag
+at the top. What the ports and registers show in ``eco`` is given in the
+interface specification (ECO revision).
+
+Sector-level ordering
+~~~~~~~~~~~~~~~~~~~~~
+
+In ``base`` a client request parks while any transaction of its line is
+pending. In ``eco`` the table match compares sectors as well as the line, so
+a request parks on a transaction only where their sectors overlap. Every
+other reason to park stays as it is, and the bank's ports do not change.
+
+The match in B2 compares the request with every valid table entry and with
+the allocation in the B3 register. A request parks when one of these holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ``eco``
+     - ``base``
+   * - an entry of the line has the requested sector pending (a
+       ReadShared, ReadUnique or Upgrade of that sector, or a WriteBack or
+       CleanEvict of it that has not been sent)
+     - parks
+     - parks
+   * - an entry of the line has only other sectors pending
+     - served
+     - parks
+   * - the line's fill waits for the eviction of the line that its way held
+       before, whatever sector the request names
+     - parks
+     - parks
+   * - the B3 register allocates the requested sector of the line
+     - parks
+     - parks
+   * - the B3 register allocates another sector of the line, with no
+       eviction
+     - served
+     - parks
+   * - the B3 register allocates a way for the line and evicts its old
+       line
+     - parks
+     - parks
+   * - the B3 register evicts the line, and the requested sector is valid
+       in the victim
+     - parks
+     - parks
+   * - the B3 register evicts the line, and the requested sector is I in
+       the victim
+     - served
+     - parks
+   * - an older parked request names the line, whatever its sector
+     - parks
+     - parks
+
+A request that is served follows the normal rules. A hit answers at once. A
+miss or an Upgrade takes its own table entry and merge entry and sends its
+own request on ``mreq_``, so one line can have fills or Upgrades of several
+sectors pending at once. For example, a read of sector 2 of a line whose
+sector 0 fill is pending hits if sector 2 is valid, and otherwise sends a
+ReadShared for sector 2 right away. A read or write of sector 0 of that line
+parks until the fill of sector 0 has ended.
+
+A fill that waits for an eviction blocks the whole line because the way
+still holds the old line's dirty sectors until their eviction reads have
+issued. Sector s of the new line and sector s of the old line share one
+data word, so a fill of another sector of the new line could overwrite an
+old sector before it is read out. The wait ends, and the line is free again,
+when the eviction's last WriteBack or CleanEvict has been sent, which is
+after every eviction read.
+
+A request to the line that is being evicted is absent from the set. If its
+sector was I in the victim, it misses and allocates a way of its own, while
+the old line's other sectors are still being written back from the old way.
+If its sector was valid in the victim, it parks until the WriteBack or
+CleanEvict of that sector has been sent on ``mreq_``, even while the
+victim's other sectors still wait for theirs. Its own ReadShared or
+ReadUnique then leaves after that eviction request.
+
+The rules below hold in both revisions and still park requests in ``eco``.
+
+- A miss on an absent line chooses its victim only among the ways that no
+  table entry and no B3 allocation names. A way with a pending fill, Upgrade
+  or eviction is therefore never a victim, and a miss that finds every way of
+  its set named parks. In ``eco`` a line whose eviction is still pending can
+  hold a second way (see above). Once the fills of that way have ended, a
+  later miss of the set can evict it, so one line can have two evictions
+  pending. They name different sectors, because no sector of the first
+  eviction can be requested again before its own WriteBack or CleanEvict has
+  been sent.
+- A miss or Upgrade parks without a free merge entry of its bank, or without
+  a free table entry (two when it allocates a way). An absent line also parks
+  while fewer than four eviction slots are unpromised.
+- A request parks behind an older parked request of its line, whatever the
+  sectors, so that requests to one line leave the replay buffer oldest first.
+
+Order at the ports
+~~~~~~~~~~~~~~~~~~
+
+Requests of one port to one sector are served in the order sent, and a read
+returns the bytes of every write to that sector sent before it, as in
+``base``. Requests of one port to different sectors of one line are no longer
+served in the order sent, and their responses can return in any order. Use
+the id to match them. Requests to different sectors never affect each other's
+data.
+
+On ``mem_req`` the home agent can see requests for several sectors of one
+line outstanding at once, and a ReadShared or ReadUnique for a sector of an
+evicted line before the WriteBacks of that line's other sectors. It can also
+see two evictions of one line outstanding at once, each with its own
+sectors. A request for a sector always follows the WriteBack or CleanEvict
+of that same sector. The messages, their fields and the credit counts do not
+change.
+
+The ``eco`` revision assumes that the home agent accepts sector-level
+ordering. It must serve a request for one sector of a line while requests,
+fills, WriteBacks, CleanEvicts or probes of other sectors of that line are
+outstanding, take a second eviction of a line while the first is still
+outstanding with other sectors, and apply the rules of the interface
+specification (Memory-side protocol) to each sector on its own. That
+acceptance lies outside this repository.
+
+Probes, fills and partial writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe never parks and never looks at the table, in either revision. Each
+probed sector is answered from its own state in the set. A sector with a
+pending ReadShared or ReadUnique is I, a sector with a pending Upgrade answers
+its own state, which is S or O unless an invalidating probe has already made
+it I, and every sector of an absent line is I. The other sectors of the line
+answer their own state, whether or not they are pending. A line whose eviction
+is still pending can already hold a new way with other sectors (see above). A
+probe then finds that way, and answers I for the sectors whose WriteBack or
+CleanEvict has not yet reached the home agent, as it would for an absent line.
+
+Fills and probes keep the order in which the home agent sent them. A fill
+changes only the state and data of its own sector. A probe and a fill of
+different sectors of one line therefore do not affect each other, in either
+order.
+
+A partial write follows the same match as a full write. To a pending sector
+it parks. To another sector of the line it is served: a hit in E or M merges
+its bytes into the sector, a hit in S or O sends its own Upgrade, and a miss
+sends its own ReadUnique with its bytes in its own merge entry. The bubble
+that B0 inserts behind a partial write is unchanged, and a fill writes only
+the data word of its own sector, so a fill of another sector never meets the
+merge on the data macros.
+
+Wake-up from the replay buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A parked request is tried again after every release of a table entry, merge
+entry, eviction slot or replay entry, as in ``base``. In ``eco`` the end of a
+transaction of another sector of the line also wakes it. It then parks again
+and keeps its place and age in the replay buffer. Every condition that parks
+a request on the table ends with a release.
+
+================================================ ===========================
+the request parked on                             released by
+================================================ ===========================
+the fill or Upgrade of its sector                 the fill or grant in B2
+the eviction of its sector                        the eviction's last request
+                                                  sent on ``mreq_``
+the fill of its line that waits for an eviction   the eviction's last request
+                                                  sent on ``mreq_``
+================================================ ===========================
+
+An eviction clears the pending bit of each sector as its request leaves, but
+it releases only with its last request. A request parked on one sector of an
+evicted line is therefore sure of a retry only at the eviction's last request,
+which never comes late because the eviction's requests need no answer from the
+home agent. Any earlier release, such as a freed merge entry or the fill of
+another request, can wake it, and it is served as soon as the WriteBack or
+CleanEvict of its own sector has been sent. No wake-up is lost. The release
+that ends the last blocking entry sets the retry bit of every parked request,
+also of one that parks in the same cycle.
+
+Unexpected-fill flag
+~~~~~~~~~~~~~~~~~~~~
+
+The second change sets ERROR[1] when a fill names a merge entry that has no
+pending sector (interface specification, ECO revision). The merge buffer
+already looks up the entry's record to drop such a fill, so the flag costs
+an OR of the record's four pending bits, the sticky flop with its clear, a
+second clear bit on the fabric side and one more bit through the status
+path. The new logic sits beside the old, so that every register of ``base``
+keeps its name and its meaning. The flag's snapshot bit is added at the top
+of the status word (bit 163), above the two STATUS bits.
+
+The requirements plan two flops. The flag adds two on core_clk, and three
+more on fabric_clk, because the flag must be read through the synchronized
+snapshot and cleared on its own. A flag that shared the clear of ERROR[0] or
+skipped the snapshot would not meet the register's definition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock
+     - use
+   * - ``u_counters.unexpected_fill``
+     - core_clk
+     - the flag, set straight from the fill registers without an event
+       register
+   * - ``u_status_sync.holding[163]``
+     - core_clk
+     - its bit of the snapshot
+   * - ``u_status_sync.copy[163]``
+     - fabric_clk
+     - its bit of the snapshot copy
+   * - ``u_regs.clear_unexpected_fill_pending``
+     - fabric_clk
+     - clearing writes collected between handshakes
+   * - ``u_status_sync.clear_mask_fill``
+     - fabric_clk
+     - the clear carried to the core by the handshake
+
+The two core_clk flops join an existing core_clk leaf and chain, and the
+three fabric_clk flops join the fabric_clk leaf and the fabric chain (185
+flops before the ECO). ``clear_mask_fill`` and ``holding[163]`` fall under
+the existing constraints and crossing rules of the status path, which name
+``u_status_sync.clear_mask*`` and ``u_status_sync.holding*``.
+
+Two-sector models
+~~~~~~~~~~~~~~~~~
+
+The models of Gorget-L2S protocol models hold one sector of a line, so they
+cannot show races between sectors. Two more models hold two sectors of one
+line, the smallest size at which sector-level requests collide. ``make
+model`` runs them with the others.
+
+``model/murphi/l2s_message_2sector.m`` is the message model with two sectors
+and two merge entries, so both sectors of the line can be pending at once,
+each with its own request, fill, probe transaction at the home agent and probe
+answer. The line is evicted only while no sector is pending, which is the
+victim rule above for a line held in one way. It checks single writer, data
+and deadlock as the message model does. To finish in 5 minutes every write
+covers the whole sector, so a grant without data over a lost copy is caught by
+the check on the grant and not by a wrong byte, the request queue holds 3
+messages and no stray fill is sent. Letting it evict a line with a pending
+sector makes it fail (an Upgrade's grant without data for a sector that is
+gone).
+
+``model/murphi/l2s_pipeline_2sector.m`` holds the bank pipeline cycle by
+cycle with one set of one way, two sectors per line and the eco revision's
+table match, with the table, replay buffer, bypasses and bubbles.
+
+============================ =============================================
+table                        size in the model
+============================ =============================================
+transaction table            3 entries (two fills and an eviction)
+replay buffer                2 entries
+merge entries                2
+writeback slots              2
+response space               3
+memory request queue         3
+``home_`` queue              2
+client requests              3 in a run, to one line
+probes                       1 in a run, of one sector of that line
+============================ =============================================
+
+The way starts holding a second line, each of whose sectors is I, clean or
+dirty, so that the port's first miss evicts it. The table sends its requests
+in entry order, one a cycle, and a fill entry's request waits for the
+eviction that its allocation started. In any cycle the buffer output can
+stall, which holds the eviction reads back. The model checks that every read
+returns the value of the port's last write to its sector before it, that
+every WriteBack carries the last written data of its sector, that no two
+entries are pending on one sector, that a fill or Upgrade names the way that
+holds its line, and that once the port and the home agent stop sending work
+the bank empties within 40 cycles. The drain runs inside one rule, so that
+its cycles add no states.
+
+The fill's wait term came from this model. With a sector match alone, which
+clearing the base RTL's line-conflict constant would give, the model fails
+in two ways, and each is a directed case of the bench.
+
+- The read of sector 0 of a new line evicts a line with dirty sectors, and a
+  read of sector 1 of the new line follows in the next cycle, while the
+  allocation is still in the B3 register. Its fill arrives ahead of the
+  eviction read, because B0 takes fills and probes first, and the WriteBack
+  of the old sector 1 carries the new line's data.
+- The same with the read of sector 1 some cycles later, against the table
+  entry, while a stalled buffer output holds the eviction read back.
+
+With the wait term, and with the base revision's line match, the model
+passes.
+
+Both figures come from one ``make model`` run on the current sources.
+
+============================ ============ ============ =====================
+model                        states       rules fired  run time (4 threads)
+============================ ============ ============ =====================
+l2s_message_2sector          5,560,724    23,964,720   191 s
+l2s_pipeline_2sector         6,933,495    21,771,143   223 s
+============================ ============ ============ =====================
+
+The two models leave out the following.
+
+- A second way and a third line in the pipeline model. The port's line can
+  never be a victim, so a request to a line that is being evicted always
+  parks on the busy way there, and the case of its sector being I in the
+  victim is not reached. The reference model's self-test covers it.
+- Requests to the second line in the pipeline model. It is only evicted.
+- Partial writes, stray fills, and probes of more than one sector or of the
+  second line.
+- Back pressure of the top beyond the stall of the buffer output, and a port
+  that does not take its responses at once.
+- Reset during traffic, and ports other than the first.
+- More than three client requests in a run of the pipeline model. With four
+  it did not finish in 5 minutes.

@@ -19,6 +19,7 @@ SETS = 64
 MERGE_ENTRIES_PER_BANK = 8
 WRITEBACK_SLOTS_PER_BANK = 28
 FULL_MASK = (1 << SECTOR_BYTES) - 1
+REVISIONS = ("base", "eco")
 
 
 def split_address(address):
@@ -55,6 +56,14 @@ FOUND_ALLOWED = {
 
 class ProtocolError(Exception):
     """A message that the home agent's rules do not allow."""
+
+
+class Park(RuntimeError):
+    """The request would park in the bank; the reason names the rule."""
+
+    def __init__(self, reason):
+        super().__init__(reason)
+        self.reason = reason
 
 
 class HomeDirectory:
@@ -143,6 +152,7 @@ class Transaction:
     """A miss or upgrade waiting for its fill."""
 
     def __init__(self, opcode, line, sector, entry, port, request_id, data, mask):
+        self.waits_for_eviction = False
         self.opcode = opcode
         self.line = line
         self.sector = sector
@@ -191,11 +201,23 @@ class Bank:
 
 
 class Slice:
-    """Port-level behaviour of l2s_slice with the home agent outside."""
+    """Port-level behaviour of l2s_slice with the home agent outside.
 
-    def __init__(self):
+    The base revision parks a request on any pending transaction of its line.
+    The eco revision parks it only on a transaction of its sector, on a fill of
+    its line that waits for the eviction of its way, and on an eviction of its
+    sector that has not been sent. The model keeps no replay buffer: a request
+    that would park raises Park, and the caller sends it again after a fill,
+    eviction_sent or request_sent, keeping the order of each line's requests.
+    """
+
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.banks = [Bank(b) for b in range(4)]
         self.pending = {}
+        self.evictions_open = {}
         self.memory_requests = []
         self.writeback_data = []
         self.counters = dict(REQS=0, HITS=0, MEMREQS=0, FILLS=0, PROBES=0)
@@ -212,21 +234,60 @@ class Slice:
             self.writeback_data.append((buffer_index, data))
         self._count("MEMREQS")
 
-    def _line_pending(self, line):
-        return any(t.line == line for t in self.pending.values())
+    def conflict(self, line, sector):
+        """Return the reason why a request to the sector would park on a transaction, or None."""
+        if self.revision == "base":
+            if any(t.line == line for t in self.pending.values()):
+                return "line pending"
+            if any(key[0] == line for key in self.evictions_open):
+                return "line pending"
+            return None
+        if any(t.line == line and t.sector == sector for t in self.pending.values()):
+            return "sector pending"
+        if any(t.line == line and t.waits_for_eviction for t in self.pending.values()):
+            return "way vacating"
+        if (line, sector) in self.evictions_open:
+            return "eviction pending"
+        return None
 
-    def _evict(self, bank, set_index, way):
+    def _evict(self, bank, set_index, way, entry):
+        """Send the victim's evictions; return True when the way held a valid sector."""
         victim = bank.ways[set_index][way]
         if victim is None:
-            return
+            return False
         slot = 32 * bank.index
+        evicted = False
         for sector, state in enumerate(victim.states):
             if state in (STATE_M, STATE_O):
                 self._send(WRITE_BACK, victim.line, sector, slot, victim.data[sector])
                 slot += 1
             elif state in (STATE_S, STATE_E):
                 self._send(CLEAN_EVICT, victim.line, sector, 0)
+            else:
+                continue
+            self.evictions_open[(victim.line, sector)] = entry
+            evicted = True
         bank.ways[set_index][way] = None
+        return evicted
+
+    def eviction_sent(self, line, sector):
+        """The WriteBack or CleanEvict of a victim's sector has left on mem_req."""
+        entry = self.evictions_open.pop((line, sector))
+        if entry in self.evictions_open.values():
+            return
+
+        # End the wait of the fill that took the way at the last eviction request
+        transaction = self.pending.get(entry)
+        if transaction is not None:
+            transaction.waits_for_eviction = False
+
+    def request_sent(self, entry):
+        """The miss of an entry has left on mem_req, so every eviction of its allocation has left before it."""
+        transaction = self.pending.get(entry)
+        if transaction is not None:
+            transaction.waits_for_eviction = False
+        for key in [key for key, owner in self.evictions_open.items() if owner == entry]:
+            del self.evictions_open[key]
 
     def request(self, port, request_id, opcode, address, data=bytes(SECTOR_BYTES), mask=FULL_MASK):
         """Serve one client request; return its response or None while it waits."""
@@ -236,8 +297,9 @@ class Slice:
             return (port, RSP_ERROR, request_id, bytes(SECTOR_BYTES))
         line, sector, bank_index, set_index = split_address(address)
         bank = self.banks[bank_index]
-        if self._line_pending(line):
-            raise RuntimeError("the model serves one transaction a line; wait for the fill first")
+        reason = self.conflict(line, sector)
+        if reason is not None:
+            raise Park(reason)
         way = bank.find(set_index, line)
         write = opcode == 1
         if way is not None:
@@ -253,18 +315,25 @@ class Slice:
                 self._count("HITS")
                 return (port, RSP_ACK, request_id, bytes(SECTOR_BYTES))
             miss_opcode = UPGRADE if write and state in (STATE_S, STATE_O) else (READ_UNIQUE if write else READ_SHARED)
+            if not bank.free_entries:
+                raise Park("no merge entry")
+            entry = bank.free_entries.pop(0)
+            evicted = False
         else:
             busy = {t.way for t in self.pending.values() if t.bank == bank_index and t.set_index == set_index}
             way = bank.victim(set_index, busy)
-            if way is None or not bank.free_entries:
-                raise RuntimeError("no free way or merge entry; the request would park")
-            self._evict(bank, set_index, way)
+            if way is None:
+                raise Park("every way busy")
+            if not bank.free_entries:
+                raise Park("no merge entry")
+            entry = bank.free_entries.pop(0)
+            evicted = self._evict(bank, set_index, way, 8 * bank_index + entry)
             bank.ways[set_index][way] = Line(line)
             bank.touch(set_index, way)
             miss_opcode = READ_UNIQUE if write else READ_SHARED
-        entry = bank.free_entries.pop(0)
         transaction = Transaction(miss_opcode, line, sector, 8 * bank_index + entry, port, request_id, data,
                                   mask if write else 0)
+        transaction.waits_for_eviction = evicted
         transaction.bank = bank_index
         transaction.set_index = set_index
         transaction.way = way
@@ -278,6 +347,7 @@ class Slice:
         transaction = self.pending.get(entry)
         if transaction is None or transaction.sector != sector:
             return None
+        self.request_sent(entry)
         del self.pending[entry]
         bank = self.banks[transaction.bank]
         bank.free_entries.append(entry - 8 * transaction.bank)
@@ -317,14 +387,119 @@ class Slice:
         return found, data_mask, sent
 
     def core_reset(self):
-        self.__init__()
+        self.__init__(self.revision)
 
     def hits_identity(self):
         misses = sum(1 for opcode, _, _, _ in self.memory_requests if opcode <= UPGRADE)
         return self.counters["REQS"], self.counters["HITS"] + misses
 
 
-def self_test():
+def served(call):
+    """Return the result of a request, or the Park that it raised."""
+    try:
+        return call()
+    except Park as park:
+        return park
+
+
+def sector_test(revision, check, sector_data):
+    """Walk the sector-level ordering rule of the eco revision, and its base outcome."""
+    eco = revision == "eco"
+    model = Slice(revision)
+
+    def address(line, sector):
+        return (line << 7) | (sector << 5)
+
+    def last_entry():
+        return model.memory_requests[-1][3]
+
+    # A line with sector 1 held in E and sector 0 missing
+    line = (200 << 8) | (30 << 2) | 2
+    model.request(0, 60, 0, address(line, 1))
+    model.fill(last_entry(), 1, STATE_E, 1, sector_data(line, 1))
+    check(model.request(0, 61, 0, address(line, 0)) is None, f"{revision}: read of sector 0 of a held line misses")
+    first = last_entry()
+
+    # Other sectors of the line while sector 0 is pending
+    result = served(lambda: model.request(1, 62, 0, address(line, 1)))
+    if eco:
+        check(result == (1, RSP_DATA, 62, sector_data(line, 1)), "eco: a read hit of sector 1 is served while sector 0 is pending")
+    else:
+        check(isinstance(result, Park), "base: a read hit of sector 1 parks while sector 0 is pending")
+    partial = bytes([0x3C] * SECTOR_BYTES)
+    result = served(lambda: model.request(1, 63, 1, address(line, 1), partial, 0x0000000F))
+    if eco:
+        check(result is not None and result[1] == RSP_ACK, "eco: a partial write hit of sector 1 is served while sector 0 is pending")
+    else:
+        check(isinstance(result, Park), "base: a partial write hit of sector 1 parks while sector 0 is pending")
+    result = served(lambda: model.request(2, 64, 0, address(line, 2)))
+    second = last_entry()
+    if eco:
+        check(result is None and model.memory_requests[-1][:3] == (READ_SHARED, line, 2) and second != first,
+              "eco: a read of sector 2 sends its own ReadShared while sector 0 is pending")
+    else:
+        check(isinstance(result, Park), "base: a read of sector 2 parks while sector 0 is pending")
+    result = served(lambda: model.request(3, 65, 0, address(line, 0)))
+    check(isinstance(result, Park), f"{revision}: a read of the pending sector parks")
+
+    # A probe of the whole line answers each sector from its own state
+    found, data_mask, _ = model.probe(False, line, 0xF)
+    if eco:
+        check(found[:3] == [STATE_I, STATE_M, STATE_I] and data_mask == 0b0010,
+              "eco: a probe finds the pending sectors I and the written sector M")
+    else:
+        check(found[:3] == [STATE_I, STATE_E, STATE_I] and data_mask == 0, "base: a probe finds the pending sector I")
+
+    # The fill of another sector leaves the pending sector parked, its own fill releases it
+    if eco:
+        model.fill(second, 2, STATE_S, 1, sector_data(line, 2))
+        check(model.conflict(line, 0) == "sector pending", "eco: the fill of sector 2 leaves sector 0 parked")
+    model.fill(first, 0, STATE_S, 1, sector_data(line, 0))
+    result = served(lambda: model.request(3, 65, 0, address(line, 0)))
+    check(result == (3, RSP_DATA, 65, sector_data(line, 0)), f"{revision}: the parked read is served after its sector's fill")
+
+    # A miss that evicts: its line parks while the way is vacated, and so does the victim's evicted sector
+    set_index = 31
+    lines = [(t << 8) | (set_index << 2) | 2 for t in range(300, 305)]
+    for t, held in enumerate(lines[:4]):
+        for sector in (0, 1):
+            model.request(0, 70, 1, address(held, sector), bytes([t] * SECTOR_BYTES), FULL_MASK)
+            model.fill(last_entry(), sector, STATE_M, 1, sector_data(held, sector))
+    before = len(model.memory_requests)
+    model.request(0, 71, 0, address(lines[4], 0))
+    miss = last_entry()
+    victim = model.memory_requests[before][1]
+    check([m[0] for m in model.memory_requests[before:]] == [WRITE_BACK, WRITE_BACK, READ_SHARED],
+          f"{revision}: the miss writes back both dirty sectors of its victim first")
+    reasons = [model.conflict(lines[4], 1), model.conflict(victim, 0), model.conflict(victim, 3)]
+    if eco:
+        check(reasons == ["way vacating", "eviction pending", None],
+              "eco: the new line parks while its way is vacated, the victim's dirty sector parks, its invalid sector is served")
+    else:
+        check(reasons == ["line pending"] * 3, "base: the new line and every sector of the victim park")
+
+    # Send the victim's sector 0 and hold sector 1 back
+    model.eviction_sent(victim, 0)
+    reasons = [model.conflict(lines[4], 1), model.conflict(victim, 0), model.conflict(victim, 1)]
+    if eco:
+        check(reasons == ["way vacating", None, "eviction pending"],
+              "eco: the victim's sector is served once its own WriteBack has left, the other still parks")
+    else:
+        check(reasons == ["line pending"] * 3, "base: the victim parks until its last WriteBack has left")
+    model.eviction_sent(victim, 1)
+    model.request_sent(miss)
+    if eco:
+        check(model.conflict(lines[4], 1) is None and model.conflict(victim, 0) is None,
+              "eco: both are served once the miss has left after its evictions")
+    else:
+        check(model.conflict(lines[4], 1) == "line pending" and model.conflict(victim, 0) is None,
+              "base: the victim is served once the miss has left, the new line waits for its fill")
+    if eco:
+        check(model.request(1, 72, 0, address(lines[4], 1)) is None and model.memory_requests[-1][:3] == (READ_SHARED, lines[4], 1),
+              "eco: the other sector of the new line then sends its own ReadShared")
+
+
+def self_test(revision="base"):
     """Walk the interface tables through the model; return the number of failures."""
     failures = []
     checks = [0]
@@ -341,7 +516,7 @@ def self_test():
     def sector_data(line, sector):
         return memory.setdefault((line, sector), bytes(rng.randrange(256) for _ in range(SECTOR_BYTES)))
 
-    model = Slice()
+    model = Slice(revision)
     address = (5 << 15) | (3 << 9) | (1 << 7) | (2 << 5)
     line, sector, bank, set_index = split_address(address)
     check((bank, set_index, sector) == (1, 3, 2), "address fields: bank [8:7], set [14:9], sector [6:5]")
@@ -456,7 +631,7 @@ def self_test():
         return evictions
 
     # M4 (a): written silently, evicted, then probed: found I, and the WriteBack brings the data
-    model = Slice()
+    model = Slice(revision)
     home = HomeDirectory()
     owned = (100 << 8) | (20 << 2) | 0
     serve_read(model, home, owned, 0, STATE_E)
@@ -527,16 +702,20 @@ def self_test():
     states, data_mask, _ = model.probe(True, line, 0xF)
     check(states == [STATE_I] * 4 and data_mask == 0, "after a core reset a probe answers I without data")
 
-    print(f"{checks[0] - len(failures)} passed, {len(failures)} failed")
+    # Sector-level ordering, and what the base revision does instead
+    sector_test(revision, check, sector_data)
+
+    print(f"{revision}: {checks[0] - len(failures)} passed, {len(failures)} failed")
     return len(failures)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--self-test", action="store_true", help="walk the interface tables")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="slice revision to model")
     arguments = parser.parse_args()
     if arguments.self_test:
-        sys.exit(1 if self_test() else 0)
+        sys.exit(1 if self_test(arguments.revision) else 0)
     parser.print_help()
 
 
