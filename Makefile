@@ -47,7 +47,7 @@ model-self-test:
 
 # Continuous integration: each check as TARGET:CHECKS_BEFORE_IT, the rest run side by side
 CI_CHECKS := tools-present signoff-mutants-slice signoff-design-slice signoff-design-bank \
-  signoff-coverage-slice signoff-coverage-bank model-self-test test-check-floorplan \
+  signoff-coverage-slice signoff-coverage-bank model-self-test eco-model-self-test test-check-floorplan \
   synth-bank synth-slice place-bank:synth-bank check-floorplan-bank:place-bank equiv-bank:place-bank \
   early-bank:place-bank early-slice:synth-slice,place-bank
 
