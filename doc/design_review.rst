@@ -255,3 +255,65 @@ outside the design.
        ``fabric_rst_n`` and fed by the synchronizer's second stage.
      - ``test=reset``; the sign-off's crossings check in slice-signoff-2
        (9 of 9)
+
+ECO 1 review
+------------
+
+The sector-granular conflict check (specification, ECO revision) was reviewed
+against the requirements and the specification by a reviewer with no part in
+the ECO, who worked the cases through the patched table match. The two-sector
+pipeline model found the first row while the ECO was written. The RTL patch
+holds in every case; rows R1 to R4 changed the documents and the reference
+model. ``make eco-bench`` and the bank bench run the cases on the eco
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E0
+     - With the line match cleared alone, a miss on line A takes the way of a
+       line V with dirty sectors, and a fill of another sector of A lands in
+       that way before V's eviction reads issue, so V's WriteBack carries A's
+       data.
+     - serious
+     - Every sector of A also parks while A's fill waits for the eviction of
+       its way, and while the B3 allocation of A evicts.
+     - two-sector pipeline model (fails without the term); ``test=sectors``,
+       case ``sectors_evicting_allocation``
+   * - R1
+     - A read of sector 0 of a victim V is served as soon as V.0's CleanEvict
+       has left, before V.1's WriteBack, where the texts and the reference
+       model said it waits for the whole eviction.
+     - moderate
+     - The texts and the model give the per-sector rule that the RTL keeps:
+       a request follows the eviction of its own sector.
+     - ``test=sectors``, case ``sectors_victim_sectors``; bank bench test
+       ``victim_sector_read``; reference model self-test
+   * - R2
+     - The interface said that a request to a line pending on another sector
+       is served at once, but it waits behind an older parked request of its
+       line, and a hit can wait so.
+     - moderate
+     - The interface's row and its promise on hits name that case.
+     - ``test=sectors``, case ``sectors_replay_order``
+   * - R3
+     - After V is evicted, a request for one of its invalid sectors allocates V
+       in a second way, which can be evicted while the first eviction is
+       pending: two evictions of one line, with disjoint sectors.
+     - minor
+     - The victim rule is stated for ways, and the home agent must accept two
+       such evictions.
+     - ``test=sectors``, case ``sectors_second_way``; bank bench test
+       ``second_way``
+   * - R4
+     - A sector with a pending Upgrade was said to be S or O, but an
+       invalidating probe can make it I first.
+     - minor
+     - Wording; the behaviour is the base revision's.
+     - none needed
