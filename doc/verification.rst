@@ -479,6 +479,61 @@ stay above their bars with them.
                                                         crossing check covers
 ===== ================================================= ====================================================
 
+ECO revision
+------------
+
+The eco revision's bench changes are patches (``eco/*/bench.patch``) that
+``make eco-source`` applies to a copy of the sources after the RTL patches.
+They were written from the specification's and the interface's ECO sections
+alone. Two runs join the list:
+
+==================== =====================================================
+run                  cases
+==================== =====================================================
+``+test=sectors``    disjoint sectors proceed (misses, hits, a partial
+                     write, two Upgrades of one line); one port's requests
+                     to other sectors served first and to one sector in
+                     order; four sectors of an absent line at once;
+                     overlapping sectors park; a parked request woken by
+                     its own sector's fill; a probe beside a fill of another
+                     sector; requests to a line being evicted and behind a
+                     fill that waits for an eviction; the model's
+                     counterexamples E1 to E8; a victim's sector read after
+                     its own CleanEvict; a second way of an evicted line;
+                     same-line throughput
+``+test=fill_flag``  a stray fill sets ERROR[1] and the merge buffer does as
+                     the base revision; a fill of another sector of an
+                     allocated entry does not; the bit stays set under
+                     traffic; a 0 and bit 0 alone leave it; a set and a clear
+                     that meet; each reset alone with a read in the first
+                     cycle after it
+==================== =====================================================
+
+``make eco-bench`` runs every run on the eco revision, ``make eco-bench-cases``
+each new case alone, and ``make test-eco-bench`` the new cases on the base
+RTL, where 11 of them must fail and the others were seen to fail on faults
+put into a local copy of the bench. The bank bench adds ``victim_sector_read``
+and ``second_way``, which hold ``rsp_buf_ready`` low.
+
+Results on 23 December (patched copies in the engineers' own build folders):
+``make eco-bench`` 11 of 11 runs pass, ``make eco-bench-cases`` 20 of 20,
+``make test-eco-bench`` passes, and the bank bench 56 of 56. The same-line
+workload gives ``FIGURE same_line_sectors_per_cycle`` 0.282 on the base
+revision and 0.626 on the eco revision (the case alone). Gate-level runs of
+the new cases were not made.
+
+Of the base runs, only ``+test=review`` changes its outcome on the eco
+revision: its cases for review finding 11 and protocol case M1 send fills
+to unallocated merge entries, which now set ERROR[1], so ERROR reads 2. The
+patched bench expects that. ``review_parked``, ``review_same_line`` and
+``race_last_fill`` still pass but test less on the eco revision, because the
+requests of other sectors no longer park.
+
+One base behaviour was noted by this work and is open: after a fabric reset
+alone, the first few reads of REQS and ERROR return 0 until the first status
+snapshot crosses, although the specification's Resets section says every
+register shows current values.
+
 Readings of the interface
 -------------------------
 
