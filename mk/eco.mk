@@ -10,14 +10,16 @@ ECO_BENCH_PATCHES ?= $(sort $(wildcard $(foreach change,$(ECO_CHANGES),eco/$(cha
 .PHONY: eco-source eco-model-self-test
 
 # Copy the design and its benches, then patch the copy. The file lists in
-# design.json and designs/ name the same files in the copy. The copy is made
+# design.json and designs/ are rewritten to name the copy's files, since the
+# sign-off command reads them from the project's root. The copy is made
 # again only when a source or a patch has changed, so that the steps behind
 # it are not redone.
 ECO_INPUTS := $(shell find rtl tb tests sim designs -type f -not -name '*.pyc') design.json
 
 eco-source: $(ECO_SOURCE)/patched.txt
 
-$(ECO_SOURCE)/patched.txt: $(ECO_INPUTS) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) mk/eco.mk
+$(ECO_SOURCE)/patched.txt: $(ECO_INPUTS) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) mk/eco.mk \
+  scripts/eco_design_paths.py
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cp -r rtl tb tests sim design.json designs $(ECO_SOURCE)/
@@ -30,6 +32,7 @@ $(ECO_SOURCE)/patched.txt: $(ECO_INPUTS) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
 	  echo "$$patch_file" >> $@.part; \
 	done
 	@rm -f $(ECO_SOURCE)/patch.log
+	@python3 scripts/eco_design_paths.py --source $(ECO_SOURCE) $(ECO_SOURCE)/design.json $(ECO_SOURCE)/designs/*.json
 	@mv $@.part $@
 	@echo "eco-source: eco revision sources in $(ECO_SOURCE)"
 

@@ -1,0 +1,560 @@
+# Functional ECO on a signed-off database
+# The patch of flow/eco_cones.py goes into the routed database as it is. Only its cells are
+# placed, between the frozen ones, and only the nets whose pins changed are routed again. The
+# clock tree, macros, pins and power grid stay as they are.
+
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. tools route_fix.tcl]
+
+set base_dir $::env(ECO_BASE_DIR)
+set patch_file $stage_dir/patch.txt
+set ::clock_tree_built 1
+
+# Open the signed-off database at its corners, timed on its own parasitics
+read_db $base_dir/final.odb
+define_corners {*}[dict keys [backend corners]]
+dict for {corner process} [backend corners] {
+  foreach lib [corner_libraries $process] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_constraints
+set_propagated_clock [all_clocks]
+set_thread_count $::env(ECO_THREADS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find instances and nets by the netlist's names, which drop the database's escapes
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc find_object {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$object eq "NULL"} {
+    if {![info exists ::index($kind)]} {
+      set ::index($kind) [dict create]
+      foreach item [$::block get${kind}s] {
+        dict set ::index($kind) [plain [$item getName]] $item
+      }
+    }
+    if {[dict exists $::index($kind) $name]} {
+      set object [dict get $::index($kind) $name]
+    }
+  }
+  if {$object eq "NULL"} {
+    error "no [string tolower $kind] $name in the database"
+  }
+  return $object
+}
+
+# Read the patch
+set patch {}
+set stream [open $patch_file]
+foreach line [split [read $stream] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend patch $line
+  }
+}
+close $stream
+set endpoints {}
+foreach line $patch {
+  if {[lindex $line 0] eq "endpoint"} {
+    lappend endpoints [lindex $line 1]/[lindex $line 2]
+  }
+}
+
+# Worst setup and hold slack over a list of pins, in ps
+proc endpoint_slack {pins} {
+  set setup ""
+  set hold ""
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set value [get_property $pin slack_max]
+    if {$setup eq "" || $value < $setup} {
+      set setup $value
+    }
+    set value [get_property $pin slack_min]
+    if {$hold eq "" || $value < $hold} {
+      set hold $value
+    }
+  }
+  if {$setup eq ""} {
+    return "none"
+  }
+  return [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+
+proc escaped_pins {names} {
+  return [lmap name $names {
+    set parts [split $name /]
+    set pin [lindex $parts end]
+    set inst [join [lrange $parts 0 end-1] /]
+    string cat [[find_object Inst $inst] getName] / $pin
+  }]
+}
+
+read_spef $base_dir/final.spef
+set endpoint_pins [escaped_pins $endpoints]
+set before [endpoint_slack $endpoint_pins]
+set whole_before [list [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts "before the patch: changed endpoints $before, design setup [format %.1f [lindex $whole_before 0]] ps, hold [format %.1f [lindex $whole_before 1]] ps"
+
+# Routes of the edited nets are updated at the end of the session
+set_routing_layers -signal [join [backend route signal_layers] -] -clock [join [backend route clock_layers] -]
+dict for {layer adjustment} [backend route adjustments] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Apply the patch: new nets and cells, connections, swept cells
+set new_cells {}
+set new_registers {}
+set clock_taps {}
+set touched [dict create]
+foreach line $patch {
+  set words [lassign $line verb]
+  switch $verb {
+    net {
+      odb::dbNet_create $block [lindex $words 0]
+    }
+    cell - register {
+      lassign $words name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+      lappend new_cells $inst
+      if {$verb eq "register"} {
+        lappend new_registers $inst
+      }
+    }
+    pin {
+      lassign $words inst_name pin_name net_name
+      set inst [find_object Inst $inst_name]
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "$inst_name has no pin $pin_name"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+        $iterm disconnect
+      }
+      set net [find_object Net $net_name]
+      $iterm connect $net
+      dict set touched [$net getName] 1
+    }
+    clock {
+      lappend clock_taps $words
+    }
+    remove {
+      set inst [find_object Inst [lindex $words 0]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    endpoint {
+    }
+    default {
+      error "unknown patch line: $line"
+    }
+  }
+}
+set emptied 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "patch: [llength $new_cells] new cells ([llength $new_registers] registers), [dict size $touched] nets with other pins, $emptied emptied nets removed"
+
+# Put each new cell at the middle of what it connects to, a few times over for chains of new cells
+proc pin_centre {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    return ""
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core [$block getCoreArea]
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set place [pin_centre $other]
+          if {$place ne ""} {
+            lappend xs [lindex $place 0]
+            lappend ys [lindex $place 1]
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {$xs ne ""} {
+      set x [expr {max([$core xMin], min([$core xMax] - 1000, round([tcl::mathop::+ {*}$xs] / double([llength $xs]))))}]
+      set y [expr {max([$core yMin], min([$core yMax] - 1000, round([tcl::mathop::+ {*}$ys] / double([llength $ys]))))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "[$inst getName] connects to nothing placed"
+  }
+}
+
+# Make room around each new cell: take out the fillers within a few sites and rows
+set fill_window [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fillers_out 0
+set boxes {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  lappend boxes [list [expr {$x - $fill_window}] [expr {$y - 2 * $row_height}] [expr {$x + $fill_window}] [expr {$y + 3 * $row_height}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      odb::dbInst_destroy $inst
+      incr fillers_out
+      break
+    }
+  }
+}
+puts "$fillers_out fillers taken out around the new cells"
+
+# Legalize the new cells alone: every other cell stays locked until the patch's repair is done
+set is_new [dict create]
+foreach inst $new_cells {
+  dict set is_new [$inst getName] 1
+}
+set locked {}
+set places [dict create]
+set present [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]]} {
+    dict set present [$inst getName] 1
+  }
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    dict set places [$inst getName] [$inst getLocation]
+  }
+}
+detailed_placement
+puts "new cells legalized"
+
+# Hang each new register on the nearest clock leaf of its own clock, and splice it into the
+# nearest scan chain that has room, right behind its nearest flop there
+proc clock_root {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [list gate [plain [$inst getName]]]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# The clock port behind a clock net, through buffers and clock gates alike
+proc clock_port {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ($next eq "" || [$iterm isClocked])} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] x1 y1
+  lassign [$b getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [$inst findITerm CLK] ne "NULL" && [lsearch -exact $new_registers $inst] < 0} {
+    lappend flops $inst
+  }
+}
+foreach tap $clock_taps {
+  lassign $tap name pin kind source
+  set inst [find_object Inst $name]
+  set ranked [lsort -integer -index 0 [lmap flop $flops {list [distance $inst $flop] $flop}]]
+  set leaf ""
+  foreach entry [lrange $ranked 0 199] {
+    set net [[[lindex $entry 1] findITerm CLK] getNet]
+    if {$net ne "NULL" && [clock_root $net] eq [list $kind $source]} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq ""} {
+    error "no leaf of $kind $source near $name"
+  }
+  [$inst findITerm $pin] connect $leaf
+  dict set touched [$leaf getName] 1
+  set domain([$inst getName]) [clock_port $leaf]
+  puts "$name/$pin on clock leaf [$leaf getName]"
+}
+
+set chains {}
+foreach line [split [exec python3 $flow_dir/eco_chains.py list --chains $base_dir/scan_chains.json] "\n"] {
+  lassign $line bit clock port_in port_out
+  lappend chains [list $bit $clock [lrange $line 4 end]]
+}
+set max_length [setting scan max_length]
+set splices {}
+foreach inst $new_registers {
+  set best ""
+  foreach chain $chains {
+    lassign $chain bit clock members
+    if {[llength $members] >= $max_length || $clock ne $domain([$inst getName])} {
+      continue
+    }
+    # Never behind the last flop, whose output is the chain's port
+    foreach member [lrange $members 0 end-1] {
+      set flop [$block findInst $member]
+      set far [distance $inst $flop]
+      if {$best eq "" || $far < [lindex $best 0]} {
+        set best [list $far $bit $member]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no scan chain of $domain([$inst getName]) has room for [$inst getName]"
+  }
+  lassign $best far bit member
+  set before [$block findInst $member]
+  set index [lsearch -exact $chains [lsearch -inline -index 0 $chains $bit]]
+  set members [lindex $chains $index 2]
+  set position [lsearch -exact $members $member]
+  set after [$block findInst [lindex $members [expr {$position + 1}]]]
+  set link [[$before findITerm QN] getNet]
+  if {[[$after findITerm SI] getNet] ne $link} {
+    error "$member does not feed [$after getName] in chain $bit"
+  }
+  [$inst findITerm SI] connect $link
+  [$after findITerm SI] disconnect
+  [$after findITerm SI] connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SE] connect [[$before findITerm SE] getNet]
+  foreach net [list $link [[$inst findITerm QN] getNet] [[$before findITerm SE] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  lset chains $index 2 [linsert $members [expr {$position + 1}] [$inst getName]]
+  lappend splices "$member [$inst getName]"
+  puts "[$inst getName] in scan chain $bit behind $member, [format %.1f [expr {$far / 1000.0}]] um away, now [expr {[llength $members] + 1}] flops"
+}
+set stream [open $stage_dir/scan_splices.txt w]
+puts $stream [join $splices "\n"]
+close $stream
+exec python3 $flow_dir/eco_chains.py splice --chains $base_dir/scan_chains.json --splices $stage_dir/scan_splices.txt \
+  --out $stage_dir/scan_chains.json
+connect_supplies
+
+# Repair the patch on placement estimates. Every other cell is held as it is, so the repair can
+# size, buffer and rebuild only the patch's own cells.
+set register_pins {}
+foreach inst $new_registers {
+  lappend register_pins [$inst getName]/D
+}
+estimate_parasitics -placement
+puts "after placement: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]]"
+proc logic_cell {inst} {
+  return [expr {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}}]
+}
+
+set held {}
+foreach inst $locked {
+  if {[logic_cell $inst]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+unset_case_analysis [get_ports [setting scan enable_port]]
+repair_design -slew_margin [backend repair slew_margin_pct]
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [backend repair setup_margin_ps]
+repair_timing -hold -hold_margin [backend repair hold_margin_ps]
+detailed_placement
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]]} {
+    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+      incr moved
+    }
+  } elseif {![dict exists $present [$inst getName]] && [logic_cell $inst]} {
+    incr added
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+estimate_parasitics -placement
+puts "after repair: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]], $added cells added, $moved other cells moved"
+connect_supplies
+
+# Route the nets with other pins again: their old wires go, global routes are updated
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+estimate_parasitics -global_routing
+puts "after global route: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]]"
+
+detailed_route -output_drc [report_file eco_route_drc.rpt] -bottom_routing_layer [lindex [backend route signal_layers] 0] \
+  -top_routing_layer [lindex [backend route signal_layers] 1] -verbose 1
+
+# Mend what the router left, then route the nets that keep a marker again, up to three times
+proc marker_count {report} {
+  detailed_route -check_only -output_drc $report
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+set left [marker_count [report_file eco_drc_0.rpt]]
+for {set round 1} {$left > 0 && $round <= 3} {incr round} {
+  mend_in_place
+  set report [report_file eco_drc_$round.rpt]
+  set left [marker_count $report]
+  puts "round $round: $left markers left after mending in place"
+  if {$left == 0} {
+    break
+  }
+  set stream [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  foreach tag $names {
+    set net [$block findNet [string range $tag 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc [report_file eco_route_drc_$round.rpt] \
+    -bottom_routing_layer [lindex [backend route signal_layers] 0] -top_routing_layer [lindex [backend route signal_layers] 1] -verbose 1
+  set left [marker_count $report]
+  puts "round $round: $left markers left after routing again"
+}
+puts "routing markers left: $left"
+
+# Fill the gaps around the new cells
+filler_placement -prefix ECO_FILLER_ [backend finish fillers]
+connect_supplies
+check_placement -verbose
+detailed_route -check_only -output_drc [report_file final_drc.rpt]
+puts "[check_wiring] wiring faults"
+
+# Write the database and DEF before extraction, which drops the router's patches
+write_db $stage_dir/final.odb.partial
+write_def $stage_dir/final.def.partial
+write_verilog $stage_dir/final.v.partial
+
+# Time every corner on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/final.spef.partial
+read_spef $stage_dir/final.spef.partial
+set after [endpoint_slack [concat $endpoint_pins $register_pins]]
+set timing [report_file final_timing.rpt]
+sta::redirect_file_begin $timing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+sta::redirect_file_end
+set changed_paths [report_file eco_paths.rpt]
+sta::redirect_file_begin $changed_paths
+report_checks -to [get_pins [concat $endpoint_pins $register_pins]] -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -to [get_pins [concat $endpoint_pins $register_pins]] -path_delay min -group_path_count 5 -digits 1
+sta::redirect_file_end
+
+file delete [report_file final_clock_tree.rpt]
+foreach corner [dict keys [backend corners]] {
+  report_tree $corner [report_file final_clock_tree.rpt]
+}
+puts "changed endpoints: before $before, after $after"
+puts [format "routed: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
+  [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts "eco: $added cells added, $moved other cells moved"
+
+foreach name {final.odb final.def final.v final.spef} {
+  file rename -force $stage_dir/$name.partial $stage_dir/$name
+}
