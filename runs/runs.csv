@@ -59,3 +59,4 @@ slice-flat-2,l2s_slice,"flat timing of both levels on slice-signoff-2 and bank-s
 make-signoff-1,both,"make signoff from a clean clone of 2bb0dcf, stopped at the top's sign-off",to GDS and the bank's sign-off,,,,,,,,,make-signoff-1.rst
 slice-route-4,l2s_slice,"HB delay cells for hold, setup repair holding cells in place, BUFx24 crossings, decap fill",routed (router's extraction SS FF),11.8,0.0,7.1,"261 gcell edges over adjusted capacity, all with free tracks",0,,,101609,slice-route-4.rst
 slice-route-4-check,l2s_slice,"slice-route-4 before the ECO stage's setup round, sign-off slack and electrical",sign-off (extracted SS TT FF),6.6,0.0,3.2,,,,,,slice-route-4.rst
+make-signoff-2,both,"make signoff from a clean clone of c70477c, every step to its end",sign-off (extracted SS TT FF) and own checks,6.6,0.0,3.2,,0,14651.9,,,make-signoff-2.rst
