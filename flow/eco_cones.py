@@ -1,11 +1,13 @@
 """Functional patch of a routed netlist from a resynthesized one"""
 
 import argparse
+import ast
 import fnmatch
 import gzip
 import hashlib
 import json
 import multiprocessing
+import os
 import random
 import re
 import subprocess
@@ -724,6 +726,9 @@ class Prover:
 
 SHARE_WORK = None
 
+# Rounds of rectification with the solver's counterexamples before the patch falls back to copied cones
+ECO_RECTIFY_ROUNDS = 6
+
 
 def run_share(part):
     """One worker's share of the proofs, by the function that the parent set before forking"""
@@ -747,6 +752,8 @@ def main():
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_R")
     parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_R")
     parser.add_argument("--rectify-tries", type=int, default=300, help="routed nets tried in each round of rectification")
+    parser.add_argument("--patterns", help="counterexamples of earlier rounds, one Python literal a line")
+    parser.add_argument("--round", type=int, default=1, help="round of rectification, counted by the script itself")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -841,6 +848,9 @@ def main():
     found = dict(results)
     changed = [end for end in suspects if end in found]
     patterns = [found[end] for end in changed if found[end] is not None][:512]
+    if args.patterns:
+        with open(args.patterns) as handle:
+            patterns += [ast.literal_eval(line) for line in handle if line.strip()]
     log(f"{len(suspects) - len(changed)} proved equal, {len(changed)} endpoints with other logic")
     for end in changed:
         if end[0] != "port":
@@ -933,7 +943,7 @@ def main():
         log(f"rectifying {len(differing)} endpoints: {len(region)} routed nets reach them, {len(fresh)} patched nets are new")
     while differing:
         best = None
-        ranked = sorted((net for net in region - tainted - hopeless), key=lambda net: -reach[net])[:args.rectify_tries]
+        ranked = sorted((net for net in region - tainted - hopeless), key=lambda net: (-reach[net], net))[:args.rectify_tries]
         for net in ranked:
             # Where a flip of the net shows at its endpoints, and where they want one
             flipped, reached = substituted({net: mask ^ values[net]}, values)
@@ -1300,7 +1310,8 @@ def main():
         for end in ends:
             net = end[1] if end[0] == "port" else patched.instances[end[0]][1][end[1]]
             if not verifier.equal(("e", eco_ends[end]), ("p", net)):
-                found.append((verifier.last, f"{end[0]}/{end[1]}"))
+                example = verifier.counterexample(("e", eco_ends[end]), ("p", net)) if verifier.last == "sat" else None
+                found.append((verifier.last, f"{end[0]}/{end[1]}", example))
         verifier.close()
         return found
 
@@ -1308,7 +1319,29 @@ def main():
     with multiprocessing.get_context("fork").Pool(args.threads) as pool:
         wrong = [item for part in pool.map(run_share, [(index, checked[index::args.threads])
                                                         for index in range(args.threads)]) for item in part]
-    refuted = [name for answer, name in wrong if answer == "sat"]
+    refuted = [name for answer, name, _ in wrong if answer == "sat"]
+    if refuted and rectified and args.rectify_tries > 0:
+        # A rectification rests on simulated patterns alone. Where the proof refutes it, the solver's
+        # counterexamples join the patterns and the rectification runs again, so that it can't take
+        # the same candidate; after a few rounds the changed endpoints are fed from copies of their
+        # patched cones instead, whose nets are all proved.
+        examples = args.patterns or args.patch + ".patterns"
+        with open(examples, "a" if args.patterns else "w") as handle:
+            for _, _, example in wrong:
+                if example:
+                    handle.write(repr(example) + "\n")
+        again = [word for index, word in enumerate(sys.argv)
+                 if word not in ("--patterns", "--round") and sys.argv[index - 1] not in ("--patterns", "--round")]
+        if args.round < ECO_RECTIFY_ROUNDS:
+            log(f"round {args.round}: the rectified patch leaves {len(refuted)} endpoints unlike the patched netlist, "
+                f"for example {', '.join(refuted[:4])}: rectifying again with the solver's counterexamples")
+            again += ["--patterns", examples, "--round", str(args.round + 1)]
+        else:
+            log(f"round {args.round}: the rectified patch leaves {len(refuted)} endpoints unlike the patched netlist: "
+                f"building it again from copied cones alone")
+            again += ["--rectify-tries", "0"]
+        sys.stdout.flush()
+        os.execv(sys.executable, [sys.executable] + again)
     if refuted:
         fail(f"the patch leaves {len(refuted)} of {len(checked)} endpoints that it reaches unlike the patched netlist, "
              f"for example {', '.join(refuted[:4])}")

@@ -102,9 +102,9 @@ proc escaped_pins {names} {
 
 read_spef $base_dir/final.spef
 set endpoint_pins [escaped_pins $endpoints]
-set before [endpoint_slack $endpoint_pins]
+set slack_before [endpoint_slack $endpoint_pins]
 set whole_before [list [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
-puts "before the patch: changed endpoints $before, design setup [format %.1f [lindex $whole_before 0]] ps, hold [format %.1f [lindex $whole_before 1]] ps"
+puts "before the patch: changed endpoints $slack_before, design setup [format %.1f [lindex $whole_before 0]] ps, hold [format %.1f [lindex $whole_before 1]] ps"
 
 # Routes of the edited nets are updated at the end of the session
 set_routing_layers -signal [join [backend route signal_layers] -] -clock [join [backend route clock_layers] -]
@@ -181,6 +181,59 @@ foreach name [dict keys $touched] {
 }
 puts "patch: [llength $new_cells] new cells ([llength $new_registers] registers), [dict size $touched] nets with other pins, $emptied emptied nets removed"
 
+# A routed net that the patch gives several new loads feeds them through one new buffer beside its
+# driver, so that its own paths see one more pin rather than the patch's wires (a select line of
+# the top's memory-side port lost 199 ps to the patch's loads without it)
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set patch_nets [dict create]
+foreach line $patch {
+  if {[lindex $line 0] eq "net"} {
+    dict set patch_nets [lindex $line 1] 1
+  }
+}
+set isolation_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set isolated {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $patch_nets $name] || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $new_names [[$iterm getInst] getName]]} {
+      continue
+    }
+    set iterm
+  }]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set index [llength $isolated]
+  set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$index]
+  set branch [odb::dbNet_create $block eco_isolation_net_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set new_names [$buffer getName] 1
+  dict set touched [$branch getName] 1
+  lappend isolated $buffer
+  puts "[$net getName]: [llength $loads] new loads behind [$buffer getName]"
+}
+puts "[llength $isolated] routed nets feed the patch through a buffer of their own"
+
 # Put each new cell at the middle of what it connects to, a few times over for chains of new cells
 proc pin_centre {iterm} {
   set inst [$iterm getInst]
@@ -191,34 +244,49 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
 set core [$block getCoreArea]
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_cells {
-    set xs {}
-    set ys {}
+    if {[lsearch -exact $isolated $inst] >= 0} {
+      continue
+    }
+    # Nets of many pins, such as select lines, are counted only where the cell has no other
+    set points [dict create small {} large {}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         continue
       }
+      set size [expr {[llength [$net getITerms]] > 12 ? "large" : "small"}]
       foreach other [$net getITerms] {
         if {[$other getInst] ne $inst} {
           set place [pin_centre $other]
           if {$place ne ""} {
-            lappend xs [lindex $place 0]
-            lappend ys [lindex $place 1]
+            dict lappend points $size $place
           }
         }
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend points $size [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
+    set chosen [dict get $points small]
+    if {$chosen eq ""} {
+      set chosen [dict get $points large]
+    }
+    set xs [lmap point $chosen {lindex $point 0}]
+    set ys [lmap point $chosen {lindex $point 1}]
     if {$xs ne ""} {
-      set x [expr {max([$core xMin], min([$core xMax] - 1000, round([tcl::mathop::+ {*}$xs] / double([llength $xs]))))}]
-      set y [expr {max([$core yMin], min([$core yMax] - 1000, round([tcl::mathop::+ {*}$ys] / double([llength $ys]))))}]
+      # The median point, not the mean: a cone whose select lines come from far away stays with
+      # the most of its pins rather than half-way across a bank
+      set x [expr {max([$core xMin], min([$core xMax] - 1000, [median $xs]))}]
+      set y [expr {max([$core yMin], min([$core yMax] - 1000, [median $ys]))}]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
     }
@@ -230,30 +298,116 @@ foreach inst $new_cells {
   }
 }
 
-# Make room around each new cell: take out the fillers within a few sites and rows
-set fill_window [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fillers_out 0
-set boxes {}
+# A cell whose pins lie on both sides of a bank or a macro would land on it, where no row is.
+# Such a cell goes to the placed standard cell among those it connects to whose wires to all of
+# the cell's pins would be shortest.
+set margin [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set is_new_cell [dict create]
+foreach inst $new_cells {
+  dict set is_new_cell [$inst getName] 1
+}
+set shifted 0
 foreach inst $new_cells {
   lassign [$inst getLocation] x y
-  lappend boxes [list [expr {$x - $fill_window}] [expr {$y - 2 * $row_height}] [expr {$x + $fill_window}] [expr {$y + 3 * $row_height}]]
+  set covered 0
+  foreach box $blocks {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    continue
+  }
+  set peers {}
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || [$peer getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      lappend points [$peer getLocation]
+      if {![$peer isBlock] && ![dict exists $is_new_cell [$peer getName]]} {
+        lappend peers $peer
+      }
+    }
+  }
+  set best ""
+  foreach peer $peers {
+    lassign [$peer getLocation] px py
+    set far 0
+    foreach point $points {
+      set far [expr {$far + abs($px - [lindex $point 0]) + abs($py - [lindex $point 1])}]
+    }
+    if {$best eq "" || $far < [lindex $best 0]} {
+      set best [list $far $px $py]
+    }
+  }
+  if {$best ne ""} {
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr shifted
+  }
 }
+puts "$shifted new cells moved off a bank or a macro to their nearest connected cell before legalization"
+
+# Make room for the new cells: fill cells are taken out in square bins, ring by ring around each
+# new cell, until the fill area taken out near it is three times its own area. New cells of one
+# cone share a middle point, so a fixed window around each would leave too little room for all.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {round(5.0 * $dbu)}]
+set bins [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     continue
   }
   lassign [$inst getLocation] x y
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      odb::dbInst_destroy $inst
-      incr fillers_out
-      break
+  dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
+set fillers_out 0
+set emptied [dict create]
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set cx [expr {$x / $bin}]
+  set cy [expr {$y / $bin}]
+  set need [expr {3.0 * [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set room 0.0
+  if {[dict exists $emptied "$cx,$cy"]} {
+    set room [expr {$need / 3.0}]
+  }
+  for {set ring 0} {$ring <= 40 && $room < $need} {incr ring} {
+    for {set ix [expr {$cx - $ring}]} {$ix <= $cx + $ring && $room < $need} {incr ix} {
+      for {set iy [expr {$cy - $ring}]} {$iy <= $cy + $ring && $room < $need} {incr iy} {
+        if {max(abs($ix - $cx), abs($iy - $cy)) != $ring} {
+          continue
+        }
+        set key "$ix,$iy"
+        if {![dict exists $bins $key]} {
+          continue
+        }
+        foreach filler [dict get $bins $key] {
+          set master [$filler getMaster]
+          set room [expr {$room + double([$master getWidth]) * [$master getHeight]}]
+          odb::dbInst_destroy $filler
+          incr fillers_out
+        }
+        dict unset bins $key
+        dict set emptied $key 1
+      }
     }
   }
 }
-puts "$fillers_out fillers taken out around the new cells"
+puts "$fillers_out fill cells taken out in [dict size $emptied] bins of 5 um around the new cells"
 
 # Legalize the new cells alone: every other cell stays locked until the patch's repair is done
 set is_new [dict create]
@@ -273,8 +427,53 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
   }
 }
+
+# The bins' gaps between locked cells are a few sites wide, too narrow for most of a cone's cells
+# (eco-slice-1: 27 cells legalized over 12 rows away). The plain logic cells in the emptied bins may
+# shift to join the gaps: no flop, clock gate or clock tree cell, nothing on a clock net. They count
+# as moved cells, and their nets are routed again.
+set shiftable {}
+foreach inst $locked {
+  lassign [$inst getLocation] x y
+  if {![dict exists $emptied "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set plain 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isClocked] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+      set plain 0
+      break
+    }
+  }
+  if {$plain} {
+    $inst setPlacementStatus PLACED
+    lappend shiftable $inst
+  }
+}
+puts "[llength $shiftable] plain logic cells in the emptied bins may shift for the new cells"
+set targets [dict create]
+foreach inst $new_cells {
+  dict set targets [$inst getName] [$inst getLocation]
+}
 detailed_placement
+foreach inst $shiftable {
+  $inst setPlacementStatus LOCKED
+}
 puts "new cells legalized"
+set stream [open [report_file eco_placement.rpt] w]
+puts $stream "# new cell, master, target x y, legal x y, distance (um)"
+foreach inst $new_cells {
+  lassign [dict get $targets [$inst getName]] tx ty
+  lassign [$inst getLocation] lx ly
+  puts $stream [format "%s %s %.3f %.3f %.3f %.3f %.1f" [$inst getName] [[$inst getMaster] getName] [expr {$tx / double($dbu)}] \
+    [expr {$ty / double($dbu)}] [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] [expr {(abs($lx - $tx) + abs($ly - $ty)) / double($dbu)}]]
+}
+close $stream
 
 # Hang each new register on the nearest clock leaf of its own clock, and splice it into the
 # nearest scan chain that has room, right behind its nearest flop there
@@ -344,9 +543,15 @@ foreach tap $clock_taps {
   set inst [find_object Inst $name]
   set ranked [lsort -integer -index 0 [lmap flop $flops {list [distance $inst $flop] $flop}]]
   set leaf ""
-  foreach entry [lrange $ranked 0 199] {
+  foreach entry $ranked {
     set net [[[lindex $entry 1] findITerm CLK] getNet]
-    if {$net ne "NULL" && [clock_root $net] eq [list $kind $source]} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {![info exists root_of([$net getName])]} {
+      set root_of([$net getName]) [clock_root $net]
+    }
+    if {$root_of([$net getName]) eq [list $kind $source]} {
       set leaf $net
       break
     }
@@ -392,8 +597,26 @@ foreach inst $new_registers {
   set members [lindex $chains $index 2]
   set position [lsearch -exact $members $member]
   set after [$block findInst [lindex $members [expr {$position + 1}]]]
-  set link [[$before findITerm QN] getNet]
-  if {[[$after findITerm SI] getNet] ne $link} {
+  # The hop may hold delay cells for hold: the new flop takes the hop's end, ahead of the next flop
+  set link [[$after findITerm SI] getNet]
+  set trace $link
+  for {set step 0} {$step < 16 && $trace ne [[$before findITerm QN] getNet]} {incr step} {
+    set driver [$trace getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inputs [lmap iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set iterm
+    }]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set trace [[lindex $inputs 0] getNet]
+  }
+  if {$trace ne [[$before findITerm QN] getNet]} {
     error "$member does not feed [$after getName] in chain $bit"
   }
   [$inst findITerm SI] connect $link
@@ -446,22 +669,31 @@ foreach inst $held {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set moved 0
-set added 0
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} {
-    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
-      incr moved
-    }
-  } elseif {![dict exists $present [$inst getName]] && [logic_cell $inst]} {
-    incr added
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        dict set touched [[$iterm getNet] getName] 1
+# Cells added by the patch and its repair, and other cells moved; the added cells' nets are routed
+proc count_changes {} {
+  set ::moved 0
+  set ::added 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::places [$inst getName]]} {
+      if {[$inst getLocation] ne [dict get $::places [$inst getName]]} {
+        incr ::moved
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            dict set ::touched [[$iterm getNet] getName] 1
+          }
+        }
+      }
+    } elseif {![dict exists $::present [$inst getName]] && [logic_cell $inst]} {
+      incr ::added
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          dict set ::touched [[$iterm getNet] getName] 1
+        }
       }
     }
   }
 }
+count_changes
 estimate_parasitics -placement
 puts "after repair: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]], $added cells added, $moved other cells moved"
 connect_supplies
@@ -514,11 +746,77 @@ for {set round 1} {$left > 0 && $round <= 3} {incr round} {
 }
 puts "routing markers left: $left"
 
+# Setup on the routed wires: the placement's estimate underrates the patch's wires where they
+# cross a bank. Only the patch's own cells are sized or buffered, every other cell is held, and
+# the repairs are routed by the same command.
+extract_for_timing $platform/rcx_patterns.rules
+puts "on extracted wires: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]]"
+if {[sta::worst_slack_cmd max] * 1e12 < [backend repair setup_margin_ps]} {
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_setup_on_wires $platform/rcx_patterns.rules [backend repair setup_margin_ps]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  count_changes
+  set left [marker_count [report_file eco_drc_wires.rpt]]
+  if {$left > 0} {
+    mend_in_place
+    set left [marker_count [report_file eco_drc_wires.rpt]]
+  }
+  puts "after the repair on wires: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]], $added cells added, $moved other cells moved, $left markers"
+}
+
 # Fill the gaps around the new cells
-filler_placement -prefix ECO_FILLER_ [backend finish fillers]
+set fillers [backend finish fillers]
+filler_placement -prefix ECO_FILLER_ $fillers
 connect_supplies
 check_placement -verbose
 detailed_route -check_only -output_drc [report_file final_drc.rpt]
+
+# As in the finishing stage, a new decap cell that meets a marker gives way to plain fill cells
+set stream [open [report_file final_drc.rpt]]
+set markers [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} [read $stream]]
+close $stream
+set dbu [$block getDbUnitsPerMicron]
+set decaps [lmap inst [$block getInsts] {
+  if {![string match ECO_FILLER_* [$inst getName]] || ![string match DECAP* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set inst
+}]
+set removed 0
+foreach {all x1 y1 x2 y2} $markers {
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set x2 [expr {round($x2 * $dbu)}]
+  set y2 [expr {round($y2 * $dbu)}]
+  set kept {}
+  foreach inst $decaps {
+    set box [$inst getBBox]
+    if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+    } else {
+      lappend kept $inst
+    }
+  }
+  set decaps $kept
+}
+puts "[llength $decaps] new decap cells, $removed replaced by fill cells at [expr {[llength $markers] / 5}] markers"
+if {$removed > 0} {
+  filler_placement -prefix ECO_FILLER_ [lsearch -all -inline -not $fillers DECAP*]
+  connect_supplies
+  check_placement -verbose
+  detailed_route -check_only -output_drc [report_file final_drc.rpt]
+}
 puts "[check_wiring] wiring faults"
 
 # Write the database and DEF before extraction, which drops the router's patches
@@ -550,7 +848,7 @@ file delete [report_file final_clock_tree.rpt]
 foreach corner [dict keys [backend corners]] {
   report_tree $corner [report_file final_clock_tree.rpt]
 }
-puts "changed endpoints: before $before, after $after"
+puts "changed endpoints: before $slack_before, after $after"
 puts [format "routed: setup %.1f ps, TNS %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] \
   [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 puts "eco: $added cells added, $moved other cells moved"

@@ -61,17 +61,24 @@ eco-proposal-bank eco-proposal-slice: eco-proposal-%:
 	    ECO_NETLIST=$(eco$*_DIR)/synth/synth.v ECO_PROPOSAL=$(eco$*_DIR)/proposal.v \
 	    $(PNR) tools/eco_proposal.tcl
 
-# Patch of the routed netlist: the registers whose logic changed, the new gates and moved gate inputs that
-# the proposal gives, and the cells they leave unloaded
+# Patch of the routed netlist: the registers whose logic changed, the new gates and moved gate inputs, and
+# the cells they leave unloaded. The bank takes them from the proposal. At the top the proposal's patch
+# was refuted at u_regs.ahb_hrdata[1] (its netlist update gave up on two nets), so the top's patch is
+# built from the patched netlist's cones, rectified at a routed net where the solver proves it right.
+ecobank_PROPOSAL := $(ecobank_DIR)/proposal.v
+ecoslice_PROPOSAL :=
+
 .PHONY: eco-patch-bank eco-patch-slice
-eco-patch-bank eco-patch-slice: eco-patch-%: eco-proposal-%
+eco-patch-bank: eco-proposal-bank
+eco-patch-slice: eco-synth-slice eco-views-bank
+eco-patch-bank eco-patch-slice: eco-patch-%:
 	@python3 flow/run_stage.py --dir $(eco$*_DIR) --stage eco_patch \
 	  --inputs flow/eco_cones.py $(eco$*_SETTINGS) $(eco$*_BASE)/final.v $(eco$*_BASE)/../synth/synth.v \
-	    $(eco$*_DIR)/synth/synth.v $(eco$*_DIR)/proposal.v \
+	    $(eco$*_DIR)/synth/synth.v $(eco$*_PROPOSAL) \
 	  --outputs patch.txt patch.json -- \
 	  python3 flow/eco_cones.py --top $(eco$*_TOP) --base-synth $(eco$*_BASE)/../synth/synth.v \
 	    --eco-synth $(eco$*_DIR)/synth/synth.v --routed $(eco$*_BASE)/final.v $(addprefix --lib ,$(eco$*_LIBS)) \
-	    --scan-swap $(eco$*_SETTINGS) --prefix $(eco$*_PREFIX) --proposal $(eco$*_DIR)/proposal.v \
+	    --scan-swap $(eco$*_SETTINGS) --prefix $(eco$*_PREFIX) $(if $(eco$*_PROPOSAL),--proposal $(eco$*_PROPOSAL)) \
 	    $(foreach net,$(eco$*_HELD),--held-nets '$(net)') \
 	    --threads $(ECO_THREADS) --patch $(eco$*_DIR)/patch.txt --report $(eco$*_DIR)/patch.json
 	@tail -2 $(eco$*_DIR)/logs/eco_patch.log
