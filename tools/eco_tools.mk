@@ -23,7 +23,7 @@ define eco_equivalence
 	  || { tail -20 $(2)/reference.log; exit 1; }
 	@python3 tools/drop_outputs.py scan_out < $(3) > $(2)/in/netlist.v
 	@cp -r $(4)/stages $(2)/in/stages
-	@{ python3 tools/eqcheck_job.py --top $(1) $(7) --golden-x free --hints in/stages $(addprefix --lib ,$(6)); \
+	@{ python3 tools/eqcheck_job.py --top $(1) $(7) --golden-x free --hints in/stages $(addprefix --lib ,$(abspath $(6))); \
 	  $(if $(findstring fabric_clk,$(7)),echo "control_rule: off";) } > $(2)/job.yaml
 	@cd $$(realpath $(2)) && start=$$(date +%s); eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -1 eqcheck.log; echo "equivalence check exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
