@@ -532,6 +532,7 @@ proc distance {a b} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+set fill_gone [dict create]
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm CLK] ne "NULL" && [lsearch -exact $new_registers $inst] < 0} {
@@ -553,6 +554,8 @@ foreach tap $clock_taps {
     }
     if {$root_of([$net getName]) eq [list $kind $source]} {
       set leaf $net
+      set sink [lindex $entry 1]
+      set far [lindex $entry 0]
       break
     }
   }
@@ -562,7 +565,35 @@ foreach tap $clock_taps {
   [$inst findITerm $pin] connect $leaf
   dict set touched [$leaf getName] 1
   set domain([$inst getName]) [clock_port $leaf]
-  puts "$name/$pin on clock leaf [$leaf getName]"
+  puts "$name/$pin on clock leaf [$leaf getName], [format %.1f [expr {$far / 1000.0}]] um from its nearest sink"
+  # A flop far from its leaf's sinks would stretch the leaf and break the clock slew limit
+  # (eco-slice-1: 113 ps at a gated leaf's new sink 2 of 17,946 pins): it goes beside that sink
+  if {$far > [expr {10 * [$block getDbUnitsPerMicron]}]} {
+    lassign [$sink getLocation] sx sy
+    $inst setLocation $sx $sy
+    set moved_to_leaf 1
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    foreach filler [$block getInsts] {
+      if {[[$filler getMaster] getType] ne "CORE_SPACER"} {
+        continue
+      }
+      lassign [$filler getLocation] fx fy
+      if {abs($fx - $sx) <= $reach && abs($fy - $sy) <= $reach} {
+        dict set fill_gone $filler 1
+        odb::dbInst_destroy $filler
+      }
+    }
+  }
+}
+if {[info exists moved_to_leaf]} {
+  set locked [lmap inst $locked {
+    if {[dict exists $fill_gone $inst]} {
+      continue
+    }
+    set inst
+  }]
+  detailed_placement
+  puts "new flops moved beside their clock leaves' sinks and legalized again"
 }
 
 set chains {}
