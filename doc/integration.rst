@@ -321,12 +321,15 @@ LVS at chip level.
 Build the views of one revision with its run names, which the manifest
 records. For example::
 
-   make handoff-base HANDOFF_base_bank_RUN=bank-signoff-4 HANDOFF_base_slice_RUN=slice-signoff-2
+   make handoff-base HANDOFF_base_bank_RUN=make-signoff-2 HANDOFF_base_slice_RUN=make-signoff-2
 
 ``handoff-base`` first builds the routed base levels, their GDS and the bank's
 views (``make gds-bank views-bank gds-slice``). Give ``HANDOFF_base_BUILD=`` to
-collect from databases that stand already. ``handoff-eco`` reads the ECO
-layout's databases and fails, naming each missing file, until they exist.
+collect from databases that stand already. ``handoff-eco`` builds the ECO
+layout's databases (``make eco``) and collects from them; it fails, naming
+each missing file, where one is absent. The manifests of both revisions as
+made from runs make-signoff-2, eco-bank-1 and eco-slice-1 stand in
+``runs/handoff-base.rst`` and ``runs/handoff-eco.rst``.
 
 Typical-only memory models
 --------------------------
@@ -399,10 +402,16 @@ cleared by a write with bit 1 set or by ``core_rst_n``, and kept through
 Gorget-L2S interface (ECO revision, Unexpected-fill flag) gives the timing
 of a set and a clear that meet.
 
-The flag adds two flops on ``core_clk``, which join an existing
-``core_clk`` chain, and three on ``fabric_clk``, which join chain 95. Both
-chains stay within 700 flops, and no scan port changes. Take the chain
-lengths of ``eco`` from its own netlist.
+The flag adds two flops on ``core_clk``, which join existing ``core_clk``
+leaves and chain 73 (now 574 flops), and three on ``fabric_clk``, which
+join chain 95 (now 220 flops). Every chain stays within 700 flops, and no
+scan port changes (run eco-slice-1). Take the chain lengths of ``eco`` from
+its own netlist, or from ``scan_chains.json`` beside its routed database.
+
+The ``eco`` top is not signed off: the flag's new path from the memory-side
+port's fill entry to the flag misses setup at SS (run eco-slice-1 gives the
+figure and the cause). Use its views for floorplanning and connection, not
+for timing closure at chip level, until that path is closed.
 
 The views of ``eco`` are made as those of ``base``, from the ECO layout's
 databases. The ECO layout stages (``make eco``) write the netlists, the
