@@ -87,7 +87,8 @@ First review
        on the M9 straps, and at most two buffer macros in a 50 um bump cell.
      - static IR drop at both levels in sign-off, and the project's script
        that adds the bank's and the top's drop per rail (runs bank-signoff-4,
-       slice-signoff-2 and slice-flat-2: 2.42% VDD, 2.36% VSS)
+       slice-signoff-2 and slice-flat-2: 2.42% VDD, 2.36% VSS; make-signoff-2,
+       from a clean checkout: 2.415% VDD, 2.355% VSS)
    * - 10
      - The top's registers and multiplexers come to about 18,400 cells, and
        about 30,000 with hold buffers, against 19,000 estimated.

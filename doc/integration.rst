@@ -403,8 +403,8 @@ Gorget-L2S interface (ECO revision, Unexpected-fill flag) gives the timing
 of a set and a clear that meet.
 
 The flag adds two flops on ``core_clk``, which join existing ``core_clk``
-leaves and chain 73 (now 574 flops), and three on ``fabric_clk``, which
-join chain 95 (now 220 flops). Every chain stays within 700 flops, and no
+leaves and chains 73 and 64 (now 573 and 572 flops), and three on
+``fabric_clk``, which join chain 95 (now 220 flops). Every chain stays within 700 flops, and no
 scan port changes (run eco-slice-1). Take the chain lengths of ``eco`` from
 its own netlist, or from ``scan_chains.json`` beside its routed database.
 
