@@ -60,3 +60,5 @@ make-signoff-1,both,"make signoff from a clean clone of 2bb0dcf, stopped at the 
 slice-route-4,l2s_slice,"HB delay cells for hold, setup repair holding cells in place, BUFx24 crossings, decap fill",routed (router's extraction SS FF),11.8,0.0,7.1,"261 gcell edges over adjusted capacity, all with free tracks",0,,,101609,slice-route-4.rst
 slice-route-4-check,l2s_slice,"slice-route-4 before the ECO stage's setup round, sign-off slack and electrical",sign-off (extracted SS TT FF),6.6,0.0,3.2,,,,,,slice-route-4.rst
 make-signoff-2,both,"make signoff from a clean clone of c70477c, every step to its end",sign-off (extracted SS TT FF) and own checks,6.6,0.0,3.2,,0,14651.9,,,make-signoff-2.rst
+eco-bank-1,l2s_bank,"ECO 1 patch in the signed-off bank of make-signoff-2",sign-off (extracted SS TT FF),45.7,0.0,6.6,,0,5979.1,46.33,,eco-bank-1.rst
+eco-slice-1,l2s_slice,"ECO 2 patch in the signed-off top of make-signoff-2, with the ECO bank",sign-off (extracted SS TT FF),-172.0,-515.1,,,0,14681,,,eco-slice-1.rst

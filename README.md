@@ -16,20 +16,29 @@ state macros sit in the logic band above the pin edge on the south side.
 
 ![Routed top](doc/images/l2s_slice_routed.png)
 
-The routed top (slice-route-2, `make picture-slice-routed`): the four banks
-as abstracts in the corners, covered by the M7 wires of the bank crossings;
-the spine between them holds the crossbars, the merge and writeback buffers
-and the clock trunk; the strips along the north and south edges hold the
-port and memory-side registers.
+The routed top (make-signoff-2, `make picture-slice-routed`): the four
+banks as abstracts, two along the north edge and two along the south edge,
+covered by the M7 wires of the bank crossings; the spine between the pairs
+holds the crossbars, the merge and writeback buffers and the clock trunk;
+the strips along the north and south die edges hold the port and
+memory-side registers.
 
-**Status: not signed off.** The bank partition signs off (SIGNOFF PASS in
-bank-signoff-4, rebuilt from an empty build folder). The top is routed with
-no router marker, LVS and DRC pass, and its whole sign-off run in both modes
-(slice-signoff-2) passes timing at every corner, the clocks, IR drop and the
-rest, but misses the slew limit at 41 pins, and its record check found no
-figures of the top to compare, since that run was made without `--record`:
-the top is therefore not signed off. Every miss stands in `signoff/pending`
-with its figure and cause.
+**Status.** The base revision's figures come from commit c70477c
+(make-signoff-2); the ECO revision's from commit c6df7ba (eco-bank-1,
+eco-slice-1). Each figure names its run.
+
+- Base revision (`base`): the bank partition signs off (SIGNOFF PASS in
+  make-signoff-2, one `make signoff` from a clean checkout, every step to its
+  end). The top is **not signed off**: its sign-off is SIGNOFF OPEN, with
+  every check passed but one open item, 9 landing pins of bank crossings over
+  the slew limit (worst 351 ps against 320 ps). Every own check of that run
+  passes: flat timing, insertion and skew, IR sum, scan shift, the four-state
+  reset check, SLVT share, channel gap and utilization.
+- ECO revision (`eco`): the ECO bank signs off (SIGNOFF PASS in eco-bank-1).
+  The ECO top is **not signed off**: the new flag's path misses setup at
+  SS, the patch's wires miss the slew limit beside the base's crossing
+  pins, and the patch is larger than the top's goal of 150 cells (eco-slice-1).
+- Release 1.0 is **not made** (see Release 1.0 below).
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -39,31 +48,62 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record per run), and the bench figures come from
 `tests/run_bench.sh` and the sign-off command's function checks.
 
+### Base revision
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | bank-signoff-4 |
-| hold, bank (worst corner, FF) | at least 0 | +6.5 ps | bank-signoff-4 |
-| core clock, setup at SS, top | slack at least 0 | +54.3 ps (router's extraction: +82.9 ps) | slice-signoff-2, slice-route-2 |
-| hold, top (worst corner, FF) | at least 0 | +9.1 ps | slice-signoff-2 |
-| top detailed route | no violation | 214 router markers, 0 after the ECO stage; 0 opens, shorts and rule violations in the routing check | slice-route-2, slice-signoff-2 |
-| DRC and LVS, top | no violation, no short or open | deck clean; 0 shorts, 0 of 106,079 nets open | slice-signoff-2 |
-| slew, top | at most 320 ps at every pin | **missed**: 41 pins over at SS, worst 502 ps (39 on bank crossings) | slice-signoff-2 |
-| clock port skew and clock slew, top | 58.8 ps, 60 ps | 37.5 ps at SS, 46.5 ps at TT | slice-signoff-2 |
-| core insertion, top pin to every sink | at most 595 ps | 465.9 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins); bank clock pins about 205 to 230 ps (bank flop mean less the bank's own 219 ps) | slice-flat-2 (`make clock-insertion`) |
-| core skew | at most 100 ps | 84.4 ps flat; top flops 59.6 ps, each bank 30.1 ps | slice-flat-2 |
-| flat timing across the hierarchy | slack at least 0 | setup +54.3 ps at SS, hold +6.5 ps at FF, both modes | slice-flat-2 (`make flat-timing`) |
-| SLVT share | at most 28% of cells | bank 0.22%, slice 1.66% of 251,524 cells | `make slvt-bank slvt-slice` on bank-signoff-4 and slice-route-2 |
-| bank utilization | 46% | 46.30% routed | bank-signoff-4, `make utilization-bank` |
-| channel between banks | at most 12 um | 4.64 um | `make channel-gap` on slice-route-2 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.34% VDD, 0.32% VSS; top 2.07% VDD, 2.04% VSS from bump pads; sum 2.42% VDD, 2.36% VSS | bank-signoff-4, slice-signoff-2, `make ir-sum` |
-| scan shift through every chain | every chain | 16 bank chains, 96 top chains on the routed netlists | `make scan-bank scan-slice` on slice-route-2 |
+| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | make-signoff-2 (equal to bank-signoff-4) |
+| hold, bank (worst corner) | at least 0 | +6.5 ps | make-signoff-2 |
+| core clock, setup at SS, top | slack at least 0 | +6.6 ps | make-signoff-2 |
+| hold, top (worst corner) | at least 0 | +3.2 ps | make-signoff-2 |
+| top routing | no violation | 0 router markers; 0 opens of 98,179 nets, 0 shorts, 0 rule violations | slice-route-4, make-signoff-2 |
+| DRC and LVS, top | no violation, no short or open | deck clean beyond the stock classes; 0 shorts, 0 of 98,181 nets open | make-signoff-2 |
+| slew, top | at most 320 ps at every pin | **missed**: 9 pins over at SS (5 at TT and FF), all crossing landing pins, worst 351.2 ps | make-signoff-2 |
+| clock port skew and clock slew, top | 58.8 ps, 60 ps | 30.8 ps at SS, 48.2 ps at TT | make-signoff-2 |
+| core insertion, top pin to every sink | at most 595 ps | 471.1 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins) | make-signoff-2 (`make clock-insertion`) |
+| core skew | at most 100 ps | 79.3 ps flat; top flops 60.2 ps, each bank 30.1 ps | make-signoff-2 |
+| flat timing across the hierarchy | slack at least 0 | setup +6.6 ps at SS, hold +2.3 ps at FF, both modes | make-signoff-2 (`make flat-timing`) |
+| SLVT share | at most 28% of cells | bank 0.22%, slice with its banks 3.62% of 243,626 cells | make-signoff-2 |
+| bank utilization | 46% | 46.30% routed | make-signoff-2 |
+| channel between banks | at most 12 um | 4.644 um | make-signoff-2 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.317% VSS; top 2.072% VDD, 2.039% VSS from bump pads; sum 2.415% VDD, 2.355% VSS | make-signoff-2 (`make ir-sum`) |
+| scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-2 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
 | partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
-| coverage, lines and branches | at least 90% | 100% (1,232 lines) and 100% (505 branches); also in CI | slice-signoff-2, `bash .ci/run` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | slice-signoff-2 (survivors studied in slice-mutants-1) |
-| DRC and LVS, bank | no class of error beyond a stock block's | 0 violations beyond a stock block's classes; LVS pass | bank-signoff-4 |
-| workload power | none | bank 69.2 mW, top 369.3 mW with four banks (estimates, typical-only macro views) | bank-signoff-4, slice-signoff-2 |
+| coverage, lines and branches | at least 90% | bank 100% (679, 302); top 100% (1,232 lines, 505 branches) | make-signoff-2 |
+| mutants | at least 85% and 70% | bank 27 of 30, 16 of 20; top 29 of 30, 17 of 20 | make-signoff-2 |
+| workload power | none | bank 69.2 mW, top 370.7 mW with four banks (estimates, typical-only macro views) | make-signoff-2 |
+| placed cells | about 127,000 (brief) | 276,909 with fill and decap cells counted: bank 43,825 each, top 101,609 | slice-route-4 (specification, size section) |
+
+### ECO revision
+
+| target | limit | measured | run |
+|---|---|---|---|
+| bank: setup at SS, hold | slack at least 0 | +45.7 ps (the state loop, `b1_line[37]` to `b3_state[33]`), hold +6.6 ps | eco-bank-1 |
+| bank: cells added and moved | at most 400 | 215 (193 added, 22 moved, 0 resized) | eco-bank-1 |
+| bank: frozen clock tree, pins, pin order, outline; supply wiring | unchanged | 0 changes; 41,794 VDD and 42,083 VSS wires and vias as in the base | eco-bank-1 |
+| bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
+| bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
+| top: setup at SS | slack at least 0 | **missed**: -172.0 ps at SS, 27 of 39,772 endpoints, on the flag's path `u_mem_port.fill_entry` to `u_counters.unexpected_fill` | eco-slice-1 |
+| top: slew | at most 320 ps | **missed**: 78 pins over at SS (9 of them the base's crossing pins), worst 1,023 ps at a new hold buffer of a scan hop; 3 pins over the load limit | eco-slice-1 |
+| top: cells added and moved | at most 150 | **missed**: 412 (225 added, 187 moved) | eco-slice-1 |
+| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the five new sinks | 0 changes beyond the five new flops; 123,296 VDD and 124,180 VSS wires and vias as in the base | eco-slice-1 |
+| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-1 |
+| top: new flops in scan chains | at most 700 a chain | chains 73 and 64 (573 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-1 |
+| top: other checks | the specification's | pass: lock, structure, crossings, equiv, bench (15 runs with the ECO cases), coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC | eco-slice-1 |
+| core insertion and skew, flat timing | 595 ps, 100 ps | not measured on the ECO revision: its top does not meet setup | |
+
+## Release 1.0
+
+Release 1.0 is not made. It needs one `make signoff` from a clean
+checkout that builds both revisions and runs the sign-off command on all
+four configurations, and `signoff run --release` on each; neither has been
+run. `make signoff` builds and signs off the base revision only, and the
+ECO revision is built by `make eco` and signed off by `make
+signoff-bank-eco signoff-slice-eco` on its own. With the base top open on
+the crossing slew and the ECO top open on the flag's setup path, `--release`,
+which allows no open item, would fail on both tops.
 
 ## Using the repository
 
@@ -88,6 +128,12 @@ OpenROAD, KLayout and rumur.
 | `make own-checks` | scan shift through every chain, the four-state reset check, SLVT share, channel gap, routed utilization |
 | `make model` | the protocol models (outside CI) |
 | `make congestion-slice` | the probabilistic congestion estimate of the top |
+| `make eco-source` | the ECO revision's sources: a copy of the frozen sources with the patches of `eco/` applied, in `build/eco/src` |
+| `make eco-bench`, `make eco-bench-cases`, `make eco-model-self-test` | the ECO revision's bench, its cases one a run, and the reference model of both revisions |
+| `make eco` (`eco-bank`, `eco-slice`) | the ECO revision's layouts: the patched netlist's changed cones placed and routed in the signed-off databases (`ECO_BANK_BASE`, `ECO_SLICE_BASE` name other base databases), views and GDS |
+| `make signoff-bank-eco`, `make signoff-slice-eco` | the sign-off command on the ECO revision (`signoff/l2s_*_eco.toml`, with a `[frozen]` table against the base) |
+| `make equiv-bank-eco`, `make equiv-slice-eco`, `make supply-bank-eco`, `make supply-slice-eco` | each routed ECO netlist proven equal to the patched RTL; the supply wiring compared with the base (`make test-supply-compare` shows the comparison failing on a moved strap) |
+| `make handoff-base`, `make handoff-eco` | every view chip integration needs, per revision, with a manifest (`doc/integration.rst`) |
 
 `build/` holds every result and is never committed.
 
@@ -120,24 +166,27 @@ commit. The RTL changes of the first full pass, each with its reason:
 
 ## Open items
 
-Misses of the sign-off command and of the project's own checks stand in
-`signoff/pending`, each with its figure and the run that found it:
+Misses of the sign-off command stand in `signoff/pending`, each with its
+figure, its cause and the runs that tried to mend it:
 
-- 41 pins of the top miss the 320 ps slew limit at SS (14 at TT, 3 at FF):
-  39 landing buffers of bank crossings, whose 180 um of M7 over a bank adds
-  as much RC as their launch buffer gives, and two detoured repeater nets in
-  the spine. Larger launch buffers brought the crossings within the limit
-  in an STA trial on the sign-off's parasitics, but in the flow the strips'
-  edge rows then had no room, and landing buffers were pushed up to 91 um
-  off their tracks by the clock stage's hold buffers (slice-route-3). The
-  next try needs room kept for the crossing buffers before the tree.
-- The ECO stage's check of the limits on extracted wires read no wires
-  (its extraction lacks `-for_timing`), so it made no repair; the committed
-  stage is the one that built the signed-off layout.
-- The top's whole run was made once, without `--record`, so the record
-  check has no figures of the top to compare.
-- `make signoff` ran from a clean checkout through the bank's sign-off
-  (SIGNOFF PASS) and the top's GDS, with every DEF byte for byte the
-  signed-off ones, and was stopped at the top's two-hour sign-off
-  (make-signoff-1); the remaining steps ran on the same data on their own
-  (slice-signoff-2, slice-flat-2). It has not run to its end as one command.
+- Base top, slew: 9 landing pins of bank crossings over 320 ps at SS (5 at
+  TT and FF), worst 351 ps (make-signoff-2). Each crossing's 180 um of M7
+  over a bank gives about 300 ps of slew from its own RC; a stronger launch
+  buffer, room kept for the landing buffers and a wider wire were tried
+  (slice-route-3, slice-route-4). The remedy is in the floorplan: feed-through
+  repeaters inside the bank, or fewer crossings over it.
+- ECO top, setup: the unexpected-fill flag's path misses by 284 ps at SS,
+  and the patch's long wires break the slew and clock slew limits
+  (eco-slice-1). Its fan-in selects one of 32 pending masks by an entry
+  number launched 185 um away; the remedy is a change of the ECO's RTL that
+  registers the select (eco-slice-1, Cause and remedy).
+- ECO top, size: the patch adds 157 cells where the plan said about 30, since
+  the base has no select of a pending mask to reuse; the top's goal of at
+  most 150 cells added and moved is missed.
+
+Other items left open:
+
+- The brief's size of about 127,000 placed cells: the layouts place 276,909
+  with fill and decap cells (43,825 a bank, 101,609 at the top; Gorget-L2S
+  specification, size section).
+- Release 1.0 (above).
