@@ -2,6 +2,8 @@
 
 XCHECK_BENCH := tests/xcheck/l2s_xcheck_tb.sv
 XCHECK_SEED ?= 1
+# The RTL folder that the check reads: the ECO revision's patched copy in its own run
+XCHECK_RTL ?= rtl
 
 # Simulate an RTL folder from an unknown start; poppy starts every variable at X unless told otherwise
 # $(1) RTL folder, $(2) build folder
@@ -14,7 +16,7 @@ endef
 .PHONY: xcheck test-xcheck
 xcheck:
 	@mkdir -p $(CHECK_BUILD)/xcheck
-	@($(call xcheck_command,rtl,$(CHECK_BUILD)/xcheck)) 2>&1 | tee $(CHECK_BUILD)/xcheck/run.log | grep -v 'warning:'; \
+	@($(call xcheck_command,$(XCHECK_RTL),$(CHECK_BUILD)/xcheck)) 2>&1 | tee $(CHECK_BUILD)/xcheck/run.log | grep -v 'warning:'; \
 	  exit $${PIPESTATUS[0]}
 
 # Bad input: a copy of the RTL with the reset of the arrival buffers' count taken out
