@@ -402,16 +402,12 @@ cleared by a write with bit 1 set or by ``core_rst_n``, and kept through
 Gorget-L2S interface (ECO revision, Unexpected-fill flag) gives the timing
 of a set and a clear that meet.
 
-The flag adds two flops on ``core_clk``, which join existing ``core_clk``
-leaves and chains 73 and 64 (now 573 and 572 flops), and three on
-``fabric_clk``, which join chain 95 (now 220 flops). Every chain stays within 700 flops, and no
-scan port changes (run eco-slice-1). Take the chain lengths of ``eco`` from
-its own netlist, or from ``scan_chains.json`` beside its routed database.
-
-The ``eco`` top is not signed off: the flag's new path from the memory-side
-port's fill entry to the flag misses setup at SS (run eco-slice-1 gives the
-figure and the cause). Use its views for floorplanning and connection, not
-for timing closure at chip level, until that path is closed.
+The flag adds three flops on ``core_clk``, which join existing ``core_clk``
+leaves and chains 73, 77 and 64 (now 573, 572 and 572 flops), and three on
+``fabric_clk``, which join chain 95 (now 220 flops). Every chain stays within
+700 flops, and no scan port changes (run eco-slice-2). Take the chain lengths
+of ``eco`` from its own netlist, or from ``scan_chains.json`` beside its
+routed database.
 
 The views of ``eco`` are made as those of ``base``, from the ECO layout's
 databases. The ECO layout stages (``make eco``) write the netlists, the

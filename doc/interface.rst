@@ -499,10 +499,12 @@ clear leaves it as it is. The two bits of ERROR are cleared independently.
 The flag is kept on core_clk and is read through the status snapshot, so a
 read 32 fabric_clk cycles after the clearing write returns 0 unless an
 unexpected fill has set the flag again. The clear takes effect at one
-core_clk edge between the write and that read. An unexpected fill taken at
-that edge or later leaves the flag set, because a set wins over a clear in
-the same cycle, and one taken before that edge is cleared. For a fill that
-arrives between the write and the read, the outcome is therefore free.
+core_clk edge between the write and that read. The flag records an
+unexpected fill one core_clk cycle after the merge buffer takes it, and a
+set wins over a clear in the same cycle, so a fill taken one cycle before
+that edge or later leaves the flag set, and one taken earlier is cleared.
+For a fill that arrives between the write and the read, the outcome is
+therefore free.
 
 ======================= ======================================================
 reset                   effect on ERROR[1]

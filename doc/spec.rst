@@ -901,7 +901,7 @@ macros, pins and power grid stay frozen, and at most 400 cells may be added
 or moved in a bank and 150 at the top. The bank keeps whitespace and setup
 slack beside the state loop for the sector-overlap term of the first ECO. The
 top keeps whitespace beside the status path for the second ECO's flag, whose
-two flops join an existing clock leaf and an existing core_clk chain.
+core_clk flops join existing clock leaves and core_clk chains.
 
 The sector-overlap term of the first ECO adds about six gates per table
 entry at the park gate, which the table match reaches from registers, so it
@@ -1105,18 +1105,28 @@ Unexpected-fill flag
 ~~~~~~~~~~~~~~~~~~~~
 
 The second change sets ERROR[1] when a fill names a merge entry that has no
-pending sector (interface specification, ECO revision). The merge buffer
-already looks up the entry's record to drop such a fill, so the flag costs
-an OR of the record's four pending bits, the sticky flop with its clear, a
-second clear bit on the fabric side and one more bit through the status
-path. The new logic sits beside the old, so that every register of ``base``
-keeps its name and its meaning. The flag's snapshot bit is added at the top
-of the status word (bit 163), above the two STATUS bits.
+pending sector (interface specification, ECO revision). Each merge entry's
+record already compares the fill's entry number with its own to clear its
+pending bit, so the flag costs, per record, an AND of that comparison with
+the four pending bits' NOR, an OR over the 32 records, an event flop beside
+the records, the sticky flop with its clear, a second clear bit on the
+fabric side and one more bit through the status path. The new logic sits
+beside the old, so that every register of ``base`` keeps its name and its
+meaning. The flag's snapshot bit is added at the top of the status word (bit
+163), above the two STATUS bits.
 
-The requirements plan two flops. The flag adds two on core_clk, and three
+The event flop is there for timing. Without it the select ran from the
+memory-side port's fill entry, launched in the south strip, through the
+merge records in the spine to the flag beside the counters, and missed setup
+at SS by 140 ps or more in every placement tried (run eco-slice-1). With it
+the flag sets one core_clk cycle later than the fill, which the register's
+definition allows (interface specification, ECO revision).
+
+The requirements plan two flops. The flag adds three on core_clk, and three
 more on fabric_clk, because the flag must be read through the synchronized
-snapshot and cleared on its own. A flag that shared the clear of ERROR[0] or
-skipped the snapshot would not meet the register's definition.
+snapshot and cleared on its own, and its event is registered. A flag that
+shared the clear of ERROR[0] or skipped the snapshot would not meet the
+register's definition.
 
 .. list-table::
    :header-rows: 1
@@ -1124,10 +1134,13 @@ skipped the snapshot would not meet the register's definition.
    * - flop
      - clock
      - use
+   * - ``u_merge_buf.fill_unexpected_q``
+     - core_clk
+     - the event: a valid fill named an entry with no pending sector, a
+       cycle ago
    * - ``u_counters.unexpected_fill``
      - core_clk
-     - the flag, set straight from the fill registers without an event
-       register
+     - the flag, set by the event
    * - ``u_status_sync.holding[163]``
      - core_clk
      - its bit of the snapshot
@@ -1141,7 +1154,7 @@ skipped the snapshot would not meet the register's definition.
      - fabric_clk
      - the clear carried to the core by the handshake
 
-The two core_clk flops join an existing core_clk leaf and chain, and the
+The three core_clk flops join existing core_clk leaves and chains, and the
 three fabric_clk flops join the fabric_clk leaf and the fabric chain (185
 flops before the ECO). ``clear_mask_fill`` and ``holding[163]`` fall under
 the existing constraints and crossing rules of the status path, which name

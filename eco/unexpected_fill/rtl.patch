@@ -28,8 +28,8 @@
    end
  
 +  // Keep the unexpected-fill flag apart from the port errors. Its event
-+  // comes from the fill registers and sets the flag directly, so that the
-+  // flag adds only its own flop.
++  // comes registered from the merge buffer and sets the flag directly, so
++  // that the flag adds only its own flop here.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n)
 +      unexpected_fill <= 1'b0;
@@ -52,17 +52,38 @@
  );
  
    // Merge entry records
-@@ -69,6 +72,10 @@
+@@ -69,6 +72,23 @@
    assign fill_keep    = fill_valid & fill_pending;
    assign fill_drop    = fill_valid & ~fill_pending;
  
 +  // Flag a fill whose entry is not allocated. It is dropped like any fill
-+  // that is not pending.
-+  assign fill_unexpected = fill_valid & (record_pending[fill_entry] == 4'b0000);
++  // that is not pending. Each record compares the fill's entry with its own
++  // number, as it does for its clear, and the flag's event is registered
++  // beside the records, so that it reaches the counters a cycle after the
++  // fill.
++  logic [31:0] fill_unallocated;
++  logic        fill_unexpected_q;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      fill_unexpected_q <= 1'b0;
++    else
++      fill_unexpected_q <= fill_valid & (|fill_unallocated);
++  end
++
++  assign fill_unexpected = fill_unexpected_q;
 +
    // A fill with data owns the write port, so a bank's write data waits a cycle
    assign fill_busy  = fill_valid & fill_has_data;
    assign merge_done = merge_valid & ~fill_busy;
+@@ -114,6 +134,7 @@
+     end
+ 
+     assign record_pending[e] = pending_q;
++    assign fill_unallocated[e] = (fill_entry == 5'(e)) & (pending_q == 4'b0000);
+     assign record_txn[e]     = txn_q;
+     assign record_mask[e]    = mask_q;
+   end
 --- a/rtl/l2s_regs.sv
 +++ b/rtl/l2s_regs.sv
 @@ -24,11 +24,13 @@
