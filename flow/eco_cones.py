@@ -247,6 +247,32 @@ def read_verilog(path, top):
     return netlist
 
 
+def read_positions(path):
+    """Placed location of every component of a DEF, by its name without escapes"""
+    positions = {}
+    opener = gzip.open if path.endswith(".gz") else open
+    inside = False
+    pattern = re.compile(r"^-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with opener(path, "rt") as handle:
+        pending = ""
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            pending += line.strip() + " "
+            if not pending.rstrip().endswith(";"):
+                continue
+            match = pattern.match(pending)
+            if match:
+                positions[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+            pending = ""
+    if not positions:
+        fail(f"{path}: no placed components")
+    return positions
+
+
 def pin_base(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
@@ -754,6 +780,9 @@ def main():
     parser.add_argument("--rectify-tries", type=int, default=300, help="routed nets tried in each round of rectification")
     parser.add_argument("--patterns", help="counterexamples of earlier rounds, one Python literal a line")
     parser.add_argument("--round", type=int, default=1, help="round of rectification, counted by the script itself")
+    parser.add_argument("--def", dest="def_file",
+                        help="the routed database's DEF: of several routed nets that carry a patched net's function, "
+                             "take the one driven nearest to the cell that reads it")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -804,6 +833,11 @@ def main():
 
     # Simulate both netlists, then prove each endpoint that simulates alike
     functions = Functions()
+    # With the routed places, more candidates are kept so that a near one can be taken
+    positions = read_positions(args.def_file) if args.def_file else None
+    candidate_limit = 16 if positions is not None else 4
+    if positions is not None:
+        log(f"read {len(positions)} placed components from {args.def_file}")
     simulation = Simulation(functions)
     eco_values = simulation.run(eco, list(eco.drivers) + list(eco.alias))
     routed_values = simulation.run(routed, list(routed.drivers) + list(routed.alias))
@@ -989,8 +1023,19 @@ def main():
     for net, value in routed_values.items():
         if any(fnmatch.fnmatchcase(net, pattern) for pattern in args.held_nets):
             continue
-        if routed.alias.get(net, net) == net and net not in tainted and len(by_value[value]) < 4:
+        if routed.alias.get(net, net) == net and net not in tainted and len(by_value[value]) < candidate_limit:
             by_value[value].append(net)
+
+    def routed_place(net):
+        """Where the routed cell that drives a net stands, or None for a port or an unplaced cell"""
+        driver = routed.drivers.get(routed.alias.get(net, net))
+        if positions is None or driver is None or driver[0] == "port":
+            return None
+        return positions.get(driver[0])
+
+    # Where each patched net is read: the mean place of the routed nets that the reading cell's other
+    # inputs already have, set as the cones are copied
+    hints = {}
 
     # Patch, as lines for the layout script
     lines = []
@@ -1055,14 +1100,32 @@ def main():
                 return routed.netlist.instances[key[1]][1].get(key[2])
             fail(f"{key[1]}/{key[2]} has no counterpart in the routed netlist")
         value = eco_values[net]
-        for candidate in by_value.get(value, []):
-            if prover.equal(("e", net), ("f", candidate)):
+        choices = [(candidate, False) for candidate in by_value.get(value, [])] + \
+                  [(candidate, True) for candidate in by_value.get(simulation.mask ^ value, [])]
+        hint = hints.get(net)
+        if hint is not None:
+            # Nearest driver first, an inverted one as if 5 um farther, in the list's order otherwise
+            def far(choice):
+                place = routed_place(choice[0])
+                if place is None:
+                    return float("inf")
+                return abs(place[0] - hint[0]) + abs(place[1] - hint[1]) + (5000 if choice[1] else 0)
+            choices.sort(key=far)
+        for candidate, inverted in choices:
+            if prover.equal(("e", net), ("f", candidate), inverted=inverted):
                 reused[0] += 1
+                if inverted:
+                    return add_cell(args.inverter, {"A": candidate}, ["Y"])["Y"]
                 return candidate
-        for candidate in by_value.get(simulation.mask ^ value, []):
-            if prover.equal(("e", net), ("f", candidate), inverted=True):
-                reused[0] += 1
-                return add_cell(args.inverter, {"A": candidate}, ["Y"])["Y"]
+        return None
+
+    def known_place(net):
+        """The place of the routed net that a patched net already has, without a search"""
+        if net in built:
+            return routed_place(built[net]) if built[net] in routed.drivers else None
+        key = leaf_key(eco, net)
+        if key is not None and key[0] == "output" and key[1] in routed.netlist.instances:
+            return positions.get(key[1]) if positions is not None else None
         return None
 
     def build(net):
@@ -1090,6 +1153,12 @@ def main():
             source = buffer_input(eco, name, pin)
             waiting = [other for other in inputs if other not in built]
             if waiting:
+                if positions is not None:
+                    places = [place for place in map(known_place, inputs) if place is not None]
+                    if places:
+                        centre = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+                        for other in waiting:
+                            hints.setdefault(other, centre)
                 stack += waiting
                 continue
             if source is not None:

@@ -428,41 +428,75 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The bins' gaps between locked cells are a few sites wide, too narrow for most of a cone's cells
-# (eco-slice-1: 27 cells legalized over 12 rows away). The plain logic cells in the emptied bins may
-# shift to join the gaps: no flop, clock gate or clock tree cell, nothing on a clock net. They count
-# as moved cells, and their nets are routed again.
-set shiftable {}
-foreach inst $locked {
-  lassign [$inst getLocation] x y
-  if {![dict exists $emptied "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
-    continue
-  }
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set plain 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isClocked] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
-      set plain 0
-      break
-    }
-  }
-  if {$plain} {
-    $inst setPlacementStatus PLACED
-    lappend shiftable $inst
-  }
-}
-puts "[llength $shiftable] plain logic cells in the emptied bins may shift for the new cells"
+# The bins' gaps between locked cells are a few sites wide, too narrow for some of a cone's cells
+# (eco-slice-1: 27 cells legalized over 12 rows away). The new cells are legalized first with every
+# other cell locked. Where one lands more than 3 um from its place, the plain logic cells in its bin
+# and the bins around it may shift to make room (no flop, clock gate or clock tree cell, nothing on a
+# clock net), and the far cells are legalized again from their places. Shifted cells count as moved
+# cells, and their nets are routed again.
 set targets [dict create]
 foreach inst $new_cells {
   dict set targets [$inst getName] [$inst getLocation]
 }
 detailed_placement
-foreach inst $shiftable {
-  $inst setPlacementStatus LOCKED
+set reach [expr {3 * $dbu}]
+set far_cells {}
+set far_bins [dict create]
+foreach inst $new_cells {
+  lassign [dict get $targets [$inst getName]] tx ty
+  lassign [$inst getLocation] lx ly
+  if {abs($lx - $tx) + abs($ly - $ty) > $reach} {
+    lappend far_cells $inst
+    set bx [expr {$tx / $bin}]
+    set by [expr {$ty / $bin}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        dict set far_bins "[expr {$bx + $dx}],[expr {$by + $dy}]" 1
+      }
+    }
+  }
+}
+puts "[llength $far_cells] new cells legalized more than 3 um from their places with every other cell locked"
+set shiftable {}
+if {[llength $far_cells] > 0} {
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    if {![dict exists $far_bins "[expr {$x / $bin}],[expr {$y / $bin}]"]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set plain 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isClocked] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        set plain 0
+        break
+      }
+    }
+    if {$plain} {
+      $inst setPlacementStatus PLACED
+      lappend shiftable $inst
+    }
+  }
+  foreach inst $new_cells {
+    if {$inst ni $far_cells} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $far_cells {
+    $inst setLocation {*}[dict get $targets [$inst getName]]
+  }
+  puts "[llength $shiftable] plain logic cells in their bins and the bins around may shift for them"
+  detailed_placement
+  foreach inst $shiftable {
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+  }
 }
 puts "new cells legalized"
 set stream [open [report_file eco_placement.rpt] w]
@@ -628,10 +662,14 @@ foreach inst $new_registers {
   set members [lindex $chains $index 2]
   set position [lsearch -exact $members $member]
   set after [$block findInst [lindex $members [expr {$position + 1}]]]
-  # The hop may hold delay cells for hold: the new flop takes the hop's end, ahead of the next flop
-  set link [[$after findITerm SI] getNet]
-  set trace $link
-  for {set step 0} {$step < 16 && $trace ne [[$before findITerm QN] getNet]} {incr step} {
+  # The hop may hold delay cells for hold. The new flop takes the hop's start, right behind the flop
+  # that it stands beside, and drives the hop's first cell, so that both of its scan wires are short
+  # (eco-slice-1 took the hop's end, whose wires ran back to the far end of the hop: 10 pins over the
+  # slew limit)
+  set source [[$before findITerm QN] getNet]
+  set first [$after findITerm SI]
+  set trace [$first getNet]
+  for {set step 0} {$step < 16 && $trace ne $source} {incr step} {
     set driver [$trace getFirstOutput]
     if {$driver eq "NULL"} {
       break
@@ -645,15 +683,17 @@ foreach inst $new_registers {
     if {[llength $inputs] != 1} {
       break
     }
-    set trace [[lindex $inputs 0] getNet]
+    set first [lindex $inputs 0]
+    set trace [$first getNet]
   }
-  if {$trace ne [[$before findITerm QN] getNet]} {
+  if {$trace ne $source} {
     error "$member does not feed [$after getName] in chain $bit"
   }
-  [$inst findITerm SI] connect $link
-  [$after findITerm SI] disconnect
-  [$after findITerm SI] connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $source
+  $first disconnect
+  $first connect [[$inst findITerm QN] getNet]
   [$inst findITerm SE] connect [[$before findITerm SE] getNet]
+  set link $source
   foreach net [list $link [[$inst findITerm QN] getNet] [[$before findITerm SE] getNet]] {
     dict set touched [$net getName] 1
   }
@@ -687,6 +727,27 @@ foreach inst $locked {
     lappend held $inst
   }
 }
+# The repair may buffer only the nets that reach a new cell: a net of the base alone keeps its wire.
+# Without this the hold repair's margin took existing scan hops with a few ps of hold slack, and their
+# new buffers, legalized into the bins emptied beside the patch, left 10 pins over the slew limit.
+set sealed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_new [[$iterm getInst] getName]]} {
+      set reaches 1
+      break
+    }
+  }
+  if {!$reaches} {
+    $net setDoNotTouch 1
+    lappend sealed $net
+  }
+}
+puts "[llength $sealed] nets that reach no new cell are held through the repair"
 unset_case_analysis [get_ports [setting scan enable_port]]
 repair_design -slew_margin [backend repair slew_margin_pct]
 read_constraints
@@ -803,6 +864,10 @@ if {[sta::worst_slack_cmd max] * 1e12 < [backend repair setup_margin_ps]} {
     set left [marker_count [report_file eco_drc_wires.rpt]]
   }
   puts "after the repair on wires: changed endpoints [endpoint_slack [concat $endpoint_pins $register_pins]], $added cells added, $moved other cells moved, $left markers"
+}
+
+foreach net $sealed {
+  $net setDoNotTouch 0
 }
 
 # Fill the gaps around the new cells

@@ -39,6 +39,9 @@ ecoslice_EXTRA_LIBS = $(ecobank_DIR)/views/l2s_bank_ss.lib
 ecoslice_BLOCK_LIBS = $(ecobank_DIR)/views/l2s_bank_ss.lib $(ecobank_DIR)/views/l2s_bank_ff.lib
 ecoslice_LIBS = $(ECO_CELL_LIBS) $(ECO_SLICE_MACRO_LIBS) $(ecobank_DIR)/views/l2s_bank_ss.lib
 ecoslice_PREFIX := eco2_
+# The top's candidates for a reused net lie far apart (a decode in the south strip and one beside the
+# merge entries), so its patch takes the one nearest to the cell that reads it
+ecoslice_DEF = $(ecoslice_BASE)/final.def
 # The bank crossings' wires are fixed, and the patch takes no signal from them
 ecoslice_HELD := cross_*
 
@@ -74,11 +77,11 @@ eco-patch-slice: eco-synth-slice eco-views-bank
 eco-patch-bank eco-patch-slice: eco-patch-%:
 	@python3 flow/run_stage.py --dir $(eco$*_DIR) --stage eco_patch \
 	  --inputs flow/eco_cones.py $(eco$*_SETTINGS) $(eco$*_BASE)/final.v $(eco$*_BASE)/../synth/synth.v \
-	    $(eco$*_DIR)/synth/synth.v $(eco$*_PROPOSAL) \
+	    $(eco$*_DIR)/synth/synth.v $(eco$*_PROPOSAL) $(eco$*_DEF) \
 	  --outputs patch.txt patch.json -- \
 	  python3 flow/eco_cones.py --top $(eco$*_TOP) --base-synth $(eco$*_BASE)/../synth/synth.v \
 	    --eco-synth $(eco$*_DIR)/synth/synth.v --routed $(eco$*_BASE)/final.v $(addprefix --lib ,$(eco$*_LIBS)) \
-	    --scan-swap $(eco$*_SETTINGS) --prefix $(eco$*_PREFIX) $(if $(eco$*_PROPOSAL),--proposal $(eco$*_PROPOSAL)) \
+	    --scan-swap $(eco$*_SETTINGS) --prefix $(eco$*_PREFIX) $(if $(eco$*_PROPOSAL),--proposal $(eco$*_PROPOSAL)) $(if $(eco$*_DEF),--def $(eco$*_DEF)) \
 	    $(foreach net,$(eco$*_HELD),--held-nets '$(net)') \
 	    --threads $(ECO_THREADS) --patch $(eco$*_DIR)/patch.txt --report $(eco$*_DIR)/patch.json
 	@tail -2 $(eco$*_DIR)/logs/eco_patch.log

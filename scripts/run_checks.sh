@@ -8,7 +8,7 @@ jobs=${CHECK_JOBS:-8}
 mkdir -p "$log_dir"
 begin=$(date +%s)
 
-# Read each check as TARGET or TARGET:BEFORE,BEFORE
+# Read each check as TARGET or TARGET:BEFORE,BEFORE, where ~BEFORE only orders
 targets=()
 declare -A before=() verdict=() seconds=() started=()
 for word in "$@"; do
@@ -56,6 +56,12 @@ while true; do
     ready=1
     blocked=""
     for first in ${before[$target]//,/ }; do
+      # ~NAME waits for NAME to end whatever its verdict: for a check that reads what a sign-off
+      # run left, even a failed one
+      if [[ $first == "~"* ]]; then
+        [[ -n ${verdict[${first#"~"}]:-} ]] || ready=0
+        continue
+      fi
       case ${verdict[$first]:-} in
         "") ready=0 ;;
         FAIL) blocked=$first ;;
