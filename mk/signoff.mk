@@ -22,7 +22,13 @@ SIGNOFF_CHECK_STEPS := signoff-bank:views-bank \
   slvt-slice-eco:eco-slice channel-gap-eco:eco-slice utilization-bank-eco:eco-bank \
   flat-timing-eco:~signoff-bank-eco,~signoff-slice-eco clock-insertion-eco:~signoff-bank-eco,~signoff-slice-eco \
   ir-sum-eco:~signoff-bank-eco,~signoff-slice-eco
-SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_CHECK_STEPS)
+# SIGNOFF_RELEASE=1: each configuration is judged again with --release once its recorded run has
+# written runs/signoff.csv, which a release compares with (a run cannot both record and release)
+SIGNOFF_RELEASE ?=
+SIGNOFF_RELEASE_STEPS := release-bank:~signoff-bank release-bank-eco:~signoff-bank-eco \
+  release-slice:~signoff-slice,~release-bank release-slice-eco:~signoff-slice-eco,~release-bank-eco
+SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_CHECK_STEPS) \
+  $(if $(SIGNOFF_RELEASE),$(SIGNOFF_RELEASE_STEPS))
 
 .PHONY: signoff
 signoff:
@@ -43,3 +49,19 @@ $(addsuffix -eco,$(ECO_OWN_CHECKS)): %-eco:
 # The ECO keeps the base's floorplan; the routed top's own DEF stands in for the base's repair stage
 channel-gap-eco:
 	@python3 scripts/channel_gap.py --def $(ecoslice_DIR)/final.def --lef $(ecobank_DIR)/views/l2s_bank.lef
+
+# The release bars on each configuration, on the data that make signoff built; nothing may be open
+.PHONY: release-bank release-bank-eco release-slice release-slice-eco
+release-bank:
+	signoff run signoff/l2s_bank.toml --release --out build/release-bank -j 8
+
+release-bank-eco:
+	signoff run signoff/l2s_bank_eco.toml -D eco=$(ECO_DIR) -D src=$(ECO_SRC) -D base=$(ECO_BANK_BASE) --release \
+	  --out build/release-bank-eco -j 8
+
+release-slice:
+	signoff run signoff/l2s_slice.toml --release --out build/release-slice -j $(SIGNOFF_SLICE_JOBS)
+
+release-slice-eco:
+	signoff run signoff/l2s_slice_eco.toml -D eco=$(ECO_DIR) -D src=$(ECO_SRC) -D base=$(ECO_SLICE_BASE) \
+	  -D bank_signoff=$(SIGNOFF_BANK_ECO_OUT) --release --out build/release-slice-eco -j $(SIGNOFF_SLICE_JOBS)
