@@ -24,8 +24,8 @@ the strips along the north and south die edges hold the port and
 memory-side registers.
 
 **Status.** The base revision's figures come from commit c70477c
-(make-signoff-2); the ECO revision's from commit c6df7ba (eco-bank-1,
-eco-slice-1). Each figure names its run.
+(make-signoff-2); the ECO revision's from commits c6df7ba (eco-bank-1,
+eco-slice-1) and c8a1ffb (eco-slice-2). Each figure names its run.
 
 - Base revision (`base`): the bank partition signs off (SIGNOFF PASS in
   make-signoff-2, one `make signoff` from a clean checkout, every step to its
@@ -34,10 +34,14 @@ eco-slice-1). Each figure names its run.
   the slew limit (worst 351 ps against 320 ps). Every own check of that run
   passes: flat timing, insertion and skew, IR sum, scan shift, the four-state
   reset check, SLVT share, channel gap and utilization.
-- ECO revision (`eco`): the ECO bank signs off (SIGNOFF PASS in eco-bank-1).
-  The ECO top is **not signed off**: the new flag's path misses setup at
-  SS, the patch's wires miss the slew limit beside the base's crossing
-  pins, and the patch is larger than the top's goal of 150 cells (eco-slice-1).
+- ECO revision (`eco`): the ECO bank signed off on its first layout
+  (SIGNOFF PASS in eco-bank-1). ECO 2 was then changed to register the
+  flag's event, and both ECO levels were laid out again by the mended ECO
+  scripts (eco-slice-2): the top's patch now meets setup (the sign-off's
+  slack group passes) and the cells goal (117 added, 3 moved, by the
+  router's count), and its slew misses are only the base's 9 crossing pins.
+  The whole sign-off of the relaid ECO levels has not finished, so the ECO
+  top is **not signed off**.
 - Release 1.0 is **not made** (see Release 1.0 below).
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
@@ -85,25 +89,26 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | bank: frozen clock tree, pins, pin order, outline; supply wiring | unchanged | 0 changes; 41,794 VDD and 42,083 VSS wires and vias as in the base | eco-bank-1 |
 | bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
 | bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
-| top: setup at SS | slack at least 0 | **missed**: -172.0 ps at SS, 27 of 39,772 endpoints, on the flag's path `u_mem_port.fill_entry` to `u_counters.unexpected_fill` | eco-slice-1 |
-| top: slew | at most 320 ps | **missed**: 78 pins over at SS (9 of them the base's crossing pins), worst 1,023 ps at a new hold buffer of a scan hop; 3 pins over the load limit | eco-slice-1 |
-| top: cells added and moved | at most 150 | **missed**: 412 (225 added, 187 moved) | eco-slice-1 |
-| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the five new sinks | 0 changes beyond the five new flops; 123,296 VDD and 124,180 VSS wires and vias as in the base | eco-slice-1 |
-| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-1 |
-| top: new flops in scan chains | at most 700 a chain | chains 73 and 64 (573 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-1 |
-| top: other checks | the specification's | pass: lock, structure, crossings, equiv, bench (15 runs with the ECO cases), coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC | eco-slice-1 |
-| core insertion and skew, flat timing | 595 ps, 100 ps | not measured on the ECO revision: its top does not meet setup | |
+| bank, relaid: cells added and moved; changed endpoints | at most 400; slack at least 0 | 205 (199 added, 6 moved, router's count); +11.4 ps at SS by the router's extraction; whole sign-off not finished | eco-slice-2 |
+| top: setup at SS | slack at least 0 | sign-off slack group: 42 of 42 items pass; the flag's registers at +877.9 ps and +823.5 ps (eco-slice-1 on the first ECO 2: -172.0 ps) | eco-slice-2 |
+| top: slew | at most 320 ps | **missed** on the base's 9 crossing landing pins alone, worst 351.2 ps (eco-slice-1: 78 pins) | eco-slice-2 |
+| top: cells added and moved | at most 150 | 120 (117 added, 3 moved) by the router's count; the sign-off's own count not yet made (eco-slice-1: 412) | eco-slice-2 |
+| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | supply wiring as in the base (123,296 VDD, 124,180 VSS); the frozen check ran on eco-slice-1's layout only | eco-slice-2, eco-slice-1 |
+| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-2 |
+| top: new flops in scan chains | at most 700 a chain | chains 73, 77 and 64 (573, 572 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-2 |
+| top: other checks | the specification's | on eco-slice-1's layout: lock, structure, crossings, equiv, bench, coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC pass; on eco-slice-2's, the bench (15 of 15) | eco-slice-1, eco-slice-2 |
+| core insertion and skew, flat timing | 595 ps, 100 ps | not measured on the ECO revision | |
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs one `make signoff` from a clean
-checkout that builds both revisions and runs the sign-off command on all
-four configurations, and `signoff run --release` on each; neither has been
-run. `make signoff` builds and signs off the base revision only, and the
-ECO revision is built by `make eco` and signed off by `make
-signoff-bank-eco signoff-slice-eco` on its own. With the base top open on
-the crossing slew and the ECO top open on the flag's setup path, `--release`,
-which allows no open item, would fail on both tops.
+Release 1.0 is not made. `SIGNOFF_RECORD=--record SIGNOFF_RELEASE=1 make
+signoff` is the release command: from a clean checkout it builds both
+revisions, records the sign-off of all four configurations, runs each
+revision's own checks, and then judges each configuration again with
+`signoff run --release`. It takes about three and a half hours and has not
+run to its end (eco-slice-2, What is not done). With both tops open on the
+base's crossing slew, `--release`, which allows no open item, would fail on
+both tops.
 
 ## Using the repository
 
@@ -175,14 +180,12 @@ figure, its cause and the runs that tried to mend it:
   buffer, room kept for the landing buffers and a wider wire were tried
   (slice-route-3, slice-route-4). The remedy is in the floorplan: feed-through
   repeaters inside the bank, or fewer crossings over it.
-- ECO top, setup: the unexpected-fill flag's path misses by 284 ps at SS,
-  and the patch's long wires break the slew and clock slew limits
-  (eco-slice-1). Its fan-in selects one of 32 pending masks by an entry
-  number launched 185 um away; the remedy is a change of the ECO's RTL that
-  registers the select (eco-slice-1, Cause and remedy).
-- ECO top, size: the patch adds 157 cells where the plan said about 30, since
-  the base has no select of a pending mask to reuse; the top's goal of at
-  most 150 cells added and moved is missed.
+- ECO top, slew: the base's 9 crossing pins, as in the base (eco-slice-2).
+  The flag's setup path and the cells goal of eco-slice-1 were closed by
+  registering the flag's event (one cycle later) and by the mended ECO
+  scripts (eco-slice-2); the patch still adds about 110 cells where the plan
+  said about 30, and six flops where it said two (Gorget-L2S specification,
+  ECO revision).
 
 Other items left open:
 
