@@ -117,12 +117,29 @@ electrical,slack`` on the top     of the flag's registers +877.9 ps
 "(try 1)" marks checks that ran on the first try's layout and were not run
 again on the taken one.
 
+Sign-off of the relaid ECO bank
+-------------------------------
+
+``SIGNOFF_RECORD=--record make signoff-bank-eco`` on the taken bank layout
+(14:18 to 14:34 UTC):
+
+::
+
+   SIGNOFF PASS l2s_bank_eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+Setup +34.6 ps and hold +6.5 ps at the worst corner; ``eco_cells_changed``
+205 (at most 400); frozen clock tree, pins, pin order and outline unchanged;
+equiv, bench (14 items), LVS, DRC, IR and mutants pass. The record check
+wrote the bank's figures to ``runs/signoff.csv`` again (eco-bank-1's: setup
++45.7 ps, 215 cells).
+
 What is not done in this run
 ----------------------------
 
-- The whole sign-off of both ECO levels with ``--record`` (``make
-  signoff-bank-eco signoff-slice-eco``) was started on the taken layouts;
-  its verdicts are not part of this record.
+- The whole sign-off of the ECO top with ``--record`` (``make
+  signoff-slice-eco``) was started on the taken layout after the bank's;
+  its verdict is not part of this record.
 - Flat timing, insertion and skew on the ECO revision were not run.
 - ``make signoff`` with ``SIGNOFF_RELEASE=1`` (both revisions, the four
   configurations recorded and then judged with ``--release``) was started

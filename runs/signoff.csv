@@ -20,19 +20,19 @@ l2s_bank_eco,bench_partial_write_sectors_per_cycle,2
 l2s_bank_eco,bench_read_hit_cycles,10
 l2s_bank_eco,bench_same_line_sectors_per_cycle,0.605
 l2s_bank_eco,bench_sectors_per_cycle,4
-l2s_bank_eco,cell_area_um2,5979.1
+l2s_bank_eco,cell_area_um2,5979.68
 l2s_bank_eco,core_area_um2,41408.2
 l2s_bank_eco,die_area_um2,43221.5
-l2s_bank_eco,eco_cells_changed,215
+l2s_bank_eco,eco_cells_changed,205
 l2s_bank_eco,excepted_endpoints,0
 l2s_bank_eco,exceptions,2
-l2s_bank_eco,hold_slack_ns,0.006555
+l2s_bank_eco,hold_slack_ns,0.006511
 l2s_bank_eco,period_ns,1.176
-l2s_bank_eco,power_mw,69.486
-l2s_bank_eco,setup_slack_ns,0.045732
+l2s_bank_eco,power_mw,69.4858
+l2s_bank_eco,setup_slack_ns,0.034645
 l2s_bank_eco,synth_cells,28293
 l2s_bank_eco,timed_endpoints,39588
-l2s_bank_eco,wire_length_um,373886
+l2s_bank_eco,wire_length_um,373885
 l2s_slice,bench_cycles,8178
 l2s_slice,bench_partial_write_sectors_per_cycle,2
 l2s_slice,bench_read_hit_cycles,10

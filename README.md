@@ -34,13 +34,13 @@ eco-slice-1) and c8a1ffb (eco-slice-2). Each figure names its run.
   the slew limit (worst 351 ps against 320 ps). Every own check of that run
   passes: flat timing, insertion and skew, IR sum, scan shift, the four-state
   reset check, SLVT share, channel gap and utilization.
-- ECO revision (`eco`): the ECO bank signed off on its first layout
-  (SIGNOFF PASS in eco-bank-1). ECO 2 was then changed to register the
+- ECO revision (`eco`): the ECO bank signs off (SIGNOFF PASS in eco-bank-1,
+  and again on its relaid layout in eco-slice-2). ECO 2 was then changed to register the
   flag's event, and both ECO levels were laid out again by the mended ECO
   scripts (eco-slice-2): the top's patch now meets setup (the sign-off's
   slack group passes) and the cells goal (117 added, 3 moved, by the
   router's count), and its slew misses are only the base's 9 crossing pins.
-  The whole sign-off of the relaid ECO levels has not finished, so the ECO
+  The whole sign-off of the relaid ECO top has not finished, so the ECO
   top is **not signed off**.
 - Release 1.0 is **not made** (see Release 1.0 below).
 
@@ -89,7 +89,7 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | bank: frozen clock tree, pins, pin order, outline; supply wiring | unchanged | 0 changes; 41,794 VDD and 42,083 VSS wires and vias as in the base | eco-bank-1 |
 | bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
 | bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
-| bank, relaid: cells added and moved; changed endpoints | at most 400; slack at least 0 | 205 (199 added, 6 moved, router's count); +11.4 ps at SS by the router's extraction; whole sign-off not finished | eco-slice-2 |
+| bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged | eco-slice-2 |
 | top: setup at SS | slack at least 0 | sign-off slack group: 42 of 42 items pass; the flag's registers at +877.9 ps and +823.5 ps (eco-slice-1 on the first ECO 2: -172.0 ps) | eco-slice-2 |
 | top: slew | at most 320 ps | **missed** on the base's 9 crossing landing pins alone, worst 351.2 ps (eco-slice-1: 78 pins) | eco-slice-2 |
 | top: cells added and moved | at most 150 | 120 (117 added, 3 moved) by the router's count; the sign-off's own count not yet made (eco-slice-1: 412) | eco-slice-2 |
