@@ -328,11 +328,8 @@ views (``make gds-bank views-bank gds-slice``). Give ``HANDOFF_base_BUILD=`` to
 collect from databases that stand already. ``handoff-eco`` builds the ECO
 layout's databases (``make eco``) and collects from them; it fails, naming
 each missing file, where one is absent. The manifests of both revisions as
-made from runs make-signoff-2, eco-bank-1 and eco-slice-1 stand in
-``runs/handoff-base.rst`` and ``runs/handoff-eco.rst``. The ECO manifest
-predates eco-slice-2, which changed ECO 2 and laid both ECO levels out
-again: its views are of the superseded ECO layouts, and ``make
-handoff-eco`` must be run again on the new ones.
+made from runs make-signoff-2 (base) and eco-slice-2 (both ECO levels)
+stand in ``runs/handoff-base.rst`` and ``runs/handoff-eco.rst``.
 
 Typical-only memory models
 --------------------------
