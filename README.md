@@ -125,7 +125,7 @@ OpenROAD, KLayout and rumur.
 | `make synth` | synthesis of both levels into `build/` |
 | `make place-bank`, `make place-slice` | layout stages through placement |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, LEF and Liberty |
-| `make signoff` | every level from synthesis to GDS, `signoff run` on the bank and the top, then the own checks below and flat timing, insertion and the IR sum (logs in `build/signoff-logs`) |
+| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration is then judged with `--release`. Its last whole run, make-signoff-2, predates the ECO steps and ran the base alone |
 | `make gds-slice`, `make signoff-slice` | the top's layout to GDS on the routed bank, and its whole sign-off |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum` | flat timing of both levels, insertion and skew from the top pin to every sink, and the bank's drop added to the top's, on the sign-off runs' data |
 | `make bump-sources` | writes the bump feed points of the top's IR analysis from its grid |
@@ -137,6 +137,7 @@ OpenROAD, KLayout and rumur.
 | `make eco-bench`, `make eco-bench-cases`, `make eco-model-self-test` | the ECO revision's bench, its cases one a run, and the reference model of both revisions |
 | `make eco` (`eco-bank`, `eco-slice`) | the ECO revision's layouts: the patched netlist's changed cones placed and routed in the signed-off databases (`ECO_BANK_BASE`, `ECO_SLICE_BASE` name other base databases), views and GDS |
 | `make signoff-bank-eco`, `make signoff-slice-eco` | the sign-off command on the ECO revision (`signoff/l2s_*_eco.toml`, with a `[frozen]` table against the base) |
+| `make scan-slice-eco`, `flat-timing-eco`, `clock-insertion-eco`, ... | each own check on the ECO revision's layouts and sign-off runs (`mk/signoff.mk`) |
 | `make equiv-bank-eco`, `make equiv-slice-eco`, `make supply-bank-eco`, `make supply-slice-eco` | each routed ECO netlist proven equal to the patched RTL; the supply wiring compared with the base (`make test-supply-compare` shows the comparison failing on a moved strap) |
 | `make handoff-base`, `make handoff-eco` | every view chip integration needs, per revision, with a manifest (`doc/integration.rst`) |
 
