@@ -134,13 +134,36 @@ equiv, bench (14 items), LVS, DRC, IR and mutants pass. The record check
 wrote the bank's figures to ``runs/signoff.csv`` again (eco-bank-1's: setup
 +45.7 ps, 215 cells).
 
+Sign-off of the ECO top
+-----------------------
+
+``SIGNOFF_RECORD=--record make signoff-slice-eco`` on the taken top layout,
+with the relaid ECO bank's views and sign-off run (14:38 to 16:04 UTC):
+
+::
+
+   SIGNOFF OPEN l2s_slice_eco (not signed off): 29 passed; open: electrical;
+   not applicable: antenna, rebuilt, faults, record
+
+- slack: 42 of 42 items pass; worst setup +6.6 ps and worst hold +3.2 ps,
+  both on base paths (make-signoff-2 has the same figures).
+- goals: ``eco_cells_changed`` 120 (at most 150).
+- frozen: clock tree, pins, pin order, outline and V7 to M9 unchanged beyond
+  the six new flops (9 of 9 items).
+- electrical, open: the base's 9 crossing landing pins over the slew limit,
+  worst ``cross_land5318/A`` 351.2 ps at SS (``signoff/pending``,
+  l2s_slice_eco:electrical); no other pin.
+- Passed among the rest: bench (15 items), LVS, DRC, IR, clocks, mutants,
+  levels (the relaid bank's run), equiv, crossings, routing.
+
+The record check wrote the top's figures to ``runs/signoff.csv``.
+
+``make ir-sum-eco`` on the two ECO runs: VDD 0.343% in the bank plus 2.081%
+at the top, 2.423% of the 3.0% limit; VSS 2.363%: IR SUM PASS.
+
 What is not done in this run
 ----------------------------
 
-- The whole sign-off of the ECO top with ``--record`` (``make
-  signoff-slice-eco``) was started on the taken layout after the bank's;
-  its verdict is not part of this record.
-- Flat timing, insertion and skew on the ECO revision were not run.
 - ``make signoff`` with ``SIGNOFF_RELEASE=1`` (both revisions, the four
   configurations recorded and then judged with ``--release``) was started
   from a clean clone of commit 97d6ca4 and stopped after 10 s, since it takes

@@ -62,4 +62,4 @@ slice-route-4-check,l2s_slice,"slice-route-4 before the ECO stage's setup round,
 make-signoff-2,both,"make signoff from a clean clone of c70477c, every step to its end",sign-off (extracted SS TT FF) and own checks,6.6,0.0,3.2,,0,14651.9,,,make-signoff-2.rst
 eco-bank-1,l2s_bank,"ECO 1 patch in the signed-off bank of make-signoff-2",sign-off (extracted SS TT FF),45.7,0.0,6.6,,0,5979.1,46.33,,eco-bank-1.rst
 eco-slice-1,l2s_slice,"ECO 2 patch in the signed-off top of make-signoff-2, with the ECO bank",sign-off (extracted SS TT FF),-172.0,-515.1,,,0,14681,,,eco-slice-1.rst
-eco-slice-2,l2s_slice,"ECO 2 with the registered flag event in the top of make-signoff-2, with the relaid ECO bank",router extraction (SS); sign-off slack and electrical groups,11.1,0.0,3.6,,0,,,,eco-slice-2.rst
+eco-slice-2,l2s_slice,"ECO 2 with the registered flag event in the top of make-signoff-2, with the relaid ECO bank",sign-off (extracted SS TT FF),6.6,0.0,3.2,,0,14663,,,eco-slice-2.rst

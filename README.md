@@ -40,8 +40,8 @@ eco-slice-1) and c8a1ffb (eco-slice-2). Each figure names its run.
   scripts (eco-slice-2): the top's patch now meets setup (the sign-off's
   slack group passes) and the cells goal (117 added, 3 moved, by the
   router's count), and its slew misses are only the base's 9 crossing pins.
-  The whole sign-off of the relaid ECO top has not finished, so the ECO
-  top is **not signed off**.
+  The ECO top's sign-off is SIGNOFF OPEN with that one open item, as the
+  base top's, so the ECO top is **not signed off** (eco-slice-2).
 - Release 1.0 is **not made** (see Release 1.0 below).
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
@@ -90,13 +90,15 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
 | bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
 | bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged | eco-slice-2 |
-| top: setup at SS | slack at least 0 | sign-off slack group: 42 of 42 items pass; the flag's registers at +877.9 ps and +823.5 ps (eco-slice-1 on the first ECO 2: -172.0 ps) | eco-slice-2 |
+| top: sign-off | SIGNOFF PASS | SIGNOFF OPEN l2s_slice_eco: 29 passed, open: electrical | eco-slice-2 |
+| top: setup, hold | slack at least 0 | setup +6.6 ps, hold +3.2 ps (base paths); the flag's registers at +877.9 ps and +823.5 ps at SS (eco-slice-1 on the first ECO 2: -172.0 ps) | eco-slice-2 |
 | top: slew | at most 320 ps | **missed** on the base's 9 crossing landing pins alone, worst 351.2 ps (eco-slice-1: 78 pins) | eco-slice-2 |
-| top: cells added and moved | at most 150 | 120 (117 added, 3 moved) by the router's count; the sign-off's own count not yet made (eco-slice-1: 412) | eco-slice-2 |
-| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | supply wiring as in the base (123,296 VDD, 124,180 VSS); the frozen check ran on eco-slice-1's layout only | eco-slice-2, eco-slice-1 |
+| top: cells added and moved | at most 150 | 120 (117 added, 3 moved; eco-slice-1: 412) | eco-slice-2 |
+| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes beyond the six new flops; 123,296 VDD and 124,180 VSS wires and vias as in the base | eco-slice-2 |
 | top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-2 |
 | top: new flops in scan chains | at most 700 a chain | chains 73, 77 and 64 (573, 572 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-2 |
-| top: other checks | the specification's | on eco-slice-1's layout: lock, structure, crossings, equiv, bench, coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC pass; on eco-slice-2's, the bench (15 of 15) | eco-slice-1, eco-slice-2 |
+| top: other checks | the specification's | pass: lock, structure, crossings, equiv, bench (15 runs with the ECO cases), coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC, levels | eco-slice-2 |
+| IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | eco-slice-2 (`make ir-sum-eco`) |
 | core insertion and skew, flat timing | 595 ps, 100 ps | not measured on the ECO revision | |
 
 ## Release 1.0
