@@ -161,6 +161,23 @@ The record check wrote the top's figures to ``runs/signoff.csv``.
 ``make ir-sum-eco`` on the two ECO runs: VDD 0.343% in the bank plus 2.081%
 at the top, 2.423% of the 3.0% limit; VSS 2.363%: IR SUM PASS.
 
+Flat timing and clock insertion of the ECO revision, from the two ECO
+sign-off runs (``make flat-timing-eco clock-insertion-eco``, 16:05 to 16:17
+UTC):
+
+======= ======= ========= ========= =====================================
+mode    corner  setup ps  hold ps   unlinked, unannotated
+======= ======= ========= ========= =====================================
+func    SS      +6.6      +28.6     0, 0
+func    FF      +234.7    +2.2      0, 0
+shift   SS      +652.5    +28.6     0, 0
+shift   FF      +902.4    +2.2      0, 0
+======= ======= ========= ========= =====================================
+
+PASS flat timing. Core insertion at SS 471.2 ps (at most 595) and skew
+79.4 ps (within 100) over 53,355 sinks, the latest ``u_bank3`` flops, the
+earliest ``g_port[0].u_port.second_mask[24]``: PASS flat insertion.
+
 What is not done in this run
 ----------------------------
 

@@ -99,7 +99,7 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | top: new flops in scan chains | at most 700 a chain | chains 73, 77 and 64 (573, 572 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-2 |
 | top: other checks | the specification's | pass: lock, structure, crossings, equiv, bench (15 runs with the ECO cases), coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC, levels | eco-slice-2 |
 | IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | eco-slice-2 (`make ir-sum-eco`) |
-| core insertion and skew, flat timing | 595 ps, 100 ps | not measured on the ECO revision | |
+| core insertion and skew, flat timing | 595 ps, 100 ps; slack at least 0 | insertion 471.2 ps, skew 79.4 ps over 53,355 sinks; flat setup +6.6 ps, hold +2.2 ps over func and shift at SS and FF | eco-slice-2 (`make clock-insertion-eco flat-timing-eco`) |
 
 ## Release 1.0
 
