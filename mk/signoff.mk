@@ -2,16 +2,18 @@
 # the sign-off command on all four configurations, then the own checks of each revision
 
 SIGNOFF_LOGS := build/signoff-logs
-# Steps at a time: the two top sign-offs and one other step
+# Steps at a time. A top sign-off's own process grew past 19 GB, its tools beside it, and two at once
+# ran this 47 GB machine out of memory (release-1.0), so the top sign-offs run one after the other,
+# and only after the bank sign-offs
 SIGNOFF_JOBS ?= 3
 
 # Each step as TARGET:STEPS_BEFORE_IT (~STEP: after it, whatever its verdict). A step starts as soon as
 # the steps before it are done, in the order of this list, so the long top sign-offs come first. The
 # checks that read a sign-off run's data follow that run whatever its verdict.
 SIGNOFF_BASE_STEPS := synth-bank gds-bank:synth-bank views-bank:gds-bank \
-  synth-slice gds-slice:synth-slice,views-bank signoff-slice:gds-slice
+  synth-slice gds-slice:synth-slice,views-bank signoff-slice:gds-slice,~signoff-bank,~signoff-bank-eco
 SIGNOFF_ECO_STEPS := eco-bank:views-bank eco-slice:eco-bank,gds-slice \
-  signoff-bank-eco:eco-bank signoff-slice-eco:eco-slice,~signoff-bank-eco
+  signoff-bank-eco:eco-bank signoff-slice-eco:eco-slice,~signoff-bank-eco,~signoff-slice
 SIGNOFF_CHECK_STEPS := signoff-bank:views-bank \
   scan-bank:gds-bank scan-slice:gds-slice xcheck slvt-bank:gds-bank slvt-slice:gds-slice \
   channel-gap:gds-slice utilization-bank:gds-bank \
@@ -22,13 +24,14 @@ SIGNOFF_CHECK_STEPS := signoff-bank:views-bank \
   slvt-slice-eco:eco-slice channel-gap-eco:eco-slice utilization-bank-eco:eco-bank \
   flat-timing-eco:~signoff-bank-eco,~signoff-slice-eco clock-insertion-eco:~signoff-bank-eco,~signoff-slice-eco \
   ir-sum-eco:~signoff-bank-eco,~signoff-slice-eco
-# SIGNOFF_RELEASE=1: each configuration is judged again with --release once its recorded run has
-# written runs/signoff.csv, which a release compares with (a run cannot both record and release)
+# SIGNOFF_RELEASE=1: each configuration's one sign-off run is the release run (--release), which bars
+# every open item and compares the figures with runs/signoff.csv as committed (a run cannot both record
+# and release); the own checks then read those runs
 SIGNOFF_RELEASE ?=
-SIGNOFF_RELEASE_STEPS := release-bank:~signoff-bank release-bank-eco:~signoff-bank-eco \
-  release-slice:~signoff-slice,~release-bank release-slice-eco:~signoff-slice-eco,~release-bank-eco
-SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_CHECK_STEPS) \
-  $(if $(SIGNOFF_RELEASE),$(SIGNOFF_RELEASE_STEPS))
+ifneq ($(SIGNOFF_RELEASE),)
+override SIGNOFF_RECORD := --release
+endif
+SIGNOFF_STEPS := $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff
 signoff:
@@ -49,19 +52,3 @@ $(addsuffix -eco,$(ECO_OWN_CHECKS)): %-eco:
 # The ECO keeps the base's floorplan; the routed top's own DEF stands in for the base's repair stage
 channel-gap-eco:
 	@python3 scripts/channel_gap.py --def $(ecoslice_DIR)/final.def --lef $(ecobank_DIR)/views/l2s_bank.lef
-
-# The release bars on each configuration, on the data that make signoff built; nothing may be open
-.PHONY: release-bank release-bank-eco release-slice release-slice-eco
-release-bank:
-	signoff run signoff/l2s_bank.toml --release --out build/release-bank -j 8
-
-release-bank-eco:
-	signoff run signoff/l2s_bank_eco.toml -D eco=$(ECO_DIR) -D src=$(ECO_SRC) -D base=$(ECO_BANK_BASE) --release \
-	  --out build/release-bank-eco -j 8
-
-release-slice:
-	signoff run signoff/l2s_slice.toml --release --out build/release-slice -j $(SIGNOFF_SLICE_JOBS)
-
-release-slice-eco:
-	signoff run signoff/l2s_slice_eco.toml -D eco=$(ECO_DIR) -D src=$(ECO_SRC) -D base=$(ECO_SLICE_BASE) \
-	  -D bank_signoff=$(SIGNOFF_BANK_ECO_OUT) --release --out build/release-slice-eco -j $(SIGNOFF_SLICE_JOBS)

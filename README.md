@@ -103,14 +103,14 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 
 ## Release 1.0
 
-Release 1.0 is not made. `SIGNOFF_RECORD=--record SIGNOFF_RELEASE=1 make
-signoff` is the release command: from a clean checkout it builds both
-revisions, records the sign-off of all four configurations, runs each
-revision's own checks, and then judges each configuration again with
-`signoff run --release`. It takes about three and a half hours and has not
-run to its end (eco-slice-2, What is not done). With both tops open on the
-base's crossing slew, `--release`, which allows no open item, would fail on
-both tops.
+Release 1.0 is not made yet. `SIGNOFF_RELEASE=1 make signoff` is the
+release command: from a clean checkout it builds both revisions, judges all
+four configurations with `signoff run --release`, and runs each revision's
+own checks on those runs. A first try on commit 702a07c, which ran a
+recorded run and a release run of each configuration with two top
+sign-offs at once, ran the machine out of memory (release-1.0). With both
+tops open on the base's crossing slew, `--release`, which allows no open
+item, fails on both tops.
 
 ## Using the repository
 
@@ -127,7 +127,7 @@ OpenROAD, KLayout and rumur.
 | `make synth` | synthesis of both levels into `build/` |
 | `make place-bank`, `make place-slice` | layout stages through placement |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, LEF and Liberty |
-| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration is then judged with `--release`. Its last whole run, make-signoff-2, predates the ECO steps and ran the base alone |
+| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run, make-signoff-2, predates the ECO steps and ran the base alone |
 | `make gds-slice`, `make signoff-slice` | the top's layout to GDS on the routed bank, and its whole sign-off |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum` | flat timing of both levels, insertion and skew from the top pin to every sink, and the bank's drop added to the top's, on the sign-off runs' data |
 | `make bump-sources` | writes the bump feed points of the top's IR analysis from its grid |
