@@ -261,8 +261,8 @@ ECO 1 review
 ------------
 
 The sector-granular conflict check (specification, ECO revision) was reviewed
-against the requirements and the specification by a reviewer with no part in
-the ECO, who worked the cases through the patched table match. The two-sector
+against the requirements and the specification apart from the ECO's
+writing, and the cases were worked through the patched table match. The two-sector
 pipeline model found the first row while the ECO was written. The RTL patch
 holds in every case; rows R1 to R4 changed the documents and the reference
 model. ``make eco-bench`` and the bank bench run the cases on the eco

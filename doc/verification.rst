@@ -515,7 +515,7 @@ RTL, where 11 of them must fail and the others were seen to fail on faults
 put into a local copy of the bench. The bank bench adds ``victim_sector_read``
 and ``second_way``, which hold ``rsp_buf_ready`` low.
 
-Results on 23 December (patched copies in the engineers' own build folders):
+Results on 23 December (patched copies in build folders of their own):
 ``make eco-bench`` 11 of 11 runs pass, ``make eco-bench-cases`` 20 of 20,
 ``make test-eco-bench`` passes, and the bank bench 56 of 56. The same-line
 workload gives ``FIGURE same_line_sectors_per_cycle`` 0.282 on the base
