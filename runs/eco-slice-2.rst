@@ -67,9 +67,10 @@ of its end                                            cause; kept, since both
                                                       wires are now short
 4: nets that reach no new cell   +155.8    117, 3     taken (commit c8a1ffb):
 held through the repair                               ``--only electrical,slack``
-                                                      finds only the base's 9
-                                                      crossing pins; slack
-                                                      passes
+                                                      finds the base's 9
+                                                      crossing pins (and the
+                                                      port buffers, see
+                                                      below); slack passes
 ================================ ========= ========== ==========================
 
 The cause found in try 3: the repair's hold margin also took existing scan
@@ -152,7 +153,10 @@ with the relaid ECO bank's views and sign-off run (14:38 to 16:04 UTC):
   the six new flops (9 of 9 items).
 - electrical, open: the base's 9 crossing landing pins over the slew limit,
   worst ``cross_land5318/A`` 351.2 ps at SS (``signoff/pending``,
-  l2s_slice_eco:electrical); no other pin.
+  l2s_slice_eco:electrical); no other pin. Correction (release-1.0): the
+  group's ``port_buffers`` item failed too, on 4 AHB inputs that the patch
+  reads ahead of their port buffers; this record read only the group's slew
+  items, since the pending row marked the whole group open.
 - Passed among the rest: bench (15 items), LVS, DRC, IR, clocks, mutants,
   levels (the relaid bank's run), equiv, crossings, routing.
 

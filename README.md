@@ -23,26 +23,27 @@ holds the crossbars, the merge and writeback buffers and the clock trunk;
 the strips along the north and south die edges hold the port and
 memory-side registers.
 
-**Status.** The base revision's figures come from commit c70477c
-(make-signoff-2); the ECO revision's from commits c6df7ba (eco-bank-1,
-eco-slice-1) and c8a1ffb (eco-slice-2). Each figure names its run.
+**Status.** Release 1.0 is commit 1bf423b (release-1.0: one
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout, every step to its
+end). The base revision's figures come from make-signoff-2 (commit c70477c)
+and the ECO revision's from eco-bank-1 and eco-slice-2 (commits c6df7ba,
+c8a1ffb); release-1.0 rebuilt the same layouts byte for byte and made every
+figure of the committed record again. Each figure names its run.
 
-- Base revision (`base`): the bank partition signs off (SIGNOFF PASS in
-  make-signoff-2, one `make signoff` from a clean checkout, every step to its
-  end). The top is **not signed off**: its sign-off is SIGNOFF OPEN, with
-  every check passed but one open item, 9 landing pins of bank crossings over
-  the slew limit (worst 351 ps against 320 ps). Every own check of that run
-  passes: flat timing, insertion and skew, IR sum, scan shift, the four-state
-  reset check, SLVT share, channel gap and utilization.
-- ECO revision (`eco`): the ECO bank signs off (SIGNOFF PASS in eco-bank-1,
-  and again on its relaid layout in eco-slice-2). ECO 2 was then changed to register the
-  flag's event, and both ECO levels were laid out again by the mended ECO
-  scripts (eco-slice-2): the top's patch now meets setup (the sign-off's
-  slack group passes) and the cells goal (117 added, 3 moved, by the
-  router's count), and its slew misses are only the base's 9 crossing pins.
-  The ECO top's sign-off is SIGNOFF OPEN with that one open item, as the
-  base top's, so the ECO top is **not signed off** (eco-slice-2).
-- Release 1.0 is **not made** (see Release 1.0 below).
+- Base revision (`base`): the bank partition is signed off and released
+  (SIGNOFF PASS with `--release` in release-1.0). The top is **not signed
+  off**: its release run is SIGNOFF FAIL on one item, 9 landing pins of
+  bank crossings over the slew limit (worst 351 ps against 320 ps), which
+  `signoff/pending` lists; every other check passes. Every own check
+  passes: flat timing, insertion and skew, IR sum, scan shift, the
+  four-state reset check, SLVT share, channel gap and utilization.
+- ECO revision (`eco`): the ECO bank is signed off and released (SIGNOFF
+  PASS with `--release` in release-1.0). The ECO top is **not signed off**:
+  its release run is SIGNOFF FAIL on the electrical group, with the base's 9
+  crossing pins and 4 AHB inputs that ECO 2's write decode reads ahead of
+  their port buffers (`port_buffers`), which eco-slice-2's record missed
+  (see release-1.0). Setup, hold, the frozen items, the cells goal (120 of
+  150) and every other check and own check pass.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -90,9 +91,10 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
 | bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
 | bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged | eco-slice-2 |
-| top: sign-off | SIGNOFF PASS | SIGNOFF OPEN l2s_slice_eco: 29 passed, open: electrical | eco-slice-2 |
+| top: sign-off | SIGNOFF PASS | SIGNOFF OPEN l2s_slice_eco: 29 passed, open: electrical (eco-slice-2); with `--release` SIGNOFF FAIL: 30 passed, failed: electrical | eco-slice-2, release-1.0 |
 | top: setup, hold | slack at least 0 | setup +6.6 ps, hold +3.2 ps (base paths); the flag's registers at +877.9 ps and +823.5 ps at SS (eco-slice-1 on the first ECO 2: -172.0 ps) | eco-slice-2 |
-| top: slew | at most 320 ps | **missed** on the base's 9 crossing landing pins alone, worst 351.2 ps (eco-slice-1: 78 pins) | eco-slice-2 |
+| top: slew | at most 320 ps | **missed** on the base's 9 crossing landing pins alone, worst 351.2 ps (eco-slice-1: 78 pins) | eco-slice-2, release-1.0 |
+| top: port buffers | a buffer between every port and logic | **missed** on 4 inputs (`ahb_haddr[2]`, `ahb_haddr[3]`, `ahb_hready`, `ahb_hwdata[1]`), which the patch reads ahead of their buffers (the base top: 0) | release-1.0 (the same in eco-slice-2's report) |
 | top: cells added and moved | at most 150 | 120 (117 added, 3 moved; eco-slice-1: 412) | eco-slice-2 |
 | top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes beyond the six new flops; 123,296 VDD and 124,180 VSS wires and vias as in the base | eco-slice-2 |
 | top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-2 |
@@ -103,14 +105,25 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 
 ## Release 1.0
 
-Release 1.0 is not made yet. `SIGNOFF_RELEASE=1 make signoff` is the
-release command: from a clean checkout it builds both revisions, judges all
-four configurations with `signoff run --release`, and runs each revision's
-own checks on those runs. A first try on commit 702a07c, which ran a
-recorded run and a release run of each configuration with two top
-sign-offs at once, ran the machine out of memory (release-1.0). With both
-tops open on the base's crossing slew, `--release`, which allows no open
-item, fails on both tops.
+Release 1.0 is commit 1bf423b. `SIGNOFF_RELEASE=1 make signoff` ran in a
+fresh clone of it from 17:37 to 21:02 UTC on 2026-12-24 (12,259 s) and
+ended with 33 steps passed and 2 failed (runs/release-1.0.rst):
+
+| configuration | `signoff run --release` | open |
+|---|---|---|
+| `l2s_bank` | SIGNOFF PASS, 29 passed | nothing |
+| `l2s_bank_eco` | SIGNOFF PASS, 30 passed | nothing |
+| `l2s_slice` | SIGNOFF FAIL, 29 passed, failed: electrical | 9 crossing landing pins over the slew limit |
+| `l2s_slice_eco` | SIGNOFF FAIL, 30 passed, failed: electrical | the same 9 pins; 4 AHB inputs without a port buffer |
+
+Every own check of both revisions passed in that run: flat timing,
+insertion and skew, the IR sums, scan shift through all 96 chains, the
+four-state reset check, SLVT share, channel gap, utilization, equivalence
+of both ECO netlists and the supply comparison. The bank partition of both
+revisions is released; neither top is. The hand-off views (handoff-base,
+handoff-eco) were made from layouts that the release rebuilt byte for byte.
+A first try on commit 702a07c ran two top sign-offs at once and ran the
+machine out of memory; commit 1bf423b runs them one after the other.
 
 ## Using the repository
 
@@ -127,7 +140,7 @@ OpenROAD, KLayout and rumur.
 | `make synth` | synthesis of both levels into `build/` |
 | `make place-bank`, `make place-slice` | layout stages through placement |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, LEF and Liberty |
-| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run, make-signoff-2, predates the ECO steps and ran the base alone |
+| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run is release-1.0 |
 | `make gds-slice`, `make signoff-slice` | the top's layout to GDS on the routed bank, and its whole sign-off |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum` | flat timing of both levels, insertion and skew from the top pin to every sink, and the bank's drop added to the top's, on the sign-off runs' data |
 | `make bump-sources` | writes the bump feed points of the top's IR analysis from its grid |
@@ -184,6 +197,11 @@ figure, its cause and the runs that tried to mend it:
   (slice-route-3, slice-route-4). The remedy is in the floorplan: feed-through
   repeaters inside the bank, or fewer crossings over it.
 - ECO top, slew: the base's 9 crossing pins, as in the base (eco-slice-2).
+- ECO top, port buffers: ECO 2's write decode reads `ahb_haddr[2]`,
+  `ahb_haddr[3]`, `ahb_hready` and `ahb_hwdata[1]` ahead of their port
+  buffers, because the ECO's cone copier takes an input port's own net as
+  the counterpart of an input (release-1.0). The remedy is in the copier:
+  take the port buffer's output. Not yet tried.
   The flag's setup path and the cells goal of eco-slice-1 were closed by
   registering the flag's event (one cycle later) and by the mended ECO
   scripts (eco-slice-2); the patch still adds about 110 cells where the plan
