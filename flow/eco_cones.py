@@ -772,6 +772,7 @@ def main():
     parser.add_argument("--scan-swap", required=True, help="level settings with the scan flop swap")
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--port-buffer", default="BUFx2_ASAP7_75t_R", help="buffer for an input that the base leaves unread")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--proposal", help="netlist of the routed design after the tool's own update, to take the patch from")
     parser.add_argument("--held-nets", action="append", default=[], help="nets that the layout holds, such as fixed wires")
@@ -1088,6 +1089,31 @@ def main():
     built = {}
     reused = [0]
 
+    port_buffers = {}
+
+    def port_side(net):
+        """An input port's net as new cells may read it: behind the port buffer that is its only load, or
+        behind a new one where the base reads the input nowhere, so that no new cell meets the port
+        unbuffered"""
+        if routed.drivers.get(net, ("",))[0] != "port":
+            return net
+        if net in port_buffers:
+            return port_buffers[net]
+        loads = routed.loads.get(net, [])
+        found = net
+        if not loads:
+            found = add_cell(args.port_buffer, {"A": net}, ["Y"])["Y"]
+            log(f"input {net}, which the base reads nowhere, is read behind a new port buffer, on {found}")
+        elif len(loads) == 1 and loads[0][0] not in ("port", "assign"):
+            instance = loads[0][0]
+            for pin, out in routed.netlist.instances[instance][1].items():
+                if routed.cell(instance).directions.get(pin_base(pin)) == "output" and \
+                        buffer_input(routed, instance, pin) == pin_base(loads[0][1]):
+                    log(f"input {net} is read behind its port buffer {instance}, on {out}")
+                    found = out
+        port_buffers[net] = found
+        return found
+
     def counterpart(net):
         """A routed net proved equal to an eco net, or an inverter on one proved its complement"""
         key = leaf_key(eco, net)
@@ -1095,7 +1121,7 @@ def main():
             if key in leaves:
                 return leaves[key]
             if key[0] == "port":
-                return routed.alias.get(key[1], key[1])
+                return port_side(routed.alias.get(key[1], key[1]))
             if key[1] in routed.netlist.instances:
                 return routed.netlist.instances[key[1]][1].get(key[2])
             fail(f"{key[1]}/{key[2]} has no counterpart in the routed netlist")
@@ -1114,6 +1140,7 @@ def main():
         for candidate, inverted in choices:
             if prover.equal(("e", net), ("f", candidate), inverted=inverted):
                 reused[0] += 1
+                candidate = port_side(candidate)
                 if inverted:
                     return add_cell(args.inverter, {"A": candidate}, ["Y"])["Y"]
                 return candidate
