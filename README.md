@@ -201,7 +201,12 @@ figure, its cause and the runs that tried to mend it:
   `ahb_haddr[3]`, `ahb_hready` and `ahb_hwdata[1]` ahead of their port
   buffers, because the ECO's cone copier takes an input port's own net as
   the counterpart of an input (release-1.0). The remedy is in the copier:
-  take the port buffer's output. Not yet tried.
+  take the port buffer's output. Done after the release (eco-slice-3): with
+  the copier reading each input behind its port buffer, and adding one for
+  `ahb_hwdata[1]`, which the base reads nowhere, the sign-off's electrical,
+  slack and frozen groups on the new ECO top show `port_buffers` passing,
+  setup +6.6 ps, hold +3.2 ps and 121 cells added and moved; its whole
+  sign-off and release run were not run.
   The flag's setup path and the cells goal of eco-slice-1 were closed by
   registering the flag's event (one cycle later) and by the mended ECO
   scripts (eco-slice-2); the patch still adds about 110 cells where the plan
