@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 
 # Set the layers and their capacity
 set_routing_layers -signal [join [backend route signal_layers] -] -clock [join [backend route clock_layers] -]
+route_crossings_first
 dict for {layer adjustment} [backend route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }

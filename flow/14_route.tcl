@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 set_thread_count [backend route threads]
 
 set_routing_layers -signal [join [backend route signal_layers] -] -clock [join [backend route clock_layers] -]
+route_crossings_first
 detailed_route -output_drc [report_file route_drc.rpt] -bottom_routing_layer [lindex [backend route signal_layers] 0] \
   -top_routing_layer [lindex [backend route signal_layers] 1] -verbose 1
 

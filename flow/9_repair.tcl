@@ -26,6 +26,7 @@ buffer_ports
 # inside the strip and the spine, and never leaves a chain of buffers that legalization splits
 # between the two edges.
 set crossings 0
+set ::crossing_buffers {}
 set north_strip ""
 set south_strip ""
 foreach region [$block getRegions] {
@@ -191,7 +192,8 @@ if {$north_strip ne "" && $south_strip ne ""} {
       } else {
         set x $driver_x
       }
-      set x [crossing_track [expr {"north" in [list $from $to] ? "north" : "south"}] $x]
+      set side [expr {"north" in [list $from $to] ? "north" : "south"}]
+      set x [crossing_track $side $x]
       set launch_y [edge_row $from $to]
       set land_y [edge_row $to $from]
       set land [insert_buffer -buffer_cell $crossing_cell -load_pins $pins \
@@ -200,6 +202,9 @@ if {$north_strip ne "" && $south_strip ne ""} {
       set launch [insert_buffer -buffer_cell $launch_cell -load_pins [get_pins [[$land findITerm A] getName /]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($launch_y) / $dbu}]] -buffer_name cross_launch -net_name cross_wire]
       set launch [$block findInst [get_full_name $launch]]
+      if {$side in [setting macros crossing_fixed_sides]} {
+        lappend ::crossing_buffers [list [$launch getName] [$land getName] $x]
+      }
       # Keep the launch buffer's size too: sized down for area, it left the wire over the bank
       # with edges of up to 550 ps at the slow corner. Its strength is set by the wire's own RC,
       # about 3.8 kOhm and 56 fF over a bank (specification, Top floorplan).
@@ -222,6 +227,22 @@ repair_timing -setup -skip_pin_swap
 # Repair again after timing moves
 repair_design -case_ports
 
+# Put the crossings' buffers back over their tracks, where repair may have moved them, and fix them
+# there once legal. Placement improvement had pulled landing buffers up to 40 um towards their
+# loads, so that a wire ran part of its length off its track, often at its launch end, where the
+# added resistance drives the whole wire's capacitance (slice-route-6). Over the south banks the
+# fixed buffers crowded the strip's middle, and the global route there overflowed: only the sides
+# that the level names are fixed.
+foreach entry $::crossing_buffers {
+  lassign $entry launch_name land_name x
+  foreach name [list $launch_name $land_name] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setLocation $x [lindex [$inst getLocation] 1]
+    }
+  }
+}
+
 # Hold each new buffer in the fenced strip that repair put it in, or legalization throws it out
 set joined 0
 foreach region [$block getRegions] {
@@ -239,6 +260,17 @@ foreach region [$block getRegions] {
 puts "$joined new buffers joined the strips"
 
 detailed_placement
+set fixed 0
+foreach entry $::crossing_buffers {
+  foreach name [lrange $entry 0 1] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+}
+puts "$fixed crossing buffers fixed over their tracks"
 improve_placement
 optimize_mirroring
 check_placement -verbose

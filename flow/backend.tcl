@@ -12,6 +12,7 @@ proc backend {args} {
 # buffers of crossings among them, and their wires then took tracks over the banks that the
 # crossings need (slice-route-4).
 source [file join [file dirname [info script]] .. tools repair_setup.tcl]
+source [file join [file dirname [info script]] .. tools route_priority.tcl]
 proc repair_setup {} {
   if {[dict exists $::backend repair keep_placed] && [backend repair keep_placed]} {
     repair_setup_in_place [backend repair setup_margin_ps]
@@ -148,4 +149,39 @@ proc report_tree {corner file} {
   puts $stream $line
   close $stream
   return [list [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+}
+
+# Route the bank crossings first and short
+# Each crossing may run at most its pins' span and a margin, ahead of every other net, so that no
+# other net pushes it into a detour at its ends. Routed among the rest, the crossings with the
+# slowest edges had taken up to 1.4 kOhm of steps through M4 to M6 beside their launch buffers,
+# ahead of the whole wire's capacitance (slice-route-5, slice-route-6).
+proc route_crossings_first {} {
+  if {![dict exists $::backend route crossing_length_margin_um]} {
+    return
+  }
+  set margin [backend route crossing_length_margin_um]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {![string match cross_wire* [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    route_net_first [get_nets [$net getName]] [format %.1f [expr {$span + $margin}]]
+    incr count
+  }
+  puts "$count crossings routed first, each at most its span and $margin um"
 }

@@ -1,6 +1,6 @@
 # Layout stages from the clock tree to the hand-off views and sign-off
 
-BACKEND_COMMON := flow/backend.tcl flow/common.tcl flow/settings.py tools/repair_setup.tcl
+BACKEND_COMMON := flow/backend.tcl flow/common.tcl flow/settings.py tools/repair_setup.tcl tools/route_priority.tcl
 bank_BACKEND := flow/l2s_bank_backend.json
 
 STAGE_12_cts_AFTER := 9_repair
