@@ -692,6 +692,25 @@ in every 10 um of width against about 146 free tracks, so a free track on
 each side of every crossing would take 70 to 90% of them, and the global
 route then detours wires through the lower layers (slice-route-5, trial B).
 
+Two measures take the rest of the budget from the layout (run
+slice-route-6):
+
+- Every crossing is routed ahead of the other nets, at most its pins' span
+  and 5 um long, so that no other net pushes it into steps through the
+  lower layers at its ends. Any resistance ahead of the M7 run drives the
+  whole run's capacitance, so such steps count most at the launch end.
+- The north crossings' launch and landing buffers are put back over their
+  track after the repair stage's repairs, and fixed once legal. Placement
+  improvement had pulled landing buffers up to 40 um towards their loads.
+  The south crossings' buffers stay free: fixed at the middle of the south
+  strip, where the south crossings crowd, they overflowed its global route.
+
+Together these took the sign-off's pins over 320 ps from 9 to 1, and its
+worst reading from 351.2 to 346.0 ps (``cross_land6742/A``, a south
+crossing with a neighbour on both sides and 0.98 kOhm of steps in the spine
+ahead of its run). The M7 width table allows no wire between 0.032 and
+0.16 um, so a wider wire takes five tracks; width is not used.
+
 Power plan
 ----------
 

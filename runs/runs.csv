@@ -69,3 +69,5 @@ slice-route-5,l2s_slice,"trial A: release-1.0's top with a free track beside eac
 slice-route-5,l2s_slice,"trial C: release-1.0's route with wide M7 spacing on the 252 crossings of largest RC, routed again",sign-off --only electrical and slack (extracted SS TT FF),24.1,0.0,3.1,,,,,,slice-route-5.rst
 slice-route-5,l2s_slice,"trial D: release-1.0's route with wide M7 spacing on the 60 crossings of largest RC, routed again; router figures only",routed (router extraction),17.7,0.0,7.1,,0,,,,slice-route-5.rst
 release-1.1,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of 2fe414c, every step to its end",sign-off --release (extracted SS TT FF) and own checks,6.6,0.0,3.2,,0,14663,,,release-1.1.rst
+slice-route-6,l2s_slice,"trial G: release-1.1's top with every crossing routed first, at most its span and 5 um",sign-off --only electrical and slack (extracted SS TT FF),12.9,0.0,2.4,0,0,,,,slice-route-6.rst
+slice-route-6,l2s_slice,"trial V-b: G with the north crossings' buffers put back over their tracks and fixed after repair",sign-off --only electrical and slack (extracted SS TT FF),35.0,0.0,7.5,0,0,,,,slice-route-6.rst
