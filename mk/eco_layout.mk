@@ -42,8 +42,10 @@ ecoslice_PREFIX := eco2_
 # The top's candidates for a reused net lie far apart (a decode in the south strip and one beside the
 # merge entries), so its patch takes the one nearest to the cell that reads it
 ecoslice_DEF = $(ecoslice_BASE)/final.def
-# The bank crossings' wires are fixed, and the patch takes no signal from them
-ecoslice_HELD := cross_*
+# The bank crossings' wires over the banks are fixed, and the patch takes no signal from them; it may
+# read a crossing behind its landing buffer (make-signoff-3: with cross_* held, a new cell in the
+# spine read a south-strip net ahead of its crossing, and its repair drove that net across bank 2)
+ecoslice_HELD := cross_wire*
 
 # Synthesis of the patched RTL
 .PHONY: eco-synth-bank eco-synth-slice
