@@ -71,3 +71,4 @@ slice-route-5,l2s_slice,"trial D: release-1.0's route with wide M7 spacing on th
 release-1.1,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of 2fe414c, every step to its end",sign-off --release (extracted SS TT FF) and own checks,6.6,0.0,3.2,,0,14663,,,release-1.1.rst
 slice-route-6,l2s_slice,"trial G: release-1.1's top with every crossing routed first, at most its span and 5 um",sign-off --only electrical and slack (extracted SS TT FF),12.9,0.0,2.4,0,0,,,,slice-route-6.rst
 slice-route-6,l2s_slice,"trial V-b: G with the north crossings' buffers put back over their tracks and fixed after repair",sign-off --only electrical and slack (extracted SS TT FF),35.0,0.0,7.5,0,0,,,,slice-route-6.rst
+make-signoff-3,both,"SIGNOFF_RECORD=--record make signoff from a clean clone of 113550b; the ECO top sign-off stopped (see eco-slice-4)",sign-off --record (extracted SS TT FF) and own checks,35.0,0.0,7.5,0,0,14688.7,,,make-signoff-3.rst
