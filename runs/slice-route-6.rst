@@ -58,6 +58,9 @@ V-a       G, with both buffers of every crossing put back      overflow in the s
           over its track after repair and fixed once legal     after repair (GRT-0232)
 V-b       V-a for the crossings over the north banks only      see below                       see below
 V-c       V-b with only the spine-side buffer fixed            setup -48.7 ps after repair     stopped at global route
+V-d       V-b, and the south crossings' spine-side buffer      setup -66.4 ps before repair,   the finishing stage stopped:
+          fixed too                                            -20.2 ps after (one endpoint)   6 crossing wires touched other
+                                                                                               nets' metal (RCX-0577)
 ========= ==================================================== =============================== ===============================
 
 Routing the crossings first (G)
@@ -180,19 +183,19 @@ Outcome
   (slice-route-5), but G and V-b moved its reading by layout alone, and the
   pin left over is a crowded crossing with a detour at its launch end.
   ``signoff/pending`` lists ``l2s_slice:electrical`` and
-  ``l2s_slice_eco:electrical`` as open with this figure, after eleven
-  attempts (slice-route-3 B and C, slice-route-4, slice-route-5 A to D,
-  slice-route-6 E, F and H, G-a to G-d, V-a and V-c, and G and V-b, which
-  each gained).
+  ``l2s_slice_eco:electrical`` as open with this figure, after twenty
+  layout attempts: eight up to slice-route-5 and twelve here (E, F, H, G,
+  G-a to G-d, V-a to V-d), of which G and V-b gained.
 * The bad-input case of the own check ``wire-slew`` moves from 250 to
   200 ps: V-b's worst pin on the flow's extraction is 246.7 ps, under the
   old case's limit.
-* Not done: holding the south crossings' spine-side buffers over their
-  tracks, since ``cross_wire6712``'s launch buffer stands 34 um off its run
-  (V-c held only the north crossings' spine-side buffers, without their
-  strip-side ones, and lost 48.7 ps at global route; the south variant was
-  not started), spreading the south crossings' tracks with
-  their horizontal runs in the spine rather than the strip, and a floorplan
+* Holding the south crossings' spine-side buffers over their tracks as
+  well, since ``cross_wire6712``'s launch buffer stands 34 um off its run,
+  was tried as V-d: its global route lost 20.2 ps on one endpoint after
+  repair, and its finishing stage stopped on six crossing wires that
+  touched other nets' metal after the ECO stage's rounds, so it was not
+  judged. Not done: mending V-d's shorts, spreading the south crossings'
+  tracks with their horizontal runs in the spine rather than the strip, and a floorplan
   with repeaters inside the bank partition.
 
 The trial scripts other than V-b were not committed: E and F are V-b's
