@@ -231,6 +231,12 @@ register tree after it is built, at the tree net whose arrival best matches
 the registers' mean less the bank's view latency, so that the bank sinks
 and the top's registers arrive together.
 
+On the layout with the crossings routed first (run make-signoff-3) the
+insertion is 480.7 ps and the skew 99.8 ps, over the plan below and 0.2 ps
+inside the limit: each bank's flops still spread 30.1 ps, but the top's own
+flops now arrive from 380.9 to 471.8 ps (90.9 ps; make-signoff-2: 60.2 ps),
+the earliest in the north strip's port registers.
+
 Skew is planned at 70 ps against the limit of 100 ps.
 
 =========================================== =========
