@@ -308,9 +308,11 @@ of its own.
 The SPEF comes from the flow's extraction, which splits each long wire into
 short pieces, each with its share of the capacitance. The sign-off's
 extraction gives a straight segment one resistor and puts its capacitance on
-one node, and so reads the bank crossings' landing slews higher: at worst
-351.2 ps at SS against 292.0 ps on the hand-off SPEF, with a limit of 320 ps
-(run slice-route-5; ``signoff/pending`` lists the sign-off's reading as open).
+one node, and so reads the bank crossings' landing slews higher. On the
+base of make-signoff-3 it finds one landing pin over the 320 ps limit,
+``cross_land6742/A`` at 346.0 ps at SS, where no pin reads over 246.7 ps on
+the hand-off SPEF (runs slice-route-5, slice-route-6, make-signoff-3;
+``signoff/pending`` lists the sign-off's reading as open).
 An extraction of your own that lumps long segments will read the same
 difference on these wires.
 
@@ -330,19 +332,21 @@ LVS at chip level.
 Build the views of one revision with its run names, which the manifest
 records. For example::
 
-   make handoff-base HANDOFF_base_bank_RUN=make-signoff-2 HANDOFF_base_slice_RUN=make-signoff-2
+   make handoff-base HANDOFF_base_bank_RUN=make-signoff-3 HANDOFF_base_slice_RUN=make-signoff-3
 
 ``handoff-base`` first builds the routed base levels, their GDS and the bank's
 views (``make gds-bank views-bank gds-slice``). Give ``HANDOFF_base_BUILD=`` to
 collect from databases that stand already. ``handoff-eco`` builds the ECO
 layout's databases (``make eco``) and collects from them; it fails, naming
 each missing file, where one is absent. The base manifest, made from run
-make-signoff-2, stands in ``runs/handoff-base.rst``; releases 1.0 and 1.1
-rebuilt those layouts byte for byte (runs release-1.0, release-1.1). The ECO
-manifest, ``runs/handoff-eco.rst``, was made from the layouts of run
-release-1.1, whose ECO top is eco-slice-3's: against eco-slice-2's it adds
-one port buffer on ``ahb_hwdata[1]`` and reads three other AHB inputs behind
-their existing port buffers.
+make-signoff-3, stands in ``runs/handoff-base.rst``. Against release 1.1 its
+top is laid anew, with the bank crossings routed first and the north
+crossings' buffers held over their tracks (slice-route-6); its bank is byte
+for byte release 1.1's. The ECO manifest, ``runs/handoff-eco.rst``, was
+made from make-signoff-3's ECO bank (byte for byte release 1.1's) and the
+ECO top of run eco-slice-4, which reads one input of ECO 2's patch behind a
+bank crossing's landing buffer rather than ahead of the crossing; against
+release 1.1's ECO top it lies on the new base.
 
 Typical-only memory models
 --------------------------

@@ -72,3 +72,4 @@ release-1.1,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of 2fe414c, 
 slice-route-6,l2s_slice,"trial G: release-1.1's top with every crossing routed first, at most its span and 5 um",sign-off --only electrical and slack (extracted SS TT FF),12.9,0.0,2.4,0,0,,,,slice-route-6.rst
 slice-route-6,l2s_slice,"trial V-b: G with the north crossings' buffers put back over their tracks and fixed after repair",sign-off --only electrical and slack (extracted SS TT FF),35.0,0.0,7.5,0,0,,,,slice-route-6.rst
 make-signoff-3,both,"SIGNOFF_RECORD=--record make signoff from a clean clone of 113550b; the ECO top sign-off stopped (see eco-slice-4)",sign-off --record (extracted SS TT FF) and own checks,35.0,0.0,7.5,0,0,14688.7,,,make-signoff-3.rst
+eco-slice-4,l2s_slice,"ECO 2 read behind the crossings' landing buffers (a2fb089), on the base of make-signoff-3",sign-off --record (extracted SS TT FF) and own checks,34.7,0.0,7.6,0,0,14699.4,,,eco-slice-4.rst

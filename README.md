@@ -16,42 +16,41 @@ state macros sit in the logic band above the pin edge on the south side.
 
 ![Routed top](doc/images/l2s_slice_routed.png)
 
-The routed top (make-signoff-2, `make picture-slice-routed`): the four
+The routed top (make-signoff-3, `make picture-slice-routed`): the four
 banks as abstracts, two along the north edge and two along the south edge,
 covered by the M7 wires of the bank crossings; the spine between the pairs
 holds the crossbars, the merge and writeback buffers and the clock trunk;
 the strips along the north and south die edges hold the port and
 memory-side registers.
 
-**Status.** Release 1.1 is commit 2fe414c (release-1.1: one
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout, every step to its
-end). Its base layouts are byte for byte those of make-signoff-2 and
-release-1.0; its ECO bank is eco-slice-2's and its ECO top eco-slice-3's.
-Each figure names its run.
+**Status.** The current layouts come from commit 113550b, built and signed
+off by make-signoff-3 (one `SIGNOFF_RECORD=--record make signoff` from a
+clean checkout), with the ECO top mended in commit a2fb089 and signed off
+by eco-slice-4. The last release run (`--release`) is release 1.1, commit
+2fe414c, on the layouts before the crossings were routed first. Each figure
+names its run.
 
-- Base revision (`base`): the bank partition is signed off and released
-  (SIGNOFF PASS with `--release` in release-1.1). The top is **not signed
-  off**: its release run is SIGNOFF FAIL on one item, 9 landing pins of
-  bank crossings over the 320 ps slew limit on the sign-off's extraction
-  (worst 351.2 ps). `signoff/pending` lists it as a `tool:` row: the
-  sign-off's extraction gives each straight wire segment one resistor and
-  puts the segment's capacitance on one of its nodes, so it reads the
-  delays of these 180 um wires 1.32 times those of the flow's extraction,
-  which splits them into short pieces, at the median (slice-route-5). The
-  own check `make wire-slew` stands in for that item: on the flow's
-  extraction, with the sign-off's cell and bank views and constraints, the
-  worst pin is 292.0 ps at SS; fed the sign-off's own SPEF, the same check
-  reads the sign-off's 9 pins and 351.2 ps. Eight layout attempts did not
-  bring the sign-off's reading under the limit (slice-route-3 to -5). Every
-  other check of the top and every own check passes.
-- ECO revision (`eco`): the ECO bank is signed off and released (SIGNOFF
-  PASS with `--release` in release-1.1). The ECO top is **not signed off**:
-  its release run is SIGNOFF FAIL on the same single item as the base, the
-  base's 9 crossing pins on the sign-off's extraction (a `tool:` row, with
-  `make wire-slew-eco` standing in: worst 292.0 ps at SS). Its AHB inputs
-  now pass `port_buffers`, which failed in release 1.0 (eco-slice-3).
-  Setup, hold, the frozen items, the cells goal (121 of 150) and every
-  other check and own check pass.
+- Base revision (`base`): the bank partition is signed off (SIGNOFF PASS in
+  make-signoff-3; with `--release` in release-1.1, the same layout). The
+  top is **not signed off**: SIGNOFF OPEN on one item, one landing pin of a
+  bank crossing over the 320 ps slew limit on the sign-off's extraction,
+  `cross_land6742/A` at 346.0 ps at SS (release 1.1: 9 pins, worst
+  351.2 ps). `signoff/pending` lists it as a layout miss after twenty
+  layout attempts (slice-route-3 to -6); it is no longer listed as a fault of the
+  sign-off's extraction, since routing the crossings first and holding the
+  north crossings' buffers over their tracks moved the sign-off's reading
+  from 9 pins to 1 (slice-route-6). Every other check of the top and every
+  own check passes; on the flow's extraction (`make wire-slew`) the worst
+  pin is 246.7 ps.
+- ECO revision (`eco`): the ECO bank is signed off (SIGNOFF PASS in
+  make-signoff-3). The ECO top is **not signed off**: SIGNOFF OPEN in
+  eco-slice-4 on the base's one crossing pin alone (346.0 ps), with setup
+  +34.7 ps, hold +7.6 ps, 112 cells added and moved (at most 150) and the
+  frozen items unchanged. make-signoff-3's own ECO top read a patch input
+  ahead of a bank crossing (setup -57.3 ps, 194 cells changed); commit
+  a2fb089 mended the cone copier's held nets, and eco-slice-4 built and
+  signed off the mended ECO top on make-signoff-3's base. Every other check
+  and own check of the ECO revision passes.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -65,28 +64,28 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | make-signoff-2 (equal to bank-signoff-4) |
-| hold, bank (worst corner) | at least 0 | +6.5 ps | make-signoff-2 |
-| core clock, setup at SS, top | slack at least 0 | +6.6 ps | make-signoff-2, release-1.1 |
-| hold, top (worst corner) | at least 0 | +3.2 ps | make-signoff-2, release-1.1 |
-| top routing | no violation | 0 router markers; 0 opens of 98,179 nets, 0 shorts, 0 rule violations | slice-route-4, make-signoff-2 |
-| DRC and LVS, top | no violation, no short or open | deck clean beyond the stock classes; 0 shorts, 0 of 98,181 nets open | make-signoff-2 |
-| slew, top | at most 320 ps at every pin | **missed** on the sign-off's extraction: 9 pins over at SS (5 at TT and FF), all crossing landing pins, worst 351.2 ps (a `tool:` row); on the flow's extraction (own check `make wire-slew`, standing in) worst 292.0 ps at SS, 287.6 ps at TT, 286.0 ps at FF, in both modes | make-signoff-2, release-1.1, slice-route-5 |
-| clock port skew and clock slew, top | 58.8 ps, 60 ps | 30.8 ps at SS, 48.2 ps at TT | make-signoff-2 |
-| core insertion, top pin to every sink | at most 595 ps | 471.1 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins) | make-signoff-2 (`make clock-insertion`) |
-| core skew | at most 100 ps | 79.3 ps flat; top flops 60.2 ps, each bank 30.1 ps | make-signoff-2 |
-| flat timing across the hierarchy | slack at least 0 | setup +6.6 ps at SS, hold +2.3 ps at FF, both modes | make-signoff-2 (`make flat-timing`) |
-| SLVT share | at most 28% of cells | bank 0.22%, slice with its banks 3.62% of 243,626 cells | make-signoff-2 |
-| bank utilization | 46% | 46.30% routed | make-signoff-2 |
-| channel between banks | at most 12 um | 4.644 um | make-signoff-2 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.317% VSS; top 2.072% VDD, 2.039% VSS from bump pads; sum 2.415% VDD, 2.355% VSS | make-signoff-2 (`make ir-sum`) |
-| scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-2 |
+| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | make-signoff-2, make-signoff-3 (the same layout as bank-signoff-4) |
+| hold, bank (worst corner) | at least 0 | +6.5 ps | make-signoff-2, make-signoff-3 |
+| core clock, setup at SS, top | slack at least 0 | +35.0 ps (release-1.1: +6.6 ps) | make-signoff-3 |
+| hold, top (worst corner) | at least 0 | +7.5 ps (release-1.1: +3.2 ps) | make-signoff-3 |
+| top routing | no violation | 0 router markers; 0 opens of 99,473 signal nets, 0 shorts, 0 rule violations | make-signoff-3 |
+| DRC and LVS, top | no violation, no short or open | deck clean (258 rules); 0 shorts, 0 of 99,475 nets open | make-signoff-3 |
+| slew, top | at most 320 ps at every pin | **missed** on the sign-off's extraction: 1 pin over at SS, TT and FF in both modes, `cross_land6742/A` 346.0 ps at SS (release-1.1: 9 pins, worst 351.2 ps); on the flow's extraction (`make wire-slew`) worst 246.7 ps at SS | make-signoff-3, slice-route-6 |
+| clock port skew and clock slew, top | 58.8 ps, 60 ps | 46.95 ps at SS, 47.7 ps at TT | make-signoff-3 |
+| core insertion, top pin to every sink | at most 595 ps | 480.7 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins) | make-signoff-3 (`make clock-insertion`) |
+| core skew | at most 100 ps | 99.8 ps flat, 0.2 ps inside the limit (release-1.1: 79.3 ps); top flops 90.9 ps, each bank 30.1 ps | make-signoff-3 |
+| flat timing across the hierarchy | slack at least 0 | setup +16.3 ps at SS, hold +6.5 ps at FF, both modes | make-signoff-3 (`make flat-timing`) |
+| SLVT share | at most 28% of cells | bank 0.22%, slice with its banks 2.41% of 244,920 cells | make-signoff-3 |
+| bank utilization | 46% | 46.30% routed | make-signoff-3 |
+| channel between banks | at most 12 um | 4.644 um | make-signoff-3 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.317% VSS; top 2.073% VDD, 2.038% VSS from bump pads; sum 2.415% VDD, 2.355% VSS | make-signoff-3 (`make ir-sum`) |
+| scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-3 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
 | partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
-| coverage, lines and branches | at least 90% | bank 100% (679, 302); top 100% (1,232 lines, 505 branches) | make-signoff-2 |
-| mutants | at least 85% and 70% | bank 27 of 30, 16 of 20; top 29 of 30, 17 of 20 | make-signoff-2 |
-| workload power | none | bank 69.2 mW, top 370.7 mW with four banks (estimates, typical-only macro views) | make-signoff-2 |
+| coverage, lines and branches | at least 90% | bank 100% (679, 302); top 100% (1,232 lines, 505 branches) | make-signoff-2, make-signoff-3 |
+| mutants | at least 85% and 70% | bank 27 of 30, 16 of 20; top 29 of 30, 17 of 20 | make-signoff-2, make-signoff-3 |
+| workload power | none | bank 69.2 mW, top 370.8 mW with four banks (estimates, typical-only macro views) | make-signoff-3 |
 | placed cells | about 127,000 (brief) | 276,909 with fill and decap cells counted: bank 43,825 each, top 101,609 | slice-route-4 (specification, size section) |
 
 ### ECO revision
@@ -98,18 +97,38 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | bank: frozen clock tree, pins, pin order, outline; supply wiring | unchanged | 0 changes; 41,794 VDD and 42,083 VSS wires and vias as in the base | eco-bank-1 |
 | bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
 | bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
-| bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged; with `--release` SIGNOFF PASS, 30 passed | eco-slice-2, release-1.1 |
-| top: sign-off | SIGNOFF PASS | with `--release` SIGNOFF FAIL l2s_slice_eco: 30 passed, failed: electrical (the base's crossing slews alone, `tool:` rows) | release-1.1 (release-1.0 also failed port buffers) |
-| top: setup, hold | slack at least 0 | setup +6.6 ps, hold +3.2 ps (base paths); the flag's registers at +877.9 ps and +823.5 ps at SS (eco-slice-1 on the first ECO 2: -172.0 ps) | release-1.1, eco-slice-2 |
-| top: slew | at most 320 ps | **missed** on the sign-off's extraction on the base's 9 crossing landing pins alone, worst 351.2 ps (eco-slice-1: 78 pins); on the flow's extraction worst 292.0 ps (`make wire-slew-eco`, standing in) | release-1.1 |
-| top: port buffers | a buffer between every port and logic | 0 ports without one (release-1.0: 4 AHB inputs that the patch read ahead of their buffers) | eco-slice-3, release-1.1 |
-| top: cells added and moved | at most 150 | 121 (118 added, 3 moved; eco-slice-1: 412) | eco-slice-3, release-1.1 |
-| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes beyond the six new flops; 123,296 VDD and 124,180 VSS wires and vias as in the base | release-1.1 |
-| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | release-1.1 |
-| top: new flops in scan chains | at most 700 a chain | chains 73, 77 and 64 (573, 572 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-2, release-1.1 (96 chains shift) |
-| top: other checks | the specification's | pass: lock, structure, crossings, equiv, bench (15 runs with the ECO cases), coverage, rtl, grid, gatesim, LVS, IR, routing, clocks, sdc, mutants, DRC, levels, record | release-1.1 |
-| IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | release-1.1 (`make ir-sum-eco`) |
-| core insertion and skew, flat timing | 595 ps, 100 ps; slack at least 0 | insertion 471.2 ps, skew 79.4 ps over 53,355 sinks; flat setup +6.6 ps, hold +2.2 ps over func and shift at SS and FF | release-1.1 (`make clock-insertion-eco flat-timing-eco`) |
+| bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged; with `--release` SIGNOFF PASS, 30 passed; the same layout SIGNOFF PASS in make-signoff-3 | eco-slice-2, release-1.1, make-signoff-3 |
+| top: sign-off | SIGNOFF PASS | SIGNOFF OPEN l2s_slice_eco: 29 passed, open: electrical (the base's one crossing pin alone) | eco-slice-4 (release-1.1 with `--release`: SIGNOFF FAIL on the base's 9 pins, then `tool:` rows) |
+| top: setup, hold | slack at least 0 | setup +34.7 ps, hold +7.6 ps; ECO 2's changed endpoints +259.2 ps setup and +23.1 ps hold at the router's SS (+868.4 and +46.8 ps before the patch) | eco-slice-4 |
+| top: slew | at most 320 ps | **missed** on the sign-off's extraction on the base's one crossing landing pin, 346.0 ps; on the flow's extraction worst 246.7 ps (`make wire-slew-eco`) | eco-slice-4 |
+| top: port buffers | a buffer between every port and logic | 0 ports without one (release-1.0: 4 AHB inputs that the patch read ahead of their buffers) | eco-slice-3, eco-slice-4 |
+| top: cells added and moved | at most 150 | 112 (106 added, 6 moved; make-signoff-3's ECO top: 194; eco-slice-1: 412) | eco-slice-4 |
+| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes; 123,296 VDD and 124,180 VSS wires and vias as in the base | eco-slice-4 |
+| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-4 |
+| top: new flops in scan chains | at most 700 a chain | chains 72, 78 and 64 (572, 573 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-4 |
+| top: other checks | the specification's | pass: lock, size, structure, placement, crossings, design, equiv, grid, bench (15 runs with the ECO cases), rtl, coverage, parasitics, corners, macros, gatesim, power, LVS, IR, routing, exceptions, constrained, sdc, mutants, DRC, levels, goals, frozen | eco-slice-4 |
+| IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | eco-slice-4 (`make ir-sum-eco`) |
+| core insertion and skew, flat timing | 595 ps, 100 ps; slack at least 0 | insertion 480.7 ps, skew 99.8 ps over 53,355 sinks; flat setup +16.1 ps, hold +6.5 ps over func and shift at SS and FF | eco-slice-4 (`make clock-insertion-eco flat-timing-eco`) |
+
+## make-signoff-3
+
+`SIGNOFF_RECORD=--record make signoff` ran in a fresh clone of commit
+113550b from 05:09 to 07:17 UTC on 2026-12-25 (runs/make-signoff-3.rst). It
+rebuilt both revisions and recorded the sign-off figures in
+`runs/signoff.csv`:
+
+| configuration | verdict | open |
+|---|---|---|
+| `l2s_bank` | SIGNOFF PASS, 28 passed | nothing |
+| `l2s_bank_eco` | SIGNOFF PASS, 29 passed | nothing |
+| `l2s_slice` | SIGNOFF OPEN, 28 passed, open: electrical | 1 crossing landing pin over the slew limit, 346.0 ps |
+| `l2s_slice_eco` | stopped: the run's ECO top had a patch input read ahead of a bank crossing (setup -57.3 ps, 194 cells changed); mended in a2fb089 and signed off in eco-slice-4 | 1 crossing landing pin over the slew limit, 346.0 ps (eco-slice-4: SIGNOFF OPEN, 29 passed) |
+
+Every own check of the base passed (scan, SLVT, channel, utilization,
+wire-slew and its test, flat timing, insertion and skew, IR sum). It is no
+release run: a run cannot both record and release, and the top's figures
+moved with its new layout, so they had to be recorded first. The next
+release run is `SIGNOFF_RELEASE=1 make signoff` on a commit after a2fb089.
 
 ## Release 1.1
 
@@ -175,7 +194,7 @@ OpenROAD, KLayout and rumur.
 | `make bump-sources` | writes the bump feed points of the top's IR analysis from its grid |
 | `make picture-slice-routed` | the picture of the routed top in `doc/images` |
 | `make own-checks` | scan shift through every chain, the four-state reset check, SLVT share, channel gap, routed utilization |
-| `make wire-slew`, `make test-wire-slew` | slew and load of the routed top on the flow's own extraction, every corner in both modes (`scripts/wire_slew.py`); it stands in for the sign-off's slew item, a `tool:` row, and its test shows it failing at a limit of 250 ps |
+| `make wire-slew`, `make test-wire-slew` | slew and load of the routed top on the flow's own extraction, every corner in both modes (`scripts/wire_slew.py`); it reads the flow's own extraction, which the hand-off SPEF carries, beside the sign-off's slew item (which it stood in for while that item was a `tool:` row, up to release 1.1), and its test shows it failing at a limit of 200 ps |
 | `make model` | the protocol models (outside CI) |
 | `make congestion-slice` | the probabilistic congestion estimate of the top |
 | `make eco-source` | the ECO revision's sources: a copy of the frozen sources with the patches of `eco/` applied, in `build/eco/src` |
@@ -220,20 +239,23 @@ commit. The RTL changes of the first full pass, each with its reason:
 Misses of the sign-off command stand in `signoff/pending`, each with its
 figure, its cause and the runs that tried to mend it:
 
-- Both tops, slew (`tool:` rows): 9 landing pins of bank crossings over
-  320 ps at SS (5 at TT and FF), worst 351.2 ps, on the sign-off's
-  extraction (make-signoff-2, release-1.1). That extraction gives each
-  straight wire segment one resistor and puts its capacitance on one node:
-  for the worst pin's wire, 43.6 fF of a 2.14 kOhm M7 run on its far node,
-  so that the wire's Elmore delay reads 144 ps against 97 ps on the flow's
-  extraction (slice-route-5). The own check `make wire-slew` stands in: on
-  the flow's extraction every pin meets its limit, worst 292.0 ps at SS in
-  both revisions. Eight layout attempts did not bring the sign-off's
-  reading under the limit: a stronger launch buffer, room for the landing
-  buffers, a wider wire, a free track beside each crossing, wide spacing on
-  every crossing or on the worst ones (slice-route-3, slice-route-4,
-  slice-route-5). The remedy left is in the floorplan: repeaters inside the
-  bank as feedthroughs, or fewer crossings over each bank.
+- Both tops, slew: one landing pin of a bank crossing over 320 ps,
+  `cross_land6742/A` at 346.0 ps at SS (338.5 ps at TT, 335.0 ps at FF, in
+  both modes), on the sign-off's extraction (make-signoff-3, eco-slice-4).
+  Its wire crosses bank 2 next to the middle of the die, where the south
+  crossings crowd, with a neighbouring crossing on each side over the whole
+  bank and 0.98 kOhm of steps in the spine ahead of its M7 run. The
+  sign-off's extraction reads long straight runs slower than the flow's
+  (slice-route-5), but the item is a layout miss, not a fault of the
+  command: routing the crossings first and holding the north crossings'
+  buffers over their tracks took it from 9 pins (worst 351.2 ps) to 1
+  (slice-route-6). Twenty layout attempts in all (slice-route-3 to -6).
+  Left to try: holding the south crossings' spine-side buffers over their
+  tracks without the shorts that trial V-d left, spreading the south crossings with their horizontal runs in the spine,
+  and repeaters inside the bank as feedthroughs.
+- Core skew in make-signoff-3 is 99.8 ps against the limit of 100 ps
+  (release 1.1: 79.3 ps): the layout of slice-route-6 spread the top
+  flops' arrivals (380.9 to 471.8 ps), and the check has 0.2 ps left.
 - ECO 2's size: the flag's setup path and the cells goal of eco-slice-1
   were closed by registering the flag's event (one cycle later) and by the
   mended ECO scripts (eco-slice-2); the patch still adds about 110 cells
