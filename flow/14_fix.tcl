@@ -1,8 +1,9 @@
 # Mend the markers that detailed routing left, on the routed database (a scripted ECO stage)
-# The router's rounds can stop where wires over the banks compete for the same top-layer
-# tracks (slice-route-2). Each round here mends the local markers in place, then takes the
-# wires off every net that still has a marker and routes those nets again around the rest.
-# A database without markers passes through unchanged.
+# First the launch buffers of bank crossings that stand far off their runs go under them
+# (slice-route-7). The router's rounds can stop where wires over the banks compete for the same
+# top-layer tracks (slice-route-2). Each round here mends the local markers in place, then takes
+# the wires off every net that still has a marker and routes those nets again around the rest.
+# Then slew and setup are repaired on extracted wires.
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. tools route_fix.tcl]
@@ -59,6 +60,122 @@ proc mend_markers {} {
   }
   return $left
 }
+
+# Launch buffers of bank crossings that stand far off their run
+# The repair stage holds the north crossings' buffers over their tracks, but not the south ones',
+# whose strip overflowed when held (slice-route-6); placement left some of their launch buffers
+# up to 40 um off the run that the router then gave the crossing. The steps between such a buffer
+# and its run are resistance ahead of the whole wire's capacitance: cross_wire6712's 34 um of
+# steps, 0.98 kOhm ahead of 57.5 fF, left its landing pin at 346 ps against the 320 ps slew
+# limit at sign-off (slice-route-6). Each launch buffer more than the level's limit off its run
+# goes under the run, legalization makes room around it, and the nets of every cell moved are
+# routed again, the crossings still ahead of the rest. Moved so, cross_wire6712's landing pin
+# reads under the limit at sign-off, and the worst crossing landing pin 289.9 ps (slice-route-7).
+proc straighten_crossings {} {
+  if {![dict exists $::backend route crossing_detour_um]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round([backend route crossing_detour_um] * $dbu)}]
+  lassign [backend route signal_layers] bottom top
+  set layers "M\[[string range $bottom 1 end]-[string range $top 1 end]\]"
+  set runs [split [exec python3 $::flow_dir/crossing_detours.py --def $::stage_dir/14_route.def --layers $layers] "\n"]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set moved {}
+  set worst 0
+  foreach line $runs {
+    lassign $line net_name launch_name run_x
+    set inst [$block findInst $launch_name]
+    if {$inst eq "NULL"} {
+      error "no launch buffer $launch_name of $net_name"
+    }
+    set box [[$inst findITerm Y] getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2 - $run_x}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) <= $limit || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - $offset}] $y
+    lappend moved $inst
+    puts [format "%s: launch buffer %s %.1f um off its run at x = %.2f um, put under it" $net_name $launch_name \
+      [expr {double($offset) / $dbu}] [expr {double($run_x) / $dbu}]]
+  }
+  puts [format "%d of %d crossings' launch buffers more than %.1f um off their runs (largest %.1f um)" [llength $moved] \
+    [llength $runs] [backend route crossing_detour_um] [expr {double($worst) / $dbu}]]
+  if {$moved eq ""} {
+    global_route -end_incremental
+    return
+  }
+  # Only plain logic may make room: flops, clock gates, clock tree cells and the other crossings'
+  # buffers stay, so that the clock tree keeps its wires and no other crossing leaves its track.
+  # With every cell free, legalization shifted other crossings' buffers, and their wires, routed
+  # again together, took each other's tracks over the banks (2,037 shorts on M7).
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} {
+      continue
+    }
+    set master [$inst getMaster]
+    set plain [expr {[$master getType] eq "CORE" && ![$master isSequential] && ![$inst isDoNotTouch]
+      && ![string match cross_* [$inst getName]]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isClocked] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        set plain 0
+        break
+      }
+    }
+    if {!$plain} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "[llength $held] cells held in place while the launch buffers are legalized"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moved {
+    set box [[$inst findITerm Y] getBBox]
+    puts "[$inst getName] legalized with its output at x = [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] um"
+  }
+  set shifted 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getLocation] eq [dict get $places [$inst getName]]} {
+      continue
+    }
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$shifted cells moved, [dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file [report_file congestion_fix.rpt]
+  detailed_route -output_drc [report_file fix_straighten.rpt] \
+    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  connect_supplies
+}
+
+route_crossings_first
+dict for {layer adjustment} [backend route adjustments] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+straighten_crossings
 
 set left [mend_markers]
 

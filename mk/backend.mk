@@ -12,7 +12,7 @@ STAGE_14_route_OUT := 14_route.odb 14_route.def 14_route.v
 STAGE_14_fix_AFTER := 14_route
 STAGE_14_fix_OUT := 14_fix.odb 14_fix.def 14_fix.v
 # The ECO stage's own commands of the place-and-route tool
-STAGE_14_fix_EXTRA := tools/route_fix.tcl
+STAGE_14_fix_EXTRA := tools/route_fix.tcl flow/crossing_detours.py
 STAGE_15_finish_AFTER := 14_fix
 STAGE_15_finish_OUT := final.odb final.def final.v final.spef
 
