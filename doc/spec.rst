@@ -717,6 +717,17 @@ crossing with a neighbour on both sides and 0.98 kOhm of steps in the spine
 ahead of its run). The M7 width table allows no wire between 0.032 and
 0.16 um, so a wider wire takes five tracks; width is not used.
 
+A third measure takes the last pin (run slice-route-7):
+
+- On the routed layout, the ECO stage puts each crossing's launch buffer
+  that stands more than 20 um off its run under the run, with only plain
+  logic free to make room, and routes the moved cells' nets again. On
+  make-signoff-3's layout this moved 24 south launch buffers (20.5 to
+  40.2 um off) and took the sign-off's worst landing pin to 289.9 ps at SS
+  (``cross_land3704/A``), 30 ps inside the limit, with no pin over at any
+  corner; ``cross_wire6712``'s judge Elmore delay fell from 144.7 to
+  103.1 ps.
+
 Power plan
 ----------
 

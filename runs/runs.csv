@@ -73,3 +73,5 @@ slice-route-6,l2s_slice,"trial G: release-1.1's top with every crossing routed f
 slice-route-6,l2s_slice,"trial V-b: G with the north crossings' buffers put back over their tracks and fixed after repair",sign-off --only electrical and slack (extracted SS TT FF),35.0,0.0,7.5,0,0,,,,slice-route-6.rst
 make-signoff-3,both,"SIGNOFF_RECORD=--record make signoff from a clean clone of 113550b; the ECO top sign-off stopped (see eco-slice-4)",sign-off --record (extracted SS TT FF) and own checks,35.0,0.0,7.5,0,0,14688.7,,,make-signoff-3.rst
 eco-slice-4,l2s_slice,"ECO 2 read behind the crossings' landing buffers (a2fb089), on the base of make-signoff-3",sign-off --record (extracted SS TT FF) and own checks,34.7,0.0,7.6,0,0,14699.4,,,eco-slice-4.rst
+slice-route-7,l2s_slice,"trial S0: make-signoff-3's routed top, 24 south launch buffers put under their runs in the ECO stage, every cell free to make room",ECO stage detailed route (stopped after 5 min),,,,,2037,,,,slice-route-7.rst
+slice-route-7,l2s_slice,"trial S1: as S0 with only plain logic free to make room (taken into the flow, 977a144)",sign-off --only electrical and slack (extracted SS TT FF),36.1,0.0,7.5,0,0,,,,slice-route-7.rst
