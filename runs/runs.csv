@@ -75,3 +75,4 @@ make-signoff-3,both,"SIGNOFF_RECORD=--record make signoff from a clean clone of 
 eco-slice-4,l2s_slice,"ECO 2 read behind the crossings' landing buffers (a2fb089), on the base of make-signoff-3",sign-off --record (extracted SS TT FF) and own checks,34.7,0.0,7.6,0,0,14699.4,,,eco-slice-4.rst
 slice-route-7,l2s_slice,"trial S0: make-signoff-3's routed top, 24 south launch buffers put under their runs in the ECO stage, every cell free to make room",ECO stage detailed route (stopped after 5 min),,,,,2037,,,,slice-route-7.rst
 slice-route-7,l2s_slice,"trial S1: as S0 with only plain logic free to make room (taken into the flow, 977a144)",sign-off --only electrical and slack (extracted SS TT FF),36.1,0.0,7.5,0,0,,,,slice-route-7.rst
+release-1.2,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of aa3facd, every step to its end (38 passed, 0 failed)",sign-off --release (extracted SS TT FF) and own checks,36.1,0.0,7.5,0,0,14688.7,,,release-1.2.rst

@@ -16,41 +16,32 @@ state macros sit in the logic band above the pin edge on the south side.
 
 ![Routed top](doc/images/l2s_slice_routed.png)
 
-The routed top (make-signoff-3, `make picture-slice-routed`): the four
+The routed top (release-1.2, `make picture-slice-routed`): the four
 banks as abstracts, two along the north edge and two along the south edge,
 covered by the M7 wires of the bank crossings; the spine between the pairs
 holds the crossbars, the merge and writeback buffers and the clock trunk;
 the strips along the north and south die edges hold the port and
 memory-side registers.
 
-**Status.** The current layouts come from commit 113550b, built and signed
-off by make-signoff-3 (one `SIGNOFF_RECORD=--record make signoff` from a
-clean checkout), with the ECO top mended in commit a2fb089 and signed off
-by eco-slice-4. The last release run (`--release`) is release 1.1, commit
-2fe414c, on the layouts before the crossings were routed first. Each figure
-names its run.
+**Status.** Release 1.2 is commit aa3facd. One `SIGNOFF_RELEASE=1 make
+signoff` from a clean checkout of it (run release-1.2) rebuilt both
+revisions from synthesis to GDS and judged all four configurations with
+`signoff run --release`; each figure below names its run.
 
-- Base revision (`base`): the bank partition is signed off (SIGNOFF PASS in
-  make-signoff-3; with `--release` in release-1.1, the same layout). The
-  top is **not signed off**: SIGNOFF OPEN on one item, one landing pin of a
-  bank crossing over the 320 ps slew limit on the sign-off's extraction,
-  `cross_land6742/A` at 346.0 ps at SS (release 1.1: 9 pins, worst
-  351.2 ps). `signoff/pending` lists it as a layout miss after twenty
-  layout attempts (slice-route-3 to -6); it is no longer listed as a fault of the
-  sign-off's extraction, since routing the crossings first and holding the
-  north crossings' buffers over their tracks moved the sign-off's reading
-  from 9 pins to 1 (slice-route-6). Every other check of the top and every
-  own check passes; on the flow's extraction (`make wire-slew`) the worst
-  pin is 246.7 ps.
-- ECO revision (`eco`): the ECO bank is signed off (SIGNOFF PASS in
-  make-signoff-3). The ECO top is **not signed off**: SIGNOFF OPEN in
-  eco-slice-4 on the base's one crossing pin alone (346.0 ps), with setup
-  +34.7 ps, hold +7.6 ps, 112 cells added and moved (at most 150) and the
-  frozen items unchanged. make-signoff-3's own ECO top read a patch input
-  ahead of a bank crossing (setup -57.3 ps, 194 cells changed); commit
-  a2fb089 mended the cone copier's held nets, and eco-slice-4 built and
-  signed off the mended ECO top on make-signoff-3's base. Every other check
-  and own check of the ECO revision passes.
+- Base revision (`base`): the bank partition and the top are **signed
+  off**: SIGNOFF PASS `l2s_bank` (29 passed) and SIGNOFF PASS `l2s_slice`
+  (30 passed), both with `--release`, and every own check passes. The
+  top's last open item, one landing pin of a bank crossing over the 320 ps
+  slew limit on the sign-off's extraction (346.0 ps in make-signoff-3), is
+  closed at its cause: the ECO stage of the routed top puts each
+  crossing's launch buffer that stands more than 20 um off its run under
+  the run (slice-route-7), and the worst landing pin now reads 289.9 ps at
+  SS. `signoff/pending` is empty.
+- ECO revision (`eco`): the ECO bank is signed off (SIGNOFF PASS
+  `l2s_bank_eco`, 30 passed, with `--release`). The ECO top is signed off too: SIGNOFF
+  PASS `l2s_slice_eco` (31 passed, with `--release`), with 112 cells added
+  and moved (at most 150), the frozen items unchanged, and every own check
+  of the ECO revision passing.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -64,28 +55,29 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | make-signoff-2, make-signoff-3 (the same layout as bank-signoff-4) |
-| hold, bank (worst corner) | at least 0 | +6.5 ps | make-signoff-2, make-signoff-3 |
-| core clock, setup at SS, top | slack at least 0 | +35.0 ps (release-1.1: +6.6 ps) | make-signoff-3 |
-| hold, top (worst corner) | at least 0 | +7.5 ps (release-1.1: +3.2 ps) | make-signoff-3 |
-| top routing | no violation | 0 router markers; 0 opens of 99,473 signal nets, 0 shorts, 0 rule violations | make-signoff-3 |
-| DRC and LVS, top | no violation, no short or open | deck clean (258 rules); 0 shorts, 0 of 99,475 nets open | make-signoff-3 |
-| slew, top | at most 320 ps at every pin | **missed** on the sign-off's extraction: 1 pin over at SS, TT and FF in both modes, `cross_land6742/A` 346.0 ps at SS (release-1.1: 9 pins, worst 351.2 ps); on the flow's extraction (`make wire-slew`) worst 246.7 ps at SS | make-signoff-3, slice-route-6 |
-| clock port skew and clock slew, top | 58.8 ps, 60 ps | 46.95 ps at SS, 47.7 ps at TT | make-signoff-3 |
-| core insertion, top pin to every sink | at most 595 ps | 480.7 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins) | make-signoff-3 (`make clock-insertion`) |
-| core skew | at most 100 ps | 99.8 ps flat, 0.2 ps inside the limit (release-1.1: 79.3 ps); top flops 90.9 ps, each bank 30.1 ps | make-signoff-3 |
-| flat timing across the hierarchy | slack at least 0 | setup +16.3 ps at SS, hold +6.5 ps at FF, both modes | make-signoff-3 (`make flat-timing`) |
-| SLVT share | at most 28% of cells | bank 0.22%, slice with its banks 2.41% of 244,920 cells | make-signoff-3 |
-| bank utilization | 46% | 46.30% routed | make-signoff-3 |
-| channel between banks | at most 12 um | 4.644 um | make-signoff-3 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.317% VSS; top 2.073% VDD, 2.038% VSS from bump pads; sum 2.415% VDD, 2.355% VSS | make-signoff-3 (`make ir-sum`) |
-| scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-3 |
+| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (29 passed), SIGNOFF PASS `l2s_slice` (30 passed), both with `--release` | release-1.2 |
+| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | release-1.2 (the same layout since bank-signoff-4) |
+| hold, bank (worst corner) | at least 0 | +6.5 ps | release-1.2 |
+| core clock, setup at SS, top | slack at least 0 | +36.1 ps (make-signoff-3: +35.0 ps; release-1.1: +6.6 ps) | release-1.2 |
+| hold, top (worst corner) | at least 0 | +7.5 ps (release-1.1: +3.2 ps) | release-1.2 |
+| top routing | no violation | 0 router markers; 0 opens of 99,473 signal nets, 0 shorts, 0 rule violations | release-1.2 |
+| DRC and LVS, top | no violation, no short or open | deck clean (258 rules); 0 shorts, 0 of 99,475 nets open | release-1.2 |
+| slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land3704/A` 289.9 ps at SS (make-signoff-3: 1 pin, 346.0 ps; release-1.1: 9 pins, 351.2 ps); on the flow's extraction (`make wire-slew`) worst 246.7 ps at SS | release-1.2, slice-route-7 |
+| clock port skew and clock slew, top | 58.8 ps, 60 ps | 47.2 ps at SS, 47.7 ps at TT | release-1.2 |
+| core insertion, top pin to every sink | at most 595 ps | 480.7 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins) | release-1.2 (`make clock-insertion`) |
+| core skew | at most 100 ps | 99.8 ps flat, 0.2 ps inside the limit (release-1.1: 79.3 ps); top flops 90.9 ps, each bank 30.1 ps | release-1.2, as make-signoff-3 |
+| flat timing across the hierarchy | slack at least 0 | setup +16.8 ps at SS, hold +6.5 ps at FF, both modes | release-1.2 (`make flat-timing`) |
+| SLVT share | at most 28% of cells | bank 0.22%, slice with its banks 2.41% of 244,920 cells | release-1.2 |
+| bank utilization | 46% | 46.30% routed | release-1.2 |
+| channel between banks | at most 12 um | 4.644 um | release-1.2 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.317% VSS; top 2.073% VDD, 2.038% VSS from bump pads; sum 2.415% VDD, 2.355% VSS | release-1.2 (`make ir-sum`) |
+| scan shift through every chain | every chain | 16 bank chains, 96 top chains | release-1.2 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
 | partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
-| coverage, lines and branches | at least 90% | bank 100% (679, 302); top 100% (1,232 lines, 505 branches) | make-signoff-2, make-signoff-3 |
-| mutants | at least 85% and 70% | bank 27 of 30, 16 of 20; top 29 of 30, 17 of 20 | make-signoff-2, make-signoff-3 |
-| workload power | none | bank 69.2 mW, top 370.8 mW with four banks (estimates, typical-only macro views) | make-signoff-3 |
+| coverage, lines and branches | at least 90% | bank 100% (679, 302); top 100% (1,232 lines, 505 branches) | release-1.2 |
+| mutants | at least 85% and 70% | bank 27 of 30, 16 of 20; top 29 of 30, 17 of 20 | release-1.2 |
+| workload power | none | bank 69.2 mW, top 370.8 mW with four banks (estimates, typical-only macro views) | release-1.2 |
 | placed cells | about 127,000 (brief) | 276,909 with fill and decap cells counted: bank 43,825 each, top 101,609 | slice-route-4 (specification, size section) |
 
 ### ECO revision
@@ -97,18 +89,45 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | bank: frozen clock tree, pins, pin order, outline; supply wiring | unchanged | 0 changes; 41,794 VDD and 42,083 VSS wires and vias as in the base | eco-bank-1 |
 | bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
 | bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
-| bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged; with `--release` SIGNOFF PASS, 30 passed; the same layout SIGNOFF PASS in make-signoff-3 | eco-slice-2, release-1.1, make-signoff-3 |
-| top: sign-off | SIGNOFF PASS | SIGNOFF OPEN l2s_slice_eco: 29 passed, open: electrical (the base's one crossing pin alone) | eco-slice-4 (release-1.1 with `--release`: SIGNOFF FAIL on the base's 9 pins, then `tool:` rows) |
-| top: setup, hold | slack at least 0 | setup +34.7 ps, hold +7.6 ps; ECO 2's changed endpoints +259.2 ps setup and +23.1 ps hold at the router's SS (+868.4 and +46.8 ps before the patch) | eco-slice-4 |
-| top: slew | at most 320 ps | **missed** on the sign-off's extraction on the base's one crossing landing pin, 346.0 ps; on the flow's extraction worst 246.7 ps (`make wire-slew-eco`) | eco-slice-4 |
+| bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco with `--release`, 30 passed: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged | release-1.2 (the same layout since eco-slice-2) |
+| top: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_slice_eco with `--release`, 31 passed (eco-slice-4: OPEN on the base's one crossing pin; release-1.1: FAIL on the base's 9 pins) | release-1.2 |
+| top: setup, hold | slack at least 0 | setup +34.7 ps, hold +7.5 ps; ECO 2's changed endpoints +269.3 ps setup and +23.1 ps hold at the router's SS (+868.7 and +46.8 ps before the patch) | release-1.2 |
+| top: slew | at most 320 ps | 0 pins over on the sign-off's extraction, worst `cross_land3704/A` 289.9 ps at SS; on the flow's extraction worst 246.7 ps (`make wire-slew-eco`) | release-1.2 |
 | top: port buffers | a buffer between every port and logic | 0 ports without one (release-1.0: 4 AHB inputs that the patch read ahead of their buffers) | eco-slice-3, eco-slice-4 |
-| top: cells added and moved | at most 150 | 112 (106 added, 6 moved; make-signoff-3's ECO top: 194; eco-slice-1: 412) | eco-slice-4 |
-| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes; 123,296 VDD and 124,180 VSS wires and vias as in the base | eco-slice-4 |
-| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-slice-4 |
-| top: new flops in scan chains | at most 700 a chain | chains 72, 78 and 64 (572, 573 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-4 |
-| top: other checks | the specification's | pass: lock, size, structure, placement, crossings, design, equiv, grid, bench (15 runs with the ECO cases), rtl, coverage, parasitics, corners, macros, gatesim, power, LVS, IR, routing, exceptions, constrained, sdc, mutants, DRC, levels, goals, frozen | eco-slice-4 |
-| IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | eco-slice-4 (`make ir-sum-eco`) |
-| core insertion and skew, flat timing | 595 ps, 100 ps; slack at least 0 | insertion 480.7 ps, skew 99.8 ps over 53,355 sinks; flat setup +16.1 ps, hold +6.5 ps over func and shift at SS and FF | eco-slice-4 (`make clock-insertion-eco flat-timing-eco`) |
+| top: cells added and moved | at most 150 | 112 (106 added, 6 moved; make-signoff-3's ECO top: 194; eco-slice-1: 412) | release-1.2, as eco-slice-4 |
+| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes; 123,296 VDD and 124,180 VSS wires and vias as in the base (`make supply-slice-eco`) | release-1.2 |
+| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | release-1.2 |
+| top: new flops in scan chains | at most 700 a chain | chains 72, 78 and 64 (572, 573 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-4; shift in release-1.2 |
+| top: other checks | the specification's | pass: every group of the sign-off command but antenna (the kit has no rules), rebuilt and faults (none listed) | release-1.2 |
+| IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | release-1.2 (`make ir-sum-eco`) |
+| core insertion and skew, flat timing | 595 ps, 100 ps; slack at least 0 | insertion 480.8 ps, skew 99.8 ps over 53,355 sinks; flat setup +16.2 ps, hold +6.5 ps over func and shift at SS and FF | release-1.2 (`make clock-insertion-eco flat-timing-eco`) |
+
+## Release 1.2
+
+Release 1.2 is commit aa3facd. `SIGNOFF_RELEASE=1 make signoff` ran in a
+fresh clone of it from 09:34 UTC on 2026-12-25 to 13:22 UTC (13,660 s)
+as one command, and ended with 38 steps passed and 0 failed (runs/release-1.2.rst).
+It is the `make signoff` run from a clean checkout that signs off both
+levels:
+
+| configuration | `signoff run --release` | open |
+|---|---|---|
+| `l2s_bank` | SIGNOFF PASS, 29 passed | nothing |
+| `l2s_bank_eco` | SIGNOFF PASS, 30 passed | nothing |
+| `l2s_slice` | SIGNOFF PASS, 30 passed | nothing |
+| `l2s_slice_eco` | SIGNOFF PASS, 31 passed | nothing |
+
+Every own check of both revisions passed: scan shift through all 96 top
+and 16 bank chains, the four-state reset check, SLVT share, channel gap,
+utilization, wire slew and its bad-input test, flat timing, insertion and
+skew, the IR sums, equivalence of both ECO netlists and the supply
+comparison. Against release 1.1 it routes the bank crossings first, holds
+the north crossings' buffers over their tracks (slice-route-6), and puts
+the south crossings' far launch buffers under their runs on the routed
+layout (slice-route-7). The base bank and the ECO bank are byte for byte
+release 1.1's; the tops are laid anew. The hand-off views of both
+revisions were made from this run's layouts (runs/handoff-base.rst,
+runs/handoff-eco.rst).
 
 ## make-signoff-3
 
@@ -127,8 +146,8 @@ rebuilt both revisions and recorded the sign-off figures in
 Every own check of the base passed (scan, SLVT, channel, utilization,
 wire-slew and its test, flat timing, insertion and skew, IR sum). It is no
 release run: a run cannot both record and release, and the top's figures
-moved with its new layout, so they had to be recorded first. The next
-release run is `SIGNOFF_RELEASE=1 make signoff` on a commit after a2fb089.
+moved with its new layout, so they had to be recorded first. Release 1.2
+(above) is the release run after it.
 
 ## Release 1.1
 
@@ -188,7 +207,7 @@ OpenROAD, KLayout and rumur.
 | `make synth` | synthesis of both levels into `build/` |
 | `make place-bank`, `make place-slice` | layout stages through placement |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, LEF and Liberty |
-| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run is release-1.1 |
+| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run is release-1.2 |
 | `make gds-slice`, `make signoff-slice` | the top's layout to GDS on the routed bank, and its whole sign-off |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum` | flat timing of both levels, insertion and skew from the top pin to every sink, and the bank's drop added to the top's, on the sign-off runs' data |
 | `make bump-sources` | writes the bump feed points of the top's IR analysis from its grid |
@@ -236,26 +255,18 @@ commit. The RTL changes of the first full pass, each with its reason:
 
 ## Open items
 
-Misses of the sign-off command stand in `signoff/pending`, each with its
-figure, its cause and the runs that tried to mend it:
+`signoff/pending` is empty: no check of the sign-off command is open at
+either level of either revision in release 1.2. The last one, the crossing
+landing pin over the slew limit on both tops (346.0 ps in make-signoff-3,
+after twenty layout attempts in slice-route-3 to -6), was closed by putting
+the far launch buffers under their runs (slice-route-7).
 
-- Both tops, slew: one landing pin of a bank crossing over 320 ps,
-  `cross_land6742/A` at 346.0 ps at SS (338.5 ps at TT, 335.0 ps at FF, in
-  both modes), on the sign-off's extraction (make-signoff-3, eco-slice-4).
-  Its wire crosses bank 2 next to the middle of the die, where the south
-  crossings crowd, with a neighbouring crossing on each side over the whole
-  bank and 0.98 kOhm of steps in the spine ahead of its M7 run. The
-  sign-off's extraction reads long straight runs slower than the flow's
-  (slice-route-5), but the item is a layout miss, not a fault of the
-  command: routing the crossings first and holding the north crossings'
-  buffers over their tracks took it from 9 pins (worst 351.2 ps) to 1
-  (slice-route-6). Twenty layout attempts in all (slice-route-3 to -6).
-  Left to try: holding the south crossings' spine-side buffers over their
-  tracks without the shorts that trial V-d left, spreading the south crossings with their horizontal runs in the spine,
-  and repeaters inside the bank as feedthroughs.
-- Core skew in make-signoff-3 is 99.8 ps against the limit of 100 ps
-  (release 1.1: 79.3 ps): the layout of slice-route-6 spread the top
-  flops' arrivals (380.9 to 471.8 ps), and the check has 0.2 ps left.
+Items that pass but are close to their limits, or differ from the plan:
+
+- Core skew is 99.8 ps against the limit of 100 ps (release-1.2, as in
+  make-signoff-3; release 1.1: 79.3 ps): the layout of slice-route-6
+  spread the top flops' arrivals (380.9 to 471.9 ps), and the check has
+  0.2 ps left. The ECO top keeps the base's tree and reads the same.
 - ECO 2's size: the flag's setup path and the cells goal of eco-slice-1
   were closed by registering the flag's event (one cycle later) and by the
   mended ECO scripts (eco-slice-2); the patch still adds about 110 cells
@@ -268,4 +279,5 @@ Other items left open:
 - The brief's size of about 127,000 placed cells: the layouts place 276,909
   with fill and decap cells (43,825 a bank, 101,609 at the top; Gorget-L2S
   specification, size section).
-- Releases 1.0 and 1.1 (above).
+- Releases 1.0 and 1.1 (above) left both tops open; release 1.2 is the
+  first whose base top signs off.
