@@ -309,10 +309,9 @@ The SPEF comes from the flow's extraction, which splits each long wire into
 short pieces, each with its share of the capacitance. The sign-off's
 extraction gives a straight segment one resistor and puts its capacitance on
 one node, and so reads the bank crossings' landing slews higher. On the
-base of make-signoff-3 it finds one landing pin over the 320 ps limit,
-``cross_land6742/A`` at 346.0 ps at SS, where no pin reads over 246.7 ps on
-the hand-off SPEF (runs slice-route-5, slice-route-6, make-signoff-3;
-``signoff/pending`` lists the sign-off's reading as open).
+base of release 1.2 its worst landing pin is ``cross_land3704/A`` at
+289.9 ps at SS, under the 320 ps limit, where no pin reads over 246.7 ps on
+the hand-off SPEF (runs slice-route-5, slice-route-7, release-1.2).
 An extraction of your own that lumps long segments will read the same
 difference on these wires.
 
@@ -332,21 +331,20 @@ LVS at chip level.
 Build the views of one revision with its run names, which the manifest
 records. For example::
 
-   make handoff-base HANDOFF_base_bank_RUN=make-signoff-3 HANDOFF_base_slice_RUN=make-signoff-3
+   make handoff-base HANDOFF_base_bank_RUN=release-1.2 HANDOFF_base_slice_RUN=release-1.2
 
 ``handoff-base`` first builds the routed base levels, their GDS and the bank's
 views (``make gds-bank views-bank gds-slice``). Give ``HANDOFF_base_BUILD=`` to
 collect from databases that stand already. ``handoff-eco`` builds the ECO
 layout's databases (``make eco``) and collects from them; it fails, naming
-each missing file, where one is absent. The base manifest, made from run
-make-signoff-3, stands in ``runs/handoff-base.rst``. Against release 1.1 its
-top is laid anew, with the bank crossings routed first and the north
-crossings' buffers held over their tracks (slice-route-6); its bank is byte
-for byte release 1.1's. The ECO manifest, ``runs/handoff-eco.rst``, was
-made from make-signoff-3's ECO bank (byte for byte release 1.1's) and the
-ECO top of run eco-slice-4, which reads one input of ECO 2's patch behind a
-bank crossing's landing buffer rather than ahead of the crossing; against
-release 1.1's ECO top it lies on the new base.
+each missing file, where one is absent. Both manifests, ``runs/handoff-base.rst``
+and ``runs/handoff-eco.rst``, were made from the layouts of run release-1.2.
+Against release 1.1 its tops are laid anew: the bank crossings are routed
+first, the north crossings' buffers are held over their tracks
+(slice-route-6), and the south crossings' far launch buffers stand under
+their runs (slice-route-7); ECO 2's patch reads one input behind a bank
+crossing's landing buffer rather than ahead of the crossing (eco-slice-4).
+Both revisions' banks are byte for byte release 1.1's.
 
 Typical-only memory models
 --------------------------
