@@ -235,7 +235,9 @@ On the layout with the crossings routed first (run make-signoff-3) the
 insertion is 480.7 ps and the skew 99.8 ps, over the plan below and 0.2 ps
 inside the limit: each bank's flops still spread 30.1 ps, but the top's own
 flops now arrive from 380.9 to 471.8 ps (90.9 ps; make-signoff-2: 60.2 ps),
-the earliest in the north strip's port registers.
+the earliest in the north strip's port registers. Release 1.2, which moves
+24 crossing launch buffers on the routed layout with the clock tree held
+(slice-route-7), measures the same insertion and skew.
 
 Skew is planned at 70 ps against the limit of 100 ps.
 
