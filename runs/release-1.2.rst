@@ -172,6 +172,20 @@ and its electrical group's slew items::
    slew/func/FF   0 pins over; worst cross_land3704/A 0.2789 ns (at most 0.32)
    slew/shift/SS  0 pins over; worst cross_land3704/A 0.2899 ns (at most 0.32)
 
+Excerpt of the ECO top's report (signoff-slice-eco, --release)
+--------------------------------------------------------------
+
+The items that judge the ECO against its base, and the verdict::
+
+   frozen clock_tree      0 changes
+   frozen pins            0 changes
+   frozen pin_order       0 changes
+   frozen outline         0 changes
+   frozen layer/V7, M8, V8, M9  0 changes each
+   goals eco_cells_changed  112 (at most 150)
+   slew/func/SS           0 pins over; worst cross_land3704/A 0.2899 ns (at most 0.32)
+   SIGNOFF PASS l2s_slice_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 What is left
 ------------
 

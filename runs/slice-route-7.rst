@@ -1,5 +1,5 @@
 slice-route-7: the crossings' launch buffers put under their runs on the routed top
-==================================================================================
+===================================================================================
 
 make-signoff-3 left the top with one landing pin of a bank crossing over the
 320 ps slew limit on the sign-off's extraction, ``cross_land6742/A`` at
@@ -119,7 +119,7 @@ setup / hold slack                          +35.0 / +7.5 ps    +36.1 / +7.5 ps
 The clock tree was held through the step (no clock tree cell, flop or clock
 gate moved, no clock net routed again), so insertion and skew stay as in
 make-signoff-3; the whole ``make signoff`` from a clean checkout of the
-commit measures them again (make-signoff-4).
+commit measured them again (release-1.2: insertion 480.7 ps, skew 99.8 ps).
 
 Outcome
 -------
