@@ -1,9 +1,10 @@
 # Mend the markers that detailed routing left, on the routed database (a scripted ECO stage)
-# First the launch buffers of bank crossings that stand far off their runs go under them
-# (slice-route-7). The router's rounds can stop where wires over the banks compete for the same
-# top-layer tracks (slice-route-2). Each round here mends the local markers in place, then takes
-# the wires off every net that still has a marker and routes those nets again around the rest.
-# Then slew and setup are repaired on extracted wires.
+# First the earliest clock leaves get a buffer (slice-route-8), and the launch buffers of bank
+# crossings that stand far off their runs go under them (slice-route-7). The router's rounds can
+# stop where wires over the banks compete for the same top-layer tracks (slice-route-2). Each
+# round here mends the local markers in place, then takes the wires off every net that still has
+# a marker and routes those nets again around the rest. Then slew and setup are repaired on
+# extracted wires.
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] .. tools route_fix.tcl]
@@ -61,6 +62,152 @@ proc mend_markers {} {
   return $left
 }
 
+# Legalize moved or added cells and route what they touch again
+# Only plain logic may make room: flops, clock gates, clock tree cells and the crossings' buffers
+# stay, so that the clock tree keeps its wires and no crossing leaves its track. With every cell
+# free, legalization shifted other crossings' buffers, and their wires, routed again together,
+# took each other's tracks over the banks (2,037 shorts on M7).
+proc legalize_and_route {moved places name} {
+  set block [ord::get_db_block]
+  lassign [backend route signal_layers] bottom top
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} {
+      continue
+    }
+    set master [$inst getMaster]
+    set plain [expr {[$master getType] eq "CORE" && ![$master isSequential] && ![$inst isDoNotTouch]
+      && ![string match cross_* [$inst getName]]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isClocked] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+        set plain 0
+        break
+      }
+    }
+    if {!$plain} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "[llength $held] cells held in place while [llength $moved] cells are legalized"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set shifted 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getLocation] eq [dict get $places [$inst getName]]} {
+      continue
+    }
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$shifted cells moved or added, [dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file [report_file congestion_$name.rpt]
+  detailed_route -output_drc [report_file fix_$name.rpt] -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+  connect_supplies
+}
+
+# Place of every cell, to find what legalization moves
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Clock leaves that reach their registers far ahead of the rest
+# The tree builder left two leaf nets of the north strip about 50 ps ahead of the top's mean
+# arrival, and their eight port registers, at 380.9 ps, set the slice's skew at 99.8 ps of the
+# 100 ps allowed (release-1.2). Each leaf net whose registers arrive more than the level's margin
+# ahead of the mean on extracted wires gets a tree buffer ahead of its sinks. A margin of 40 ps
+# also took two gated leaves of the same ports, whose scan hops then held by only 5.1 ps at FF
+# (slice-route-8).
+proc delay_early_leaves {} {
+  if {![dict exists $::backend cts early_leaf_ps]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set slow_corner [lindex [dict keys [backend corners]] 0]
+  extract_for_timing $::platform/rcx_patterns.rules
+
+  # Time every register and group them by clock net
+  set total 0.0
+  set counted 0
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+    set time [clock_arrival $pin $slow_corner]
+    if {$time eq ""} {
+      continue
+    }
+    set total [expr {$total + $time}]
+    incr counted
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
+  }
+  if {$counted == 0} {
+    error "no register reached by the clock at $slow_corner"
+  }
+  set mean [expr {$total / $counted}]
+  set bound [expr {$mean - [backend cts early_leaf_ps]}]
+  puts [format "registers arrive at %.1f ps on average at %s on extracted wires; leaves before %.1f ps get a buffer" \
+    $mean $slow_corner $bound]
+  set early {}
+  dict for {name times} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$leaf_mean < $bound} {
+      lappend early [list $name $leaf_mean [tcl::mathfunc::min {*}$times]]
+    }
+  }
+  if {$early eq ""} {
+    puts "no clock leaf more than [backend cts early_leaf_ps] ps ahead of the mean"
+    return
+  }
+
+  # Put a tree buffer beside each early leaf's driver, ahead of all its sinks
+  set places [cell_places]
+  global_route -start_incremental
+  set added {}
+  foreach entry $early {
+    lassign $entry name leaf_mean earliest
+    set net [$block findNet $name]
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [get_pins [$iterm getName /]]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock leaf $name has no driving cell"
+    }
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell [lindex [backend cts buffers] 0] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_delay -net_name clknet_delay]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lappend added $buffer
+    puts [format "%s: %d sinks at %.1f ps on average, earliest %.1f ps, now behind %s" $name [llength $loads] \
+      $leaf_mean $earliest [$buffer getName]]
+  }
+  legalize_and_route $added $places leaves
+}
+
 # Launch buffers of bank crossings that stand far off their run
 # The repair stage holds the north crossings' buffers over their tracks, but not the south ones',
 # whose strip overflowed when held (slice-route-6); placement left some of their launch buffers
@@ -81,10 +228,7 @@ proc straighten_crossings {} {
   lassign [backend route signal_layers] bottom top
   set layers "M\[[string range $bottom 1 end]-[string range $top 1 end]\]"
   set runs [split [exec python3 $::flow_dir/crossing_detours.py --def $::stage_dir/14_route.def --layers $layers] "\n"]
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
+  set places [cell_places]
   global_route -start_incremental
   set moved {}
   set worst 0
@@ -112,69 +256,18 @@ proc straighten_crossings {} {
     global_route -end_incremental
     return
   }
-  # Only plain logic may make room: flops, clock gates, clock tree cells and the other crossings'
-  # buffers stay, so that the clock tree keeps its wires and no other crossing leaves its track.
-  # With every cell free, legalization shifted other crossings' buffers, and their wires, routed
-  # again together, took each other's tracks over the banks (2,037 shorts on M7).
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} {
-      continue
-    }
-    set master [$inst getMaster]
-    set plain [expr {[$master getType] eq "CORE" && ![$master isSequential] && ![$inst isDoNotTouch]
-      && ![string match cross_* [$inst getName]]}]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isClocked] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
-        set plain 0
-        break
-      }
-    }
-    if {!$plain} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  puts "[llength $held] cells held in place while the launch buffers are legalized"
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_and_route $moved $places straighten
   foreach inst $moved {
     set box [[$inst findITerm Y] getBBox]
     puts "[$inst getName] legalized with its output at x = [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] um"
   }
-  set shifted 0
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getLocation] eq [dict get $places [$inst getName]]} {
-      continue
-    }
-    incr shifted
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        dict set nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "$shifted cells moved, [dict size $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file [report_file congestion_fix.rpt]
-  detailed_route -output_drc [report_file fix_straighten.rpt] \
-    -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-  connect_supplies
 }
 
 route_crossings_first
 dict for {layer adjustment} [backend route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+delay_early_leaves
 straighten_crossings
 
 set left [mend_markers]

@@ -76,3 +76,5 @@ eco-slice-4,l2s_slice,"ECO 2 read behind the crossings' landing buffers (a2fb089
 slice-route-7,l2s_slice,"trial S0: make-signoff-3's routed top, 24 south launch buffers put under their runs in the ECO stage, every cell free to make room",ECO stage detailed route (stopped after 5 min),,,,,2037,,,,slice-route-7.rst
 slice-route-7,l2s_slice,"trial S1: as S0 with only plain logic free to make room (taken into the flow, 977a144)",sign-off --only electrical and slack (extracted SS TT FF),36.1,0.0,7.5,0,0,,,,slice-route-7.rst
 release-1.2,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of aa3facd, every step to its end (38 passed, 0 failed)",sign-off --release (extracted SS TT FF) and own checks,36.1,0.0,7.5,0,0,14688.7,,,release-1.2.rst
+slice-route-8,l2s_slice,"trial L40: release-1.2's routed top, a tree buffer ahead of each clock leaf more than 40 ps before the registers' mean (4 leaves)",sign-off --only electrical and slack (extracted SS TT FF),35.0,0.0,5.1,0,0,,,102907,slice-route-8.rst
+slice-route-8,l2s_slice,"trial L45: as L40 at 45 ps (2 leaves; taken into the flow)",sign-off --only electrical and slack (extracted SS TT FF),34.7,0.0,7.5,0,0,,,102905,slice-route-8.rst
