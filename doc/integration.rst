@@ -126,19 +126,19 @@ the top's registers, its eight memories and the four banks' clock pins.
 =============================== ========== ========= ==========================
 figure at SS                    measured   limit     run
 =============================== ========== ========= ==========================
-insertion, clock pin to the     465.9 ps   595 ps    slice-flat-2
+insertion, clock pin to the     480.7 ps   595 ps    release-1.3
 latest of 53,352 sinks
-skew over all sinks             84.4 ps    100 ps    slice-flat-2
-mean latency of the top's       419.1 ps             slice-signoff-2
+skew over all sinks             88.4 ps    100 ps    release-1.3
+mean latency of the top's       427.8 ps             release-1.3
 registers
-port registers against that     37.5 ps    58.8 ps   slice-signoff-2
+port registers against that     35.6 ps    58.8 ps   release-1.3
 mean
 =============================== ========== ========= ==========================
 
 The port budgets count from the mean latency, so a path from a register of
 the GPU crossbar or the home agent into the slice meets its budget when that
 register is clocked at about the same time as the slice's registers, about
-419 ps after the clock reaches the slice's pin at SS. Balance your clock to
+428 ps after the clock reaches the slice's pin at SS. Balance your clock to
 the neighbouring blocks to that arrival. At the fast corner the insertion is
 about half as long (estimate, Gorget-L2S specification, Clocks).
 
@@ -309,9 +309,9 @@ The SPEF comes from the flow's extraction, which splits each long wire into
 short pieces, each with its share of the capacitance. The sign-off's
 extraction gives a straight segment one resistor and puts its capacitance on
 one node, and so reads the bank crossings' landing slews higher. On the
-base of release 1.2 its worst landing pin is ``cross_land3704/A`` at
-289.9 ps at SS, under the 320 ps limit, where no pin reads over 246.7 ps on
-the hand-off SPEF (runs slice-route-5, slice-route-7, release-1.2).
+base of release 1.3 its worst landing pin is ``cross_land8560/A`` at
+286.7 ps at SS, under the 320 ps limit, where no pin reads over 246.7 ps on
+the hand-off SPEF (runs slice-route-5, slice-route-7, release-1.3).
 An extraction of your own that lumps long segments will read the same
 difference on these wires.
 
@@ -331,20 +331,24 @@ LVS at chip level.
 Build the views of one revision with its run names, which the manifest
 records. For example::
 
-   make handoff-base HANDOFF_base_bank_RUN=release-1.2 HANDOFF_base_slice_RUN=release-1.2
+   make handoff-base HANDOFF_base_bank_RUN=release-1.3 HANDOFF_base_slice_RUN=release-1.3
 
 ``handoff-base`` first builds the routed base levels, their GDS and the bank's
 views (``make gds-bank views-bank gds-slice``). Give ``HANDOFF_base_BUILD=`` to
 collect from databases that stand already. ``handoff-eco`` builds the ECO
 layout's databases (``make eco``) and collects from them; it fails, naming
 each missing file, where one is absent. Both manifests, ``runs/handoff-base.rst``
-and ``runs/handoff-eco.rst``, were made from the layouts of run release-1.2.
-Against release 1.1 its tops are laid anew: the bank crossings are routed
-first, the north crossings' buffers are held over their tracks
-(slice-route-6), and the south crossings' far launch buffers stand under
-their runs (slice-route-7); ECO 2's patch reads one input behind a bank
-crossing's landing buffer rather than ahead of the crossing (eco-slice-4).
-Both revisions' banks are byte for byte release 1.1's.
+and ``runs/handoff-eco.rst``, were made from the layouts of run release-1.3.
+Against release 1.2 its tops carry one more step of the routed top's ECO
+stage: the two clock leaves that reached eight port registers of ports 2
+and 3 about 50 ps before the top's mean arrival now have a tree buffer
+(slice-route-8), which takes the core skew from 99.8 to 88.4 ps. Against
+release 1.1 the tops are laid anew: the bank crossings are routed first, the
+north crossings' buffers are held over their tracks (slice-route-6), and the
+south crossings' far launch buffers stand under their runs (slice-route-7);
+ECO 2's patch reads one input behind a bank crossing's landing buffer rather
+than ahead of the crossing (eco-slice-4). Both revisions' banks are byte for
+byte release 1.1's.
 
 Typical-only memory models
 --------------------------

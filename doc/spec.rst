@@ -239,6 +239,16 @@ the earliest in the north strip's port registers. Release 1.2, which moves
 24 crossing launch buffers on the routed layout with the clock tree held
 (slice-route-7), measures the same insertion and skew.
 
+Release 1.3 gives the two earliest leaves a tree buffer on the routed layout
+(slice-route-8). The ECO stage of the routed top buffers each clock leaf
+whose registers arrive more than 45 ps ahead of the top registers' mean,
+which moves the eight port registers of those leaves from 380.9 ps to after
+the next leaf's 392.2 ps. The insertion stays 480.7 ps and the skew falls to
+88.4 ps (release-1.3). The latest sinks are still bank 3's flops, because
+bank 3's clock branch is the longest of the four (283 um from its driver in
+the spine's middle to its pin, against 113 to 237 um for the others), so its
+pin is reached about 10 ps after those of banks 0 and 1.
+
 Skew is planned at 70 ps against the limit of 100 ps.
 
 =========================================== =========
@@ -943,9 +953,9 @@ cell power, bank and top            6 and 8 mW               workload power
 =================================== ======================== ===============
 
 Placed cells by kind, counted by ``scripts/cell_kinds.py`` from the routed
-DEF of each level (bank-signoff-4 for the bank, the committed flow of
-slice-route-4 for the top). The top's previous layout (slice-route-2) had
-15,080 hold cells of 100,980 placed cells besides its taps.
+DEF of each level of release 1.3. Fill and decap cells are not counted. The
+top's earlier layouts placed 101,609 such cells (slice-route-4) and 100,980
+besides its taps (slice-route-2, with 15,080 hold cells).
 
 ==================== ============== ==============
 kind                 bank           top
@@ -954,17 +964,18 @@ synthesized cells    28,118         50,358
 logic                19,218         32,608
 flops                8,893          17,941
 taps                 6,186          8,539
-clock tree           462            757
-hold                 4,847          12,839
-repair               2,832          17,600
+clock tree           462            745
+hold                 4,847          13,378
+repair               2,832          18,369
 crossing             0              7,960
 port buffers         1,387          3,365
-**placed cells**     **43,825**     **101,609**
+**placed cells**     **43,825**     **102,905**
+fill and decap       618,562        383,366
 ==================== ============== ==============
 
-With four banks the slice holds 276,909 placed cells, taps included, against
-the planned 127,000. Taps (33,283), hold cells (32,227) and repair and
-crossing buffers (about 37,000) make most of the difference, with the top's
+With four banks the slice holds 278,205 placed cells, taps included, against
+the planned 127,000. Taps (33,283), hold cells (32,766) and repair and
+crossing buffers (about 37,700) make most of the difference, with the top's
 own logic at twice its estimate.
 
 ECO readiness

@@ -78,3 +78,4 @@ slice-route-7,l2s_slice,"trial S1: as S0 with only plain logic free to make room
 release-1.2,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of aa3facd, every step to its end (38 passed, 0 failed)",sign-off --release (extracted SS TT FF) and own checks,36.1,0.0,7.5,0,0,14688.7,,,release-1.2.rst
 slice-route-8,l2s_slice,"trial L40: release-1.2's routed top, a tree buffer ahead of each clock leaf more than 40 ps before the registers' mean (4 leaves)",sign-off --only electrical and slack (extracted SS TT FF),35.0,0.0,5.1,0,0,,,102907,slice-route-8.rst
 slice-route-8,l2s_slice,"trial L45: as L40 at 45 ps (2 leaves; taken into the flow)",sign-off --only electrical and slack (extracted SS TT FF),34.7,0.0,7.5,0,0,,,102905,slice-route-8.rst
+release-1.3,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of a47deaf, every step to its end (38 passed, 0 failed)",sign-off --release (extracted SS TT FF) and own checks,34.7,0.0,7.5,0,0,14689.2,,,release-1.3.rst
