@@ -171,6 +171,7 @@ module l2s_bank #(
   logic         b1_valid;
   logic         b1_client;
   logic         b1_fill;
+  logic         b1_answer;
   logic         b1_probe;
   logic         b1_evict;
   logic         b1_new;
@@ -265,6 +266,10 @@ module l2s_bank #(
   logic [1:0]   lookup_port;
   logic [7:0]   lookup_id;
   logic [2:0]   lookup_merge;
+  logic [1:0]   lookup_sector;
+  logic [4:0]   lookup_index;
+  logic         answer_valid;
+  logic [4:0]   answer_index;
   logic         evict_read_valid;
   logic [4:0]   evict_read_index;
   logic [1:0]   evict_read_sector;
@@ -325,11 +330,15 @@ module l2s_bank #(
   logic         issue_open;
   logic         probe_go;
   logic         fill_go;
+  logic         fill_head;
+  logic         fill_answered;
+  logic         answer_go;
   logic         evict_go;
   logic         replay_go;
   logic         new_go;
   logic         select_probe;
   logic         select_fill;
+  logic         select_answer;
   logic         select_evict;
   logic         select_replay;
   logic         select_new;
@@ -346,20 +355,31 @@ module l2s_bank #(
   assign replay_room  = replay_free > {2'b00, b1_valid && b1_client && b1_new};
   assign fill_partial = fill_mask != '1;
 
+  // A fill never waits for client response space. Without a free credit it
+  // installs its line and keeps its table entry, and an answer operation
+  // sends the response later from the data macros.
+  assign fill_head = home_head_valid && !home_head_probe;
+
   assign probe_go  = probe_issue_valid && buf_credit_ok && !tag_bubble;
-  assign fill_go   = home_head_valid && !home_head_probe && !probe_todo && rsp_credit_ok && !tag_bubble;
+  assign fill_go   = fill_head && !probe_todo && !tag_bubble;
+  assign answer_go = answer_valid && !fill_head && rsp_credit_ok;
   assign evict_go  = evict_read_valid && buf_credit_ok && slot_any;
   assign replay_go = replay_valid && rsp_credit_ok && (!replay_write || buf_credit_ok) && !tag_bubble;
   assign new_go    = req_head_valid && rsp_credit_ok && (!new_write || buf_credit_ok) && replay_room && !tag_bubble;
 
-  // Serve home, then evictions, then parked and new requests
+  // Serve home, then evictions and answers, then parked and new requests
   assign select_probe  = issue_open && probe_go;
   assign select_fill   = issue_open && !probe_go && fill_go;
   assign select_evict  = issue_open && !probe_go && !fill_go && evict_go;
-  assign select_replay = issue_open && !probe_go && !fill_go && !evict_go && replay_go;
-  assign select_new    = issue_open && !probe_go && !fill_go && !evict_go && !replay_go && new_go;
-  assign issue         = select_probe || select_fill || select_evict || select_replay || select_new;
-  assign issue_word    = issue && !select_evict;
+  assign select_answer = issue_open && !probe_go && !fill_go && !evict_go && answer_go;
+  assign select_replay = issue_open && !probe_go && !fill_go && !evict_go && !answer_go && replay_go;
+  assign select_new    = issue_open && !probe_go && !fill_go && !evict_go && !answer_go && !replay_go && new_go;
+  assign issue         = select_probe || select_fill || select_evict || select_answer || select_replay || select_new;
+  assign issue_word    = issue && !select_evict && !select_answer;
+  assign fill_answered = select_fill && rsp_credit_ok;
+
+  // Read the table entry of the fill at the head of home_, else of the answer
+  assign lookup_index = fill_head ? fill_txn : answer_index;
 
   assign probe_load = home_head_valid && home_head_probe && !probe_busy && !clearing;
   assign home_pop   = select_fill || probe_load;
@@ -413,6 +433,7 @@ module l2s_bank #(
       b1_valid        <= 1'b0;
       b1_client       <= 1'b0;
       b1_fill         <= 1'b0;
+      b1_answer       <= 1'b0;
       b1_probe        <= 1'b0;
       b1_evict        <= 1'b0;
       b1_new          <= 1'b0;
@@ -423,13 +444,14 @@ module l2s_bank #(
       b1_valid        <= issue;
       b1_client       <= select_replay || select_new;
       b1_fill         <= select_fill;
+      b1_answer       <= select_answer;
       b1_probe        <= select_probe;
       b1_evict        <= select_evict;
       b1_new          <= select_new;
       b1_partial      <= (select_fill && fill_partial)
                       || (select_replay && replay_write && replay_mask != '1)
                       || (select_new && new_write && new_mask != '1);
-      b1_rsp_reserved <= select_fill || select_replay || select_new;
+      b1_rsp_reserved <= fill_answered || select_answer || select_replay || select_new;
       b1_buf_reserved <= select_probe || select_evict || (select_replay && replay_write) || (select_new && new_write);
     end
   end
@@ -437,7 +459,7 @@ module l2s_bank #(
   always_ff @(posedge clk) begin
     if (issue) begin
       b1_replay_index <= replay_index;
-      b1_txn          <= select_fill ? fill_txn : evict_read_index;
+      b1_txn          <= (select_fill || select_answer) ? lookup_index : evict_read_index;
       b1_slot         <= slot_pick;
       b1_inval        <= probe_record_inval;
       b1_fill_state   <= lookup_write ? STATE_M : fill_state;
@@ -457,6 +479,13 @@ module l2s_bank #(
         b1_sector <= evict_read_sector;
         b1_way    <= evict_read_way;
         b1_write  <= 1'b0;
+      end else if (select_answer) begin
+        b1_line   <= lookup_line;
+        b1_sector <= lookup_sector;
+        b1_way    <= lookup_way;
+        b1_write  <= lookup_write;
+        b1_port   <= lookup_port;
+        b1_id     <= lookup_id;
       end else if (select_replay) begin
         b1_line   <= replay_line;
         b1_sector <= replay_sector;
@@ -568,6 +597,11 @@ module l2s_bank #(
 
   assign b2_done = b1_valid && b1_client && !b1_new && !b2_park;
 
+  // Answer a fill now only if it holds a credit, and a deferred one later
+  logic b2_respond;
+
+  assign b2_respond = (b2_rsp_client && (!b1_fill || b1_rsp_reserved)) || b1_answer;
+
   // Load the B3 register
   logic b3_word_gated_clk;
   logic b3_data_gated_clk;
@@ -591,19 +625,19 @@ module l2s_bank #(
       b3_buf_return <= 1'b0;
     end else begin
       b3_valid      <= b1_valid;
-      b3_word_valid <= b1_valid && !b1_evict;
+      b3_word_valid <= b1_valid && !b1_evict && !b1_answer;
       b3_tag_write  <= b1_valid && b2_tag_write;
       b3_alloc      <= b1_valid && b2_alloc;
       b3_evict      <= b1_valid && b2_evict;
-      b3_data_read  <= b1_valid && (b2_data_read || b1_evict);
+      b3_data_read  <= b1_valid && (b2_data_read || b1_evict || (b1_answer && !b1_write));
       b3_data_write <= b1_valid && b2_data_write;
       b3_merge      <= b1_valid && b2_merge;
-      b3_rsp_client <= b1_valid && b2_rsp_client;
-      b3_rsp_macro  <= b2_rsp_macro;
+      b3_rsp_client <= b1_valid && b2_respond;
+      b3_rsp_macro  <= b2_rsp_macro || (b1_answer && !b1_write);
       b3_buf_out    <= b1_valid && (b2_buf_out || b1_evict);
       b3_buf_macro  <= b2_buf_macro || b1_evict;
       b3_probe      <= b1_valid && b1_probe;
-      b3_rsp_return <= b1_valid && b1_rsp_reserved && !b2_rsp_client;
+      b3_rsp_return <= b1_valid && b1_rsp_reserved && !b2_respond;
       b3_buf_return <= b1_valid && b1_buf_reserved && !(b2_buf_out || b1_evict);
     end
   end
@@ -611,7 +645,7 @@ module l2s_bank #(
   always_ff @(posedge clk) begin
     if (b1_valid) begin
       b3_set           <= b1_line[7:2];
-      b3_way           <= b1_evict ? b1_way : b2_way;
+      b3_way           <= (b1_evict || b1_answer) ? b1_way : b2_way;
       b3_sector        <= b1_sector;
       b3_line          <= b1_line;
       b3_port          <= b1_port;
@@ -872,7 +906,8 @@ module l2s_bank #(
     .evict_line        ({b3_victim_tag, b3_set, b3_line[1:0]}),
     .evict_dirty       (b3_victim_dirty),
     .evict_clean       (b3_victim_clean),
-    .end_valid         (b1_valid && b1_fill),
+    .end_valid         (b1_valid && ((b1_fill && b1_rsp_reserved) || b1_answer)),
+    .defer_valid       (b1_valid && b1_fill && !b1_rsp_reserved),
     .end_index         (b1_txn),
     .query_line        (b1_line),
     .query_sector      (b1_sector),
@@ -882,13 +917,17 @@ module l2s_bank #(
     .query_free_two    (free_two),
     .query_pick_first  (pick_first),
     .query_pick_second (pick_second),
-    .lookup_index      (fill_txn),
+    .lookup_index      (lookup_index),
     .lookup_line       (lookup_line),
+    .lookup_sector     (lookup_sector),
     .lookup_way        (lookup_way),
     .lookup_write      (lookup_write),
     .lookup_port       (lookup_port),
     .lookup_id         (lookup_id),
     .lookup_merge      (lookup_merge),
+    .answer_valid      (answer_valid),
+    .answer_index      (answer_index),
+    .answer_issue      (select_answer),
     .evict_read_valid  (evict_read_valid),
     .evict_read_index  (evict_read_index),
     .evict_read_sector (evict_read_sector),
@@ -933,7 +972,7 @@ module l2s_bank #(
     .slot_promise      (slot_promise),
     .slot_ok           (slot_ok),
     .release_resource  (release_resource),
-    .rsp_reserve       (select_fill || select_replay || select_new),
+    .rsp_reserve       (fill_answered || select_answer || select_replay || select_new),
     .rsp_return        (b3_valid && b3_rsp_return),
     .rsp_depart        (rsp_valid && rsp_ready),
     .rsp_credit_ok     (rsp_credit_ok),

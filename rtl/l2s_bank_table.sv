@@ -24,6 +24,7 @@ module l2s_bank_table #(
   input  logic [3:0]  evict_clean,
 
   input  logic        end_valid,
+  input  logic        defer_valid,
   input  logic [4:0]  end_index,
 
   input  logic [40:0] query_line,
@@ -37,11 +38,16 @@ module l2s_bank_table #(
 
   input  logic [4:0]  lookup_index,
   output logic [40:0] lookup_line,
+  output logic [1:0]  lookup_sector,
   output logic [1:0]  lookup_way,
   output logic        lookup_write,
   output logic [1:0]  lookup_port,
   output logic [7:0]  lookup_id,
   output logic [2:0]  lookup_merge,
+
+  output logic        answer_valid,
+  output logic [4:0]  answer_index,
+  input  logic        answer_issue,
 
   output logic        evict_read_valid,
   output logic [4:0]  evict_read_index,
@@ -97,6 +103,7 @@ module l2s_bank_table #(
   logic [3:0]           entry_done      [TXN_DEPTH];
   logic                 entry_sent      [TXN_DEPTH];
   logic                 entry_wait      [TXN_DEPTH];
+  logic [TXN_DEPTH-1:0] entry_answer;
   logic [INDEX_BITS-1:0] entry_successor [TXN_DEPTH];
   logic [3:0]           entry_dirty     [TXN_DEPTH];
   logic [3:0]           entry_read      [TXN_DEPTH];
@@ -205,6 +212,18 @@ module l2s_bank_table #(
   assign lookup_port  = entry_port[lookup_slot];
   assign lookup_id    = entry_id[lookup_slot];
   assign lookup_merge = entry_merge[lookup_slot];
+  assign lookup_sector = entry_sector[lookup_slot];
+
+  // Offer the lowest entry whose fill is installed and not yet answered
+  always_comb begin
+    answer_index = '0;
+    for (int i = TXN_DEPTH - 1; i >= 0; i--) begin
+      if (entry_answer[i])
+        answer_index = 5'(i);
+    end
+  end
+
+  assign answer_valid = |entry_answer;
 
   // Choose the next eviction read
   for (genvar i = 0; i < TXN_DEPTH; i++) begin : g_read
@@ -340,6 +359,7 @@ module l2s_bank_table #(
         entry_done[i]    <= '0;
         entry_sent[i]    <= 1'b0;
         entry_wait[i]    <= 1'b0;
+        entry_answer[i]  <= 1'b0;
         entry_dirty[i]   <= '0;
         entry_read[i]    <= '0;
       end else begin
@@ -365,11 +385,15 @@ module l2s_bank_table #(
           entry_done[i]    <= '0;
         end
 
-        // End a fill or upgrade in B2
+        // End a fill or upgrade in B2, or keep it until its answer
         if (end_valid && end_index == 5'(i)) begin
           entry_valid[i]   <= 1'b0;
           entry_pending[i] <= '0;
         end
+        if (defer_valid && end_index == 5'(i))
+          entry_answer[i] <= 1'b1;
+        if (answer_issue && answer_index == 5'(i))
+          entry_answer[i] <= 1'b0;
 
         // Record an issued eviction read
         if (evict_read_issue && evict_read_index == 5'(i))
@@ -435,7 +459,7 @@ module l2s_bank_table #(
 
   // Check that fills name live entries
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n && end_valid)
+    if (reset_seen && rst_n && (end_valid || defer_valid))
       assert (entry_valid[INDEX_BITS'(end_index)] && entry_kind[INDEX_BITS'(end_index)] != KIND_EVICTION);
   end
 `endif

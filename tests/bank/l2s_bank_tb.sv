@@ -726,6 +726,44 @@ module l2s_bank_tb;
     read_back();
   endtask
 
+  // Hold client responses while misses wait, then offer their fills: every
+  // fill and a later probe must be taken although no response can leave
+  task automatic test_fills_while_held();
+    logic [42:0] hit_address;
+    longint      start;
+    hit_address = sector_address(33'h900, 6'd50, 2'd0);
+    read(0, hit_address);
+    wait_idle();
+    rsp_ready_percent = 0;
+    fill_hold = 1'b1;
+    for (int t = 0; t < 8; t++)
+      read(1, sector_address(33'(910 + t), 6'(51 + t % 4), 2'(t % 4)));
+    wait_cycles(60);
+    for (int t = 0; t < 12; t++)
+      read(0, hit_address);
+    wait_cycles(100);
+    fill_hold = 1'b0;
+    start = cycle;
+    while ((pending_fills.size() > 0 || home_queue.size() > 0) && cycle - start < 300)
+      @(posedge clk);
+    if (pending_fills.size() > 0 || home_queue.size() > 0)
+      fail($sformatf("%0d fills not taken %0d cycles after they were offered while responses are held",
+                     pending_fills.size() + home_queue.size(), cycle - start));
+    else
+      $display("[%0d] eight fills taken in %0d cycles with responses held", cycle, cycle - start);
+    probe(hit_address[42:2], 4'b0001, 1'b0);
+    start = cycle;
+    while ((home_queue.size() > 0 || probes_open > 0) && cycle - start < 300)
+      @(posedge clk);
+    if (home_queue.size() > 0 || probes_open > 0)
+      fail("a probe was not answered while responses are held");
+    else
+      $display("[%0d] probe answered in %0d cycles with responses held", cycle, cycle - start);
+    rsp_ready_percent = 100;
+    wait_idle();
+    read_back();
+  endtask
+
   task automatic test_dirty_eviction();
     for (int t = 0; t < 6; t++)
       for (int s = 0; s < 4; s++)
@@ -1029,6 +1067,7 @@ module l2s_bank_tb;
       "partial_writes":   test_partial_writes();
       "full_table":       test_full_table();
       "mreq_stall":       test_mreq_stall();
+      "fills_while_held": test_fills_while_held();
       "dirty_eviction":   test_dirty_eviction();
       "wakeup":           test_wakeup();
       "wakeup_eviction":  test_wakeup_eviction();

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/bank/sim}
-tests=${TESTS:-"hit_latency throughput same_set_misses four_sectors write_then_read five_misses_slow partial_writes full_table mreq_stall dirty_eviction wakeup wakeup_eviction replay_order evict_then_read slot_reuse invalid_victim probe_races random"}
+tests=${TESTS:-"hit_latency throughput same_set_misses four_sectors write_then_read five_misses_slow partial_writes full_table mreq_stall fills_while_held dirty_eviction wakeup wakeup_eviction replay_order evict_then_read slot_reuse invalid_victim probe_races random"}
 seeds=${SEEDS:-"1 2 3"}
 depth=${TXN_DEPTH:-16}
 
