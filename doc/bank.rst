@@ -170,12 +170,13 @@ B3. Sectors that were not probed read 0 in ``rsp_prb_state``. The record is
 free once the answer and every data beat are accepted.
 
 An Upgrade is pending from its B3 allocation, before its request is sent. A
-probe that invalidates the sector in that window answers I, and the home
-agent then receives the Upgrade after the answer. The bank needs the grant
-with data in that case too, because the sector it holds is I. The home
-agent therefore sends an Upgrade's grant with data whenever a probe answer
-has shown the sector invalid while the Upgrade is outstanding at either side,
-in whichever order the two arrive.
+probe that invalidates the sector in that window answers the state that it
+found (S or O) and leaves the sector I, and the home agent then receives the
+Upgrade after the answer. The bank needs the grant with data in that case
+too, because the sector it holds is I. The home agent therefore sends an
+Upgrade's grant with data whenever it has invalidated the sector by a probe
+while the Upgrade is outstanding at either side, in whichever order the
+answer and the Upgrade arrive.
 
 Replay
 ------

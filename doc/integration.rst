@@ -234,9 +234,11 @@ both estimates because the memories have typical-only views.
 Scan and test mode
 ------------------
 
-Every flop but the first two stages of each reset synchronizer is a scan
-flop. The slice has 96 chains, each within one clock domain, so no lockup
-latch is needed.
+Every flop is a scan flop except the first two stages of each reset
+synchronizer and the two flops of the fabric synchronizer's ready chain,
+which drive ``ahb_hreadyout``. Scan can neither set nor observe the two
+ready-chain flops or the ``ahb_hreadyout`` output. The slice has 96 chains,
+each within one clock domain, so no lockup latch is needed.
 
 =============== ==================== ======= ========== ==================
 chains          ``scan_in`` and      count   flops      clock

@@ -51,6 +51,10 @@ scan_in          in  96    scan chain inputs
 scan_out         out 96    scan chain outputs
 ================ === ===== =====================================================
 
+Either clock can run at or below the frequency in the table, at any ratio to
+the other. Every bound on this page that is given in cycles holds at any
+ratio.
+
 Scan chain ``16B+c`` (0 to 63) is chain ``c`` of bank ``B``. Chains 64 to 94
 are core_clk chains of the top and chain 95 is the fabric_clk chain. Each
 chain holds at most 700 flops. Keep
@@ -169,9 +173,20 @@ Client requests
 
 Requests that name different sectors never affect each other's data. A
 request that hits is never held behind misses of its port or bank that wait
-for the memory side, as long as fewer than four requests of its bank are
-waiting inside the bank. The
-outcomes where requests meet are as follows.
+for the memory side, as long as fewer than four requests wait in the replay
+buffer of its bank. That buffer has four entries and holds the requests that
+the table below lists as waiting inside the bank (for a transaction or a
+resource). A miss that has sent its request and waits for its fill holds no
+entry. A port passes its requests on in order, so a hit also waits while an
+earlier request of its port waits for a bank whose replay buffer is full.
+
+Each bank returns the responses for all four ports through one channel, in
+order. A port that holds ``upP_rsp_ready`` low therefore also holds back the
+other ports' responses from every bank that has a response for it. A client
+must take the responses of one port without waiting for a response on
+another port.
+
+The outcomes where requests meet are as follows.
 
 ============================================ ==================================
 case                                         outcome
@@ -182,7 +197,8 @@ two ports, same sector, at least one write   the order is free: the bank serves
                                              returns the bytes of every write
                                              served before it
 one port, same sector, write then read       the read returns the written bytes
-one port, same line, any two requests        served in the order sent
+one port, same line, any two requests        served and answered in the
+                                             order sent
 one port, different lines                    the order of responses is free;
                                              use the id
 read or write to a line with a pending       the request waits inside the
@@ -294,10 +310,11 @@ Unmapped addresses read 0 and ignore writes.
 offset  name      access reset        content
 ======= ========= ====== ============ ==========================================
 0x000   ID        RO     0x4C325301   identification
-0x004   CTRL      RW     0x00000001   [0] count enable
+0x004   CTRL      RW     0x00000001   [0] count enable, [31:1] 0
 0x008   STATUS    RO     0            [0] mem_active, [1] all four
-                                      upP_req_ready high
-0x00C   ERROR     W1C    0            [0] illegal opcode seen on any port
+                                      upP_req_ready high, [31:2] 0
+0x00C   ERROR     W1C    0            [0] illegal opcode seen on any port,
+                                      [31:1] 0
 0x010   REQS      RO     0            transfers on upP_req, all four ports
 0x014   HITS      RO     0            client requests answered without a
                                       request on mem_req
@@ -306,11 +323,17 @@ offset  name      access reset        content
 0x020   PROBES    RO     0            transfers on mem_prb
 ======= ========= ====== ============ ==========================================
 
-Counters are 32 bits, wrap, and count only while CTRL[0] is set. HITS counts
-every read and write answered from a bank without a ReadShared, ReadUnique
-or Upgrade of its own, so REQS = HITS + errors + those three requests once the
-slice is idle. A write of 1 to ERROR[0] clears it, and a read 32 fabric_clk
-cycles later returns the cleared value unless the flag was set again.
+Counters are 32 bits, wrap, and count only while CTRL[0] is set. Counting
+follows a write of CTRL[0] within 48 core_clk plus 12 fabric_clk cycles. HITS
+counts every read and write answered from a bank without a ReadShared,
+ReadUnique or Upgrade of its own, so REQS = HITS + errors + those three
+requests once the slice is idle.
+
+ERROR[0] is set between the transfer of an illegal request and its error
+response, because the request is seen when it reaches the head of its port.
+A write of 1 to ERROR[0] clears it, and a read 13 core_clk plus 11
+fabric_clk cycles later returns the cleared value unless the flag was set
+again.
 
 Resets
 ------
@@ -342,10 +365,12 @@ the clearing.
 
 While fabric_rst_n is low, ``ahb_hreadyout`` is low, from the assertion on.
 It rises within 5 fabric_clk cycles of the release, and a transfer can start
-in the cycle after it has risen. The register reads then show the core's
-current counters within the snapshot age given above. From 8 fabric_clk
-cycles after the assertion of core_rst_n until ``mem_active`` has risen, the
-counters, ERROR and STATUS read 0.
+in the cycle after it has risen. The counters, ERROR and STATUS read 0 until
+the first snapshot after the release reaches the register side, at most 4
+core_clk plus 5 fabric_clk cycles after ``ahb_hreadyout`` rises, and from
+then on show the core's values within the snapshot age. From 3 core_clk plus
+5 fabric_clk cycles after the assertion of core_rst_n until ``mem_active``
+has risen, the counters, ERROR and STATUS read 0.
 Both resets may be asserted in any order and overlap.
 
 Bank partition ports
@@ -460,13 +485,14 @@ older request to its line, of any sector, waits inside the bank. In every
 other case the promise of Client requests that a hit is never held behind
 misses still holds.
 
-One port's requests to one sector are still served in the order sent. On
-``mem_req`` the home agent can see requests for several sectors of one line
-outstanding at once, and a ReadShared or ReadUnique for a sector of a line
-before the WriteBacks of that line's other sectors. A request for a sector
-still follows every WriteBack or CleanEvict of the same sector. The ``eco``
-revision assumes that the home agent accepts this sector-level ordering and
-applies the rules of Memory-side protocol to each sector on its own.
+One port's requests to one sector are still served and answered in the order
+sent. On ``mem_req`` the home agent can see requests for several sectors of
+one line outstanding at once, and a ReadShared or ReadUnique for a sector of
+a line before the WriteBacks of that line's other sectors. A request for a
+sector still follows every WriteBack or CleanEvict of the same sector. The
+``eco`` revision assumes that the home agent accepts this sector-level
+ordering and applies the rules of Memory-side protocol to each sector on its
+own.
 
 Unexpected-fill flag
 ~~~~~~~~~~~~~~~~~~~~
@@ -497,27 +523,27 @@ returned, and FILLS counts it.
 A write with bit 1 of the data set clears the flag, and a write with bit 1
 clear leaves it as it is. The two bits of ERROR are cleared independently.
 The flag is kept on core_clk and is read through the status snapshot, so a
-read 32 fabric_clk cycles after the clearing write returns 0 unless an
-unexpected fill has set the flag again. The clear takes effect at one
-core_clk edge between the write and that read. The flag records an
-unexpected fill one core_clk cycle after the merge buffer takes it, and a
-set wins over a clear in the same cycle, so a fill taken one cycle before
-that edge or later leaves the flag set, and one taken earlier is cleared.
-For a fill that arrives between the write and the read, the outcome is
-therefore free.
+read 13 core_clk plus 11 fabric_clk cycles after the clearing write returns 0
+unless an unexpected fill has set the flag again. The clear takes effect at
+one core_clk edge between the write and that read. The flag records an
+unexpected fill one core_clk cycle after the merge buffer takes it, and a set
+wins over a clear in the same cycle, so a fill taken one cycle before that
+edge or later leaves the flag set, and one taken earlier is cleared. For a
+fill that arrives between the write and the read, the outcome is therefore
+free.
 
 ======================= ======================================================
 reset                   effect on ERROR[1]
 ======================= ======================================================
-``core_rst_n``          clears the flag. ERROR reads 0 from 8 fabric_clk
-                        cycles after the assertion, and keeps reading 0 after
-                        ``mem_active`` rises until an unexpected fill sets the
-                        flag again.
+``core_rst_n``          clears the flag. ERROR reads 0 from 3 core_clk plus
+                        5 fabric_clk cycles after the assertion, and keeps
+                        reading 0 after ``mem_active`` rises until an
+                        unexpected fill sets the flag again.
 ``fabric_rst_n`` alone  leaves the flag as it is, and drops a clearing write
                         that has not yet reached the core, which must then be
                         written again. ERROR reads 0 until the first snapshot
                         after the release has reached the register side, at
                         most 4 core_clk plus 5 fabric_clk cycles after
-                        ``ahb_hreadyout`` rises (5 fabric_clk cycles at the
-                        nominal clocks), and reads the flag from then on.
+                        ``ahb_hreadyout`` rises, and reads the flag from then
+                        on.
 ======================= ======================================================

@@ -411,11 +411,12 @@ therefore reach a bank whose state is not yet cleared.
 Test
 ----
 
-Every flop but the first two stages of each reset synchronizer is a scan
-flop (SDFHx1). Chains stay inside one clock domain, so no lockup latch is
-needed, and no chain ends on a synchronizer's first stage. Each chain holds
-at most 700 flops. In the ``shift`` mode ``scan_en`` is 1 and both clocks
-run at 100 MHz.
+Every flop is a scan flop (SDFHx1) except the first two stages of each reset
+synchronizer and the two flops of the fabric synchronizer's ready chain,
+which drive ``ahb_hreadyout``. Chains stay inside one clock domain, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+Each chain holds at most 700 flops. In the ``shift`` mode ``scan_en`` is 1
+and both clocks run at 100 MHz.
 
 =============== ================ ============= ==================== ==========
 level           scan ports       chains        flops                per chain

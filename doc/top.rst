@@ -43,8 +43,9 @@ module               instances function
 Every port input and output is a flop at the pin with no logic in between,
 except ``upP_rsp_ready``, which reaches the output register's clock gate and
 valid flops through one or two gates, the AHB address-phase inputs, which
-are decoded into the read register, and ``ahb_hreadyout``, which is a flop of
-the fabric reset synchronizer (see Resets). The top drives every bank input from a flop (or a constant, for the
+are decoded into the read register, and ``ahb_hreadyout``, which is driven by
+the second of the two flops in the fabric reset synchronizer's ready chain
+(see Resets). The top drives every bank input from a flop (or a constant, for the
 bank bits of ``req_addr``), and every bank output that it uses lands in a
 flop beside the bank's pins before any wide logic. Only ``req_ready`` and
 ``home_ready`` reach logic first, because the top sends on those channels
@@ -237,8 +238,7 @@ one crossing, synchronizer and decision       3 cycles of the receiving
 round of the handshake                        7c + 6f
 age of a value read (counted events, round,   9c + 11f, limit 48c + 12f
 copy, read register)
-ERROR write to the cleared value being read   12c + 10f (about 16 f), limit
-                                              32 f
+ERROR write to the cleared value being read   12c + 10f, limit 13c + 11f
 ============================================= =============================
 
 To add a second error flag (Gorget-L2S requirements, ECOs), you set the
@@ -260,11 +260,13 @@ cycles that the interface allows. A transfer at the first three edges is
 complete at the pins and then lost with the rest of the slice's state, as
 the interface states.
 
-``ahb_hreadyout`` is a flop of the fabric synchronizer, cleared
-asynchronously by fabric_rst_n and set at the fourth fabric edge after the
-release, together with the fabric ``rst_n_sync``. It is the only flop beyond
-the first two stages of each synchronizer with an asynchronous clear, and
-no transfer can start while the register flops are still in reset.
+``ahb_hreadyout`` is driven by a ready chain of two flops in the fabric
+synchronizer (``g_ready.ready_stage``), which follows its second stage. Both
+flops are cleared asynchronously by fabric_rst_n, and the second rises at the
+fourth fabric edge after the release, together with the fabric
+``rst_n_sync``. They are the only flops beyond the first two stages of each
+synchronizer with an asynchronous clear, and no transfer can start while the
+register flops are still in reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -301,8 +303,8 @@ status path. The fabric side follows ``mem_active`` through a two-flop
 synchronizer and clears its snapshot copy while the synchronized copy is
 low. ``mem_active`` falls within 3c of the assertion, the copy is clear 3f
 later and the read register 1f after that, so every counter, ERROR and
-STATUS reads 0 from 3c + 4f (about 14 ns, under the interface's 8f) after
-the assertion until ``mem_active`` has risen, and the first round after that
+STATUS reads 0 from 3c + 4f after the assertion (the interface gives
+3c + 5f) until ``mem_active`` has risen, and the first round after that
 brings the new values. A fabric reset clears CTRL, the collected clears and
 the snapshot copy, which reads 0 until the first round after the release
 lands. The core keeps serving traffic and counting.
@@ -318,7 +320,8 @@ buffer registers, records, home registers, channel registers, the holding
 register, arrival buffer entries) are clock-gated with their load
 condition. Datapath flops have no reset, and control flops take the
 synchronous reset. The only flops with an asynchronous clear are the first
-two stages of each reset synchronizer and the ``ahb_hreadyout`` flop.
+two stages of each reset synchronizer and the two flops of the fabric
+synchronizer's ready chain, which drive ``ahb_hreadyout``.
 
 Size
 ----
