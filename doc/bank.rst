@@ -46,10 +46,11 @@ Nothing after B0 is held. B0 inserts a bubble in these cases:
 * The output space that the operation may need is not free (see Output
   queues).
 
-B0 issues, in this order: a probe operation, a fill, an eviction read, a
-parked request, a new request. A source that cannot issue does not block the
-ones after it, except that a fill waits while the probe record still has
-sectors to issue, because fills and probes keep their order from ``home_``.
+B0 issues, in this order: a probe operation, a fill, an eviction read, an
+answer, a parked request, a new request. A source that cannot issue does not
+block the ones after it, except that a fill waits while the probe record
+still has sectors to issue, because fills and probes keep their order from
+``home_``. A fill never waits for output space.
 
 State loop
 ----------
@@ -153,6 +154,16 @@ pipeline, without a data macro read, and a write is acknowledged. A read fill
 installs the granted state, and a write fill or grant installs M. The merge
 entry of a fill is free once the fill issues from B0.
 
+A fill that issues while no client response credit is free installs its
+sector all the same and keeps its table entry, marked for an answer. B0 later
+issues an answer operation for the lowest such entry once a credit is free
+and no fill waits at the head of ``home_``. The answer reads the sector from
+the data macros (a write is acknowledged without a read), sends the response
+and ends the entry. Until then the entry keeps its way busy and parks later
+requests to its line, so the answer returns the fill's data, and the
+responses of one port to one line keep their order. A port that holds
+``rsp_ready`` low therefore holds up responses only, never fills or probes.
+
 Probes
 ------
 
@@ -218,8 +229,9 @@ memory request     1 + 1   56                   112
 The buffer beat carries 9 bits that stay in the bank (kind, table index,
 sector) so that its acceptance can be credited to the right entry.
 
-B0 reserves a client response for reads and writes and fills, and a buffer
-beat for writes, probe operations and eviction reads. B3 returns a reservation
+B0 reserves a client response for reads, writes and answers, and for a fill
+when a credit is free, and a buffer beat for writes, probe operations and
+eviction reads. B3 returns a reservation
 that is not used. Five client credits cover the loop from issue to the
 output register, so read hits run at one a cycle while ``rsp_ready`` is high.
 

@@ -168,6 +168,10 @@ What it leaves out
   beyond the response queue and the memory request queue.
 - More than one port. The order check is per port, so one port is enough for
   it, but arbitration between ports is not modelled.
+- The answer operation. The model keeps a response place for every table
+  entry until its fill answers, while the RTL lets a fill issue without one
+  and answers it later (Decisions). The deferred answer is checked in
+  simulation only, by the bank test ``fills_while_held``.
 
 Two-sector models
 -----------------
@@ -234,9 +238,11 @@ allocation order: the victim's WriteBack or
 CleanEvict first, then the miss. A WriteBack
 leaves only after its eviction read has put
 its data in the slot.
-Each client request reserves a response queue  RTL
-place at B0, and a table entry keeps it until
-its fill answers, so a fill is always taken.
+A fill never waits for response queue space.   RTL
+With none free it installs its sector and
+keeps its table entry, and an answer operation
+sends the response once a place is free, so a
+fill is always taken.
 A replayed request stays in the replay buffer  RTL
 until it is served. A younger request of the
 same line parks while an older one is parked.
