@@ -134,6 +134,16 @@ must be 0 for every sector outside the probe's mask. A message without a credit,
 a credit returned that was never used, any valid while ``mem_active`` is low,
 and an unknown valid or credit fail the run.
 
+Slots and probe order. A writeback slot must not carry a second beat before
+the WriteBack that names its first beat has arrived, nor a second WriteBack
+before the first one's beat. A WriteBack and a beat of one slot in the same
+cycle are joined WriteBack first. A request that a probe's own change of its
+sector caused must not arrive before that probe's answer. From the ports this
+can be told only for an Upgrade after a shared probe of a sector listed in E
+or M, and for a ReadShared or ReadUnique after an invalidating probe of a
+listed sector. The check of a sector ends when an eviction of it arrives,
+because a new miss may follow that eviction.
+
 Other slices. During random runs the home agent takes a line back with an
 invalidating probe once no request for it is in flight, and then writes new
 values into memory for every sector the slice gave up, as another slice would.
@@ -175,45 +185,66 @@ Runs
 The run list is also the sign-off configuration's, and the gate-level and
 random-start runs reuse it.
 
-=================== ===================================================== ===================================================
-run                 content                                               covers
-=================== ===================================================== ===================================================
-``+test=workload``  warms 64 lines a bank with full writes, streams read  requirements, Function and Known risks; review
-                    hits and full-sector writes one port a bank for 3,000 findings 12 and 13
-                    cycles, then partial writes for 1,000 cycles, then
-                    uncontended read hits from every port to every bank;
-                    prints the figures and checks the counters
-``+test=reset``     core reset alone in mid-traffic, fabric reset alone,  requirements, resets; interface, Resets; second
-                    both in either order and at once, core reset swept    review cases 5 and 6
-                    over 64 core cycles in steps of 2 cycles and a
-                    fraction with register reads running across it,
-                    fabric reset swept over 24 fabric cycles, both swept
-                    against each other, a line dirty before a core reset
-                    probed after it, a reset during a ``mem_req`` or
-                    ``mem_wb`` transfer, a reset on the edge of a request
-                    transfer and half a cycle before it, and an access
-                    held through each reset
-``+test=review``    directed tests of review findings 1 to 7 and 11, and  Gorget-L2S design review, findings 1 to 7 and 11;
-                    of protocol cases M1 and P1                           protocol cases M1 and P1
-``+test=races``     directed tests of the second review's cases 1 to 4,   second review cases 1 to 4; protocol cases M2 to M4
-                    a table of dirty evictions, probes behind withheld
-                    credits, protocol cases M2 and M3, M4 in every bank,
-                    16 rounds of victims with mixed dirty and clean
-                    sectors in every bank with the table full, and
-                    bank 3's table held full of WriteBacks and misses
-``+test=limits``    the limit cases of the Client requests and            interface, Client requests, Memory-side protocol,
-                    Memory-side protocol tables, the registers, hits in   Registers, AHB-Lite port
-                    a bank whose table holds WriteBacks without credits,
-                    and random traffic with unexpected fills
-``+test=stress``    with ``+seed=1`` to ``+seed=4``: random traffic,      every rule above under random timing
-                    probes and other-slice writes on 24 or 60 lines;
-                    seeds 1 and 3 add long stalls of fills and of each
-                    credit channel, slow fills up to 300 cycles and
-                    response back-pressure; seed 2 puts six lines in one
-                    set of each bank; seed 3 adds unexpected fills and
-                    50% ``upP_rsp_ready``; every run ends by reading
-                    every line back
-=================== ===================================================== ===================================================
+========================= ===================================================== ===================================================
+run                       content                                               covers
+========================= ===================================================== ===================================================
+``+test=workload``        warms 64 lines a bank with full writes, streams read  requirements, Function and Known risks; review
+                          hits and full-sector writes one port a bank for 3,000 findings 12 and 13
+                          cycles, then partial writes for 1,000 cycles, then
+                          uncontended read hits from every port to every bank;
+                          prints the figures and checks the counters
+``+test=reset``           core reset alone in mid-traffic, fabric reset alone,  requirements, resets; interface, Resets; second
+                          both in either order and at once, core reset swept    review cases 5 and 6
+                          over 64 core cycles in steps of 2 cycles and a
+                          fraction with register reads running across it,
+                          fabric reset swept over 24 fabric cycles, both swept
+                          against each other, a line dirty before a core reset
+                          probed after it, a reset during a ``mem_req`` or
+                          ``mem_wb`` transfer, a reset on the edge of a request
+                          transfer and half a cycle before it, and an access
+                          held through each reset
+``+test=review``          directed tests of review findings 1 to 7 and 11, and  Gorget-L2S design review, findings 1 to 7 and 11;
+                          of protocol cases M1 and P1                           protocol cases M1 and P1
+``+test=races``           directed tests of the second review's cases 1 to 4,   second review cases 1 to 4; protocol cases M2 to M4
+                          a table of dirty evictions, probes behind withheld
+                          credits, protocol cases M2 and M3, M4 in every bank,
+                          16 rounds of victims with mixed dirty and clean
+                          sectors in every bank with the table full, and
+                          bank 3's table held full of WriteBacks and misses
+``+test=limits``          the limit cases of the Client requests and            interface, Client requests, Memory-side protocol,
+                          Memory-side protocol tables, the registers, hits in   Registers, AHB-Lite port
+                          a bank whose table holds WriteBacks without credits,
+                          and random traffic with unexpected fills
+``+test=stress``          with ``+seed=1`` to ``+seed=4``: random traffic,      every rule above under random timing
+                          probes and other-slice writes on 24 or 60 lines;
+                          seeds 1 and 3 add long stalls of fills and of each
+                          credit channel, slow fills up to 300 cycles and
+                          response back-pressure; seed 2 puts six lines in one
+                          set of each bank; seed 3 adds unexpected fills and
+                          50% ``upP_rsp_ready``; every run ends by reading
+                          every line back
+``+test=writeback_slot``  all four ports write every sector of two sets of      interface, Memory-side protocol (one WriteBack and
+                          eight lines in every bank, half partially, so that    one beat a slot)
+                          every eviction is dirty: grants 0 to 4 cycles after
+                          each request and credits in the next cycle, into
+                          empty sets and then into dirty ones, then
+                          ``mem_req`` credits 10 to 30 cycles late, then
+                          grants 2 to 10 cycles late; every line read back
+``+test=probe_order``     a probe of sectors 0 and 3 whose answer waits for     interface, Memory-side protocol (order by
+                          probe slot 28+3, which holds a beat while every       arrival); top, Merge buffer
+                          ``mem_wb`` credit is withheld; a write of sector 0
+                          in E after a shared probe and a read of sector 0
+                          after an invalidating one, 5 to 80 cycles after
+                          the probe; the request of sector 0 must follow
+                          the answer
+``+test=fill_stall``      ports 1 and 2 miss eight times in each of banks 1     interface, Bank partition ports (fills are
+                          and 2 with their fills held, while ports 0 and 3      always taken); protocol models, Decisions
+                          hold ``upP_rsp_ready`` low behind twelve hits each;
+                          the sixteen fills must be taken within 200 cycles
+                          of their release, then a read miss to bank 3 and a
+                          shared probe of bank 1 each within 200 cycles, then
+                          every held response arrives
+========================= ===================================================== ===================================================
 
 Review findings
 ---------------
@@ -383,6 +414,27 @@ four-state simulator (commit 286153c for all nine runs, and the races run
 again on commit 9931fa7). In the reset run, 105
 requests and 99 memory-side messages were transferred after an assertion and
 dropped, so the clocked reset rule is exercised.
+
+The runs ``writeback_slot``, ``probe_order`` and ``fill_stall``, and the slot
+check of the home agent, fail on the RTL of commit 111b1f2 in both revisions,
+in Verilator 5.046. The three runs fail the same way in the four-state
+simulator. These are open misses of the RTL, and the table gives the first
+failure of each run that fails.
+
+======================== ========== ===========================================================
+run                      revision   first failure (core cycle)
+======================== ========== ===========================================================
+``writeback_slot``       base       805: slot 0 carries a second beat before the WriteBack that
+                                    names its previous beat (sets of dirty lines, prompt credits)
+``writeback_slot``       eco        498: the same on slot 98 (empty sets, prompt credits)
+``probe_order``          both       the Upgrade of sector 0 arrives 44 cycles after the shared
+                                    probe and 199 cycles before its answer
+``fill_stall``           both       4 fills unsent and all 8 fill credits with the slice 200
+                                    cycles after the fills were released
+``reset``, ``races``,    both       slot check
+``stress`` seeds 1 to 4
+``sectors``              eco        slot check, in case ``victim_sectors`` (cycle 231 in its own run)
+======================== ========== ===========================================================
 
 The workload run printed these figures:
 

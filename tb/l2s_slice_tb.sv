@@ -1928,12 +1928,278 @@ module l2s_slice_tb;
     check_counters("the random traffic");
   endtask
 
+  // Writeback slot reuse
+  // Each port writes its own sector of two sets of eight lines in every
+  // bank, half of the writes partial, so that every eviction is dirty. The
+  // home agent fails the run when a slot carries a second beat before the
+  // WriteBack that names its first.
+  task automatic writeback_slot_round(int round, string what);
+    longint writebacks;
+    $display("[%0d] writeback slot: %s", cycle, what);
+    writebacks = home_messages[MREQ_WRITE_BACK];
+    for (int t = 0; t < 8; t++)
+      for (int set = 0; set < 2; set++)
+        for (int b = 0; b < 4; b++)
+          for (int s = 0; s < 4; s++)
+            scoreboard::issue_write(s, make_sector(make_line(b, 24 + set, 5000 + 8 * round + t), s), random_sector_data(),
+                                    (t + s) % 2 ? partial_mask() : '1);
+    wait_idle(20000, what);
+    $display("[%0d] writeback slot: %0d WriteBacks joined", cycle, home_messages[MREQ_WRITE_BACK] - writebacks);
+  endtask
+
+  task automatic test_writeback_slot();
+    home_fill_delay_min = 0;
+    home_fill_delay_max = 4;
+    home_credit_delay_min = 0;
+    home_credit_delay_max = 0;
+    writeback_slot_round(0, "grants 0 to 4 cycles after each request, credits in the next cycle, empty sets");
+    writeback_slot_round(1, "grants 0 to 4 cycles after each request, credits in the next cycle, sets of dirty lines");
+    home_req_credit_extra_min = 10;
+    home_req_credit_extra_max = 30;
+    writeback_slot_round(2, "mem_req credits 10 to 30 cycles late");
+    home_req_credit_extra_min = 0;
+    home_req_credit_extra_max = 0;
+    home_fill_delay_min = 2;
+    home_fill_delay_max = 10;
+    writeback_slot_round(3, "grants 2 to 10 cycles after each request");
+
+    // Read every line back, which evicts the dirty lines once more
+    $display("[%0d] writeback slot: reading every line back", cycle);
+    for (int round = 0; round < 4; round++)
+      for (int t = 0; t < 8; t++) begin
+        for (int set = 0; set < 2; set++)
+          for (int b = 0; b < 4; b++)
+            read_line((b + t) % 4, make_line(b, 24 + set, 5000 + 8 * round + t));
+        wait_idle(5000, "reading the written lines back");
+      end
+    check_counters("the writeback slot test");
+  endtask
+
+  // Probe answer order
+  // The probe slot of sector 3 holds a beat that cannot drain, so a probe of
+  // sectors 0 and 3 changes sector 0 and then waits for that slot before it
+  // answers. A request of sector 0 that the change caused must wait for the
+  // answer too.
+  bit watch_on = 0;
+  line_addr_t watch_line;
+  sector_addr_t watch_sector;
+  logic [7:0] watch_probe_id;
+  longint watch_probe_cycle;
+  longint watch_answer_cycle;
+  longint watch_request_cycle;
+  logic [2:0] watch_request_opcode;
+
+  always @(posedge core_clk)
+    if (watch_on && core_rst_n === 1'b1 && mem_active === 1'b1) begin
+      if (mem_prb_valid === 1'b1 && mem_prb_addr == watch_line && watch_probe_cycle < 0) begin
+        watch_probe_id = mem_prb_id;
+        watch_probe_cycle = cycle;
+      end
+      if (mem_prs_valid === 1'b1 && watch_probe_cycle >= 0 && mem_prs_id == watch_probe_id && watch_answer_cycle < 0)
+        watch_answer_cycle = cycle;
+      if (mem_req_valid === 1'b1 && mem_req_opcode <= MREQ_UPGRADE && {mem_req_addr, mem_req_sector} == watch_sector &&
+          watch_request_cycle < 0) begin
+        watch_request_cycle = cycle;
+        watch_request_opcode = mem_req_opcode;
+      end
+    end
+
+  // Take every mem_wb credit with the beats of two probes in another bank,
+  // then leave a beat in the bank's probe slot 28+3
+  task automatic block_probe_slot(int bank, int other, longint tag);
+    line_addr_t blocker;
+    int waited;
+    blocker = make_line(bank, 30, tag);
+    scoreboard::issue_write(1, make_sector(blocker, 3), random_sector_data(), '1);
+    for (int k = 0; k < 2; k++)
+      write_line(2, make_line(other, 30 + k, tag), 4'b1111);
+    wait_idle(2000, "dirtying the lines to probe");
+    home_stall_wb_credit = 1;
+    for (int k = 0; k < 2; k++)
+      probe_and_wait(make_line(other, 30 + k, tag), 1, 4'b1111, 300, "invalidating probe of four dirty sectors");
+    waited = 0;
+    while (slice_wb_credits != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("the slice still holds %0d mem_wb credits after two probes of four dirty sectors", slice_wb_credits));
+        return;
+      end
+    end
+    probe_and_wait(blocker, 1, 4'b1000, 300, "invalidating probe of a dirty sector without mem_wb credits");
+  endtask
+
+  task automatic probe_order_case(bit inval, int offset, longint tag);
+    line_addr_t line;
+    request_record request;
+    string opcode_name;
+    int waited;
+    line = make_line(1, 31, tag);
+    if (inval)
+      $display("[%0d] probe order: invalidating probe of sectors 0 and 3, then a read of sector 0 %0d cycles after it",
+               cycle, offset);
+    else
+      $display("[%0d] probe order: shared probe of sectors 0 and 3, then a write of sector 0 %0d cycles after it",
+               cycle, offset);
+
+    // Hold sector 0 in M for the invalidating probe or in E for the shared one, and sector 3 valid
+    home_grant_exclusive = 1;
+    if (inval)
+      scoreboard::issue_write(0, make_sector(line, 0), random_sector_data(), '1);
+    else
+      scoreboard::issue_read(0, make_sector(line, 0));
+    scoreboard::issue_read(0, make_sector(line, 3));
+    wait_idle(2000, "the line to probe");
+    home_grant_exclusive = 0;
+    block_probe_slot(1, 2, tag);
+
+    // Send the probe, then the client request while the answer waits for slot 28+3
+    watch_line = line;
+    watch_sector = make_sector(line, 0);
+    watch_probe_cycle = -1;
+    watch_answer_cycle = -1;
+    watch_request_cycle = -1;
+    watch_on = 1;
+    scoreboard::order_probe(line, inval, 4'b1001);
+    waited = 0;
+    while (watch_probe_cycle < 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (watch_probe_cycle < 0)
+      fail($sformatf("probe of line %h not sent within 100 cycles", line));
+    wait_cycles(offset);
+    if (inval)
+      request = scoreboard::issue(0, OP_READ, make_sector(line, 0), random_sector_data(), '0);
+    else
+      request = scoreboard::issue(0, OP_WRITE, make_sector(line, 0), random_sector_data(), partial_mask());
+    wait_cycles(200);
+    if (!request.accepted || (watch_answer_cycle >= 0 && watch_answer_cycle <= request.accept_cycle))
+      fail($sformatf("the probe of line %h was answered before its client request was accepted, so the case did not arise", line));
+    home_stall_wb_credit = 0;
+    wait_idle(3000, "the probe answer and the client request");
+    watch_on = 0;
+    if (watch_request_opcode == MREQ_UPGRADE)
+      opcode_name = "Upgrade";
+    else if (watch_request_opcode == MREQ_READ_SHARED)
+      opcode_name = "ReadShared";
+    else
+      opcode_name = "ReadUnique";
+    if (watch_request_cycle < 0)
+      $display("[%0d] probe order: probe in cycle %0d, answer in cycle %0d, no request of sector 0", cycle,
+               watch_probe_cycle, watch_answer_cycle);
+    else
+      $display("[%0d] probe order: probe in cycle %0d, %s in cycle %0d, answer in cycle %0d", cycle,
+               watch_probe_cycle, opcode_name, watch_request_cycle, watch_answer_cycle);
+    if (watch_request_cycle >= 0 && (watch_answer_cycle < 0 || watch_request_cycle < watch_answer_cycle))
+      fail($sformatf("%s of line %h sector 0 on mem_req in cycle %0d, before the answer of its probe in cycle %0d",
+                     opcode_name, line, watch_request_cycle, watch_answer_cycle));
+    read_line(2, line);
+    wait_idle(2000, "reading the probed line back");
+  endtask
+
+  task automatic test_probe_order();
+    probe_order_case(0, 30, 6000);
+    probe_order_case(1, 31, 6010);
+    probe_order_case(0, 5, 6020);
+    probe_order_case(1, 5, 6030);
+    probe_order_case(0, 80, 6040);
+    probe_order_case(1, 80, 6050);
+    check_counters("the probe order test");
+  endtask
+
+  // Fills while two ports hold their responses
+  // Ports 1 and 2 miss eight times in each of banks 1 and 2 while ports 0 and
+  // 3 queue twelve hits each in those banks and take no response. Each bank
+  // takes a fill at most every second cycle, and a fill credit returns about
+  // ten cycles after its fill, so the sixteen fills need some 40 cycles. A
+  // read miss of an idle bank and a probe each need about 30. The test allows
+  // 200 cycles for each.
+  task automatic test_fill_stall();
+    line_addr_t probed;
+    request_record far_read;
+    longint misses;
+    longint released;
+    longint answers;
+    int waited;
+    for (int k = 0; k < 3; k++) begin
+      write_line(0, make_line(1, 40 + k, 3000), 4'b1111);
+      write_line(3, make_line(2, 40 + k, 3000), 4'b1111);
+    end
+    probed = make_line(1, 44, 3000);
+    write_line(2, probed, 4'b1111);
+    wait_idle(2000, "warming banks 1 and 2");
+
+    $display("[%0d] fill stall: sixteen read misses in banks 1 and 2 with their fills held", cycle);
+    home_fill_delay_min = 2;
+    home_fill_delay_max = 4;
+    home_stall_fill = 1;
+    misses = miss_messages();
+    for (int k = 0; k < 8; k++) begin
+      scoreboard::issue_read(1, make_sector(make_line(k < 4 ? 1 : 2, k % 4, 3100), 0));
+      scoreboard::issue_read(2, make_sector(make_line(k < 4 ? 1 : 2, 4 + k % 4, 3100), 0));
+    end
+    waited = 0;
+    while (miss_messages() - misses < 16 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (miss_messages() - misses < 16)
+      fail($sformatf("%0d of sixteen read misses reached mem_req within 300 cycles", miss_messages() - misses));
+
+    $display("[%0d] fill stall: ports 0 and 3 hold rsp_ready low behind twelve read hits each", cycle);
+    client_hold_ready_until[0] = cycle + 1000000;
+    client_hold_ready_until[3] = cycle + 1000000;
+    for (int k = 0; k < 12; k++) begin
+      scoreboard::issue_read(0, make_sector(make_line(1, 40 + k / 4, 3000), k % 4));
+      scoreboard::issue_read(3, make_sector(make_line(2, 40 + k / 4, 3000), k % 4));
+    end
+    wait_cycles(100);
+
+    $display("[%0d] fill stall: the home agent sends the sixteen fills", cycle);
+    released = cycle;
+    home_stall_fill = 0;
+    waited = 0;
+    while ((u_home.requests.size() != 0 || home_fill_credits != HOME_FILL_CREDITS) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_home.requests.size() != 0 || home_fill_credits != HOME_FILL_CREDITS)
+      fail($sformatf("%0d fills still unsent and %0d of %0d fill credits with the slice 200 cycles after the fills were released",
+                     u_home.requests.size(), HOME_FILL_CREDITS - home_fill_credits, HOME_FILL_CREDITS));
+    while (cycle < released + 400)
+      @(posedge core_clk);
+
+    $display("[%0d] fill stall: a read miss to bank 3 and a shared probe of bank 1", cycle);
+    far_read = scoreboard::issue(1, OP_READ, make_sector(make_line(3, 8, 3100), 0), random_sector_data(), '0);
+    answers = home_probe_answers;
+    scoreboard::order_probe(probed, 0, 4'b1111);
+    waited = 0;
+    while (!(far_read.answered && home_probe_answers > answers) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!far_read.answered)
+      fail("the read miss of bank 3 was not answered within 200 cycles while ports 0 and 3 held their responses");
+    if (home_probe_answers == answers)
+      fail("the shared probe of bank 1 was not answered within 200 cycles while ports 0 and 3 held their responses");
+
+    $display("[%0d] fill stall: ports 0 and 3 take their responses", cycle);
+    client_hold_ready_until[0] = cycle;
+    client_hold_ready_until[3] = cycle;
+    wait_idle(3000, "the held responses");
+    check_counters("the fill stall test");
+  endtask
+
   initial begin
     start_bench();
     case (test_name)
       "workload": test_workload();
       "reset": test_reset();
       "review": test_review();
+      "writeback_slot": test_writeback_slot();
+      "probe_order": test_probe_order();
+      "fill_stall": test_fill_stall();
       "races": test_races();
       "limits": test_limits();
       "stress": test_stress();

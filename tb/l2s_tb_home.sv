@@ -52,6 +52,9 @@ module l2s_tb_home (
     logic [3:0] sectors;
     bit answered;
     int beats_left;
+    bit answer_taken;
+    logic [11:0] listed;
+    logic [3:0] evicted;
   endclass
 
   // Probe answers held back on their way to the home agent
@@ -166,6 +169,10 @@ module l2s_tb_home (
     return cycle + random_range(home_credit_delay_min, home_credit_delay_max);
   endfunction
 
+  function automatic longint request_credit_due();
+    return credit_due() + random_range(home_req_credit_extra_min, home_req_credit_extra_max);
+  endfunction
+
   function automatic void join_line_done(line_addr_t line);
     join_pending[line]--;
     if (join_pending[line] == 0)
@@ -181,6 +188,44 @@ module l2s_tb_home (
     return 0;
   endfunction
 
+  // Requests that a probe's change caused, ahead of its answer
+  // Only requests that the probe alone can have caused are failed: an
+  // Upgrade behind a shared probe of a sector listed in E or M, and a
+  // ReadShared or ReadUnique behind an invalidating probe of a listed sector.
+  // An eviction of the sector that arrives after the probe was sent may come
+  // before a new miss of it, so the sector is left alone from then on.
+  function automatic void check_probe_order(sector_addr_t sector);
+    int s;
+    s = int'(sector[1:0]);
+    foreach (probes[id]) begin
+      home_probe probe;
+      logic [2:0] listed;
+      bit caused;
+      string kind;
+      probe = probes[id];
+      listed = probe.listed[3*s +: 3];
+      if (probe.line == line_of(sector) && probe.sectors[s] && !probe.answer_taken && !probe.evicted[s] &&
+          !(mem_prs_valid === 1'b1 && mem_prs_id == probe.id)) begin
+        if (probe.inval) begin
+          caused = mem_req_opcode != MREQ_UPGRADE && listed != STATE_I;
+          kind = "invalidating";
+        end else begin
+          caused = mem_req_opcode == MREQ_UPGRADE && (listed == STATE_E || listed == STATE_M);
+          kind = "shared";
+        end
+        if (caused)
+          fail($sformatf("opcode %0d for sector %h arrived before the answer of %s probe %0d, sent while the sector was listed in %s",
+                         mem_req_opcode, sector, kind, probe.id, state_name(listed)));
+      end
+    end
+  endfunction
+
+  function automatic void note_eviction(sector_addr_t sector);
+    foreach (probes[id])
+      if (probes[id].line == line_of(sector) && !probes[id].answer_taken)
+        probes[id].evicted[sector[1:0]] = 1'b1;
+  endfunction
+
   // Memory requests
   function automatic void take_request();
     sector_addr_t sector;
@@ -193,10 +238,14 @@ module l2s_tb_home (
     bank = bank_of_line(line);
     state = dir(sector);
     probing = probe_pending.exists(line);
+    if (mem_req_opcode <= MREQ_UPGRADE)
+      check_probe_order(sector);
+    else
+      note_eviction(sector);
     if (slice_req_credits <= 0)
       fail($sformatf("mem_req sent without a credit (opcode %0d line %h)", mem_req_opcode, line));
     slice_req_credits--;
-    req_credit_due.push_back(credit_due());
+    req_credit_due.push_back(request_credit_due());
     home_messages[mem_req_opcode]++;
     last_request[line] = cycle;
     if (count_enable) begin
@@ -244,6 +293,11 @@ module l2s_tb_home (
         bit allowed;
         int slot;
         slot = int'(mem_req_buf);
+
+        // A beat of this slot that arrives in the same cycle belongs to the WriteBack already waiting
+        if (wb_waiting[slot].size() > 0 && !(mem_wb_valid === 1'b1 && int'(mem_wb_slot) == slot))
+          fail($sformatf("slot %0d named by a second WriteBack (sector %h) before the beat of its first (sector %h)",
+                         slot, sector, wb_waiting[slot][0]));
         allowed = state == STATE_E || state == STATE_M || state == STATE_O;
         if (evict_must.exists(sector)) begin
           allowed = evict_must[sector] == STATE_E || evict_must[sector] == STATE_M || evict_must[sector] == STATE_O;
@@ -309,6 +363,11 @@ module l2s_tb_home (
     slice_wb_credits--;
     wb_credit_due.push_back(credit_due());
     note($sformatf("mem_wb slot %0d", slot));
+
+    // Each WriteBack slot carries one beat and one WriteBack at a time
+    if (slot % 32 < 28 && wb_beats[slot].size() > 0)
+      fail($sformatf("slot %0d (bank %0d, slot %0d) carries a second beat before the WriteBack that names its previous beat",
+                     slot, slot / 32, slot % 32));
     if (slot % 32 >= 28) begin
       if (probe_slot_waiting[slot].size() > 0)
         join_probe_beat(probe_slot_waiting[slot].pop_front(), slot, mem_wb_data);
@@ -346,6 +405,8 @@ module l2s_tb_home (
   // after its transfer, so that a later eviction on mem_req can overtake it.
   function automatic void take_answer();
     home_answer answer;
+    if (probes.exists(int'(mem_prs_id)))
+      probes[int'(mem_prs_id)].answer_taken = 1;
     if (slice_prs_credits <= 0)
       fail("mem_prs sent without a credit");
     slice_prs_credits--;
@@ -519,6 +580,10 @@ module l2s_tb_home (
     probe.sectors = sector_mask;
     probe.answered = 0;
     probe.beats_left = 0;
+    probe.answer_taken = 0;
+    probe.evicted = 4'd0;
+    for (int s = 0; s < 4; s++)
+      probe.listed[3*s +: 3] = sector_mask[s] ? dir(make_sector(line, s)) : STATE_I;
     probes[int'(probe.id)] = probe;
     if (probe_pending.exists(line))
       probe_pending[line]++;
