@@ -59,6 +59,9 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
+      "+test=writeback_slot",
+      "+test=probe_order",
+      "+test=fill_stall",
       "+test=review",
       "+test=races",
       "+test=limits",
