@@ -269,7 +269,9 @@ as held but that the probe found in I has been evicted: its WriteBack or
 CleanEvict is on its way or has already arrived, because the slice never
 drops a valid sector without one of them. Each data sector goes
 out on mem_wb in slot ``mem_prs_slot + s``. mem_prs and its mem_wb beats can
-arrive at the home agent in either order. A probe meets pending transactions
+arrive at the home agent in either order. A probe slot carries one beat at a
+time and is used again only after that beat and the answer that names it
+have left. A probe meets pending transactions
 of its own sector as follows.
 
 ===================================== ==========================================
@@ -411,7 +413,8 @@ home_prb_inval      in  1     probe: 1 invalidate
 home_prb_addr       in  41    probe: line address
 home_prb_sectors    in  4     probe: sectors
 home_prb_id         in  8     probe: identifier
-home_slot_free      in  1     one writeback slot of this bank has drained
+home_slot_free      in  1     one writeback slot of this bank is free again:
+                              its beat and the message that names it have left
 home_slot_index     in  5     that slot
 rsp_valid           out 1     client response
 rsp_ready           in  1     accepted when valid is high

@@ -142,10 +142,15 @@ fill credits, so the home agent runs out of them within eight fills and the
 merge write takes the first cycle without a fill. While a bank's
 ``rsp_buf_`` arrival buffer holds anything, or its merge write waits in the
 register, that bank's ``mreq_`` is held, so a ReadUnique or Upgrade never
-leaves before its mask and data are in the buffer. A bank's ``mreq_`` is also
-held while its probe answer waits in its arrival buffer, so the home agent
-never receives an Upgrade, caused by the state that a probe left, before
-that probe's answer.
+leaves before its mask and data are in the buffer. The memory-side port also
+holds a bank's requests from the cycle a probe is taken on its ``home_`` port
+until that probe's answer has left on ``mem_prs``, so the home agent never
+receives a ReadShared, ReadUnique or Upgrade, caused by the state that a
+probe left, before that probe's answer. A count per bank covers the four
+probes that can be open at once (one queued in the bank, one served, two
+answers in the arrival buffer). The hold cannot stall the probe it waits
+for, because a probe operation needs only its probe slot and a buffer
+credit, and neither waits for a memory request.
 
 Each bank has an ordered queue of 12 entries (8 fill and 4 probe credits) of
 fills and probes, so a probe can never overtake an older fill of its bank. A
@@ -173,10 +178,19 @@ probe slots. A written slot is marked full. Whenever a ``mem_wb`` credit is
 held, the buffer reads one full slot a cycle, taking the banks round-robin
 and, within a bank, the next full slot from a pointer that moves past each
 slot read, so every slot drains within 32 reads of its bank. The read data
-goes to the ``mem_wb_`` register in the next cycle, and ``home_slot_free``
-pulses to the bank in the same cycle. The write register of the buffer
-takes one beat a cycle, round-robin over the arrival heads, and writes it in
-the next cycle.
+goes to the ``mem_wb_`` register in the next cycle. The write register of the
+buffer takes one beat a cycle, round-robin over the arrival heads, and writes
+it in the next cycle.
+
+A slot goes back to its bank (a ``home_slot_free`` pulse) only once its beat
+has been read and the message that names it has left: the WriteBack on
+``mem_req`` for slots 0 to 27, or the probe answer with that sector's data
+bit on ``mem_prs`` for a probe slot. The bank takes a freed slot again at
+once, so a slot freed at the read alone could carry a second beat while the
+first beat's WriteBack or answer still waits in the top, and the home agent
+could not join beats and messages by slot. The buffer keeps a drained and a
+sent flag per slot and frees one slot of each bank a cycle, so slots that
+become free together go back over the next cycles.
 
 Memory-side port
 ----------------
@@ -343,17 +357,18 @@ arrival buffers     16        5,208  ``rsp_`` 2 x 267 and ``rsp_buf_`` 2 x 294
 ``l2s_req_xbar``    4         1,380  request register 345
 ``l2s_rsp_xbar``    1         1,656  port registers 4 x 267, merge write 296,
                                      writeback write 264
-``l2s_mem_port``    1         709    fill input 268, ``mem_wb`` beat 264
+``l2s_mem_port``    1         736    fill input 268, ``mem_wb`` beat 264
 ``l2s_merge_buf``   1         3,309  records 1,312, home registers 4 x 300,
                                      home queues 480, probe slots 220
-``l2s_wb_buf``      1         184    slot full flags 128
+``l2s_wb_buf``      1         464    slot full, drained and sent flags
+                                     3 x 128
 ``l2s_counters``    1         181    counters 160
 ``l2s_status_sync`` 1         338    holding register and copy, 2 x 163
 other               3         55     AHB read register 32
-total                         17,940
+total                         18,247
 =================== ========= ====== ==========================================
 
-Synthesis of this RTL gives 50,371 cells and 17,940 flops for the top,
+Synthesis of this RTL gives 51,120 cells and 18,248 flops for the top,
 against 39,380 cells and 12,933 flops before the arrival buffers and the
 port input registers. The cells beyond the flops are mostly the crossbar multiplexers
 and an inverter on each flop-to-flop data bit, because the scan flop has an

@@ -89,6 +89,13 @@ module l2s_mem_port (
   input  logic [6:0]   wb_beat_slot,
   input  logic [255:0] wb_beat_data,
 
+  // Messages that name a slot, registered after they left
+  output logic         writeback_sent,
+  output logic [6:0]   writeback_slot,
+  output logic         answer_sent,
+  output logic [1:0]   answer_bank,
+  output logic [3:0]   answer_data,
+
   // State and events
   output logic         active,
   output logic         opening,
@@ -144,8 +151,9 @@ module l2s_mem_port (
   logic [6:0] select_buf;
   logic [4:0] select_txn;
   logic [4:0] select_entry;
+  logic [3:0] probe_hold;
 
-  assign mreq_request    = bank_mreq_valid & ~bank_mreq_hold;
+  assign mreq_request    = bank_mreq_valid & ~bank_mreq_hold & ~probe_hold;
   assign req_load        = active & (req_credits != 4'd0) & (|mreq_request);
   assign bank_mreq_ready = mreq_grant & {4{req_load}};
 
@@ -293,6 +301,48 @@ module l2s_mem_port (
   end
 
   assign mem_prs_valid = mem_prs_valid_q;
+
+  // Register the WriteBack and probe answer that left, for the slot release
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_sent <= 1'b0;
+      answer_sent    <= 1'b0;
+    end else begin
+      writeback_sent <= req_load & (select_opcode == 3'd3);
+      answer_sent    <= prs_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_load)
+      writeback_slot <= select_buf;
+    if (prs_load) begin
+      answer_bank <= prs_select_bank;
+      answer_data <= prs_select_data;
+    end
+  end
+
+  // Hold a bank's requests from the transfer of a probe on its home_ port
+  // until that probe's answer has left on mem_prs. The bank answers only
+  // after the probe's last sector, so a request that an earlier sector's new
+  // state caused could otherwise reach the home agent first. The count stays
+  // within four: one probe queued in the bank, one served and two answers in
+  // the arrival buffer.
+  for (genvar b = 0; b < 4; b++) begin : g_probe_hold
+    logic [2:0] open_count;
+    logic       answer_left;
+
+    assign answer_left = answer_sent & (answer_bank == 2'(b));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        open_count <= '0;
+      else
+        open_count <= open_count + 3'(probe_return[b]) - 3'(answer_left);
+    end
+
+    assign probe_hold[b] = (open_count != 3'd0);
+  end
 
   // Writeback credits and the data beat register
   logic [3:0] wb_credits;

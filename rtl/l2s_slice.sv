@@ -718,6 +718,11 @@ module l2s_slice (
   logic         wb_beat_valid;
   logic [6:0]   wb_beat_slot;
   logic [255:0] wb_beat_data;
+  logic         writeback_sent;
+  logic [6:0]   writeback_slot;
+  logic         answer_sent;
+  logic [1:0]   answer_bank;
+  logic [3:0]   answer_data;
   logic         memreq_event;
   logic         miss_event;
   logic         fill_event;
@@ -725,11 +730,10 @@ module l2s_slice (
 
   // Hold a bank's requests while its write data waits in its arrival buffer
   // or for the merge buffer, so that a ReadUnique or Upgrade never overtakes
-  // its own write mask. Hold them also while the bank's probe answer waits,
-  // because the home agent must see the answer before a later Upgrade that
-  // the probe's new state caused.
+  // its own write mask. The memory-side port also holds them while a probe
+  // of the bank is unanswered.
   for (genvar b = 0; b < 4; b++) begin : g_mreq_hold
-    assign mreq_hold[b] = spine_buf_valid[b] | spine_prb_valid[b] | (merge_valid & (merge_entry[4:3] == 2'(b)));
+    assign mreq_hold[b] = spine_buf_valid[b] | (merge_valid & (merge_entry[4:3] == 2'(b)));
   end
 
   l2s_mem_port u_mem_port (
@@ -804,6 +808,11 @@ module l2s_slice (
     .wb_beat_valid     (wb_beat_valid),
     .wb_beat_slot      (wb_beat_slot),
     .wb_beat_data      (wb_beat_data),
+    .writeback_sent    (writeback_sent),
+    .writeback_slot    (writeback_slot),
+    .answer_sent       (answer_sent),
+    .answer_bank       (answer_bank),
+    .answer_data       (answer_data),
     .active            (active),
     .opening           (opening),
     .memreq_event      (memreq_event),
@@ -857,18 +866,23 @@ module l2s_slice (
 
   // Writeback buffer
   l2s_wb_buf u_wb_buf (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n_sync),
-    .wb_valid   (wb_valid),
-    .wb_slot    (wb_slot),
-    .wb_data    (wb_data),
-    .credit_ok  (wb_credit_ok),
-    .issue      (wb_issue),
-    .beat_valid (wb_beat_valid),
-    .beat_slot  (wb_beat_slot),
-    .beat_data  (wb_beat_data),
-    .slot_free  (slot_free),
-    .slot_index (slot_index)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n_sync),
+    .wb_valid       (wb_valid),
+    .wb_slot        (wb_slot),
+    .wb_data        (wb_data),
+    .credit_ok      (wb_credit_ok),
+    .issue          (wb_issue),
+    .beat_valid     (wb_beat_valid),
+    .beat_slot      (wb_beat_slot),
+    .beat_data      (wb_beat_data),
+    .writeback_sent (writeback_sent),
+    .writeback_slot (writeback_slot),
+    .answer_sent    (answer_sent),
+    .answer_bank    (answer_bank),
+    .answer_data    (answer_data),
+    .slot_free      (slot_free),
+    .slot_index     (slot_index)
   );
 
   // Counters and error flags
