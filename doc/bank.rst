@@ -136,12 +136,11 @@ sectors get a CleanEvict at any time. The sending order across entries is
 round-robin.
 
 A slot is free again only when its ``home_slot_free`` pulse has arrived and
-its WriteBack has been accepted on ``mreq_``, in either order. Freeing it on
-the pulse alone let a drained slot carry a second beat while the first
-WriteBack naming it still waited for ``mreq_ready``, so the home agent could
-not join beat and request by slot. With this rule the beats of one slot and
-the WriteBacks that name it alternate, and the home agent can join them in
-order per slot.
+its WriteBack has been accepted on ``mreq_``. The top sends the pulse only
+after the slot's beat has left on ``mem_wb`` and the WriteBack that names it
+has left on ``mem_req`` (Gorget-L2S slice top, Writeback buffer), so the
+beats of one slot and the WriteBacks that name it alternate at the slice's
+ports, and the home agent can join them in order per slot.
 
 A write miss or Upgrade sends its write data and mask on ``rsp_buf_`` to
 merge entry {entry, sector} from B4, and its request goes on ``mreq_`` once
@@ -170,7 +169,9 @@ Probes
 One probe is served at a time, from the probe record. The home queue hands a
 probe to the record when the record is free; ``home_ready`` is low while a
 probe waits in the home queue. B0 issues one operation per probed sector,
-each only while the probe slot of that sector (28 to 31) has drained. A
+each only while the probe slot of that sector (28 to 31) is free, which the
+``home_slot_free`` pulse reports once the slot's last beat and the answer
+that names it have left the slice. A
 probe operation never parks and never looks at the table: a sector with a
 ReadShared or ReadUnique pending is I, an Upgrade's sector is in S or O, and
 a line being evicted is absent, which gives the answers of Gorget-L2S
@@ -304,6 +305,9 @@ invalid_victim       read of a probe-invalidated line right behind the
                      miss that takes its way
 probe_races          probe against a pending ReadShared, Upgrade and
                      WriteBack, shared then invalidate, fill then probe
+fills_while_held     eight read misses and twelve hits with ``rsp_ready``
+                     held low, fills offered, then a probe: every fill
+                     and the probe are taken within 300 cycles
 random               3,000 operations on 32 lines in 4 sets, probes,
                      backpressure on every output
 ==================== ====================================================
@@ -311,7 +315,7 @@ random               3,000 operations on 32 lines in 4 sets, probes,
 The home-agent model also fails a run when a probe slot or an eviction slot
 gets a second beat before it has drained or been named by its WriteBack.
 
-All 50 runs pass. Each of these faults, put into a copy of the RTL by hand,
+All 53 runs pass. Each of these faults, put into a copy of the RTL by hand,
 makes at least one test fail: no B4 bypass, no tag bypass in the compare,
 no busy-way mask, no bubble behind a partial write, no tag-port bubble, no
 match against the B3 allocation or its eviction, no order behind an older

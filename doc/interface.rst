@@ -452,7 +452,7 @@ WriteBack only after its data has been accepted there.
 The bank keeps ``home_ready`` low while it clears its sets after reset, and
 while it cannot take a probe because its previous probe has not finished.
 Fills queued behind a probe wait until the bank has issued the operation of
-every probed sector, each of which waits for its probe slot to drain. With a
+every probed sector, each of which waits for its probe slot to be free. With a
 fill offered in every cycle, a fill held at B0 behind a tag write or a
 partial write fills the two-entry home queue, so ``home_ready`` can also be
 low for up to two cycles in a row. A fill never waits for client requests or

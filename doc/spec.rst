@@ -1241,7 +1241,7 @@ register's definition.
      - the clear carried to the core by the handshake
 
 The three core_clk flops join existing core_clk leaves and chains, and the
-three fabric_clk flops join the fabric_clk leaf and the fabric chain (185
+three fabric_clk flops join the fabric_clk leaf and the fabric chain (217
 flops before the ECO). ``clear_mask_fill`` and ``holding[163]`` fall under
 the existing constraints and crossing rules of the status path, which name
 ``u_status_sync.clear_mask*`` and ``u_status_sync.holding*``.
