@@ -101,8 +101,11 @@ falls. It orders what it receives for one sector by its arrival. A WriteBack
 or CleanEvict that arrives while a probe of its line waits for its answer is
 newer than that answer, which then leaves the sector in I. A listed sector
 that a probe finds in I is owed an eviction, and a CleanEvict that arrives
-for it after the answer is dropped. It never sends a fill for a line with an
-unanswered probe, and sends fills only in answer to requests, except for the
+for it after the answer is dropped. It sends a fill for a line with an
+unanswered probe only where a case asks for the fill in the cycle after the
+probe. That fill is newer than the answer, so the answer is judged against the
+directory as it was when the probe was sent, and the sector keeps the fill's
+state. Fills are sent only in answer to requests, except for the
 unexpected fills that some runs inject on purpose. Those name a free entry
 while the bank is idle, or another sector of an entry whose own fill has not
 been sent, so that none of them can meet the allocation that protocol case M1
@@ -224,19 +227,31 @@ run                       content                                               
                           50% ``upP_rsp_ready``; every run ends by reading
                           every line back
 ``+test=writeback_slot``  all four ports write every sector of two sets of      interface, Memory-side protocol (one WriteBack and
-                          eight lines in every bank, half partially, so that    one beat a slot)
+                          eight lines in every bank, half partially, so that    one beat a slot); top, Writeback buffer
                           every eviction is dirty: grants 0 to 4 cycles after
                           each request and credits in the next cycle, into
                           empty sets and then into dirty ones, then
                           ``mem_req`` credits 10 to 30 cycles late, then
-                          grants 2 to 10 cycles late; every line read back
+                          grants 2 to 10 cycles late, then ``mem_req``
+                          credits withheld for 150 of every 180 cycles, so
+                          that every bank holds at least 4 slots (7 or 8 in
+                          the run) whose beat has arrived while the
+                          WriteBack waits; after each round memory must hold
+                          the last write of every sector that the slice
+                          holds in I or S; every line read back
 ``+test=probe_order``     a probe of sectors 0 and 3 whose answer waits for     interface, Memory-side protocol (order by
-                          probe slot 28+3, which holds a beat while every       arrival); top, Merge buffer
-                          ``mem_wb`` credit is withheld; a write of sector 0
-                          in E after a shared probe and a read of sector 0
+                          probe slot 28+3, which holds a beat while every       arrival); top, Merge buffer;
+                          ``mem_wb`` credit is withheld; a write of sector 0    interface, Memory-side protocol (a probe meets
+                          in E after a shared probe and a read of sector 0      pending transactions, fills and probes in order)
                           after an invalidating one, 5 to 80 cycles after
                           the probe; the request of sector 0 must follow
-                          the answer
+                          the answer. In every bank, with sector 0 in E, a
+                          ReadShared of sector 1 pending and probe slot
+                          28+1 holding a beat, an invalidating probe of
+                          sectors 0 and 1 with the fill of sector 1 in the
+                          next cycle: the answer must find E and I without
+                          data, and the line read back must miss in
+                          sectors 0, 2 and 3 only
 ``+test=fill_stall``      ports 1 and 2 miss eight times in each of banks 1     interface, Bank partition ports (fills are
                           and 2 with their fills held, while ports 0 and 3      always taken); protocol models, Decisions
                           hold ``upP_rsp_ready`` low behind twelve hits each;
@@ -490,13 +505,28 @@ Mutant survivors
 ----------------
 
 The places are as the mutant check prints them, with the survivors of
-``signoff-mut5``. To answer a survivor, its place and change in the check's
-mutant list (one line of the RTL each) were read to learn which behaviour it
-alters. The expected behaviour of each new case comes from the interface
-specification, and no other part of the RTL was read for the bench. Mutant 92 is killed by a new case. Mutants 6, 109 and 112
-have no effect at the ports within the interface's rules, and for mutant 101
-no effect was found. These four survive in ``signoff-mut7``, and both draws
-stay above their bars with them.
+``signoff-mut5`` and of the check's run on the bench of commit a29f0db
+(output folder ``build/ci/signoff-mutants-slice``). That run caught 28 of 30
+mutants over all modules (bar 85%) and 16 of 20 in control logic (bar 70%).
+Its survivors are 7, 17, 102, 108, 110 and 112. Mutants 7, 102, 110 and 112
+of that draw are the old survivors 6, 101, 109 and 112, with the same changes,
+and keep their rows and answers below under the old numbers (101 is reported
+at line 355 there).
+
+To answer a survivor, its place and change in the check's mutant list (one
+line of the RTL each) were read to learn which behaviour it alters, with the
+few lines that say what the changed signal means. The expected behaviour of
+each new case comes from the interface specification and the other
+documents, and no other part of the RTL was read for the bench. Mutants 17
+and 92 are killed by new cases. Mutants 6, 108, 109 and 112 have no effect at
+the ports within the interface's rules, and for mutant 101 no effect was
+found. Mutants 6, 101, 109 and 112 survive in ``signoff-mut7``, and both
+draws stay above their bars with them.
+
+You can show a kill on a copy of the RTL outside the repository with the
+one-line change applied, built and run by ``tests/run_bench.sh`` with
+``BENCH_RTL`` and ``BENCH_BUILD`` set to the copy and a build folder of its
+own. A change of one instance is made there in a renamed copy of its module.
 
 ===== ================================================= ====================================================
 #     change                                            answer
@@ -511,6 +541,14 @@ stay above their bars with them.
       longer updates that entry's dirty flag            (a write stays unanswered). ``race_victim_mix``,
       (``l2s_bank_table``, line 359)                    M4 in every bank and ``limit_writebacks_waiting``
                                                         came first and did not kill it
+17    bank 3's probe record reports no sectors left to  killed by ``probe_fill_case`` of ``+test=probe_order``
+      issue (``l2s_bank_probe``, line 51), so B0 no     in bank 3. Probe slot 28+1 holds a beat, the probe
+      longer holds a fill behind a probe until the      of sectors 0 and 1 waits for it, and the fill of
+      probe's sector operations have issued             sector 1's ReadShared behind the probe issues first.
+                                                        The answer then finds sector 1 in E instead of I
+                                                        (``probe 27 (invalidate) of sector 000005fc9fd:
+                                                        directory I, found E without data``), and the
+                                                        line read back misses in sector 1 too
 101   the reset of bank 2's table entry kinds is lost   no effect found. Random starts, core resets in
       (``l2s_bank_table``, line 336)                    mid-traffic and the stress seeds 5 to 28 pass with
                                                         it. The interface defines no behaviour of a free
@@ -523,6 +561,16 @@ stay above their bars with them.
                                                         eight entries a bank cannot present data every
                                                         cycle, so no bank is starved and no order the
                                                         interface fixes changes
+108   the index register of bank 1's pick of a slot to  none possible. The pulse register is loaded as
+      free loads in every cycle, not only with a        before, so bank 1 gets every ``home_slot_free``
+      release (``l2s_wb_buf``, line 218)                pulse in the same cycle and with the same
+                                                        ``home_slot_index``. Only the index between pulses
+                                                        changes, and the interface gives the index only
+                                                        with its pulse (Bank partition ports). With the
+                                                        change, every run, the ``+test=writeback_slot``
+                                                        round with ``mem_req`` credits withheld included,
+                                                        prints the same memory-side trace with ``+verbose``
+                                                        as without it, cycle for cycle
 112   the fabric side copies the status holding         none possible in simulation. The copy then follows
       register in every fabric cycle instead of behind  the holding register a fabric cycle after each load,
       the synchronized acknowledge                      so a read shows values no older than before. The

@@ -1929,6 +1929,47 @@ module l2s_slice_tb;
   endtask
 
   // Writeback slot reuse
+  // Withhold mem_req credits in long stretches and count, per bank, the
+  // slots whose beat has arrived while their WriteBack waits
+  bit req_credit_bursts = 0;
+  int slots_waiting_max [4];
+
+  always @(posedge core_clk)
+    if (req_credit_bursts) begin
+      home_stall_req_credit = cycle % 180 < 150;
+      for (int b = 0; b < 4; b++) begin
+        int waiting;
+        waiting = 0;
+        for (int s = 0; s < 28; s++)
+          waiting += u_home.wb_beats[32 * b + s].size();
+        if (waiting > slots_waiting_max[b])
+          slots_waiting_max[b] = waiting;
+      end
+    end
+
+  // Compare memory with the last write of every sector that the slice holds in S or not at all
+  function automatic void check_memory_image(int rounds);
+    int checked;
+    checked = 0;
+    for (int round = 0; round < rounds; round++)
+      for (int t = 0; t < 8; t++)
+        for (int set = 0; set < 2; set++)
+          for (int b = 0; b < 4; b++)
+            for (int s = 0; s < 4; s++) begin
+              sector_addr_t sector;
+              logic [2:0] state;
+              sector = make_sector(make_line(b, 24 + set, 5000 + 8 * round + t), s);
+              state = u_home.dir(sector);
+              if (state == STATE_I || state == STATE_S) begin
+                checked++;
+                if (scoreboard::memory_value(sector) !== scoreboard::get_sector(sector).latest())
+                  fail($sformatf("memory holds a stale value of sector %h (listed %s) after its WriteBacks", sector,
+                                 state_name(state)));
+              end
+            end
+    $display("[%0d] writeback slot: memory matches the last write of %0d sectors", cycle, checked);
+  endfunction
+
   // Each port writes its own sector of two sets of eight lines in every
   // bank, half of the writes partial, so that every eviction is dirty. The
   // home agent fails the run when a slot carries a second beat before the
@@ -1945,6 +1986,7 @@ module l2s_slice_tb;
                                     (t + s) % 2 ? partial_mask() : '1);
     wait_idle(20000, what);
     $display("[%0d] writeback slot: %0d WriteBacks joined", cycle, home_messages[MREQ_WRITE_BACK] - writebacks);
+    check_memory_image(round + 1);
   endtask
 
   task automatic test_writeback_slot();
@@ -1963,9 +2005,24 @@ module l2s_slice_tb;
     home_fill_delay_max = 10;
     writeback_slot_round(3, "grants 2 to 10 cycles after each request");
 
+    // Hold many slots of every bank with their beats sent and WriteBacks waiting
+    for (int b = 0; b < 4; b++)
+      slots_waiting_max[b] = 0;
+    req_credit_bursts = 1;
+    writeback_slot_round(4, "mem_req credits withheld for 150 of every 180 cycles");
+    req_credit_bursts = 0;
+    home_stall_req_credit = 0;
+    for (int b = 0; b < 4; b++) begin
+      $display("[%0d] writeback slot: bank %0d held up to %0d slots with the beat sent and the WriteBack waiting", cycle, b,
+               slots_waiting_max[b]);
+      if (slots_waiting_max[b] < 4)
+        fail($sformatf("bank %0d held at most %0d slots with a WriteBack waiting, so the case did not arise", b,
+                       slots_waiting_max[b]));
+    end
+
     // Read every line back, which evicts the dirty lines once more
     $display("[%0d] writeback slot: reading every line back", cycle);
-    for (int round = 0; round < 4; round++)
+    for (int round = 0; round < 5; round++)
       for (int t = 0; t < 8; t++) begin
         for (int set = 0; set < 2; set++)
           for (int b = 0; b < 4; b++)
@@ -1986,6 +2043,8 @@ module l2s_slice_tb;
   logic [7:0] watch_probe_id;
   longint watch_probe_cycle;
   longint watch_answer_cycle;
+  logic [11:0] watch_answer_state;
+  logic [3:0] watch_answer_data;
   longint watch_request_cycle;
   logic [2:0] watch_request_opcode;
 
@@ -1995,8 +2054,11 @@ module l2s_slice_tb;
         watch_probe_id = mem_prb_id;
         watch_probe_cycle = cycle;
       end
-      if (mem_prs_valid === 1'b1 && watch_probe_cycle >= 0 && mem_prs_id == watch_probe_id && watch_answer_cycle < 0)
+      if (mem_prs_valid === 1'b1 && watch_probe_cycle >= 0 && mem_prs_id == watch_probe_id && watch_answer_cycle < 0) begin
         watch_answer_cycle = cycle;
+        watch_answer_state = mem_prs_state;
+        watch_answer_data = mem_prs_data;
+      end
       if (mem_req_valid === 1'b1 && mem_req_opcode <= MREQ_UPGRADE && {mem_req_addr, mem_req_sector} == watch_sector &&
           watch_request_cycle < 0) begin
         watch_request_cycle = cycle;
@@ -2005,12 +2067,12 @@ module l2s_slice_tb;
     end
 
   // Take every mem_wb credit with the beats of two probes in another bank,
-  // then leave a beat in the bank's probe slot 28+3
-  task automatic block_probe_slot(int bank, int other, longint tag);
+  // then leave a beat in the bank's probe slot 28+sector
+  task automatic block_probe_slot(int bank, int other, longint tag, int sector);
     line_addr_t blocker;
     int waited;
     blocker = make_line(bank, 30, tag);
-    scoreboard::issue_write(1, make_sector(blocker, 3), random_sector_data(), '1);
+    scoreboard::issue_write(1, make_sector(blocker, sector), random_sector_data(), '1);
     for (int k = 0; k < 2; k++)
       write_line(2, make_line(other, 30 + k, tag), 4'b1111);
     wait_idle(2000, "dirtying the lines to probe");
@@ -2026,7 +2088,7 @@ module l2s_slice_tb;
         return;
       end
     end
-    probe_and_wait(blocker, 1, 4'b1000, 300, "invalidating probe of a dirty sector without mem_wb credits");
+    probe_and_wait(blocker, 1, 4'(1 << sector), 300, "invalidating probe of a dirty sector without mem_wb credits");
   endtask
 
   task automatic probe_order_case(bit inval, int offset, longint tag);
@@ -2051,7 +2113,7 @@ module l2s_slice_tb;
     scoreboard::issue_read(0, make_sector(line, 3));
     wait_idle(2000, "the line to probe");
     home_grant_exclusive = 0;
-    block_probe_slot(1, 2, tag);
+    block_probe_slot(1, 2, tag, 3);
 
     // Send the probe, then the client request while the answer waits for slot 28+3
     watch_line = line;
@@ -2098,6 +2160,76 @@ module l2s_slice_tb;
     wait_idle(2000, "reading the probed line back");
   endtask
 
+  // Fill right behind a probe
+  // Probe slot 28+1 holds a beat that cannot drain, so the operation of
+  // sector 1 of an invalidating probe of sectors 0 and 1 waits. The fill of
+  // sector 1's pending ReadShared, sent in the next cycle, must wait behind
+  // it: the answer finds sector 1 in I, and the fill then installs it.
+  task automatic probe_fill_case(int bank, longint tag);
+    line_addr_t line;
+    request_record request;
+    logic [11:0] expected;
+    longint misses;
+    int waited;
+    line = make_line(bank, 31, tag);
+    $display("[%0d] probe order: bank %0d, invalidating probe of sectors 0 and 1 with the fill of sector 1 right behind it",
+             cycle, bank);
+
+    // Hold sector 0 in E, then block probe slot 28+1
+    home_grant_exclusive = 1;
+    scoreboard::issue_read(0, make_sector(line, 0));
+    wait_idle(2000, "the line to probe");
+    block_probe_slot(bank, (bank + 1) % 4, tag, 1);
+
+    // Leave a ReadShared of sector 1 without its fill
+    home_stall_fill = 1;
+    misses = miss_messages();
+    request = scoreboard::issue(0, OP_READ, make_sector(line, 1), random_sector_data(), '0);
+    wait_home_request(misses, 300, "the read miss of sector 1");
+
+    // Send the probe and the fill in the next cycle
+    watch_line = line;
+    watch_sector = make_sector(line, 1);
+    watch_probe_cycle = -1;
+    watch_answer_cycle = -1;
+    watch_request_cycle = -1;
+    watch_on = 1;
+    scoreboard::order_probe(line, 1, 4'b0011, 0, 1);
+    waited = 0;
+    while (watch_probe_cycle < 0 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (watch_probe_cycle < 0)
+      fail($sformatf("probe of line %h not sent within 100 cycles", line));
+    wait_cycles(150);
+    if (watch_answer_cycle >= 0)
+      fail($sformatf("the probe of line %h was answered while probe slot 28+1 was busy, so the case did not arise", line));
+    home_stall_fill = 0;
+    home_stall_wb_credit = 0;
+    wait_idle(3000, "the probe answer and the fill behind it");
+    watch_on = 0;
+    home_grant_exclusive = 0;
+
+    // Check the answer against the states at the probe's arrival
+    expected = '0;
+    expected[2:0] = STATE_E;
+    expected[5:3] = STATE_I;
+    $display("[%0d] probe order: probe in cycle %0d, answer in cycle %0d, found %h, data %b", cycle, watch_probe_cycle,
+             watch_answer_cycle, watch_answer_state, watch_answer_data);
+    if (watch_answer_state !== expected || watch_answer_data !== 4'b0000)
+      fail($sformatf("probe of line %h found %h with data %b, expected %h without data: sector 1 had its ReadShared pending",
+                     line, watch_answer_state, watch_answer_data, expected));
+
+    // Read the line back: sector 1 hits and the other three miss
+    misses = miss_messages();
+    read_line(1, line);
+    wait_idle(2000, "reading the probed line back");
+    if (miss_messages() - misses != 3)
+      fail($sformatf("reading line %h back made %0d memory requests, expected 3: sector 1 must hold its fill after the probe",
+                     line, miss_messages() - misses));
+  endtask
+
   task automatic test_probe_order();
     probe_order_case(0, 30, 6000);
     probe_order_case(1, 31, 6010);
@@ -2105,6 +2237,8 @@ module l2s_slice_tb;
     probe_order_case(1, 5, 6030);
     probe_order_case(0, 80, 6040);
     probe_order_case(1, 80, 6050);
+    for (int bank = 3; bank >= 0; bank--)
+      probe_fill_case(bank, 6100 + 10 * bank);
     check_counters("the probe order test");
   endtask
 

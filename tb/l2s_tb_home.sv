@@ -55,6 +55,7 @@ module l2s_tb_home (
     bit answer_taken;
     logic [11:0] listed;
     logic [3:0] evicted;
+    logic [3:0] filled_after;
   endclass
 
   // Probe answers held back on their way to the home agent
@@ -91,6 +92,12 @@ module l2s_tb_home (
   bit fill_sent;
   line_addr_t fill_line;
   bit was_active;
+  int sent_probe_id;
+
+  // Fill sent in the cycle after its line's probe
+  bit fill_behind_due;
+  line_addr_t fill_behind_line;
+  int fill_behind_probe;
 
   // Other-slice write in progress
   int change_step;
@@ -122,6 +129,7 @@ module l2s_tb_home (
       probe_beats[k].delete();
     end
     answers_due.delete();
+    fill_behind_due = 0;
     req_credit_due.delete();
     wb_credit_due.delete();
     prs_credit_due.delete();
@@ -472,6 +480,10 @@ module l2s_tb_home (
         evicted = evicted_in_probe.exists(sector);
         if (evicted)
           listed = evicted_in_probe[sector];
+
+        // A fill sent after the probe is newer than the answer too
+        if (probe.filled_after[s])
+          listed = probe.listed[3*s +: 3];
         if (!found_legal(listed, found) || data != (found == STATE_M || found == STATE_O))
           fail($sformatf("probe %0d (%s) of sector %h: directory %s, found %s%s", answer.id,
                          probe.inval ? "invalidate" : "shared", sector, state_name(listed),
@@ -483,15 +495,21 @@ module l2s_tb_home (
         else
           after = STATE_S;
 
-        // A listed sector found in I has been evicted, and its eviction is still to come
-        if (!evicted && found == STATE_I && listed != STATE_I)
-          evict_must[sector] = listed;
-        if (!evicted && found != STATE_I && after == STATE_I)
-          invalidated[sector] = 1;
-        if (evicted || after == STATE_I)
-          directory.delete(sector);
-        else
-          directory[sector] = after;
+        // Keep the grant of a fill sent after the probe
+        if (probe.filled_after[s]) begin
+          if (found != STATE_I)
+            directory.delete(sector);
+        end else begin
+          // A listed sector found in I has been evicted, and its eviction is still to come
+          if (!evicted && found == STATE_I && listed != STATE_I)
+            evict_must[sector] = listed;
+          if (!evicted && found != STATE_I && after == STATE_I)
+            invalidated[sector] = 1;
+          if (evicted || after == STATE_I)
+            directory.delete(sector);
+          else
+            directory[sector] = after;
+        end
         if (data) begin
           int slot;
           slot = int'(answer.slot) + s;
@@ -582,9 +600,11 @@ module l2s_tb_home (
     probe.beats_left = 0;
     probe.answer_taken = 0;
     probe.evicted = 4'd0;
+    probe.filled_after = 4'd0;
     for (int s = 0; s < 4; s++)
       probe.listed[3*s +: 3] = sector_mask[s] ? dir(make_sector(line, s)) : STATE_I;
     probes[int'(probe.id)] = probe;
+    sent_probe_id = int'(probe.id);
     if (probe_pending.exists(line))
       probe_pending[line]++;
     else
@@ -755,7 +775,22 @@ module l2s_tb_home (
       probe_sent = 0;
       fill_sent = 0;
       if (home_fill_credits > 0) begin
-        if (fill_orders.size() > 0) begin
+        if (fill_behind_due) begin
+          int pick;
+          pick = -1;
+          foreach (requests[k])
+            if (pick < 0 && line_of(requests[k].sector) == fill_behind_line)
+              pick = k;
+          fill_behind_due = 0;
+          if (pick < 0) begin
+            fail($sformatf("no fill of line %h pending to send behind its probe", fill_behind_line));
+          end else begin
+            if (probes.exists(fill_behind_probe))
+              probes[fill_behind_probe].filled_after[requests[pick].sector[1:0]] = 1'b1;
+            send_fill(requests[pick]);
+            requests.delete(pick);
+          end
+        end else if (fill_orders.size() > 0) begin
           send_raw_fill(fill_orders.pop_front());
         end else if (!home_stall_fill && !(home_bogus_fill_percent > 0 && chance(home_bogus_fill_percent) && try_bogus_fill())) begin
           int pick;
@@ -775,6 +810,11 @@ module l2s_tb_home (
             probe_order order;
             order = probe_orders.pop_front();
             send_probe(order.line, order.inval, order.sectors);
+            if (order.fill_behind) begin
+              fill_behind_due = 1;
+              fill_behind_line = order.line;
+              fill_behind_probe = sent_probe_id;
+            end
           end
         end else if (home_probe_percent > 0 && chance(home_probe_percent) && probe_pool.size() > 0) begin
           line_addr_t line;

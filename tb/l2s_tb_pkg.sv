@@ -288,6 +288,7 @@ package l2s_tb_pkg;
     bit inval;
     logic [3:0] sectors;
     bit with_fill;
+    bit fill_behind;
   endclass
 
   class fill_order;
@@ -648,13 +649,15 @@ package l2s_tb_pkg;
       end
     endfunction
 
-    static function automatic void order_probe(line_addr_t line, bit inval, logic [3:0] sector_mask, bit with_fill = 0);
+    static function automatic void order_probe(line_addr_t line, bit inval, logic [3:0] sector_mask, bit with_fill = 0,
+                                               bit fill_behind = 0);
       probe_order order;
       order = new;
       order.line = line;
       order.inval = inval;
       order.sectors = sector_mask;
       order.with_fill = with_fill;
+      order.fill_behind = fill_behind;
       probe_orders.push_back(order);
     endfunction
 
