@@ -217,15 +217,23 @@ def place_slice(block, config):
     for strip in config["strips"]:
         depth = design_db.um(block, strip["depth_um"])
         y1, y2 = (core.yMin(), core.yMin() + depth) if strip["edge"] == "south" else (core.yMax() - depth, core.yMax())
+        x1, x2 = core.xMin(), core.xMax()
+
+        # Hold a strip to its part of a bank's width, under the pins that the pin stage puts there
+        if "over" in strip:
+            bank = banks[strip["over"]].getBBox()
+            start, end = strip["span"]
+            x1 = core.xMin() if start == 0 and bank.xMin() <= core.xMin() + halo else bank.xMin() + round(start * (bank.xMax() - bank.xMin()))
+            x2 = core.xMax() if end == 1 and bank.xMax() >= core.xMax() - halo else bank.xMin() + round(end * (bank.xMax() - bank.xMin()))
         region = odb.dbRegion_create(block, strip["name"])
-        odb.dbBox_create(region, core.xMin(), y1, core.xMax(), y2)
+        odb.dbBox_create(region, x1, y1, x2, y2)
         region.setRegionType(strip.get("region_type", "EXCLUSIVE"))
         group = odb.dbGroup_create(region, strip["name"])
         members = strip_members(block, strip)
         for inst in members:
             group.addInst(inst)
-        print(f"{strip['name']}: {len(members)} instances held in ({core.xMin() / 1000:.3f}, {y1 / 1000:.3f}) "
-              f"to ({core.xMax() / 1000:.3f}, {y2 / 1000:.3f})")
+        print(f"{strip['name']}: {len(members)} instances held in ({x1 / 1000:.3f}, {y1 / 1000:.3f}) "
+              f"to ({x2 / 1000:.3f}, {y2 / 1000:.3f})")
 
 
 def main():
