@@ -59,9 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=writeback_slot",
-      "+test=probe_order",
-      "+test=fill_stall",
+      "+test=memory_side",
       "+test=review",
       "+test=races",
       "+test=limits",

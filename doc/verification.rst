@@ -261,6 +261,10 @@ run                       content                                               
                           every held response arrives
 ========================= ===================================================== ===================================================
 
+The run list holds ``+test=memory_side``, which runs ``writeback_slot``,
+``probe_order`` and ``fill_stall`` in turn, because the sign-off command
+takes at most twelve runs and the eco revision adds two.
+
 Review findings
 ---------------
 

@@ -2325,6 +2325,13 @@ module l2s_slice_tb;
     check_counters("the fill stall test");
   endtask
 
+  // Run the three memory-side order tests in one run, to stay within the run count
+  task automatic test_memory_side();
+    test_writeback_slot();
+    test_probe_order();
+    test_fill_stall();
+  endtask
+
   initial begin
     start_bench();
     case (test_name)
@@ -2334,6 +2341,7 @@ module l2s_slice_tb;
       "writeback_slot": test_writeback_slot();
       "probe_order": test_probe_order();
       "fill_stall": test_fill_stall();
+      "memory_side": test_memory_side();
       "races": test_races();
       "limits": test_limits();
       "stress": test_stress();
