@@ -651,8 +651,13 @@ pairs with their pins facing a shared channel.
 
 The north strip holds the four ports' registers and skid buffers, about 4,900
 flops or 2,500 um2 with their multiplexers (estimate), at about 46% in
-491.7 x 10.8 um. The south strip holds about 700 memory-side channel and
-credit flops, and its 5.4 um is set by routing rather than area.
+491.7 x 10.8 um. It is fenced as four regions, one per port, each over half
+of a north bank (126.8 um), so that each port's registers stay under the pins
+that the pin stage gives that port. Fenced as one region across the die, the
+placement let ports 1 and 2 spread into their neighbours' halves and pressed
+port 3 into the north-east corner, where the global route overflowed. The
+south strip holds about 700 memory-side channel and credit flops, and its
+5.4 um is set by routing rather than area.
 
 .. list-table::
    :header-rows: 1
