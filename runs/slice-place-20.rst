@@ -61,5 +61,37 @@ setup and hold after the tree  +23.0, +8.0 ps +27.8, +8.0 ps +29.9, +8.1 ps
 The trial ran from a copy of make-signoff-4's build, so the bank and the
 top's synthesis were those of that run; the bank's macro stage ran again with
 the changed script and gave the same DEF, so the bank kept every later stage.
-The global route and the tree were judged only; routing and sign-off of the
-fenced layout are make-signoff-4's second attempt.
+The global route and the tree were judged only at this step.
+
+The south strip
+---------------
+
+The second attempt of make-signoff-4 (commit e95307f, the fences above)
+routed, and the ECO stage of the routed top stopped: ``cross_wire10006: its
+longest segment is not vertical``. Its landing buffer had stood in the south
+strip at (164.1, 6.5) um after the repair stage and in the spine at (264.7,
+181.7) um after the clock tree stage; 641 landing and 110 launch buffers of
+the south crossings had left the strip the same way (751 of 8,110). The clock
+tree stage puts 629 shift-mode hold buffers and 99 slew buffers into the
+south strip, which held 4,250 cells after the repair stage against 3,966 on
+release 1.3's RTL (27 more memory-side flops, their logic and 86 more launch
+buffers), and the strip had no free sites left near them.
+
+The south strip is now 7.56 um deep instead of 5.4 um: eight more rows, so
+that everything above it moves by a multiple of the 2.16 um grid on which the
+buffer macros' pins meet the M4 tracks. The die grows to 506.52 um, and the
+bump feed points were generated again from the new grid.
+
+================================== ================= =================
+after the ECO stage's first step   south strip 5.4   south strip 7.56
+                                   um (e95307f)      um (trial)
+================================== ================= =================
+crossing buffers off their side    751               0
+global route overflow              1 / 0 / 5         2 / 0 / 2
+setup and hold after the tree      +29.9, +8.1 ps    +55.3, +8.1 ps
+ECO stage of the routed top        stopped on        0 markers, 0 wiring
+                                   cross_wire10006   faults, setup
+                                                     +11.5 ps, hold
+                                                     +3.3 ps (flow's
+                                                     extraction)
+================================== ================= =================
