@@ -250,7 +250,34 @@ proc straighten_crossings {} {
     puts [format "%s: launch buffer %s %.1f um off its run at x = %.2f um, put under it" $net_name $launch_name \
       [expr {double($offset) / $dbu}] [expr {double($run_x) / $dbu}]]
   }
-  puts [format "%d of %d crossings' launch buffers more than %.1f um off their runs (largest %.1f um)" [llength $moved] \
+
+  # Put the landing buffers far off their runs under them too
+  # A landing buffer that stands far to the side of its run takes the wire's detour ahead of its
+  # own pin: cross_land3964, 45.9 um beside the channel run of its crossing, read 341.2 ps at SS
+  # against the 320 ps limit at sign-off (slice-place-20).
+  foreach line $runs {
+    lassign $line net_name launch_name run_x
+    set inst ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[string match cross_land* [[$iterm getInst] getName]]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq ""} {
+      error "no landing buffer on $net_name"
+    }
+    set box [[$inst findITerm A] getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2 - $run_x}]
+    if {abs($offset) <= $limit || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - $offset}] $y
+    lappend moved $inst
+    puts [format "%s: landing buffer %s %.1f um off its run at x = %.2f um, put under it" $net_name [$inst getName] \
+      [expr {double($offset) / $dbu}] [expr {double($run_x) / $dbu}]]
+  }
+  puts [format "%d buffers of %d crossings more than %.1f um off their runs (largest launch offset %.1f um)" [llength $moved] \
     [llength $runs] [backend route crossing_detour_um] [expr {double($worst) / $dbu}]]
   if {$moved eq ""} {
     global_route -end_incremental
