@@ -251,10 +251,12 @@ proc straighten_crossings {} {
       [expr {double($offset) / $dbu}] [expr {double($run_x) / $dbu}]]
   }
 
-  # Put the landing buffers far off their runs under them too
-  # A landing buffer that stands far to the side of its run takes the wire's detour ahead of its
-  # own pin: cross_land3964, 45.9 um beside the channel run of its crossing, read 341.2 ps at SS
-  # against the 320 ps limit at sign-off (slice-place-20).
+  # Put the landing buffers off their runs under them too
+  # A landing buffer that stands to the side of its run takes the wire's detour ahead of its own
+  # pin: cross_land3964, 45.9 um beside the channel run of its crossing, read 341.2 ps at SS
+  # against the 320 ps limit at sign-off, and with buffers moved only beyond 20 um cross_land7008
+  # (landing buffer 11 um off) and cross_land7626 (launch buffer 7.4 um off) still read 336.2 and
+  # 320.4 ps (slice-place-20), so the level's limit is 5 um.
   foreach line $runs {
     lassign $line net_name launch_name run_x
     set inst ""
