@@ -95,3 +95,29 @@ ECO stage of the routed top        stopped on        0 markers, 0 wiring
                                                      +3.3 ps (flow's
                                                      extraction)
 ================================== ================= =================
+
+Crossing buffers off their runs
+-------------------------------
+
+``signoff run signoff/l2s_slice.toml --only electrical,slack`` on the routed
+trial (output folders ``so-t3`` and ``so-t4`` of the trial's build) judged
+the slew of four crossing landing pins over the 320 ps limit. Moving the
+landing buffers that stood more than 20 um beside their runs (98 of them,
+with 125 launch buffers) left two, whose buffers stood closer:
+
+====================== ============= ============= =========================
+SS slew at sign-off    so-t3         so-t4         buffers of the crossing
+====================== ============= ============= =========================
+``cross_land3964/A``   341.2 ps      under 320 ps  landing buffer 45.9 um
+                                                   beside its channel run
+``cross_land7008/A``   338.5 ps      336.2 ps      landing buffer 11 um
+                                                   beside its channel run
+``cross_land7626/A``   under 320 ps  320.4 ps      launch buffer 7.4 um
+                                                   beside its run over bank 3
+setup, hold            +13.3, +3.3   +13.3, +3.2
+                       ps            ps
+====================== ============= ============= =========================
+
+The ECO stage of the routed top now moves every crossing buffer more than
+5 um off its run (``crossing_detour_um`` in ``flow/l2s_slice_backend.json``).
+That layout is the one that make-signoff-4 judges.
