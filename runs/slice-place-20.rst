@@ -112,11 +112,15 @@ SS slew at sign-off    so-t3         so-t4         buffers of the crossing
                                                    beside its channel run
 ``cross_land7008/A``   338.5 ps      336.2 ps      landing buffer 11 um
                                                    beside its channel run
-``cross_land7626/A``   under 320 ps  320.4 ps      launch buffer 7.4 um
+``cross_land7798/A``   322.1 ps      under 320 ps
+``cross_land7626/A``   320.9 ps      320.4 ps      launch buffer 7.4 um
                                                    beside its run over bank 3
 setup, hold            +13.3, +3.3   +13.3, +3.2
                        ps            ps
 ====================== ============= ============= =========================
+
+The pins are those of the runs' ``max_slew.rpt`` at SS in the shift mode;
+the functional mode lists the same.
 
 The ECO stage of the routed top now moves every crossing buffer more than
 5 um off its run (``crossing_detour_um`` in ``flow/l2s_slice_backend.json``).
