@@ -515,7 +515,9 @@ mutants over all modules (bar 85%) and 16 of 20 in control logic (bar 70%).
 Its survivors are 7, 17, 102, 108, 110 and 112. Mutants 7, 102, 110 and 112
 of that draw are the old survivors 6, 101, 109 and 112, with the same changes,
 and keep their rows and answers below under the old numbers (101 is reported
-at line 355 there).
+at line 355 there). With the cases added for mutant 17, the same check in the
+CI run of commit 9193f17 caught 29 of 30 and 16 of 20, with survivors 7, 102,
+108, 110 and 112.
 
 To answer a survivor, its place and change in the check's mutant list (one
 line of the RTL each) were read to learn which behaviour it alters, with the
