@@ -666,10 +666,26 @@ foreach inst $new_registers {
   # that it stands beside, and drives the hop's first cell, so that both of its scan wires are short
   # (eco-slice-1 took the hop's end, whose wires ran back to the far end of the hop: 10 pins over the
   # slew limit)
+  # A cell of the hop whose output also feeds other logic stays on the hop's start: the new flop
+  # then follows that cell. A repair buffer on the previous flop's output can drive both the hop
+  # and that flop's functional loads, and moving its input cut them off (the ECO top of
+  # make-signoff-4 failed equivalence behind bank 3's write-beat arrival count).
   set source [[$before findITerm QN] getNet]
   set first [$after findITerm SI]
   set trace [$first getNet]
+  set splice_pin $first
+  set splice_net $trace
+  set own 1
   for {set step 0} {$step < 16 && $trace ne $source} {incr step} {
+    set loads [lmap iterm [$trace getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      set own 0
+    }
     set driver [$trace getFirstOutput]
     if {$driver eq "NULL"} {
       break
@@ -685,15 +701,19 @@ foreach inst $new_registers {
     }
     set first [lindex $inputs 0]
     set trace [$first getNet]
+    if {$own} {
+      set splice_pin $first
+      set splice_net $trace
+    }
   }
   if {$trace ne $source} {
     error "$member does not feed [$after getName] in chain $bit"
   }
-  [$inst findITerm SI] connect $source
-  $first disconnect
-  $first connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $splice_net
+  $splice_pin disconnect
+  $splice_pin connect [[$inst findITerm QN] getNet]
   [$inst findITerm SE] connect [[$before findITerm SE] getNet]
-  set link $source
+  set link $splice_net
   foreach net [list $link [[$inst findITerm QN] getNet] [[$before findITerm SE] getNet]] {
     dict set touched [$net getName] 1
   }
