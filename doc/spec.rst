@@ -421,16 +421,16 @@ and both clocks run at 100 MHz.
 =============== ================ ============= ==================== ==========
 level           scan ports       chains        flops                per chain
 =============== ================ ============= ==================== ==========
-bank            16 in, 16 out    16            8,893                555 to 556
-top, core_clk   chains 64 to 94  31            17,718               571 to 572
+bank            16 in, 16 out    16            8,910                556 to 557
+top, core_clk   chains 64 to 94  31            18,025               581 to 582
 top, fabric_clk chain 95         1             217                  217
 =============== ================ ============= ==================== ==========
 
 The plan gave each bank 8 chains, which hold 5,600 flops at most. First
 synthesis counted 8,893 bank flops, so each bank has 16 chains and the slice
 96 (the interface specification numbers them). The flop counts are those of
-the stitched netlists of runs bank-route-1 and slice-route-4 (scan shift
-check, ``make scan-bank`` and ``make scan-slice``).
+the stitched netlists of run make-signoff-4 (scan shift check, ``make
+scan-bank`` and ``make scan-slice``).
 
 Bank floorplan
 --------------
@@ -964,29 +964,29 @@ cell power, bank and top            6 and 8 mW               workload power
 =================================== ======================== ===============
 
 Placed cells by kind, counted by ``scripts/cell_kinds.py`` from the routed
-DEF of each level of release 1.3. Fill and decap cells are not counted. The
-top's earlier layouts placed 101,609 such cells (slice-route-4) and 100,980
-besides its taps (slice-route-2, with 15,080 hold cells).
+DEF of each level of make-signoff-4. Fill and decap cells are not counted.
+Release 1.3, of the RTL before the memory-side mends, placed 43,825 cells a
+bank and 102,905 at the top.
 
 ==================== ============== ==============
 kind                 bank           top
 ==================== ============== ==============
-synthesized cells    28,118         50,358
-logic                19,218         32,608
-flops                8,893          17,941
-taps                 6,186          8,539
-clock tree           462            745
-hold                 4,847          13,378
-repair               2,832          18,369
-crossing             0              7,960
+synthesized cells    27,971         51,132
+logic                18,998         33,061
+flops                8,910          18,248
+taps                 6,186          8,635
+clock tree           427            797
+hold                 5,156          12,244
+repair               3,079          22,957
+crossing             0              8,146
 port buffers         1,387          3,365
-**placed cells**     **43,825**     **102,905**
-fill and decap       618,562        383,366
+**placed cells**     **44,143**     **107,453**
+fill and decap       617,296        428,873
 ==================== ============== ==============
 
-With four banks the slice holds 278,205 placed cells, taps included, against
-the planned 127,000. Taps (33,283), hold cells (32,766) and repair and
-crossing buffers (about 37,700) make most of the difference, with the top's
+With four banks the slice holds 284,025 placed cells, taps included, against
+the planned 127,000. Taps (33,379), hold cells (32,868) and repair and
+crossing buffers (about 43,400) make most of the difference, with the top's
 own logic at twice its estimate.
 
 ECO readiness
