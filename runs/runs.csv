@@ -81,3 +81,4 @@ slice-route-8,l2s_slice,"trial L45: as L40 at 45 ps (2 leaves; taken into the fl
 release-1.3,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of a47deaf, every step to its end (38 passed, 0 failed)",sign-off --release (extracted SS TT FF) and own checks,34.7,0.0,7.5,0,0,14689.2,,,release-1.3.rst
 slice-place-20,l2s_slice,"trial: commit a29f0db's RTL with one fenced north strip per upstream port (overflow 1 / 0 / 5; one strip: 15 / 5 / 5,858)",tree and global route (SS estimate),29.9,0.0,8.1,5,,,,91707,slice-place-20.rst
 slice-place-20,l2s_slice,"trial: as above with the south strip 7.56 um deep (0 crossing buffers off their side; 5.4 um: 751)",routed (flow's extraction),11.5,0.0,3.3,2,0,,,,slice-place-20.rst
+make-signoff-4,both,"SIGNOFF_RECORD=--record make signoff steps on 9193f17 (ECO top on c9ae490): both banks SIGNOFF PASS, base top SIGNOFF FAIL on the die area goal alone",sign-off --record (extracted SS TT FF) and own checks,13.1,0.0,3.7,0,0,15100.5,,107453,make-signoff-4.rst

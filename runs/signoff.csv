@@ -3,53 +3,53 @@ l2s_bank,bench_cycles,8178
 l2s_bank,bench_partial_write_sectors_per_cycle,2
 l2s_bank,bench_read_hit_cycles,10
 l2s_bank,bench_sectors_per_cycle,4
-l2s_bank,cell_area_um2,5966.79
+l2s_bank,cell_area_um2,6002.69
 l2s_bank,core_area_um2,41408.2
 l2s_bank,die_area_um2,43221.5
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,2
-l2s_bank,hold_slack_ns,0.006507
+l2s_bank,hold_slack_ns,0.007488
 l2s_bank,period_ns,1.176
-l2s_bank,power_mw,69.2169
-l2s_bank,setup_slack_ns,0.075941
-l2s_bank,synth_cells,28118
-l2s_bank,timed_endpoints,39588
-l2s_bank,wire_length_um,371660
+l2s_bank,power_mw,69.1868
+l2s_bank,setup_slack_ns,0.112005
+l2s_bank,synth_cells,27971
+l2s_bank,timed_endpoints,39656
+l2s_bank,wire_length_um,375826
 l2s_bank_eco,bench_cycles,7400
 l2s_bank_eco,bench_partial_write_sectors_per_cycle,2
 l2s_bank_eco,bench_read_hit_cycles,10
 l2s_bank_eco,bench_same_line_sectors_per_cycle,0.605
 l2s_bank_eco,bench_sectors_per_cycle,4
-l2s_bank_eco,cell_area_um2,5979.68
+l2s_bank_eco,cell_area_um2,6015.26
 l2s_bank_eco,core_area_um2,41408.2
 l2s_bank_eco,die_area_um2,43221.5
-l2s_bank_eco,eco_cells_changed,205
+l2s_bank_eco,eco_cells_changed,241
 l2s_bank_eco,excepted_endpoints,0
 l2s_bank_eco,exceptions,2
-l2s_bank_eco,hold_slack_ns,0.006511
+l2s_bank_eco,hold_slack_ns,0.007496
 l2s_bank_eco,period_ns,1.176
-l2s_bank_eco,power_mw,69.4858
-l2s_bank_eco,setup_slack_ns,0.034645
-l2s_bank_eco,synth_cells,28293
-l2s_bank_eco,timed_endpoints,39588
-l2s_bank_eco,wire_length_um,373885
+l2s_bank_eco,power_mw,69.4481
+l2s_bank_eco,setup_slack_ns,0.066962
+l2s_bank_eco,synth_cells,28136
+l2s_bank_eco,timed_endpoints,39656
+l2s_bank_eco,wire_length_um,378226
 l2s_slice,bench_cycles,8178
 l2s_slice,bench_partial_write_sectors_per_cycle,2
 l2s_slice,bench_read_hit_cycles,10
 l2s_slice,bench_sectors_per_cycle,4
-l2s_slice,cell_area_um2,14688.7
-l2s_slice,core_area_um2,256034
-l2s_slice,die_area_um2,260425
+l2s_slice,cell_area_um2,15100.5
+l2s_slice,core_area_um2,257140
+l2s_slice,die_area_um2,261541
 l2s_slice,excepted_endpoints,696
 l2s_slice,exceptions,12
-l2s_slice,hold_slack_ns,0.007479
+l2s_slice,hold_slack_ns,0.003683
 l2s_slice,max_delays_ns,1.176
 l2s_slice,period_ns,1.176
-l2s_slice,power_mw,370.805
-l2s_slice,setup_slack_ns,0.035045
-l2s_slice,synth_cells,50358
-l2s_slice,timed_endpoints,82644
-l2s_slice,wire_length_um,2.82268e+06
+l2s_slice,power_mw,370.649
+l2s_slice,setup_slack_ns,0.013123
+l2s_slice,synth_cells,51120
+l2s_slice,timed_endpoints,83872
+l2s_slice,wire_length_um,2.89291e+06
 l2s_slice_eco,bench_cycles,7400
 l2s_slice_eco,bench_partial_write_sectors_per_cycle,2
 l2s_slice_eco,bench_read_hit_cycles,10

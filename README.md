@@ -23,24 +23,39 @@ holds the crossbars, the merge and writeback buffers and the clock trunk;
 the strips along the north and south die edges hold the port and
 memory-side registers.
 
-**Status.** Release 1.3 is commit a47deaf. One `SIGNOFF_RELEASE=1 make
-signoff` from a clean checkout of it (run release-1.3) rebuilt both
-revisions from synthesis to GDS and judged all four configurations with
-`signoff run --release`; each figure below names its run.
+**Status.** The design is commit c9ae490. Against release 1.3 (commit
+a47deaf) it mends three faults at the memory-side port in the RTL of both
+revisions (see RTL freeze): a bank takes fills whatever its client
+response queue holds, a writeback or probe slot is used again only after
+the message that names it has left, and a bank's requests wait while one
+of its probes is open. The layout of both levels was built anew from
+synthesis, and the top's floorplan and ECO stage changed with it
+(slice-place-20): one fenced strip per upstream port, a south strip of
+7.56 um, crossing buffers moved under their runs beyond 5 um, and the ECO
+revision's scan splice behind the last cell that feeds only the hop. Run
+make-signoff-4 judged three of the four configurations with `signoff run
+--record`, and the ECO top's run had not ended when this commit was made;
+each figure below names its run.
 
-- Base revision (`base`): the bank partition and the top are **signed
-  off**: SIGNOFF PASS `l2s_bank` (29 passed) and SIGNOFF PASS `l2s_slice`
-  (30 passed), both with `--release`, and every own check passes.
-  `signoff/pending` is empty. Against release 1.2 the core skew has its
-  margin back: 88.4 ps against the 100 ps limit, where release 1.2 left
-  0.2 ps, because the ECO stage of the routed top now puts a tree buffer
-  ahead of the two clock leaves that reached eight port registers about
-  45 ps before the top registers' mean (slice-route-8).
-- ECO revision (`eco`): the ECO bank is signed off (SIGNOFF PASS
-  `l2s_bank_eco`, 30 passed, with `--release`), and so is the ECO top:
-  SIGNOFF PASS `l2s_slice_eco` (31 passed, with `--release`), with 112
-  cells added and moved (at most 150), the frozen items unchanged, and
-  every own check of the ECO revision passing.
+- Base revision (`base`): the bank partition is **signed off**, SIGNOFF
+  PASS `l2s_bank` (28 passed). The top: SIGNOFF FAIL `l2s_slice` on one
+  item, the die area goal of the specification's limits: 261,540.6 um2
+  against at most 260,426 um2, the outline frozen at 516.348 x 504.36 um.
+  The south strip of 7.56 um added 2.16 um to the die height. The other 28
+  groups passed, among them slack (setup +13.1 ps, hold +3.7 ps), slew
+  (worst 288.2 ps of 320 ps), DRC (258 rules clean) and LVS. The top is
+  therefore **not signed off** in this commit (see Open items).
+- ECO revision (`eco`): the ECO bank is signed off, SIGNOFF PASS
+  `l2s_bank_eco` (29 passed, 241 cells added and moved of at most 400).
+  The ECO top: its layout adds 105 cells and moves none (at most
+  150), is proven equal to the patched RTL, and passes the supply
+  comparison, scan shift, SLVT, channel and wire-slew checks. Its sign-off
+  run had not ended when this commit was made; it keeps the base's outline,
+  so it fails the same goal. The ECO top is **not signed off**.
+- `SIGNOFF_RELEASE=1 make signoff` has not been run on this commit. Its
+  figures were recorded by make-signoff-4 (`runs/signoff.csv`), against
+  which a release run is judged. Release 1.3 below is the last release, of
+  the RTL before the mends.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -54,56 +69,46 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (29 passed), SIGNOFF PASS `l2s_slice` (30 passed), both with `--release` | release-1.3 |
-| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +75.9 ps | release-1.3 (the same layout since bank-signoff-4) |
-| hold, bank (worst corner) | at least 0 | +6.5 ps | release-1.3 |
-| core clock, setup at SS, top | slack at least 0 | +34.7 ps (release-1.2: +36.1 ps; release-1.1: +6.6 ps) | release-1.3 |
-| hold, top (worst corner) | at least 0 | +7.5 ps (release-1.1: +3.2 ps) | release-1.3 |
-| top routing | no violation | 0 router markers; 0 opens of 99,475 signal nets, 0 shorts, 0 rule violations | release-1.3 |
-| DRC and LVS, top | no violation, no short or open | deck clean (258 rules); 0 shorts, 0 of 99,477 nets open | release-1.3 |
-| slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land8560/A` 286.7 ps at SS (release-1.2: 289.9 ps; make-signoff-3: 1 pin, 346.0 ps; release-1.1: 9 pins, 351.2 ps); on the flow's extraction (`make wire-slew`) worst 246.7 ps at SS | release-1.3, slice-route-7 |
-| clock port skew and clock slew, top | 58.8 ps, 60 ps | 35.6 ps at SS (release-1.2: 47.2 ps), 47.7 ps at TT | release-1.3 |
-| core insertion, top pin to every sink | at most 595 ps | 480.7 ps at SS over 53,352 sinks (bank flops, top flops, 60 SRAM clock pins) | release-1.3 (`make clock-insertion`) |
-| core skew | at most 100 ps | 88.4 ps flat (release-1.2: 99.8 ps; release-1.1: 79.3 ps); top flops 79.6 ps, each bank 30.1 ps | release-1.3, slice-route-8 |
-| flat timing across the hierarchy | slack at least 0 | setup +16.2 ps at SS, hold +6.5 ps at FF, both modes | release-1.3 (`make flat-timing`) |
-| SLVT share | at most 28% of cells | bank 0.22%, slice with its banks 2.41% of 244,922 cells | release-1.3 |
-| bank utilization | 46% | 46.30% routed | release-1.3 |
-| channel between banks | at most 12 um | 4.644 um | release-1.3 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.317% VSS; top 2.073% VDD, 2.038% VSS from bump pads; sum 2.415% VDD, 2.355% VSS | release-1.3 (`make ir-sum`) |
-| scan shift through every chain | every chain | 16 bank chains, 96 top chains | release-1.3 |
+| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (28 passed); `l2s_slice`: SIGNOFF FAIL (28 passed; failed: goals, die area 261,540.6 um2 of at most 260,426 um2) | make-signoff-4 (`--record`) |
+| core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +112.0 ps (release 1.3: +75.9 ps) | make-signoff-4 |
+| hold, bank (worst corner) | at least 0 | +7.5 ps | make-signoff-4 |
+| core clock, setup at SS, top | slack at least 0 | +13.1 ps (release 1.3: +34.7 ps) | make-signoff-4 |
+| hold, top (worst corner) | at least 0 | +3.7 ps (release 1.3: +7.5 ps) | make-signoff-4 |
+| top routing | no violation | 0 router markers after the ECO stage of the routed top; routing check passed (5 of 5 items) | make-signoff-4 |
+| DRC and LVS, top | no violation, no short or open | LVS passed (7 of 7 items); DRC deck clean (258 rules); 0 shorts, 0 of 103,942 nets open | make-signoff-4 |
+| slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land6930/A` 288.2 ps at SS (release 1.3: 286.7 ps); on the flow's extraction (`make wire-slew`) worst 246.8 ps at SS | make-signoff-4 (trial so-q1 on its layout), slice-place-20 |
+| clock port skew and clock slew, top | 58.8 ps, 60 ps | 34.5 ps at SS (release 1.3: 35.6 ps), 37.0 ps at TT | make-signoff-4 |
+| core insertion, top pin to every sink | at most 595 ps | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 (`make clock-insertion`) |
+| core skew | at most 100 ps | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 |
+| flat timing across the hierarchy | slack at least 0 | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 (`make flat-timing`) |
+| SLVT share | at most 28% of cells | bank 0.67%, slice with its banks 2.69% of 250,646 cells | make-signoff-4 |
+| bank utilization | 46% | 46.39% routed | make-signoff-4 |
+| channel between banks | at most 12 um | 4.644 um | make-signoff-4 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.400% (2.8 mV); top 2.076% VDD, 2.037% VSS from bump pads (the sum with the bank is in make-signoff-4's record when `make ir-sum` has run) | make-signoff-4 (`make ir-sum`) |
+| scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-4 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
 | partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
-| coverage, lines and branches | at least 90% | bank 100% (679, 302); top 100% (1,232 lines, 505 branches) | release-1.3 |
-| mutants | at least 85% and 70% | bank 27 of 30, 16 of 20; top 29 of 30, 17 of 20 | release-1.3 |
-| workload power | none | bank 69.2 mW, top 370.8 mW with four banks (estimates, typical-only macro views) | release-1.3 |
-| placed cells | about 127,000 (Gorget-L2S requirements) | 278,205, taps included, fill and decap cells not counted: bank 43,825 each, top 102,905 | release-1.3 (specification, size section) |
+| coverage, lines and branches | at least 90% | bank 99.4% (695 of 699), 99.7% (310 of 311); top 99.7% (1,289 of 1,293 lines), 99.8% (529 of 530 branches); the lines not reached are the bank's slot release for a WriteBack accepted after its slot's pulse, which the top no longer sends in that order | make-signoff-4 |
+| mutants | at least 85% and 70% | bank 27 of 30, 15 of 20; top 29 of 30, 16 of 20 | make-signoff-4 |
+| workload power | none | bank 69.2 mW, top 370.6 mW with four banks (estimates, typical-only macro views) | make-signoff-4 |
+| placed cells | about 127,000 (Gorget-L2S requirements) | 284,025, taps included, fill and decap cells not counted: bank 44,143 each, top 107,453 | make-signoff-4 (specification, size section) |
 
 ### ECO revision
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bank: setup at SS, hold | slack at least 0 | +45.7 ps (the state loop, `b1_line[37]` to `b3_state[33]`), hold +6.6 ps | eco-bank-1 |
-| bank: cells added and moved | at most 400 | 215 (193 added, 22 moved, 0 resized) | eco-bank-1 |
-| bank: frozen clock tree, pins, pin order, outline; supply wiring | unchanged | 0 changes; 41,794 VDD and 42,083 VSS wires and vias as in the base | eco-bank-1 |
-| bank: equivalence with the patched RTL | proven | proven (routed ECO netlist) | eco-bank-1 |
-| bank: every other check (bench with the ECO cases, mutants 27 of 30 and 16 of 20, coverage, crossings, DRC, LVS, IR) | the specification's | pass | eco-bank-1 |
-| bank, relaid: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_bank_eco with `--release`, 30 passed: setup +34.6 ps, hold +6.5 ps, 205 cells added and moved (199, 6), frozen items unchanged | release-1.3 (the same layout since eco-slice-2) |
-| top: sign-off | SIGNOFF PASS | SIGNOFF PASS l2s_slice_eco with `--release`, 31 passed (eco-slice-4: OPEN on the base's one crossing pin; release-1.1: FAIL on the base's 9 pins) | release-1.3 |
-| top: setup, hold | slack at least 0 | setup +35.0 ps, hold +7.5 ps; ECO 2's changed endpoints +273.4 ps setup and +23.1 ps hold at the router's SS (+868.7 and +46.8 ps before the patch) | release-1.3 |
-| top: slew | at most 320 ps | 0 pins over on the sign-off's extraction, worst `cross_land8560/A` 286.7 ps at SS; on the flow's extraction worst 246.7 ps (`make wire-slew-eco`) | release-1.3 |
-| top: port buffers | a buffer between every port and logic | 0 ports without one (release-1.0: 4 AHB inputs that the patch read ahead of their buffers) | eco-slice-3, eco-slice-4 |
-| top: cells added and moved | at most 150 | 112 (106 added, 6 moved; make-signoff-3's ECO top: 194; eco-slice-1: 412) | release-1.3, as eco-slice-4 |
-| top: frozen clock tree, pins, pin order, outline, V7 to M9; supply wiring | unchanged but the new sinks | 0 changes; 123,296 VDD and 124,180 VSS wires and vias as in the base (`make supply-slice-eco`) | release-1.3 |
-| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | release-1.3 |
-| top: new flops in scan chains | at most 700 a chain | chains 72, 78 and 64 (572, 573 and 572 flops) and chain 95 (220); 96 chains shift | eco-slice-4; shift in release-1.3 |
-| top: other checks | the specification's | pass: every group of the sign-off command but antenna (the kit has no rules), rebuilt and faults (none listed) | release-1.3 |
-| IR sum, bank and top | at most 3.0% | VDD 2.423%, VSS 2.363% | release-1.3 (`make ir-sum-eco`) |
-| core insertion and skew, flat timing | 595 ps, 100 ps; slack at least 0 | insertion 480.8 ps, skew 88.5 ps over 53,355 sinks (release-1.2: 99.8 ps); flat setup +16.1 ps, hold +6.5 ps over func and shift at SS and FF | release-1.3 (`make clock-insertion-eco flat-timing-eco`) |
+| bank: sign-off | SIGNOFF PASS | SIGNOFF PASS `l2s_bank_eco` (29 passed): setup +67.0 ps, hold +7.5 ps, 241 cells added and moved, frozen items unchanged | make-signoff-4 (`--record`) |
+| bank: equivalence with the patched RTL, supply wiring, scan shift | proven, unchanged, every chain | proven; supply as in the base; 16 chains | make-signoff-4 |
+| top: cells added and moved | at most 150 | 105 (105 added, 0 moved; release 1.3: 112) | make-signoff-4 |
+| top: equivalence with the patched RTL | proven | proven (routed ECO netlist), after the scan splice of commit c9ae490; with the splice before it the check found `u_bank3.rsp_buf_ready` different | make-signoff-4 |
+| top: frozen supply wiring | unchanged | 125,712 VSS wires and vias as in the base, VDD likewise (`make supply-slice-eco`) | make-signoff-4 |
+| top: scan shift, SLVT, channel, wire slew | every chain, 28%, 12 um, 320 ps | 96 chains; 2.78% of 251,354 cells; 4.644 um; worst 246.8 ps at SS on the flow's extraction | make-signoff-4 |
+| top: sign-off | SIGNOFF PASS | not finished when this commit was made; the die area goal fails as in the base | make-signoff-4 |
 
 ## Release 1.3
 
-Release 1.3 is commit a47deaf. `SIGNOFF_RELEASE=1 make signoff` ran in a
+Release 1.3, of the RTL before the memory-side mends, is commit a47deaf. `SIGNOFF_RELEASE=1 make signoff` ran in a
 fresh clone of it from 14:48 UTC on 2026-12-25 to 18:07 UTC (11,953 s) as
 one command, and ended with 38 steps passed and 0 failed
 (runs/release-1.3.rst). It is the `make signoff` run from a clean checkout
@@ -133,6 +138,8 @@ from this run's layouts (runs/handoff-base.rst, runs/handoff-eco.rst).
 
 | run | commit | result | record |
 |---|---|---|---|
+| make-signoff-4 | 9193f17, ECO top c9ae490 | `--record` run of the mended RTL: both banks SIGNOFF PASS, the base top SIGNOFF FAIL on the die area goal alone, the ECO top's sign-off unfinished | runs/make-signoff-4.rst |
+| release-1.3 | a47deaf | all four configurations SIGNOFF PASS with `--release`, every own check passing | runs/release-1.3.rst |
 | release-1.2 | aa3facd | all four configurations SIGNOFF PASS with `--release` and every own check passing; core skew 99.8 ps | runs/release-1.2.rst |
 | make-signoff-3 | 113550b | `--record` run: both banks SIGNOFF PASS, the top SIGNOFF OPEN on one crossing landing pin at 346.0 ps; the ECO top stopped on a patch input read ahead of a crossing, mended in eco-slice-4 | runs/make-signoff-3.rst |
 | release-1.1 | 2fe414c | both banks SIGNOFF PASS; both tops SIGNOFF FAIL on 9 crossing landing pins over the slew limit | runs/release-1.1.rst |
@@ -153,7 +160,7 @@ OpenROAD, KLayout and rumur.
 | `make synth` | synthesis of both levels into `build/` |
 | `make place-bank`, `make place-slice` | layout stages through placement |
 | `make route-bank`, `make gds-bank`, `make views-bank` | the bank's clock tree, routing, GDS, LEF and Liberty |
-| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run is release-1.3 |
+| `make signoff` | both revisions: every base level from synthesis to GDS, the ECO levels on them, `signoff run` on all four configurations, then each revision's own checks, flat timing, insertion and the IR sum (logs in `build/signoff-logs`, three steps at a time, the two top sign-offs one after the other, as two at once run a 47 GB machine out of memory). With `SIGNOFF_RECORD=--record` the runs write `runs/signoff.csv`; with `SIGNOFF_RELEASE=1` each configuration's run is `signoff run --release` instead, which compares its figures with `runs/signoff.csv` as committed, and the own checks read those runs. Its last whole run is release-1.3; make-signoff-4 ran its steps in five attempts |
 | `make gds-slice`, `make signoff-slice` | the top's layout to GDS on the routed bank, and its whole sign-off |
 | `make flat-timing`, `make clock-insertion`, `make ir-sum` | flat timing of both levels, insertion and skew from the top pin to every sink, and the bank's drop added to the top's, on the sign-off runs' data |
 | `make bump-sources` | writes the bump feed points of the top's IR analysis from its grid |
@@ -183,11 +190,12 @@ OpenROAD, KLayout and rumur.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 1517ea4, the last change under `rtl/`.
-The routed databases of both levels, the GDS and the sign-off runs
-bank-signoff-4 and slice-signoff-2 were built from it. A later RTL change
-needs a reason from a report, a review row or a failing test, named in its
-commit. The RTL changes of the first full pass, each with its reason:
+RTL freeze was declared at commit 1517ea4. The routed databases of both
+levels, the GDS and the sign-off runs bank-signoff-4 and slice-signoff-2
+were built from it. A later RTL change needs a reason from a report, a
+review row or a failing test, named in its commit. The RTL changes of the
+first full pass, and the two after release 1.3 that were laid out anew in
+both revisions, each with its reason:
 
 | commit | change | reason |
 |---|---|---|
@@ -198,31 +206,49 @@ commit. The RTL changes of the first full pass, each with its reason:
 | a6a1336 | reset the response and memory-request opcode registers | four-state reset check: the opcode outputs were unknown until the first transfer on their channel |
 | 4212820, 6768f7a, d009cc2 | registered head requests, arbiter copies and error registers near the spine | slice-place-13: the request grant drove all 345 select gates of a bank's request register; reverted (ebd04e9, 084a1b0, 2956e5a) because they did not address the limiting path and placed worse than the old RTL (slice-place-19: -12.7 ps against +101.4 ps placed) |
 | 1517ea4 | drive ahb_hreadyout from a reset chain of its own | crossings check of slice-signoff-1: "stage 1 of 2 (u_fabric_reset.g_ready.ready_q) must feed one flip-flop of its own clock and nothing else, and feeds ahb_hreadyout" |
+| 57d6ff4 | a fill without a free client response credit installs its sector and keeps its table entry, and a later answer operation sends the response | bench `fill_stall` and bank test `fills_while_held`: with a port holding its responses, a bank took no fill and answered no probe (6 of 8 fills not taken at the bank's pins) |
+| 0c2d83c | the top frees a writeback or probe slot only after its beat and the WriteBack or probe answer naming it have left, and holds a bank's memory requests while one of its probes is open | bench `memory_side` (`writeback_slot`, `probe_order`) and the home agent's slot check: a slot carried a second beat before the WriteBack naming its first, and an Upgrade caused by a probe's change reached `mem_req` 199 cycles before that probe's answer |
 
 ## Open items
 
-`signoff/pending` is empty: no check of the sign-off command is open at
-either level of either revision in release 1.3. The last one, the crossing
-landing pin over the slew limit on both tops (346.0 ps in make-signoff-3,
-after twenty layout attempts in slice-route-3 to -6), was closed by putting
-the far launch buffers under their runs (slice-route-7).
+- The top of both revisions is not signed off. Its die is 516.348 x
+  506.52 um, 2.16 um taller than the outline that the specification's
+  limits freeze (516.348 x 504.36 um, at most 260,426 um2), because the
+  south strip was deepened from 5.4 to 7.56 um to give the shift-mode hold
+  buffers of the mended RTL room beside the memory-side registers
+  (slice-place-20). The mend within the outline is to take the 2.16 um from
+  the spine (143.1 to 140.94 um), which keeps the buffer macros on their
+  2.16 um grid and every other edge where it is; it has not been laid out
+  or run.
+- `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
+  `runs/signoff.csv` holds make-signoff-4's figures for `l2s_bank`,
+  `l2s_bank_eco` and `l2s_slice` (the last from its failing run), and
+  release 1.3's for `l2s_slice_eco`.
+- make-signoff-4 ran the steps of `make signoff` by hand after its second
+  attempt, without the two bank sign-offs, whose inputs did not change after
+  that attempt; those two ran in attempt 2 on commit e95307f.
+- The bank's slot release still has its branch for a WriteBack accepted
+  after the slot's pulse; with the top's order of pulse and WriteBack the
+  slice never reaches it (coverage: 4 lines and 1 branch of
+  `l2s_bank_resources`).
+- The protocol models keep a response place for every table entry; the
+  bank's deferred answer is checked in simulation only (Gorget-L2S protocol
+  models, What it leaves out).
+- Mutant 108 (the writeback buffer's index register of bank 1 loaded in
+  every cycle) survives; it has no effect at the ports, since the index is
+  read only with its pulse (verification plan, Mutant survivors).
+- The commit message of cd4d4bc gives 95 landing and 128 launch buffers
+  moved; the trial moved 98 and 125 (slice-place-20).
 
 Items that pass but differ from the plan:
 
-- Core skew is 88.4 ps against the limit of 100 ps and the plan's 70 ps
-  (release-1.3). The latest sinks are bank 3's flops at 480.7 ps: bank 3's
-  clock branch is the longest of the four, and its pin is reached about
-  10 ps after those of banks 0 and 1. Balancing it would bring the skew
-  nearer 80 ps but move every path between bank 3 and the top
-  (slice-route-8).
-- ECO 2's size: the flag's setup path and the cells goal of eco-slice-1
-  were closed by registering the flag's event (one cycle later) and by the
-  mended ECO scripts (eco-slice-2); the patch still adds about 110 cells
-  where the plan said about 30, and six flops where it said two (Gorget-L2S
-  specification, ECO revision). The ECO top's unbuffered AHB inputs of
-  release-1.0 were mended in eco-slice-3 (release-1.1).
+- Core skew and insertion of the mended layout were not finished when this
+  commit was made; release 1.3 measured 88.4 ps and 480.7 ps.
+- ECO 2's size: the patch adds about 105 cells where the plan said about
+  30, and six flops where it said two (Gorget-L2S specification, ECO
+  revision).
 - Size: the plan's about 127,000 placed cells (Gorget-L2S requirements)
-  stand against 278,205 in the layouts, taps included and fill and decap
-  cells not counted (43,825 a bank, 102,905 at the top). Taps, hold cells
+  stand against 284,025 in the layouts, taps included and fill and decap
+  cells not counted (44,143 a bank, 107,453 at the top). Taps, hold cells
   and repair and crossing buffers make most of the difference, with the
   top's own logic at twice its estimate (Gorget-L2S specification, Size).
