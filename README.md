@@ -78,13 +78,13 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | DRC and LVS, top | no violation, no short or open | LVS passed (7 of 7 items); DRC deck clean (258 rules); 0 shorts, 0 of 103,942 nets open | make-signoff-4 |
 | slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land6930/A` 288.2 ps at SS (release 1.3: 286.7 ps); on the flow's extraction (`make wire-slew`) worst 246.8 ps at SS | make-signoff-4 (trial so-q1 on its layout), slice-place-20 |
 | clock port skew and clock slew, top | 58.8 ps, 60 ps | 34.5 ps at SS (release 1.3: 35.6 ps), 37.0 ps at TT | make-signoff-4 |
-| core insertion, top pin to every sink | at most 595 ps | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 (`make clock-insertion`) |
-| core skew | at most 100 ps | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 |
+| core insertion, top pin to every sink | at most 595 ps | 450.0 ps at SS over 53,727 sinks (bank flops, top flops, SRAM clock pins; release 1.3: 480.7 ps) | make-signoff-4 (`make clock-insertion`) |
+| core skew | at most 100 ps | 86.7 ps flat (release 1.3: 88.4 ps); top flops 68.7 ps, each bank 30.3 ps | make-signoff-4 |
 | flat timing across the hierarchy | slack at least 0 | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 (`make flat-timing`) |
 | SLVT share | at most 28% of cells | bank 0.67%, slice with its banks 2.69% of 250,646 cells | make-signoff-4 |
 | bank utilization | 46% | 46.39% routed | make-signoff-4 |
 | channel between banks | at most 12 um | 4.644 um | make-signoff-4 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.400% (2.8 mV); top 2.076% VDD, 2.037% VSS from bump pads (the sum with the bank is in make-signoff-4's record when `make ir-sum` has run) | make-signoff-4 (`make ir-sum`) |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.400% VSS; top 2.076% VDD, 2.037% VSS from bump pads; sum 2.419% VDD, 2.437% VSS | make-signoff-4 (`make ir-sum`) |
 | scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-4 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
@@ -242,8 +242,9 @@ both revisions, each with its reason:
 
 Items that pass but differ from the plan:
 
-- Core skew and insertion of the mended layout were not finished when this
-  commit was made; release 1.3 measured 88.4 ps and 480.7 ps.
+- Core skew is 86.7 ps against the limit of 100 ps and the plan's 70 ps
+  (make-signoff-4). The latest sinks are bank 3's flops at 450.0 ps, the
+  earliest bank 2's data macro clock pins at 363.3 ps.
 - ECO 2's size: the patch adds about 105 cells where the plan said about
   30, and six flops where it said two (Gorget-L2S specification, ECO
   revision).
