@@ -91,8 +91,10 @@ of both routed ECO netlists, supply comparison of both levels, scan shift,
 SLVT, channel gap, utilization and wire slew. ``make clock-insertion`` on the base:
 insertion 450.0 ps at SS over 53,727 sinks, skew 86.7 ps (top flops 371.4 to
 440.1 ps, each bank 30.3 ps). ``make ir-sum``: 2.419% VDD, 2.437% VSS of the
-3% limit. ``make flat-timing`` on the base, and the ECO revision's flat
-timing, insertion and IR sum, had not ended when this record was written.
+3% limit. ``make flat-timing`` on the base: setup
++21.5 ps at SS and hold +3.7 ps at FF in both modes, 0 unlinked and 0
+unannotated. The ECO revision's flat timing, insertion and IR sum follow its
+sign-off run and had not ended when this record was written.
 
 The ECO top's equivalence check first failed (``NOT-EQUIVALENT``, the designs
 differ at ``u_bank3.rsp_buf_ready`` in frame 20). The base top's routed

@@ -80,7 +80,7 @@ Each figure names the run that made it. Runs are recorded in `runs/`
 | clock port skew and clock slew, top | 58.8 ps, 60 ps | 34.5 ps at SS (release 1.3: 35.6 ps), 37.0 ps at TT | make-signoff-4 |
 | core insertion, top pin to every sink | at most 595 ps | 450.0 ps at SS over 53,727 sinks (bank flops, top flops, SRAM clock pins; release 1.3: 480.7 ps) | make-signoff-4 (`make clock-insertion`) |
 | core skew | at most 100 ps | 86.7 ps flat (release 1.3: 88.4 ps); top flops 68.7 ps, each bank 30.3 ps | make-signoff-4 |
-| flat timing across the hierarchy | slack at least 0 | not finished when this commit was made (the check runs on the sign-off's data, which it reads whatever the verdict) | make-signoff-4 (`make flat-timing`) |
+| flat timing across the hierarchy | slack at least 0 | setup +21.5 ps at SS, hold +3.7 ps at FF, both modes (release 1.3: +16.2 ps, +6.5 ps) | make-signoff-4 (`make flat-timing`) |
 | SLVT share | at most 28% of cells | bank 0.67%, slice with its banks 2.69% of 250,646 cells | make-signoff-4 |
 | bank utilization | 46% | 46.39% routed | make-signoff-4 |
 | channel between banks | at most 12 um | 4.644 um | make-signoff-4 |
