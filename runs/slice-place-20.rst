@@ -125,3 +125,17 @@ the functional mode lists the same.
 The ECO stage of the routed top now moves every crossing buffer more than
 5 um off its run (``crossing_detour_um`` in ``flow/l2s_slice_backend.json``).
 That layout is the one that make-signoff-4 judges.
+
+Within the frozen outline
+-------------------------
+
+The specification's limits freeze the top's outline at 516.348 x 504.36 um,
+so the 7.56 um south strip fails the die area goal (make-signoff-4). A trial
+took the 2.16 um from the spine instead (140.94 um), which keeps the die at
+504.36 um. Its global route overflowed 2 gcell edges (tightest 147% at
+(505.0, 321.5) um), and setup after the tree was +8.2 ps, hold +8.0 ps. Its
+clock tree stage put 617 crossing buffers of the south strip into the spine,
+though, and the ECO stage of the routed top stopped on ``cross_wire10006``
+as in the 5.4 um layout. The strip's depth alone therefore does not keep the
+crossing buffers in place; the trial at 7.56 um with the taller die happened
+to move none. This layout was not committed.

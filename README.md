@@ -218,8 +218,14 @@ both revisions, each with its reason:
   buffers of the mended RTL room beside the memory-side registers
   (slice-place-20). The mend within the outline is to take the 2.16 um from
   the spine (143.1 to 140.94 um), which keeps the buffer macros on their
-  2.16 um grid and every other edge where it is; it has not been laid out
-  or run.
+  2.16 um grid and every other edge where it is. A trial of it (spine
+  140.94 um, south strip 7.56 um, die 504.36 um tall) routed with a global
+  route overflow of 2 gcell edges, but its clock tree stage again put 617
+  crossing buffers of the south strip across the banks into the spine, and
+  the ECO stage of the routed top stopped on a crossing with no run over a
+  bank, as with the 5.4 um strip (slice-place-20). The move comes from the
+  tree stage's repairs in a full strip; holding the crossing buffers in
+  their strips through that stage is the next step, not yet written.
 - `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
   `runs/signoff.csv` holds make-signoff-4's figures for `l2s_bank`,
   `l2s_bank_eco` and `l2s_slice` (the last from its failing run), and
