@@ -143,14 +143,23 @@ merge write takes the first cycle without a fill. While a bank's
 ``rsp_buf_`` arrival buffer holds anything, or its merge write waits in the
 register, that bank's ``mreq_`` is held, so a ReadUnique or Upgrade never
 leaves before its mask and data are in the buffer. The memory-side port also
-holds a bank's requests from the cycle a probe is taken on its ``home_`` port
-until that probe's answer has left on ``mem_prs``, so the home agent never
-receives a ReadShared, ReadUnique or Upgrade, caused by the state that a
-probe left, before that probe's answer. A count per bank covers the four
-probes that can be open at once (one queued in the bank, one served, two
-answers in the arrival buffer). The hold cannot stall the probe it waits
-for, because a probe operation needs only its probe slot and a buffer
-credit, and neither waits for a memory request.
+holds each request of a bank until the answers of the probes that the bank
+had taken on its ``home_`` port when it offered the request on ``mreq_``
+have left on ``mem_prs``, so the home agent never receives a ReadShared,
+ReadUnique or Upgrade, caused by the state that a probe left, before that
+probe's answer. A probe taken after the request was offered never holds it,
+so a request waits for at most the probes then open, however many the home
+agent sends later. A count per bank gives the probes taken and not yet
+answered (at most six: two in the bank's two-entry ``home_`` queue, one in
+its probe record, two answers in the arrival buffer and one leaving). When
+the bank offers a request, the count at that cycle goes with the request
+into the ``mreq_`` arrival buffer, one count per entry, and each answer of
+the bank that leaves lowers every count above zero. The bank serves its
+probes one at a time and answers them in the order it took them, so the
+answers that leave first are those that the request waits for. The request
+at the head of the buffer goes when its count is zero. The hold cannot stall
+the probe it waits for, because a probe operation needs only its probe slot
+and a buffer credit, and neither waits for a memory request.
 
 Each bank has an ordered queue of 12 entries (8 fill and 4 probe credits) of
 fills and probes, so a probe can never overtake an older fill of its bank. A

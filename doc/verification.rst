@@ -259,10 +259,21 @@ run                       content                                               
                           of their release, then a read miss to bank 3 and a
                           shared probe of bank 1 each within 200 cycles, then
                           every held response arrives
+``+test=probe_stream``    bank 2 holds four lines in M and four of its lines    interface, Upstream ports (every accepted request
+                          are absent; for 3,200 cycles the home agent sends a   gets its response); top, Merge buffer (a request
+                          shared probe of random sectors of one of the eight    waits only for the probes taken before it)
+                          lines whenever it holds a ``mem_prb`` credit and the
+                          line has no probe open, with credits returned 0 to
+                          6 cycles after each message; a read miss, a write
+                          miss and a read miss of other lines of bank 2 at
+                          cycles 200, 1,200 and 2,200 must each reach
+                          ``mem_req`` within 200 cycles of acceptance and
+                          after at most eight probe answers; at least 100
+                          probes must be answered
 ========================= ===================================================== ===================================================
 
 The run list holds ``+test=memory_side``, which runs ``writeback_slot``,
-``probe_order`` and ``fill_stall`` in turn, because the sign-off command
+``probe_order``, ``fill_stall`` and ``probe_stream`` in turn, because the sign-off command
 takes at most twelve runs and the eco revision adds two.
 
 Review findings

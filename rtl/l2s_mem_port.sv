@@ -46,6 +46,8 @@ module l2s_mem_port (
   input  logic [4:0]   bank_mreq_buf    [4],
   input  logic [4:0]   bank_mreq_txn    [4],
   input  logic [3:0]   bank_mreq_hold,
+  input  logic [3:0]   offer_valid,
+  input  logic [3:0]   offer_ready,
 
   // Probe answers of the banks
   input  logic [3:0]   bank_prb_valid,
@@ -322,26 +324,83 @@ module l2s_mem_port (
     end
   end
 
-  // Hold a bank's requests from the transfer of a probe on its home_ port
-  // until that probe's answer has left on mem_prs. The bank answers only
-  // after the probe's last sector, so a request that an earlier sector's new
-  // state caused could otherwise reach the home agent first. The count stays
-  // within four: one probe queued in the bank, one served and two answers in
-  // the arrival buffer.
+  // Hold a bank's request until the answers of the probes that the bank had
+  // taken when it offered the request have left on mem_prs. The bank answers
+  // a probe only after its last sector, so a request that an earlier
+  // sector's new state caused could otherwise reach the home agent first;
+  // such a request is offered after its probe was taken. A probe taken later
+  // never holds it.
+  //
+  // open_count counts the probes handed to the bank's home_ port whose answers
+  // have not left. When the bank offers a request on its mreq_ port
+  // (offer_valid, before the arrival buffer), the request owes that many
+  // answers; the count travels with it into the two-entry arrival buffer and
+  // falls with each answer of the bank that leaves. The bank serves its
+  // probes one at a time and answers them in the order it took them, so the
+  // answers that leave first are those of the probes that the request owes.
+  // open_count stays within six: two probes in the bank's two-entry home_
+  // queue, one in its probe record, two answers in the arrival buffer and
+  // one leaving.
   for (genvar b = 0; b < 4; b++) begin : g_probe_hold
     logic [2:0] open_count;
     logic       answer_left;
+    logic       offer_waiting;
+    logic [2:0] offer_owed;
+    logic [2:0] offer_owed_now;
+    logic [2:0] entry_owed [2];
+    logic       write_pointer;
+    logic       read_pointer;
+    logic       push;
+    logic       pop;
 
-    assign answer_left = answer_sent & (answer_bank == 2'(b));
+    assign answer_left    = answer_sent & (answer_bank == 2'(b));
+    assign offer_owed_now = offer_waiting ? offer_owed : open_count;
+    assign push           = offer_valid[b] & offer_ready[b];
+    assign pop            = bank_mreq_valid[b] & bank_mreq_ready[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_count    <= '0;
+        offer_waiting <= 1'b0;
+        offer_owed    <= '0;
+        entry_owed[0] <= '0;
+        entry_owed[1] <= '0;
+        write_pointer <= 1'b0;
+        read_pointer  <= 1'b0;
+      end else begin
+        open_count    <= open_count + 3'(probe_return[b]) - 3'(answer_left);
+        offer_waiting <= offer_valid[b] & ~offer_ready[b];
+        offer_owed    <= offer_owed_now - 3'(answer_left & (offer_owed_now != 3'd0));
+        for (int i = 0; i < 2; i++) begin
+          if (push && write_pointer == 1'(i))
+            entry_owed[i] <= offer_owed_now - 3'(answer_left & (offer_owed_now != 3'd0));
+          else
+            entry_owed[i] <= entry_owed[i] - 3'(answer_left & (entry_owed[i] != 3'd0));
+        end
+        write_pointer <= write_pointer ^ push;
+        read_pointer  <= read_pointer ^ pop;
+      end
+    end
+
+    assign probe_hold[b] = (entry_owed[read_pointer] != 3'd0);
+
+`ifndef SYNTHESIS
+    // Judge only cycles after a reset, as in the bank
+    // verilator lint_off PROCASSINIT
+    bit reset_seen = 1'b0;
+    // verilator lint_on PROCASSINIT
 
     always_ff @(posedge clk) begin
       if (!rst_n)
-        open_count <= '0;
-      else
-        open_count <= open_count + 3'(probe_return[b]) - 3'(answer_left);
+        reset_seen <= 1'b1;
     end
 
-    assign probe_hold[b] = (open_count != 3'd0);
+    // Check that the count of open probes does not wrap
+    always_ff @(posedge clk) begin
+      if (reset_seen && rst_n && probe_return[b] && !answer_left)
+        assert (open_count != 3'd7);
+    end
+`endif
   end
 
   // Writeback credits and the data beat register

@@ -730,8 +730,10 @@ module l2s_slice (
 
   // Hold a bank's requests while its write data waits in its arrival buffer
   // or for the merge buffer, so that a ReadUnique or Upgrade never overtakes
-  // its own write mask. The memory-side port also holds them while a probe
-  // of the bank is unanswered.
+  // its own write mask. The memory-side port also holds each of them until
+  // the answers of the probes that the bank had taken when it offered the
+  // request have left, and is told of each offer on the bank's own mreq_
+  // handshake.
   for (genvar b = 0; b < 4; b++) begin : g_mreq_hold
     assign mreq_hold[b] = spine_buf_valid[b] | (merge_valid & (merge_entry[4:3] == 2'(b)));
   end
@@ -778,6 +780,8 @@ module l2s_slice (
     .bank_mreq_buf     (spine_mreq_buf),
     .bank_mreq_txn     (spine_mreq_txn),
     .bank_mreq_hold    (mreq_hold),
+    .offer_valid       (bank_mreq_valid),
+    .offer_ready       (bank_mreq_ready),
     .bank_prb_valid    (spine_prb_valid),
     .bank_prb_ready    (spine_prb_ready),
     .bank_prb_id       (spine_prb_id),

@@ -2325,11 +2325,115 @@ module l2s_slice_tb;
     check_counters("the fill stall test");
   endtask
 
-  // Run the three memory-side order tests in one run, to stay within the run count
+  // Requests while the home agent keeps probing their bank
+  // Bank 2 holds four lines in M and four of its lines are absent; the home
+  // agent sends a shared probe of a random set of sectors of one of the eight
+  // lines whenever it holds a mem_prb credit and that line has no probe
+  // outstanding, for 3,000 cycles. Three misses of other lines of bank 2, a
+  // read, a write and a read, go out during the stream. Each may wait only
+  // for the answers of the probes that the bank had taken when the request
+  // was made: at most the home agent's four probe credits' worth, plus as many
+  // taken while the miss passes the bank's pipeline. The test fails a request
+  // that reaches mem_req after more than eight probe answers counted from its
+  // acceptance, or more than 200 cycles after it.
+  bit stream_on = 0;
+  sector_addr_t stream_sector;
+  longint stream_request_cycle;
+  longint stream_answers_at_request;
+
+  always @(posedge core_clk)
+    if (stream_on && core_rst_n === 1'b1 && mem_active === 1'b1)
+      if (mem_req_valid === 1'b1 && mem_req_opcode <= MREQ_UPGRADE && {mem_req_addr, mem_req_sector} == stream_sector &&
+          stream_request_cycle < 0) begin
+        stream_request_cycle = cycle;
+        stream_answers_at_request = home_probe_answers;
+      end
+
+  task automatic probe_stream_request(int port, logic [1:0] opcode, sector_addr_t sector, string what);
+    request_record request;
+    longint answers_at_accept;
+    int waited;
+    stream_sector = sector;
+    stream_request_cycle = -1;
+    request = scoreboard::issue(port, opcode, sector, random_sector_data(), opcode == OP_WRITE ? '1 : '0);
+    waited = 0;
+    while (!request.accepted && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!request.accepted) begin
+      fail($sformatf("probe stream: the %s was not accepted within 100 cycles", what));
+      return;
+    end
+    answers_at_accept = home_probe_answers;
+    while (stream_request_cycle < 0 && cycle - request.accept_cycle < 3000)
+      @(posedge core_clk);
+    if (stream_request_cycle < 0) begin
+      fail($sformatf("probe stream: the %s accepted in cycle %0d reached no memory request in 3,000 cycles, %0d probe answers later",
+                     what, request.accept_cycle, home_probe_answers - answers_at_accept));
+      return;
+    end
+    $display("[%0d] probe stream: %s accepted in cycle %0d, on mem_req in cycle %0d, after %0d probe answers", cycle,
+             what, request.accept_cycle, stream_request_cycle, stream_answers_at_request - answers_at_accept);
+    if (stream_request_cycle - request.accept_cycle > 200 || stream_answers_at_request - answers_at_accept > 2 * HOME_PRB_CREDITS)
+      fail($sformatf("probe stream: the %s accepted in cycle %0d reached mem_req in cycle %0d, after %0d probe answers",
+                     what, request.accept_cycle, stream_request_cycle, stream_answers_at_request - answers_at_accept));
+  endtask
+
+  task automatic test_probe_stream();
+    line_addr_t saved_pool [$];
+    line_addr_t lines [$];
+    longint started;
+    longint answers;
+    saved_pool = probe_pool;
+    home_credit_delay_min = 0;
+    home_credit_delay_max = 6;
+    home_grant_exclusive = 1;
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(make_line(2, 48 + k, 7000));
+      write_line(k, lines[k], 4'b1111);
+    end
+    wait_idle(3000, "writing four lines of bank 2");
+    home_grant_exclusive = 0;
+    for (int k = 0; k < 4; k++)
+      lines.push_back(make_line(2, 52 + k, 7000));
+
+    $display("[%0d] probe stream: shared probes of bank 2 whenever a probe credit is free", cycle);
+    probe_pool = lines;
+    home_probe_shared_only = 1;
+    home_probe_percent = 100;
+    started = cycle;
+    answers = home_probe_answers;
+    stream_on = 1;
+    wait_cycles(200);
+    probe_stream_request(1, OP_READ, make_sector(make_line(2, 56, 7000), 0), "read miss of bank 2");
+    while (cycle < started + 1200)
+      @(posedge core_clk);
+    probe_stream_request(2, OP_WRITE, make_sector(make_line(2, 57, 7000), 1), "write miss of bank 2");
+    while (cycle < started + 2200)
+      @(posedge core_clk);
+    probe_stream_request(3, OP_READ, make_sector(make_line(2, 58, 7000), 2), "read miss of bank 2");
+    while (cycle < started + 3200)
+      @(posedge core_clk);
+    home_probe_percent = 0;
+    stream_on = 0;
+    $display("[%0d] probe stream: %0d probes of bank 2 answered in 3,200 cycles", cycle, home_probe_answers - answers);
+    if (home_probe_answers - answers < 100)
+      fail($sformatf("probe stream: only %0d probes answered in 3,200 cycles, so the stream did not arise",
+                     home_probe_answers - answers));
+    wait_idle(3000, "the probe stream");
+    home_probe_shared_only = 0;
+    probe_pool = saved_pool;
+    scoreboard::home_defaults();
+    check_counters("the probe stream test");
+  endtask
+
+  // Run the memory-side order tests in one run, to stay within the run count
   task automatic test_memory_side();
     test_writeback_slot();
     test_probe_order();
     test_fill_stall();
+    test_probe_stream();
   endtask
 
   initial begin
@@ -2341,6 +2445,7 @@ module l2s_slice_tb;
       "writeback_slot": test_writeback_slot();
       "probe_order": test_probe_order();
       "fill_stall": test_fill_stall();
+      "probe_stream": test_probe_stream();
       "memory_side": test_memory_side();
       "races": test_races();
       "limits": test_limits();

@@ -820,7 +820,7 @@ module l2s_tb_home (
           line_addr_t line;
           line = probe_pool[$urandom % probe_pool.size()];
           if (!probe_pending.exists(line) && !line_locked.exists(line))
-            send_probe(line, chance(50), 4'($urandom % 15 + 1));
+            send_probe(line, home_probe_shared_only ? 1'b0 : chance(50), 4'($urandom % 15 + 1));
         end
       end
 
