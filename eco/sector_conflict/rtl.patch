@@ -1,6 +1,6 @@
 --- a/rtl/l2s_bank_table.sv
 +++ b/rtl/l2s_bank_table.sv
-@@ -79,11 +79,6 @@
+@@ -85,11 +85,6 @@
    localparam logic [2:0] OP_WRITE_BACK  = 3'd3;
    localparam logic [2:0] OP_CLEAN_EVICT = 3'd4;
  
@@ -12,7 +12,7 @@
    logic [TXN_DEPTH-1:0] entry_valid;
    logic [1:0]           entry_kind      [TXN_DEPTH];
    logic [40:0]          entry_line      [TXN_DEPTH];
-@@ -146,15 +141,18 @@
+@@ -153,15 +148,18 @@
  
    assign query_sector_onehot = 4'b0001 << query_sector;
  

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -77,7 +77,8 @@
+@@ -78,7 +78,8 @@
        "+test=stress +seed=1",
        "+test=stress +seed=2",
        "+test=stress +seed=3",
@@ -12,7 +12,7 @@
    },
 --- a/designs/l2s_bank.json
 +++ b/designs/l2s_bank.json
-@@ -66,7 +66,8 @@
+@@ -67,7 +67,8 @@
        "+test=stress +seed=1",
        "+test=stress +seed=2",
        "+test=stress +seed=3",
@@ -33,7 +33,7 @@
      scoreboard::register_expect(REG_STATUS, 32'd3, "STATUS at idle");
      wait_registers();
      home_probe_percent = probe_percent;
-@@ -2384,7 +2384,7 @@
+@@ -2572,7 +2572,7 @@
      wait_registers();
      error_flag = 0;
      wait_fabric(32);
@@ -42,7 +42,7 @@
      wait_registers();
    endtask
  
-@@ -2485,6 +2485,273 @@
+@@ -2673,6 +2673,273 @@
      limit_random();
    endtask
  
@@ -316,7 +316,7 @@
    // Random stress
    task automatic test_stress();
      int flavour;
-@@ -2533,6 +2800,7 @@
+@@ -3229,6 +3496,7 @@
    initial begin
      start_bench();
      case (test_name)
@@ -326,7 +326,7 @@
        "review": test_review();
 --- a/tb/l2s_tb_home.sv
 +++ b/tb/l2s_tb_home.sv
-@@ -511,6 +511,8 @@
+@@ -611,6 +611,8 @@
      mem_fill_has_data <= order.has_data;
      mem_fill_data <= order.data;
      note($sformatf("unexpected fill entry %0d sector %0d", order.entry, order.sector));
@@ -345,7 +345,7 @@
  
    // Sizes from the interface
    localparam int PORTS = 4;
-@@ -214,6 +215,7 @@
+@@ -215,6 +216,7 @@
    longint count_fills;
    longint count_probes;
    bit error_flag;
@@ -353,7 +353,7 @@
  
    // Response statistics
    longint responses [PORTS];
-@@ -355,6 +357,15 @@
+@@ -365,6 +367,15 @@
        count_fills = 0;
        count_probes = 0;
        error_flag = 0;
@@ -379,7 +379,7 @@
 +FAIL +test=fill_flag +case=resets (wall
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -17,6 +17,7 @@
+@@ -18,6 +18,7 @@
    "+test=stress +seed=2"
    "+test=stress +seed=3"
    "+test=stress +seed=4"

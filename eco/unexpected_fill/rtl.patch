@@ -154,7 +154,7 @@
    logic [3:0]   probe_return;
    logic         wb_credit_ok;
    logic         wb_issue;
-@@ -852,6 +853,7 @@
+@@ -865,6 +866,7 @@
      .home_prb_sectors (home_prb_sectors),
      .home_prb_id      (home_prb_id),
      .fill_return      (fill_return),
@@ -162,7 +162,7 @@
      .probe_return     (probe_return)
    );
  
-@@ -875,12 +877,14 @@
+@@ -893,12 +895,14 @@
    logic                    count_enable_core;
    logic                    clear_core;
    logic [ERROR_FLAGS-1:0]  clear_mask_core;
@@ -177,7 +177,7 @@
    logic [ERROR_FLAGS-1:0]  error_event;
  
    assign error_event[0] = |illegal_event;
-@@ -896,14 +900,17 @@
+@@ -914,14 +918,17 @@
      .fill_event     (fill_event),
      .probe_event    (probe_event),
      .error_event    (error_event),
@@ -196,7 +196,7 @@
    );
  
    // Status path between the clocks
-@@ -911,9 +918,11 @@
+@@ -929,9 +936,11 @@
    logic [STATUS_WIDTH-1:0] status_fabric;
    logic                    count_enable_fabric;
    logic [ERROR_FLAGS-1:0]  clear_fabric;
@@ -209,7 +209,7 @@
  
    l2s_status_sync #(
      .WIDTH       (STATUS_WIDTH),
-@@ -927,11 +936,13 @@
+@@ -945,11 +954,13 @@
      .core_count_enable   (count_enable_core),
      .core_clear          (clear_core),
      .core_clear_mask     (clear_mask_core),
@@ -223,7 +223,7 @@
      .fabric_clear_taken  (clear_taken_fabric)
    );
  
-@@ -954,9 +965,11 @@
+@@ -972,9 +983,11 @@
      .fills         (status_fabric[127:96]),
      .probes        (status_fabric[159:128]),
      .errors        (status_fabric[160 +: ERROR_FLAGS]),
