@@ -21,15 +21,15 @@ Outline and layers
 ================================ ============================================
 item                             value
 ================================ ============================================
-slice die                        516.348 x 506.52 um, origin at its
+slice die                        516.348 x 504.36 um, origin at its
                                  lower-left corner
 core                             2.16 um inside the die on every side
 bank die                         253.692 x 170.37 um, four instances
-banks 0 and 1 (R0)               lower-left corners (2.16, 323.19) and
-                                 (260.496, 323.19)
-banks 2 and 3 (MX)               lower-left corners (2.16, 9.72) and
-                                 (260.496, 9.72)
-spine                            y 180.09 to 323.19
+banks 0 and 1 (R0)               lower-left corners (2.16, 321.03) and
+                                 (260.496, 321.03)
+banks 2 and 3 (MX)               lower-left corners (2.16, 7.56) and
+                                 (260.496, 7.56)
+spine                            y 177.93 to 321.03
 signal routing                   M1 to M7 (banks M1 to M6, M7 over the
                                  banks for the top's wires)
 supply mesh                      M7 straps, M8 and M9 straps over the whole

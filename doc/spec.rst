@@ -622,27 +622,27 @@ Die outline
 =========================================== ================= ===============
 item                                        x (um)            y (um)
 =========================================== ================= ===============
-die                                         0 to 516.348      0 to 506.52
-core (2.16 um inside the die)               2.16 to 514.188   2.16 to 504.36
-south strip (memory-side registers)                           2.16 to 9.72
-bank 2 (MX) and bank 3 (MX)                 2.16 and 260.496  9.72 to 180.09
-spine                                                         180.09 to 323.19
-bank 0 (R0) and bank 1 (R0)                 2.16 and 260.496  323.19 to 493.56
-north strip (port registers)                                  493.56 to 504.36
+die                                         0 to 516.348      0 to 504.36
+core (2.16 um inside the die)               2.16 to 514.188   2.16 to 502.20
+south strip (memory-side registers), rows                     2.16 to 7.29
+bank 2 (MX) and bank 3 (MX)                 2.16 and 260.496  7.56 to 177.93
+spine                                                         177.93 to 321.03
+bank 0 (R0) and bank 1 (R0)                 2.16 and 260.496  321.03 to 491.40
+north strip (port registers)                                  491.40 to 502.20
 gap between west and east banks             255.852 to
                                             260.496 (4.644)
 central cut                                 258.174
-merge buffer macros (west end)              10.5, 31.1,       267.84 to 301.44
+merge buffer macros (west end)              10.5, 31.1,       265.68 to 299.28
                                             60.5, 81.1
-writeback buffer macros (east end)          426.904, 447.48,  267.84 to 301.44
+writeback buffer macros (east end)          426.904, 447.48,  265.68 to 299.28
                                             476.872, 497.496
 =========================================== ================= ===============
 
-These are the positions of the placed top (run slice-place-20), around the
+These are the positions of the placed top (run slice-place-21), around the
 bank die of 253.692 x 170.37 um. The width is 2.16 + 253.692 + 4.644 +
 253.692 + 2.16 = 516.348 um, where the gap of 4.644 um keeps the east banks'
-M5 pins on the track grid. The height is 2.16 + 7.56 + 170.37 + 143.1 +
-170.37 + 10.8 + 2.16 = 506.52 um. The gap between the banks of a pair is
+M5 pins on the track grid. The height is 2.16 + 5.4 + 170.37 + 143.1 +
+170.37 + 10.8 + 2.16 = 504.36 um, the outline frozen with the RTL. The gap between the banks of a pair is
 4.644 um against the limit of 12 um, and it holds no cells, only straps. The
 buffer macros stand 87.75 um into the spine, on the 2.16 um grid on which
 their pins meet the M4 tracks; in x each is shifted by under half an M5
@@ -658,11 +658,15 @@ placement let ports 1 and 2 spread into their neighbours' halves and pressed
 port 3 into the north-east corner, where the global route overflowed. The
 south strip holds about 750 memory-side channel and credit flops with their
 logic, the crossings' buffers at its edge and, after the clock tree, some 630
-shift-mode hold buffers. At 5.4 um it had no free sites left for the hold
-buffers of the mended RTL, and the repair put 751 crossing buffers across the
-south banks into the spine (slice-place-20). At 7.56 um (eight more rows, a
-multiple of the 2.16 um grid of the buffer macros' pins) it has room for
-them.
+shift-mode hold buffers. It is 5.4 um deep, and its rows run up to one row
+short of the south banks (2.16 to 7.29 um), which face it with no pins: the
+row cut keeps the 2.16 um halo on the banks' other sides only, so the strip
+has 19 rows, one fewer than the 7.56 um strip of slice-place-20 had below
+the halo. The row next to the banks stays out, because the banks' abstract
+blocks M1 and M2 up to their edge. With no free rows left, the clock tree
+stage's repairs had moved 617 to 751 crossing buffers across the south banks
+(slice-place-20); in this strip they moved none more than 10 um
+(slice-place-21).
 
 .. list-table::
    :header-rows: 1

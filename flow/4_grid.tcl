@@ -7,7 +7,58 @@ connect_supplies
 
 # Cut rows at macro halos
 set halo [setting macros halo_um]
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# A level whose strips run up to its banks drops the row slivers left in the gaps between the banks,
+# which hold no cells and touch the banks' halos
+if {[dict exists $settings floorplan strip_rows_to_blocks]} {
+  cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 1.0
+} else {
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+}
+
+# Give a strip its rows up to the banks beside it
+# The row cut keeps the halo on every side of a macro. A strip that the level names takes its rows
+# up to one row short of the banks' edge instead, where the banks face it with no pins: the halo
+# there would leave the strip's last 2.16 um without rows. The row next to the edge stays out,
+# because the bank's abstract blocks M1 and M2 up to its edge, and a row that ends there puts half
+# of its rail into the bank (four router shorts with VSS in the trial).
+if {[dict exists $settings floorplan strip_rows_to_blocks]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set first_row ""
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == [$core yMin] && ($first_row eq "" || [lindex [$row getOrigin] 0] < [lindex [$first_row getOrigin] 0])} {
+      set first_row $row
+    }
+  }
+  set site [$first_row getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set other_orient [expr {[$first_row getOrient] eq "R0" ? "MX" : "R0"}]
+  set sites [expr {[$core dx] / $site_width}]
+  foreach side [setting floorplan strip_rows_to_blocks] {
+    set depth [expr {round([setting floorplan ${side}_strip_um] * $dbu)}]
+    set band_halo [expr {round($halo * $dbu)}]
+    if {$side eq "south"} {
+      set y1 [expr {[$core yMin] + $depth - $band_halo}]
+      set y2 [expr {[$core yMin] + $depth - $row_height}]
+    } else {
+      set y1 [expr {[$core yMax] - $depth + $row_height}]
+      set y2 [expr {[$core yMax] - $depth + $band_halo}]
+    }
+    foreach row [$block getRows] {
+      set y [lindex [$row getOrigin] 1]
+      if {$y >= $y1 && $y < $y2} {
+        odb::dbRow_destroy $row
+      }
+    }
+    for {set y $y1} {$y < $y2} {incr y $row_height} {
+      set orient [expr {(($y - [$core yMin]) / $row_height) % 2 == 0 ? [$first_row getOrient] : $other_orient}]
+      odb::dbRow_create $block ROW_${side}_strip_$y $site [$core xMin] $y $orient HORIZONTAL $sites $site_width
+    }
+    puts "$side strip: rows from [expr {double($y1) / $dbu}] to [expr {double($y2) / $dbu}] um laid across the core"
+  }
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins [setting grid pin_layer]
@@ -82,7 +133,29 @@ if {[llength $narrow_cells]} {
 }
 
 # Join block supplies
-if {[llength $block_cells]} {
+# Where a strip's rows run up to the banks, the banks of that side keep no halo toward it, so that
+# the grid reaches those rows
+if {[llength $block_cells] && [dict exists $settings floorplan strip_rows_to_blocks]} {
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set sides [dict create south {} north {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $block_cells} {
+      dict lappend sides [expr {[[$inst getBBox] yMin] < $middle ? "south" : "north"}] [$inst getName]
+    }
+  }
+  dict for {side instances} $sides {
+    if {$instances eq ""} {
+      continue
+    }
+    set open [expr {$side in [setting floorplan strip_rows_to_blocks]}]
+    set bottom [expr {$open && $side eq "south" ? 0 : $halo}]
+    set top [expr {$open && $side eq "north" ? 0 : $halo}]
+    define_pdn_grid -name blocks_$side -voltage_domains CORE -macro -instances $instances \
+      -halo [list $halo $bottom $halo $top]
+    add_pdn_connect -grid blocks_$side -layers [setting grid block_connect] {*}[cut_spacing [lindex [setting grid block_connect] 1]]
+  }
+} elseif {[llength $block_cells]} {
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [lsort -unique $block_cells]
   add_pdn_connect -grid blocks -layers [setting grid block_connect] {*}[cut_spacing [lindex [setting grid block_connect] 1]]
 }

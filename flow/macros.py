@@ -13,7 +13,8 @@ def place(inst, x, y, orient, halo):
     inst.setOrient(orient)
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
-    odb.dbBox_create(inst, halo, halo, halo, halo)
+    if halo is not None:
+        odb.dbBox_create(inst, halo, halo, halo, halo)
     box = inst.getBBox()
     print(f"  {inst.getName():50s} {inst.getMaster().getName():20s} {orient:3s} "
           f"({box.xMin() / 1000:.3f}, {box.yMin() / 1000:.3f}) to ({box.xMax() / 1000:.3f}, {box.yMax() / 1000:.3f})")
@@ -181,13 +182,16 @@ def place_slice(block, config):
     south = core.yMin() + design_db.um(block, floorplan["south_strip_um"])
     north = core.yMax() - design_db.um(block, floorplan["north_strip_um"]) - height
     spine = (south + height, north)
+    # The banks of a side whose strip runs its rows up to them keep no halo of their own: the grid
+    # stage cuts the rows on their other sides and gives the supply grid their halos side by side
+    open_sides = floorplan.get("strip_rows_to_blocks", [])
     for name, corner in config["banks"].items():
         row, column = corner.split()
         x = core.xMin() if column == "west" else core.xMax() - width
         if row == "north":
-            place(banks[name], x, north, "R0", halo)
+            place(banks[name], x, north, "R0", None if "north" in open_sides else halo)
         else:
-            place(banks[name], x, south, "MX", halo)
+            place(banks[name], x, south, "MX", None if "south" in open_sides else halo)
     print(f"spine from {spine[0] / 1000:.3f} to {spine[1] / 1000:.3f} um, "
           f"gap between columns {(core.dx() - 2 * width) / 1000:.3f} um")
 
