@@ -858,6 +858,52 @@ for {set round 1} {$left > 0 && $round <= 3} {incr round} {
 }
 puts "routing markers left: $left"
 
+# Slew on the routed wires: a patch net that crosses a bank can read over the limit on extracted
+# wires where the placement's estimate met it (make-signoff-5: eco2_cell175/A1 at 340.3 ps at SS
+# in the shift mode, behind a BUFx2 repair buffer 185 um away across bank 2). As in the base's ECO
+# stage (flow/14_fix.tcl), slew and load are judged on extracted wires with the scan enable's case
+# lifted, and only the patch's own cells and the nets that reach them are repaired.
+extract_for_timing $platform/rcx_patterns.rules
+unset_case_analysis [get_ports [setting scan enable_port]]
+set limits [report_file eco_limits.rpt]
+sta::redirect_file_begin $limits
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+set stream [open $limits]
+set over [regexp -all -line {VIOLATED} [read $stream]]
+close $stream
+puts "pins over the slew or load limit on extracted wires: $over"
+if {$over > 0} {
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_on_wires $platform/rcx_patterns.rules [backend repair slew_margin_pct]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  count_changes
+  set left [marker_count [report_file eco_drc_slew.rpt]]
+  if {$left > 0} {
+    mend_in_place
+    set left [marker_count [report_file eco_drc_slew.rpt]]
+  }
+  sta::redirect_file_begin $limits
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  sta::redirect_file_end
+  set stream [open $limits]
+  set over [regexp -all -line {VIOLATED} [read $stream]]
+  close $stream
+  puts "after the slew repair on wires: $over pins over, $added cells added, $moved other cells moved, $left markers"
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Setup on the routed wires: the placement's estimate underrates the patch's wires where they
 # cross a bank. Only the patch's own cells are sized or buffered, every other cell is held, and
 # the repairs are routed by the same command.
