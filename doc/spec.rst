@@ -663,10 +663,12 @@ short of the south banks (2.16 to 7.29 um), which face it with no pins: the
 row cut keeps the 2.16 um halo on the banks' other sides only, so the strip
 has 19 rows, one fewer than the 7.56 um strip of slice-place-20 had below
 the halo. The row next to the banks stays out, because the banks' abstract
-blocks M1 and M2 up to their edge. With no free rows left, the clock tree
-stage's repairs had moved 617 to 751 crossing buffers across the south banks
-(slice-place-20); in this strip they moved none more than 10 um
-(slice-place-21).
+blocks M1 and M2 up to their edge. The supply grid gives the south banks no
+halo in y, so that its M5 straps reach the strip's last rails. The
+crossings' buffers in the strip and the spine are held in place through the
+shift mode's hold repair, whose hold buffers fill the strip; left free, 414
+to 751 of them went across the south banks (slice-place-20,
+slice-place-21).
 
 .. list-table::
    :header-rows: 1

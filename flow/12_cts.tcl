@@ -275,7 +275,24 @@ estimate_parasitics -placement
 puts "shift: worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
 # Keep a smaller margin on the chains than in the functional mode, because each of some 4,000
 # short paths from one scan flop to the next would take a buffer for every picosecond asked
+# The crossings' buffers are held firm through this repair alone. Only the north side's are fixed
+# over their tracks (9_repair); the others stay placed, and where this repair's hold buffers filled
+# the south strip it moved 414 to 751 of them across the south banks, landing buffers to the spine
+# and launch buffers to the strip (slice-place-20, slice-place-21). Held through the whole stage,
+# they left the routed top's ECO stage with some 1,000 to 1,700 shorts between crossing wires in
+# four of five trials (slice-place-21).
+set held_crossings {}
+foreach inst [$block getInsts] {
+  if {[string match cross_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_crossings $inst
+  }
+}
 repair_hold [backend repair shift_hold_margin_ps]
+foreach inst $held_crossings {
+  $inst setPlacementStatus PLACED
+}
+puts "[llength $held_crossings] crossing buffers held firm through the shift mode's hold repair"
 
 # Repair the functional mode
 read_constraints

@@ -134,7 +134,12 @@ if {[llength $narrow_cells]} {
 
 # Join block supplies
 # Where a strip's rows run up to the banks, the banks of that side keep no halo toward it, so that
-# the grid reaches those rows
+# the grid reaches those rows. The supply grid cuts the core straps by a bank's halo in the bank's
+# own frame, so a bank mirrored in y has its halo toward the strip at the top: given there, the M5
+# straps stopped at 5.96 and 6.23 um, four rows short of the strip's last rail, and the sign-off's
+# static IR drop read 19% at the crossing buffers of those rows (slice-place-21). Its row check
+# goes by the die's frame, so the side of the bank toward the spine keeps no halo either; the rows
+# there start 2.16 um from the bank, where the row cut ends them, and the straps end on their rails.
 if {[llength $block_cells] && [dict exists $settings floorplan strip_rows_to_blocks]} {
   set core [[ord::get_db_block] getCoreArea]
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -149,8 +154,8 @@ if {[llength $block_cells] && [dict exists $settings floorplan strip_rows_to_blo
       continue
     }
     set open [expr {$side in [setting floorplan strip_rows_to_blocks]}]
-    set bottom [expr {$open && $side eq "south" ? 0 : $halo}]
-    set top [expr {$open && $side eq "north" ? 0 : $halo}]
+    set bottom [expr {$open ? 0 : $halo}]
+    set top [expr {$open ? 0 : $halo}]
     define_pdn_grid -name blocks_$side -voltage_domains CORE -macro -instances $instances \
       -halo [list $halo $bottom $halo $top]
     add_pdn_connect -grid blocks_$side -layers [setting grid block_connect] {*}[cut_spacing [lindex [setting grid block_connect] 1]]
