@@ -62,6 +62,122 @@ proc mend_markers {} {
   return $left
 }
 
+# Part crossings that share a top-layer track
+# The crossings get tracks of their own before their buffers are legalized (9_repair), and the
+# router holds each crossing to its span, not to its track: two crossings whose buffers stand a few
+# um apart can take the same track over a whole bank, about 340 markers a pair that no round of
+# mending parts (slice-place-21: cross_wire5592 and cross_wire10376 at x = 67.28 um over bank 0,
+# both with fixed buffers). For each pair that the routed layout's markers name, the second
+# crossing's buffers go under the nearest top-layer track at least 50 tracks (3.2 um) away that no
+# supply strap and no other crossing's buffer holds, farther than the 5 um of extra length that the
+# router allows a crossing could take it back; legalization makes room around them, and its nets
+# are routed again.
+set ::parted_nets {}
+proc part_shared_tracks {report} {
+  set block [ord::get_db_block]
+  set top [lindex [backend route signal_layers] 1]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set pairs [dict create]
+  set pattern {violation type: Short\n\s*srcs: net:(cross_wire\d+) net:(cross_wire\d+)\n\s*bbox = [^\n]* on Layer }
+  append pattern $top
+  foreach {all first second} [regexp -all -inline $pattern $text] {
+    if {$first ne $second} {
+      dict set pairs [lsort [list $first $second]] 1
+    }
+  }
+  if {[dict size $pairs] == 0} {
+    return 0
+  }
+  set layer [[ord::get_db_tech] findLayer $top]
+  lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
+  set blocked [dict create]
+  foreach supply [$block getNets] {
+    if {![$supply isSpecial]} {
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set first [expr {int(ceil(double([$box xMin] - $step - $origin) / $step))}]
+        set last [expr {int(floor(double([$box xMax] + $step - $origin) / $step))}]
+        for {set k $first} {$k <= $last} {incr k} {
+          dict set blocked $k 1
+        }
+      }
+    }
+  }
+  # Every crossing buffer's pin holds its track, on its side of the die
+  set north_of [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set held [dict create north {} south {}]
+  foreach inst [$block getInsts] {
+    if {![string match cross_* [$inst getName]]} {
+      continue
+    }
+    set side [expr {[lindex [$inst getLocation] 1] >= $north_of ? "north" : "south"}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        set box [$iterm getBBox]
+        dict set held $side [expr {round(double(([$box xMin] + [$box xMax]) / 2 - $origin) / $step)}] 1
+      }
+    }
+  }
+  set places [cell_places]
+  set moved {}
+  set fixed {}
+  global_route -start_incremental
+  dict for {pair unused} $pairs {
+    set net [$block findNet [lindex $pair 1]]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[string match cross_* [[$iterm getInst] getName]]} {
+        lappend buffers $iterm
+      }
+    }
+    set box [[lindex $buffers 0] getBBox]
+    set here [expr {round(double(([$box xMin] + [$box xMax]) / 2 - $origin) / $step)}]
+    set side [expr {[lindex [[[lindex $buffers 0] getInst] getLocation] 1] >= $north_of ? "north" : "south"}]
+    set track ""
+    for {set d 50} {$d < 2000 && $track eq ""} {incr d} {
+      foreach k [list [expr {$here + $d}] [expr {$here - $d}]] {
+        if {$track eq "" && $k >= 0 && $k < $count && ![dict exists $blocked $k]
+            && ![dict exists $held $side [expr {$k - 1}]] && ![dict exists $held $side $k]
+            && ![dict exists $held $side [expr {$k + 1}]]} {
+          set track $k
+        }
+      }
+    }
+    if {$track eq ""} {
+      error "no free top-layer track near [$net getName]"
+    }
+    dict set held $side $track 1
+    set x [expr {$origin + $track * $step}]
+    foreach iterm $buffers {
+      set inst [$iterm getInst]
+      set box [$iterm getBBox]
+      set offset [expr {([$box xMin] + [$box xMax]) / 2 - $x}]
+      if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        lappend fixed [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus PLACED
+      }
+      lassign [$inst getLocation] ix iy
+      $inst setLocation [expr {$ix - $offset}] $iy
+      lappend moved $inst
+    }
+    lappend ::parted_nets [$net getName]
+    puts [format "%s shares a track with %s: its buffers go under x = %.3f um" [$net getName] [lindex $pair 0] \
+      [expr {double($x) / [$block getDbUnitsPerMicron]}]]
+  }
+  legalize_and_route $moved $places parting
+  foreach entry $fixed {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  return [dict size $pairs]
+}
+
 # Legalize moved or added cells and route what they touch again
 # Only plain logic may make room: flops, clock gates, clock tree cells and the crossings' buffers
 # stay, so that the clock tree keeps its wires and no crossing leaves its track. With every cell
@@ -234,6 +350,10 @@ proc straighten_crossings {} {
   set worst 0
   foreach line $runs {
     lassign $line net_name launch_name run_x
+    # A crossing parted from a shared track has left the run of the routed layout
+    if {$net_name in $::parted_nets} {
+      continue
+    }
     set inst [$block findInst $launch_name]
     if {$inst eq "NULL"} {
       error "no launch buffer $launch_name of $net_name"
@@ -259,6 +379,9 @@ proc straighten_crossings {} {
   # 320.4 ps (slice-place-20), so the level's limit is 5 um.
   foreach line $runs {
     lassign $line net_name launch_name run_x
+    if {$net_name in $::parted_nets} {
+      continue
+    }
     set inst ""
     foreach iterm [[$block findNet $net_name] getITerms] {
       if {[string match cross_land* [[$iterm getInst] getName]]} {
@@ -297,6 +420,8 @@ dict for {layer adjustment} [backend route adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 delay_early_leaves
+marker_count [report_file fix_start.rpt]
+part_shared_tracks [report_file fix_start.rpt]
 straighten_crossings
 
 set left [mend_markers]
