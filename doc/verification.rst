@@ -528,7 +528,8 @@ of that draw are the old survivors 6, 101, 109 and 112, with the same changes,
 and keep their rows and answers below under the old numbers (101 is reported
 at line 355 there). With the cases added for mutant 17, the same check in the
 CI run of commit 9193f17 caught 29 of 30 and 16 of 20, with survivors 7, 102,
-108, 110 and 112.
+108, 110 and 112, and so did the check on the RTL and bench of commit 242d0f0
+(``make signoff-mutants-slice``).
 
 To answer a survivor, its place and change in the check's mutant list (one
 line of the RTL each) were read to learn which behaviour it alters, with the

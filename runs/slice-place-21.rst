@@ -144,9 +144,10 @@ take none of this and gave the same DEF.
 Result
 ------
 
-No trial gave a layout that the run could sign off. Rows 3 routed clean in
-the frozen outline, and its sign-off passed every group that it reached
-before the IR drop (lock, size, structure, placement, design, equiv,
+The layout taken is the last trial's, routed again with the ECO stage of
+commit 8cfa31a, which parts crossings that share a track (see Parting the
+crossings). Before it, rows 3 routed clean in the frozen outline, and its
+sign-off passed every group that it reached before the IR drop (lock, size, structure, placement, design, equiv,
 crossings, coverage, rtl, bench, grid, macros, gatesim, parasitics,
 electrical, slack with 42 of 42 items, corners, power, lvs); the grid fix
 that mends its IR drop moved the placement, and no layout of the fixed grid
@@ -182,7 +183,7 @@ detailed routing left 153 violations, and its ECO stage stayed at about 350,
 all between ``cross_wire5592`` and ``cross_wire10376`` on one M7 track at
 x = 67.28 um over bank 0: two north crossings whose buffers the repair stage
 had fixed 2.3 to 2.8 um apart routed on the same track in the routing stage
-already. Stopped.
+already. Stopped, and routed again below.
 
 What the stuck trials share
 ---------------------------
@@ -194,23 +195,51 @@ The routing stage of the trials read for it (rows 2, rows 3, rows 4 held,
 the last trial and 7.56) ended with 113 to 282 violations, and the ECO stage
 closed them in rows 3 and 7.56 only. The crossings are given tracks of their
 own before their buffers are legalized (``flow/9_repair.tcl``), and the
-router holds each crossing to its span and a margin, not to its track. The
-run's reading, not tested: two crossings whose buffers end up a few um apart
-can take the same track, and the ECO stage cannot part them when their
-buffers are fixed (north) or are moved under runs side by side. Giving each
-crossing its track after legalization, or routing it on its track first, is
-the next step; it was not tried.
+router holds each crossing to its span and 5 um of extra length, not to
+its track, so two crossings whose buffers end up a few um apart can take
+the same track, and the ECO stage's mending did not part them. Parting them
+by moving one crossing's buffers (below) closed the last trial. Giving each
+crossing its track after legalization, or routing it on its track first,
+would keep such pairs from arising; it was not tried.
+
+Parting the crossings
+---------------------
+
+The ECO stage of the routed top (``flow/14_fix.tcl``, commit 8cfa31a) now
+reads the routed layout's markers first. For each pair of crossing wires
+shorted on the top layer it moves the second crossing's buffers under the
+nearest M7 track at least 50 tracks (3.2 um) away that no supply strap and
+no other crossing's buffer on its side of the die holds, legalizes them,
+routes the crossing again, and leaves it out of the step that puts buffers
+under their old runs. On the last trial's routed layout:
+
+================================ ====================================
+last trial, ECO stage of 8cfa31a figure
+================================ ====================================
+crossing pairs parted            40 (``cross_wire5592`` moved to x =
+                                 74.512 um)
+crossing buffers put under       165 of 4,077 crossings
+their runs
+routing markers after mending    0
+pins over the slew limit on      4, repaired
+extracted wires
+setup on extracted wires         -39.2 ps, +15.5 ps after the repair
+wiring faults                    0
+routed (finishing stage)         setup +15.4 ps, hold +7.8 ps
+================================ ====================================
+
+This is the layout that make-signoff-5 judges.
 
 State of the flow
 -----------------
 
 The flow after this run keeps rows 4's grid (``flow/4_grid.tcl``: no supply
-grid halo in y at the south banks) and holds the crossing buffers through
-the shift mode's hold repair (``flow/12_cts.tcl``), the two changes that
-this run measured: the M5 straps reach every rail of the strip (189 straps,
-vias at the rails of 6.48 to 7.29 um), and 0 crossing buffers moved against
-414 on the same placement. A layout of this flow routed with the crossing
-pair above and was not signed off.
+grid halo in y at the south banks), holds the crossing buffers through the
+shift mode's hold repair (``flow/12_cts.tcl``) and parts crossings that
+share a track in the ECO stage (``flow/14_fix.tcl``). Measured here: the M5
+straps reach every rail of the strip (189 straps, vias at the rails of 6.48
+to 7.29 um); 0 crossing buffers moved against 414 on the same placement;
+0 routing markers where the same layout had stayed at about 350.
 
 The ECO top on rows 3
 ---------------------

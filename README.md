@@ -16,46 +16,50 @@ state macros sit in the logic band above the pin edge on the south side.
 
 ![Routed top](doc/images/l2s_slice_routed.png)
 
-The routed top (release-1.3, `make picture-slice-routed`): the four
-banks as abstracts, two along the north edge and two along the south edge,
-covered by the M7 wires of the bank crossings; the spine between the pairs
-holds the crossbars, the merge and writeback buffers and the clock trunk;
-the strips along the north and south die edges hold the port and
-memory-side registers.
+The routed top (the layout of make-signoff-5, flow of commit 8cfa31a,
+`make picture-slice-routed`): the four banks as abstracts, two along the
+north edge and two along the south edge, covered by the M7 wires of the bank
+crossings; the spine between the pairs holds the crossbars, the merge and
+writeback buffers and the clock trunk; the strips along the north and south
+die edges hold the port and memory-side registers.
 
-**Status.** The design is commit c9ae490. Against release 1.3 (commit
-a47deaf) it mends three faults at the memory-side port in the RTL of both
-revisions (see RTL freeze): a bank takes fills whatever its client
-response queue holds, a writeback or probe slot is used again only after
-the message that names it has left, and a bank's requests wait while one
-of its probes is open. The layout of both levels was built anew from
-synthesis, and the top's floorplan and ECO stage changed with it
-(slice-place-20): one fenced strip per upstream port, a south strip of
-7.56 um, crossing buffers moved under their runs beyond 5 um, and the ECO
-revision's scan splice behind the last cell that feeds only the hop. Run
-make-signoff-4 judged three of the four configurations with `signoff run
---record`, and the ECO top's run had not ended when this commit was made;
-each figure below names its run.
+**Status.** The design is this commit. Against release 1.3 (commit
+a47deaf) it mends four faults at the memory-side port in the RTL of both
+revisions (see RTL freeze): a bank takes fills whatever its client response
+queue holds, a writeback or probe slot is used again only after the message
+that names it has left, a bank's requests wait for the answers of the
+probes whose changes caused them, and that wait covers only the probes that
+the bank had taken when it offered the request (commit 242d0f0). The bench
+passes in both revisions (`tests/run_bench.sh`: 10 of 10 base runs on this
+commit's sources, 12 of 12 eco runs on those of commit 242d0f0), and the
+sign-off command's mutant check passes on this RTL (29 of 30, 16 of 20;
+survivors 7, 102, 108, 110 and 112, as before).
 
-- Base revision (`base`): the bank partition is **signed off**, SIGNOFF
-  PASS `l2s_bank` (28 passed). The top: SIGNOFF FAIL `l2s_slice` on one
-  item, the die area goal of the specification's limits: 261,540.6 um2
-  against at most 260,426 um2, the outline frozen at 516.348 x 504.36 um.
-  The south strip of 7.56 um added 2.16 um to the die height. The other 28
-  groups passed, among them slack (setup +13.1 ps, hold +3.7 ps), slew
-  (worst 288.2 ps of 320 ps), DRC (258 rules clean) and LVS. The top is
-  therefore **not signed off** in this commit (see Open items).
-- ECO revision (`eco`): the ECO bank is signed off, SIGNOFF PASS
-  `l2s_bank_eco` (29 passed, 241 cells added and moved of at most 400).
-  The ECO top: its layout adds 105 cells and moves none (at most
-  150), is proven equal to the patched RTL, and passes the supply
-  comparison, scan shift, SLVT, channel and wire-slew checks. Its sign-off
-  run had not ended when this commit was made; it keeps the base's outline,
-  so it fails the same goal. The ECO top is **not signed off**.
-- `SIGNOFF_RELEASE=1 make signoff` has not been run on this commit. Its
-  figures were recorded by make-signoff-4 (`runs/signoff.csv`), against
-  which a release run is judged. Release 1.3 below is the last release, of
-  the RTL before the mends.
+The bank's layout is byte for byte make-signoff-4's, so its records stand:
+SIGNOFF PASS `l2s_bank` (28 passed) and `l2s_bank_eco` (29 passed). The top
+was laid out again in the outline frozen at RTL freeze (516.348 x 504.36 um,
+at most 260,426 um2), with a 5.4 um south strip whose rows and supply
+straps run up to the south banks, the crossing buffers held through the
+shift mode's hold repair, and the ECO stage of the routed top parting
+crossings that shared a top-layer track (slice-place-21). That layout
+routed with 0 markers and 0 wiring faults, setup +15.4 ps and hold +7.8 ps
+on the flow's extraction, and passes the own checks read so far (scan shift
+through 96 chains, SLVT 2.22% of 249,661 cells, channel 4.644 um, wire slew
+worst 238.5 ps at SS of 320 ps). Its ECO top adds 108 cells and moves none
+(setup +15.4 ps, hold +7.9 ps), is proven equal to the patched RTL, keeps the
+base's supply wiring, shifts 96 chains and has 2.30% SLVT cells. The sign-off
+runs of both tops (make-signoff-5, `signoff run --record`) had not ended when
+this commit was made, so neither top is signed off in this commit; see Open
+items.
+
+- Base revision (`base`): bank **signed off** (make-signoff-4); top's
+  sign-off running (make-signoff-5).
+- ECO revision (`eco`): ECO bank **signed off** (make-signoff-4); ECO top's
+  sign-off running (make-signoff-5).
+- `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
+  `runs/signoff.csv` holds make-signoff-4's figures for `l2s_bank`,
+  `l2s_bank_eco` and `l2s_slice` (the last from its failing run, on the
+  RTL before commit 242d0f0), and release 1.3's for `l2s_slice_eco`.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -63,7 +67,10 @@ each figure below names its run.
 
 Each figure names the run that made it. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record per run), and the bench figures come from
-`tests/run_bench.sh` and the sign-off command's function checks.
+`tests/run_bench.sh` and the sign-off command's function checks. The
+layout figures below are make-signoff-4's: the RTL before commit 242d0f0,
+the top 506.52 um tall. No layout of this commit's top was signed off; the
+figures of the trials of slice-place-21 are in its record.
 
 ### Base revision
 
@@ -138,6 +145,8 @@ from this run's layouts (runs/handoff-base.rst, runs/handoff-eco.rst).
 
 | run | commit | result | record |
 |---|---|---|---|
+| make-signoff-5 | 8cfa31a | `--record` runs of both tops of the RTL of 242d0f0 in the frozen outline; not ended when this commit was made | runs/make-signoff-5.rst |
+| slice-place-21 | 242d0f0 to 8cfa31a | trials of the top within the frozen outline: strip rows and straps up to the banks, crossing buffers held through the shift-mode hold repair, crossings parted from shared tracks | runs/slice-place-21.rst |
 | make-signoff-4 | 9193f17, ECO top c9ae490 | `--record` run of the mended RTL: both banks SIGNOFF PASS, the base top SIGNOFF FAIL on the die area goal alone, the ECO top's sign-off unfinished | runs/make-signoff-4.rst |
 | release-1.3 | a47deaf | all four configurations SIGNOFF PASS with `--release`, every own check passing | runs/release-1.3.rst |
 | release-1.2 | aa3facd | all four configurations SIGNOFF PASS with `--release` and every own check passing; core skew 99.8 ps | runs/release-1.2.rst |
@@ -194,7 +203,7 @@ RTL freeze was declared at commit 1517ea4. The routed databases of both
 levels, the GDS and the sign-off runs bank-signoff-4 and slice-signoff-2
 were built from it. A later RTL change needs a reason from a report, a
 review row or a failing test, named in its commit. The RTL changes of the
-first full pass, and the two after release 1.3 that were laid out anew in
+first full pass, and the three after release 1.3 that were laid out anew in
 both revisions, each with its reason:
 
 | commit | change | reason |
@@ -208,38 +217,35 @@ both revisions, each with its reason:
 | 1517ea4 | drive ahb_hreadyout from a reset chain of its own | crossings check of slice-signoff-1: "stage 1 of 2 (u_fabric_reset.g_ready.ready_q) must feed one flip-flop of its own clock and nothing else, and feeds ahb_hreadyout" |
 | 57d6ff4 | a fill without a free client response credit installs its sector and keeps its table entry, and a later answer operation sends the response | bench `fill_stall` and bank test `fills_while_held`: with a port holding its responses, a bank took no fill and answered no probe (6 of 8 fills not taken at the bank's pins) |
 | 0c2d83c | the top frees a writeback or probe slot only after its beat and the WriteBack or probe answer naming it have left, and holds a bank's memory requests while one of its probes is open | bench `memory_side` (`writeback_slot`, `probe_order`) and the home agent's slot check: a slot carried a second beat before the WriteBack naming its first, and an Upgrade caused by a probe's change reached `mem_req` 199 cycles before that probe's answer |
+| 242d0f0 | a bank's memory request waits only for the answers of the probes that the bank had taken when it offered the request, not for every open probe | bench `memory_side` (`probe_stream`): with shared probes of bank 2 whenever a probe credit was free, a read miss accepted in cycle 445 reached no memory request in 3,000 cycles, 305 probe answers later |
 
 ## Open items
 
-- The top of both revisions is not signed off. Its die is 516.348 x
-  506.52 um, 2.16 um taller than the outline that the specification's
-  limits freeze (516.348 x 504.36 um, at most 260,426 um2), because the
-  south strip was deepened from 5.4 to 7.56 um to give the shift-mode hold
-  buffers of the mended RTL room beside the memory-side registers
-  (slice-place-20). The mend within the outline is to take the 2.16 um from
-  the spine (143.1 to 140.94 um), which keeps the buffer macros on their
-  2.16 um grid and every other edge where it is. A trial of it (spine
-  140.94 um, south strip 7.56 um, die 504.36 um tall) routed with a global
-  route overflow of 2 gcell edges, but its clock tree stage again put 617
-  crossing buffers of the south strip across the banks into the spine, and
-  the ECO stage of the routed top stopped on a crossing with no run over a
-  bank, as with the 5.4 um strip (slice-place-20). The move comes from the
-  tree stage's repairs in a full strip; holding the crossing buffers in
-  their strips through that stage is the next step, not yet written.
+- The tops of both revisions are not signed off on the current RTL: their
+  sign-off runs (make-signoff-5) had not ended when this commit was made.
+  The flow parts bank crossings that share a top-layer track in the ECO
+  stage of the routed top; the crossings still get their tracks before their
+  buffers are legalized (`flow/9_repair.tcl`), which is where such pairs
+  arise (slice-place-21).
 - `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
   `runs/signoff.csv` holds make-signoff-4's figures for `l2s_bank`,
   `l2s_bank_eco` and `l2s_slice` (the last from its failing run), and
   release 1.3's for `l2s_slice_eco`.
 - make-signoff-4 ran the steps of `make signoff` by hand after its second
   attempt, without the two bank sign-offs, whose inputs did not change after
-  that attempt; those two ran in attempt 2 on commit e95307f.
+  that attempt; those two ran in attempt 2 on commit e95307f. The banks of
+  this commit are byte for byte those layouts.
+- On one top layout (the 7.56 um trial of slice-place-21, not taken) the
+  ECO patch builder stopped with one endpoint (`scan_out[76]`) unlike the
+  patched netlist after six rounds of rectification; it was not looked into.
 - The bank's slot release still has its branch for a WriteBack accepted
   after the slot's pulse; with the top's order of pulse and WriteBack the
   slice never reaches it (coverage: 4 lines and 1 branch of
   `l2s_bank_resources`).
 - The protocol models keep a response place for every table entry; the
   bank's deferred answer is checked in simulation only (Gorget-L2S protocol
-  models, What it leaves out).
+  models, What it leaves out). The probe hold by request (commit 242d0f0)
+  is checked in simulation only.
 - Mutant 108 (the writeback buffer's index register of bank 1 loaded in
   every cycle) survives; it has no effect at the ports, since the index is
   read only with its pulse (verification plan, Mutant survivors).
