@@ -38,8 +38,8 @@ memories                         48 ASAP7 fakeram views (40 in the banks,
                                  8 at the top)
 ================================ ============================================
 
-The positions are those of the routed top of run slice-route-2 (Gorget-L2S
-specification, Die outline), on the bank of bank-signoff-4. The outline was
+The positions are those of the routed top of run make-signoff-5 (Gorget-L2S
+specification, Die outline), on the bank of make-signoff-4. The outline was
 frozen at RTL freeze, and both revisions keep it. M8 and M9 carry the slice's
 supply mesh of 2.0 um straps, each rail every 6 um, across the whole die, so
 plan no wiring of your own across the slice on those layers.
