@@ -37,19 +37,19 @@ l2s_slice,bench_cycles,8178
 l2s_slice,bench_partial_write_sectors_per_cycle,2
 l2s_slice,bench_read_hit_cycles,10
 l2s_slice,bench_sectors_per_cycle,4
-l2s_slice,cell_area_um2,15100.5
-l2s_slice,core_area_um2,257140
-l2s_slice,die_area_um2,261541
+l2s_slice,cell_area_um2,15033.7
+l2s_slice,core_area_um2,256034
+l2s_slice,die_area_um2,260425
 l2s_slice,excepted_endpoints,696
 l2s_slice,exceptions,12
-l2s_slice,hold_slack_ns,0.003683
+l2s_slice,hold_slack_ns,0.004819
 l2s_slice,max_delays_ns,1.176
 l2s_slice,period_ns,1.176
-l2s_slice,power_mw,370.649
-l2s_slice,setup_slack_ns,0.013123
-l2s_slice,synth_cells,51120
-l2s_slice,timed_endpoints,83872
-l2s_slice,wire_length_um,2.89291e+06
+l2s_slice,power_mw,370.586
+l2s_slice,setup_slack_ns,0.038069
+l2s_slice,synth_cells,51380
+l2s_slice,timed_endpoints,84064
+l2s_slice,wire_length_um,2.83839e+06
 l2s_slice_eco,bench_cycles,7400
 l2s_slice_eco,bench_partial_write_sectors_per_cycle,2
 l2s_slice_eco,bench_read_hit_cycles,10

@@ -47,19 +47,28 @@ on the flow's extraction, and passes the own checks read so far (scan shift
 through 96 chains, SLVT 2.22% of 249,661 cells, channel 4.644 um, wire slew
 worst 238.5 ps at SS of 320 ps). Its ECO top adds 108 cells and moves none
 (setup +15.4 ps, hold +7.9 ps), is proven equal to the patched RTL, keeps the
-base's supply wiring, shifts 96 chains and has 2.30% SLVT cells. The sign-off
-runs of both tops (make-signoff-5, `signoff run --record`) had not ended when
-this commit was made, so neither top is signed off in this commit; see Open
-items.
+base's supply wiring, shifts 96 chains, has 2.30% SLVT cells and passes wire
+slew.
 
-- Base revision (`base`): bank **signed off** (make-signoff-4); top's
-  sign-off running (make-signoff-5).
-- ECO revision (`eco`): ECO bank **signed off** (make-signoff-4); ECO top's
-  sign-off running (make-signoff-5).
+make-signoff-5 judged the base top with `signoff run --record`: SIGNOFF
+FAIL `l2s_slice`, 28 groups passed and one failed, levels. That group
+finds the bank's sign-off report (make-signoff-4) older than two files of
+`rtl/` that commit 242d0f0 changed, `l2s_mem_port.sv` and `l2s_slice.sv`,
+which the bank's configuration lists among its inputs.
+Every other group passed, the die area goal (260,425.3 um2 of at most
+260,426) among them, with setup +38.1 ps, hold +4.8 ps, DRC and LVS clean
+and IR drop 2.072%. The bank's sign-off was run again after it, and the top's
+run is to follow; see Open items.
+
+- Base revision (`base`): bank **signed off** (make-signoff-4, on the same
+  bank layout); top **not signed off**: SIGNOFF FAIL on levels alone
+  (make-signoff-5).
+- ECO revision (`eco`): ECO bank **signed off** (make-signoff-4); ECO top
+  not signed off (its make-signoff-5 run: see Open items).
 - `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
-  `runs/signoff.csv` holds make-signoff-4's figures for `l2s_bank`,
-  `l2s_bank_eco` and `l2s_slice` (the last from its failing run, on the
-  RTL before commit 242d0f0), and release 1.3's for `l2s_slice_eco`.
+  `runs/signoff.csv` holds make-signoff-5's figures for `l2s_slice`,
+  make-signoff-4's for `l2s_bank` and `l2s_bank_eco`, and release 1.3's for
+  `l2s_slice_eco`.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -67,39 +76,41 @@ items.
 
 Each figure names the run that made it. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record per run), and the bench figures come from
-`tests/run_bench.sh` and the sign-off command's function checks. The
-layout figures below are make-signoff-4's: the RTL before commit 242d0f0,
-the top 506.52 um tall. No layout of this commit's top was signed off; the
-figures of the trials of slice-place-21 are in its record.
+`tests/run_bench.sh` and the sign-off command's function checks. The top's
+rows come from make-signoff-5, on this commit's layout; the bank's from
+make-signoff-4, whose bank layout is byte for byte this commit's; rows that
+still name make-signoff-4 for the top (insertion, skew, flat timing, IR sum)
+were not run again on make-signoff-5's layout, and are of the RTL before
+commit 242d0f0 with the top 506.52 um tall.
 
 ### Base revision
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (28 passed); `l2s_slice`: SIGNOFF FAIL (28 passed; failed: goals, die area 261,540.6 um2 of at most 260,426 um2) | make-signoff-4 (`--record`) |
+| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (28 passed; make-signoff-4); `l2s_slice`: SIGNOFF FAIL, 28 passed, failed: levels (the bank's report predates two top RTL files of commit 242d0f0); die area 260,425.3 um2 of at most 260,426 | make-signoff-5 (`--record`) |
 | core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +112.0 ps (release 1.3: +75.9 ps) | make-signoff-4 |
 | hold, bank (worst corner) | at least 0 | +7.5 ps | make-signoff-4 |
-| core clock, setup at SS, top | slack at least 0 | +13.1 ps (release 1.3: +34.7 ps) | make-signoff-4 |
-| hold, top (worst corner) | at least 0 | +3.7 ps (release 1.3: +7.5 ps) | make-signoff-4 |
-| top routing | no violation | 0 router markers after the ECO stage of the routed top; routing check passed (5 of 5 items) | make-signoff-4 |
-| DRC and LVS, top | no violation, no short or open | LVS passed (7 of 7 items); DRC deck clean (258 rules); 0 shorts, 0 of 103,942 nets open | make-signoff-4 |
-| slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land6930/A` 288.2 ps at SS (release 1.3: 286.7 ps); on the flow's extraction (`make wire-slew`) worst 246.8 ps at SS | make-signoff-4 (trial so-q1 on its layout), slice-place-20 |
-| clock port skew and clock slew, top | 58.8 ps, 60 ps | 34.5 ps at SS (release 1.3: 35.6 ps), 37.0 ps at TT | make-signoff-4 |
+| core clock, setup at SS, top | slack at least 0 | +38.1 ps (make-signoff-4: +13.1 ps) | make-signoff-5 |
+| hold, top (worst corner) | at least 0 | +4.8 ps at FF (make-signoff-4: +3.7 ps) | make-signoff-5 |
+| top routing | no violation | 0 router markers after the ECO stage of the routed top; routing check passed (5 of 5 items) | make-signoff-5 |
+| DRC and LVS, top | no violation, no short or open | LVS passed (7 of 7 items); DRC deck clean (258 rules); 0 shorts, 0 of 102,949 nets open | make-signoff-5 |
+| slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land7014/A` 283.7 ps at SS; on the flow's extraction (`make wire-slew`) worst 238.5 ps at SS | make-signoff-5 |
+| clock port skew and clock slew, top | 58.8 ps, 60 ps | 31.2 ps at SS, 36.6 ps at TT | make-signoff-5 |
 | core insertion, top pin to every sink | at most 595 ps | 450.0 ps at SS over 53,727 sinks (bank flops, top flops, SRAM clock pins; release 1.3: 480.7 ps) | make-signoff-4 (`make clock-insertion`) |
 | core skew | at most 100 ps | 86.7 ps flat (release 1.3: 88.4 ps); top flops 68.7 ps, each bank 30.3 ps | make-signoff-4 |
 | flat timing across the hierarchy | slack at least 0 | setup +21.5 ps at SS, hold +3.7 ps at FF, both modes (release 1.3: +16.2 ps, +6.5 ps) | make-signoff-4 (`make flat-timing`) |
-| SLVT share | at most 28% of cells | bank 0.67%, slice with its banks 2.69% of 250,646 cells | make-signoff-4 |
+| SLVT share | at most 28% of cells | bank 0.67%, slice with its banks 2.22% of 249,661 cells | make-signoff-5 (`make slvt-slice`) |
 | bank utilization | 46% | 46.39% routed | make-signoff-4 |
-| channel between banks | at most 12 um | 4.644 um | make-signoff-4 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.400% VSS; top 2.076% VDD, 2.037% VSS from bump pads; sum 2.419% VDD, 2.437% VSS | make-signoff-4 (`make ir-sum`) |
-| scan shift through every chain | every chain | 16 bank chains, 96 top chains | make-signoff-4 |
+| channel between banks | at most 12 um | 4.644 um | make-signoff-5 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.400% VSS (make-signoff-4); top 2.072% VDD, 2.036% VSS from bump pads (make-signoff-5); sum 2.419% VDD, 2.437% VSS with make-signoff-4's top | make-signoff-4 and -5 |
+| scan shift through every chain | every chain | 16 bank chains (make-signoff-4), 96 top chains (make-signoff-5) | make-signoff-4 and -5 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
 | partial writes | stated rate 0.5 a cycle per bank | 2.000 sectors a cycle, four banks | bench, `test=workload` |
-| coverage, lines and branches | at least 90% | bank 99.4% (695 of 699), 99.7% (310 of 311); top 99.7% (1,289 of 1,293 lines), 99.8% (529 of 530 branches); the lines not reached are the bank's slot release for a WriteBack accepted after its slot's pulse, which the top no longer sends in that order | make-signoff-4 |
-| mutants | at least 85% and 70% | bank 27 of 30, 15 of 20; top 29 of 30, 16 of 20 | make-signoff-4 |
-| workload power | none | bank 69.2 mW, top 370.6 mW with four banks (estimates, typical-only macro views) | make-signoff-4 |
-| placed cells | about 127,000 (Gorget-L2S requirements) | 284,025, taps included, fill and decap cells not counted: bank 44,143 each, top 107,453 | make-signoff-4 (specification, size section) |
+| coverage, lines and branches | at least 90% | bank 99.4% (695 of 699), 99.7% (310 of 311) (make-signoff-4); top 99.7% (1,312 of 1,316 lines), 99.8% (537 of 538 branches) (make-signoff-5); the lines not reached are the bank's slot release for a WriteBack accepted after its slot's pulse, which the top no longer sends in that order | make-signoff-4 and -5 |
+| mutants | at least 85% and 70% | bank 27 of 30, 15 of 20 (make-signoff-4); top 29 of 30, 16 of 20 (make-signoff-5) | make-signoff-4 and -5 |
+| workload power | none | bank 69.2 mW (make-signoff-4), top 370.6 mW with four banks (make-signoff-5; estimates, typical-only macro views) | make-signoff-4 and -5 |
+| placed cells | about 127,000 (Gorget-L2S requirements) | 274,405, taps included, fill and decap cells not counted: bank 44,143 each (make-signoff-4), top 97,833 (make-signoff-5) | make-signoff-4 and -5 |
 
 ### ECO revision
 
@@ -221,16 +232,20 @@ both revisions, each with its reason:
 
 ## Open items
 
-- The tops of both revisions are not signed off on the current RTL: their
-  sign-off runs (make-signoff-5) had not ended when this commit was made.
-  The flow parts bank crossings that share a top-layer track in the ECO
-  stage of the routed top; the crossings still get their tracks before their
-  buffers are legalized (`flow/9_repair.tcl`), which is where such pairs
-  arise (slice-place-21).
-- `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
-  `runs/signoff.csv` holds make-signoff-4's figures for `l2s_bank`,
-  `l2s_bank_eco` and `l2s_slice` (the last from its failing run), and
-  release 1.3's for `l2s_slice_eco`.
+- The tops of both revisions are not signed off on the current RTL. The
+  base top's make-signoff-5 run failed the levels group alone, on the
+  bank's report of make-signoff-4; with the bank's sign-off run again on this
+  commit (make-signoff-5, see its record), `make signoff-slice` and, after
+  `make signoff-bank-eco`, `make signoff-slice-eco` are to run again, and
+  then `SIGNOFF_RELEASE=1 make signoff`. The own checks that read the
+  sign-off runs' data (`make flat-timing`, `make clock-insertion`, `make
+  ir-sum` and their ECO forms) have not run on make-signoff-5's layouts.
+- The crossings get their tracks before their buffers are legalized
+  (`flow/9_repair.tcl`), which is where pairs of crossings on one track
+  arise; the ECO stage of the routed top parts them (slice-place-21).
+- The hand-off views (`make handoff-base`, `make handoff-eco`) were not made
+  again for make-signoff-5's layouts; `doc/integration.rst` gives release
+  1.3's timing figures under their run's name.
 - make-signoff-4 ran the steps of `make signoff` by hand after its second
   attempt, without the two bank sign-offs, whose inputs did not change after
   that attempt; those two ran in attempt 2 on commit e95307f. The banks of
@@ -262,6 +277,6 @@ Items that pass but differ from the plan:
   revision).
 - Size: the plan's about 127,000 placed cells (Gorget-L2S requirements)
   stand against 284,025 in the layouts, taps included and fill and decap
-  cells not counted (44,143 a bank, 107,453 at the top). Taps, hold cells
+  cells not counted (44,143 a bank, 107,453 at the top; make-signoff-4). Taps, hold cells
   and repair and crossing buffers make most of the difference, with the
   top's own logic at twice its estimate (Gorget-L2S specification, Size).
