@@ -21,11 +21,16 @@ eco``                    with the base top's sign-off, with a watch that would
                          stop it if free memory fell under 5 GB
 own checks               scan, SLVT, channel and wire slew of both tops;
                          equivalence and supply comparison of the ECO top
+``make signoff-bank``,   ``SIGNOFF_RECORD=--record``, after the top's run;
+``make signoff-bank-     the ECO top's run was stopped first
+eco``
+``make ir-sum``,         on the base top's and the bank's runs
+``clock-insertion``,
+``flat-timing``
 ======================== =====================================================
 
-The two bank sign-offs did not run again: the bank's layouts are byte for
-byte those that make-signoff-4 signed off (SIGNOFF PASS ``l2s_bank``, 28
-passed; ``l2s_bank_eco``, 29 passed).
+The bank's layouts are byte for byte those that make-signoff-4 signed off;
+their sign-offs ran again after the top's (Verdicts).
 
 Layout
 ------
@@ -64,8 +69,28 @@ The base top failed the levels group alone: the bank's sign-off report of
 make-signoff-4 names every file of ``rtl/`` among its inputs, and commit
 242d0f0 changed two top files there. The bank's own layout is unchanged.
 Every other group of the top passed, the die area goal among them. The
-bank's sign-off was then run again (below), after which the top's run is to
-be repeated; that second top run did not fit in this session.
+bank's sign-offs were then run again on this commit, both with
+``--record``:
+
+::
+
+   SIGNOFF PASS l2s_bank: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   SIGNOFF PASS l2s_bank_eco: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+Their figures in ``runs/signoff.csv`` are make-signoff-4's but one: the ECO
+bank's bench figure ``bench_same_line_sectors_per_cycle`` reads 0.601
+(make-signoff-4: 0.605), from the slice's RTL under the bank's bench. The
+top's run was not repeated after them: it takes some 95 minutes, which the
+session no longer had.
+
+The ECO top's sign-off ran side by side with the base top's, with ``-j 4``,
+and had passed lock, size, structure, design, crossings and frozen (9 of 9
+items) after 100 minutes, with its DRC not yet begun. It was stopped to give
+the bank sign-offs the machine, since its levels group would read the ECO
+bank's report of make-signoff-4, which the same two files make stale. It is
+not judged.
 
 Figures of the base top
 -----------------------
@@ -96,3 +121,21 @@ cells                    51,380 synthesized, 18,296 registers; 97,833
 ======================== ================================================
 
 The figures were written to ``runs/signoff.csv`` (``--record``).
+
+Own checks on the sign-off data
+-------------------------------
+
+On the base top's sign-off run and the bank's run of this commit:
+
+- ``make ir-sum``: 0.343% + 2.072% = 2.414% VDD, 0.400% + 2.036% = 2.436% VSS
+  against 3%; pass.
+- ``make clock-insertion``: insertion 456.6 ps at SS over 53,775 sinks
+  against 595 ps, skew 84.4 ps against 100 ps (earliest
+  ``g_port[3].u_port.first_addr[13]`` at 372.2 ps, latest bank 2's table
+  registers at 456.6 ps; each bank 30.3 ps); pass.
+- ``make flat-timing``: setup +21.3 ps at SS and hold +5.2 ps at FF in the
+  functional mode, +738.3 ps and +5.2 ps in the shift mode, 0 unlinked and
+  0 unannotated; pass.
+
+The ECO revision's forms of these checks follow its top's sign-off and did
+not run.

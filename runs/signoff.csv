@@ -18,7 +18,7 @@ l2s_bank,wire_length_um,375826
 l2s_bank_eco,bench_cycles,7400
 l2s_bank_eco,bench_partial_write_sectors_per_cycle,2
 l2s_bank_eco,bench_read_hit_cycles,10
-l2s_bank_eco,bench_same_line_sectors_per_cycle,0.605
+l2s_bank_eco,bench_same_line_sectors_per_cycle,0.601
 l2s_bank_eco,bench_sectors_per_cycle,4
 l2s_bank_eco,cell_area_um2,6015.26
 l2s_bank_eco,core_area_um2,41408.2

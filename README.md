@@ -35,8 +35,7 @@ commit's sources, 12 of 12 eco runs on those of commit 242d0f0), and the
 sign-off command's mutant check passes on this RTL (29 of 30, 16 of 20;
 survivors 7, 102, 108, 110 and 112, as before).
 
-The bank's layout is byte for byte make-signoff-4's, so its records stand:
-SIGNOFF PASS `l2s_bank` (28 passed) and `l2s_bank_eco` (29 passed). The top
+The bank's layout is byte for byte make-signoff-4's. The top
 was laid out again in the outline frozen at RTL freeze (516.348 x 504.36 um,
 at most 260,426 um2), with a 5.4 um south strip whose rows and supply
 straps run up to the south banks, the crossing buffers held through the
@@ -52,23 +51,24 @@ slew.
 
 make-signoff-5 judged the base top with `signoff run --record`: SIGNOFF
 FAIL `l2s_slice`, 28 groups passed and one failed, levels. That group
-finds the bank's sign-off report (make-signoff-4) older than two files of
+found the bank's sign-off report (make-signoff-4) older than two files of
 `rtl/` that commit 242d0f0 changed, `l2s_mem_port.sv` and `l2s_slice.sv`,
-which the bank's configuration lists among its inputs.
-Every other group passed, the die area goal (260,425.3 um2 of at most
-260,426) among them, with setup +38.1 ps, hold +4.8 ps, DRC and LVS clean
-and IR drop 2.072%. The bank's sign-off was run again after it, and the top's
-run is to follow; see Open items.
+which the bank's configuration lists among its inputs. Every other group
+passed, the die area goal (260,425.3 um2 of at most 260,426) among them,
+with setup +38.1 ps, hold +4.8 ps, DRC and LVS clean and IR drop 2.072%.
+Both bank sign-offs then ran again on this commit and passed. The top's
+run was not repeated after them, and the ECO top's run was stopped
+unfinished; see Open items.
 
-- Base revision (`base`): bank **signed off** (make-signoff-4, on the same
-  bank layout); top **not signed off**: SIGNOFF FAIL on levels alone
-  (make-signoff-5).
-- ECO revision (`eco`): ECO bank **signed off** (make-signoff-4); ECO top
-  not signed off (its make-signoff-5 run: see Open items).
+- Base revision (`base`): bank **signed off**, SIGNOFF PASS `l2s_bank` (28
+  passed, make-signoff-5); top **not signed off**: SIGNOFF FAIL on levels
+  alone, run before the bank's (make-signoff-5).
+- ECO revision (`eco`): ECO bank **signed off**, SIGNOFF PASS
+  `l2s_bank_eco` (29 passed, 241 cells added and moved, make-signoff-5);
+  ECO top **not signed off**: its run was stopped unfinished.
 - `SIGNOFF_RELEASE=1 make signoff` has not been run on the mended RTL.
   `runs/signoff.csv` holds make-signoff-5's figures for `l2s_slice`,
-  make-signoff-4's for `l2s_bank` and `l2s_bank_eco`, and release 1.3's for
-  `l2s_slice_eco`.
+  `l2s_bank` and `l2s_bank_eco`, and release 1.3's for `l2s_slice_eco`.
 
 **RTL freeze** is declared at commit 1517ea4 (see below).
 
@@ -77,17 +77,15 @@ run is to follow; see Open items.
 Each figure names the run that made it. Runs are recorded in `runs/`
 (`runs/runs.csv` and one record per run), and the bench figures come from
 `tests/run_bench.sh` and the sign-off command's function checks. The top's
-rows come from make-signoff-5, on this commit's layout; the bank's from
-make-signoff-4, whose bank layout is byte for byte this commit's; rows that
-still name make-signoff-4 for the top (insertion, skew, flat timing, IR sum)
-were not run again on make-signoff-5's layout, and are of the RTL before
-commit 242d0f0 with the top 506.52 um tall.
+rows come from make-signoff-5, on this commit's layout, and so do the
+bank's sign-off rows; the other bank rows name make-signoff-4, whose bank
+layout is byte for byte this commit's.
 
 ### Base revision
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (28 passed; make-signoff-4); `l2s_slice`: SIGNOFF FAIL, 28 passed, failed: levels (the bank's report predates two top RTL files of commit 242d0f0); die area 260,425.3 um2 of at most 260,426 | make-signoff-5 (`--record`) |
+| sign-off, bank and top | SIGNOFF PASS | SIGNOFF PASS `l2s_bank` (28 passed); `l2s_slice`: SIGNOFF FAIL, 28 passed, failed: levels (run before the bank's, whose report of make-signoff-4 predated two top RTL files of commit 242d0f0); die area 260,425.3 um2 of at most 260,426 | make-signoff-5 (`--record`) |
 | core clock, setup at SS, bank | 1.176 ns, slack at least 0 | +112.0 ps (release 1.3: +75.9 ps) | make-signoff-4 |
 | hold, bank (worst corner) | at least 0 | +7.5 ps | make-signoff-4 |
 | core clock, setup at SS, top | slack at least 0 | +38.1 ps (make-signoff-4: +13.1 ps) | make-signoff-5 |
@@ -96,13 +94,13 @@ commit 242d0f0 with the top 506.52 um tall.
 | DRC and LVS, top | no violation, no short or open | LVS passed (7 of 7 items); DRC deck clean (258 rules); 0 shorts, 0 of 102,949 nets open | make-signoff-5 |
 | slew, top | at most 320 ps at every pin | 0 pins over on the sign-off's extraction at SS, TT and FF in both modes, worst `cross_land7014/A` 283.7 ps at SS; on the flow's extraction (`make wire-slew`) worst 238.5 ps at SS | make-signoff-5 |
 | clock port skew and clock slew, top | 58.8 ps, 60 ps | 31.2 ps at SS, 36.6 ps at TT | make-signoff-5 |
-| core insertion, top pin to every sink | at most 595 ps | 450.0 ps at SS over 53,727 sinks (bank flops, top flops, SRAM clock pins; release 1.3: 480.7 ps) | make-signoff-4 (`make clock-insertion`) |
-| core skew | at most 100 ps | 86.7 ps flat (release 1.3: 88.4 ps); top flops 68.7 ps, each bank 30.3 ps | make-signoff-4 |
-| flat timing across the hierarchy | slack at least 0 | setup +21.5 ps at SS, hold +3.7 ps at FF, both modes (release 1.3: +16.2 ps, +6.5 ps) | make-signoff-4 (`make flat-timing`) |
+| core insertion, top pin to every sink | at most 595 ps | 456.6 ps at SS over 53,775 sinks (bank flops, top flops, SRAM clock pins; make-signoff-4: 450.0 ps) | make-signoff-5 (`make clock-insertion`) |
+| core skew | at most 100 ps | 84.4 ps flat (make-signoff-4: 86.7 ps); each bank 30.3 ps | make-signoff-5 |
+| flat timing across the hierarchy | slack at least 0 | setup +21.3 ps at SS, hold +5.2 ps at FF, both modes (make-signoff-4: +21.5 ps, +3.7 ps) | make-signoff-5 (`make flat-timing`) |
 | SLVT share | at most 28% of cells | bank 0.67%, slice with its banks 2.22% of 249,661 cells | make-signoff-5 (`make slvt-slice`) |
 | bank utilization | 46% | 46.39% routed | make-signoff-4 |
 | channel between banks | at most 12 um | 4.644 um | make-signoff-5 |
-| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.400% VSS (make-signoff-4); top 2.072% VDD, 2.036% VSS from bump pads (make-signoff-5); sum 2.419% VDD, 2.437% VSS with make-signoff-4's top | make-signoff-4 and -5 |
+| static IR drop | 3% per rail (0.5% bank, 2.5% top) | bank 0.343% VDD, 0.400% VSS; top 2.072% VDD, 2.036% VSS from bump pads; sum 2.414% VDD, 2.436% VSS | make-signoff-5 (`make ir-sum`) |
 | scan shift through every chain | every chain | 16 bank chains (make-signoff-4), 96 top chains (make-signoff-5) | make-signoff-4 and -5 |
 | sectors per cycle, four banks | at least 4.0 | 4.000 | bench, `test=workload` |
 | read hit, port to port | at most 10 cycles | 10 | bench, `test=workload` |
@@ -116,13 +114,13 @@ commit 242d0f0 with the top 506.52 um tall.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bank: sign-off | SIGNOFF PASS | SIGNOFF PASS `l2s_bank_eco` (29 passed): setup +67.0 ps, hold +7.5 ps, 241 cells added and moved, frozen items unchanged | make-signoff-4 (`--record`) |
+| bank: sign-off | SIGNOFF PASS | SIGNOFF PASS `l2s_bank_eco` (29 passed): setup +67.0 ps, hold +7.5 ps, 241 cells added and moved, frozen items unchanged | make-signoff-5 (`--record`) |
 | bank: equivalence with the patched RTL, supply wiring, scan shift | proven, unchanged, every chain | proven; supply as in the base; 16 chains | make-signoff-4 |
-| top: cells added and moved | at most 150 | 105 (105 added, 0 moved; release 1.3: 112) | make-signoff-4 |
-| top: equivalence with the patched RTL | proven | proven (routed ECO netlist), after the scan splice of commit c9ae490; with the splice before it the check found `u_bank3.rsp_buf_ready` different | make-signoff-4 |
-| top: frozen supply wiring | unchanged | 125,712 VSS wires and vias as in the base, VDD likewise (`make supply-slice-eco`) | make-signoff-4 |
-| top: scan shift, SLVT, channel, wire slew | every chain, 28%, 12 um, 320 ps | 96 chains; 2.78% of 251,354 cells; 4.644 um; worst 246.8 ps at SS on the flow's extraction | make-signoff-4 |
-| top: sign-off | SIGNOFF PASS | not finished when this commit was made; the die area goal fails as in the base | make-signoff-4 |
+| top: cells added and moved | at most 150 | 108 (108 added, 0 moved; make-signoff-4: 105) | make-signoff-5 |
+| top: equivalence with the patched RTL | proven | proven (routed ECO netlist) | make-signoff-5 (`make equiv-slice-eco`) |
+| top: frozen supply wiring | unchanged | 124,828 VDD and 125,329 VSS wires and vias as in the base (`make supply-slice-eco`) | make-signoff-5 |
+| top: scan shift, SLVT, channel, wire slew | every chain, 28%, 12 um, 320 ps | 96 chains; 2.30% of 250,369 cells; 4.644 um; no pin over 320 ps on the flow's extraction | make-signoff-5 |
+| top: sign-off | SIGNOFF PASS | not judged: the run was stopped after 100 minutes, unfinished | make-signoff-5 |
 
 ## Release 1.3
 
@@ -156,7 +154,7 @@ from this run's layouts (runs/handoff-base.rst, runs/handoff-eco.rst).
 
 | run | commit | result | record |
 |---|---|---|---|
-| make-signoff-5 | 8cfa31a | `--record` runs of both tops of the RTL of 242d0f0 in the frozen outline; not ended when this commit was made | runs/make-signoff-5.rst |
+| make-signoff-5 | 8cfa31a | `--record` runs on the RTL of 242d0f0: the top in the frozen outline SIGNOFF FAIL on levels alone, both banks then SIGNOFF PASS, the ECO top's run stopped unfinished | runs/make-signoff-5.rst |
 | slice-place-21 | 242d0f0 to 8cfa31a | trials of the top within the frozen outline: strip rows and straps up to the banks, crossing buffers held through the shift-mode hold repair, crossings parted from shared tracks | runs/slice-place-21.rst |
 | make-signoff-4 | 9193f17, ECO top c9ae490 | `--record` run of the mended RTL: both banks SIGNOFF PASS, the base top SIGNOFF FAIL on the die area goal alone, the ECO top's sign-off unfinished | runs/make-signoff-4.rst |
 | release-1.3 | a47deaf | all four configurations SIGNOFF PASS with `--release`, every own check passing | runs/release-1.3.rst |
@@ -234,12 +232,12 @@ both revisions, each with its reason:
 
 - The tops of both revisions are not signed off on the current RTL. The
   base top's make-signoff-5 run failed the levels group alone, on the
-  bank's report of make-signoff-4; with the bank's sign-off run again on this
-  commit (make-signoff-5, see its record), `make signoff-slice` and, after
-  `make signoff-bank-eco`, `make signoff-slice-eco` are to run again, and
-  then `SIGNOFF_RELEASE=1 make signoff`. The own checks that read the
-  sign-off runs' data (`make flat-timing`, `make clock-insertion`, `make
-  ir-sum` and their ECO forms) have not run on make-signoff-5's layouts.
+  bank's report of make-signoff-4; both bank sign-offs have since passed on
+  this commit, so `make signoff-slice` and `make signoff-slice-eco` are to
+  run again (one after the other), then `SIGNOFF_RELEASE=1 make signoff`.
+  The ECO top's own checks on the sign-off data (`make flat-timing-eco`,
+  `clock-insertion-eco`, `ir-sum-eco`) follow its sign-off and have not
+  run.
 - The crossings get their tracks before their buffers are legalized
   (`flow/9_repair.tcl`), which is where pairs of crossings on one track
   arise; the ECO stage of the routed top parts them (slice-place-21).
