@@ -139,3 +139,20 @@ On the base top's sign-off run and the bank's run of this commit:
 
 The ECO revision's forms of these checks follow its top's sign-off and did
 not run.
+
+The ECO top's sign-off, again
+-----------------------------
+
+On commit a21f9ed, with both banks' sign-offs of that commit standing,
+``SIGNOFF_RECORD=--record make signoff-slice-eco`` ran alone on the
+machine with ``-j 6`` from 14:53 to 16:20 UTC on 2026-12-26 (5,129 s). The
+ECO layouts were those of the steps above; every stage kept its inputs.
+
+::
+
+   SIGNOFF PASS l2s_slice_eco: 30 passed; not applicable: antenna,
+   rebuilt, faults, record
+
+Its figures were written to ``runs/signoff.csv``: setup +37.7 ps, hold
++5.0 ps, 108 cells changed, 51,386 synthesized cells, cell area
+15,044 um2, 84,088 timed endpoints, power 374.1 mW.

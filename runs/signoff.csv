@@ -53,19 +53,19 @@ l2s_slice,wire_length_um,2.83839e+06
 l2s_slice_eco,bench_cycles,7400
 l2s_slice_eco,bench_partial_write_sectors_per_cycle,2
 l2s_slice_eco,bench_read_hit_cycles,10
-l2s_slice_eco,bench_same_line_sectors_per_cycle,0.605
+l2s_slice_eco,bench_same_line_sectors_per_cycle,0.601
 l2s_slice_eco,bench_sectors_per_cycle,4
-l2s_slice_eco,cell_area_um2,14699.4
+l2s_slice_eco,cell_area_um2,15044.3
 l2s_slice_eco,core_area_um2,256034
 l2s_slice_eco,die_area_um2,260425
-l2s_slice_eco,eco_cells_changed,112
+l2s_slice_eco,eco_cells_changed,108
 l2s_slice_eco,excepted_endpoints,704
 l2s_slice_eco,exceptions,12
-l2s_slice_eco,hold_slack_ns,0.007572
+l2s_slice_eco,hold_slack_ns,0.004962
 l2s_slice_eco,max_delays_ns,1.176
 l2s_slice_eco,period_ns,1.176
-l2s_slice_eco,power_mw,374.302
-l2s_slice_eco,setup_slack_ns,0.034724
-l2s_slice_eco,synth_cells,50560
-l2s_slice_eco,timed_endpoints,82668
-l2s_slice_eco,wire_length_um,2.82472e+06
+l2s_slice_eco,power_mw,374.055
+l2s_slice_eco,setup_slack_ns,0.037736
+l2s_slice_eco,synth_cells,51386
+l2s_slice_eco,timed_endpoints,84088
+l2s_slice_eco,wire_length_um,2.84093e+06
