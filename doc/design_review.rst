@@ -90,7 +90,8 @@ First review
        slice-signoff-2 and slice-flat-2: 2.42% VDD, 2.36% VSS; make-signoff-2,
        from a clean checkout: 2.415% VDD, 2.355% VSS; release-1.2 and
        release-1.3, the same, and 2.423% VDD, 2.363% VSS on the ECO
-       revision)
+       revision; release-1.4, the layout of the mended RTL: 2.414% VDD,
+       2.436% VSS, and 2.422% VDD, 2.444% VSS on the ECO revision)
    * - 10
      - The top's registers and multiplexers come to about 18,400 cells, and
        about 30,000 with hold buffers, against 19,000 estimated.

@@ -38,8 +38,9 @@ memories                         48 ASAP7 fakeram views (40 in the banks,
                                  8 at the top)
 ================================ ============================================
 
-The positions are those of the routed top of run make-signoff-5 (Gorget-L2S
-specification, Die outline), on the bank of make-signoff-4. The outline was
+The positions are those of the routed top of release-1.4 (Gorget-L2S
+specification, Die outline), whose top is make-signoff-5's layout and whose
+bank is make-signoff-4's. The outline was
 frozen at RTL freeze, and both revisions keep it. M8 and M9 carry the slice's
 supply mesh of 2.0 um straps, each rail every 6 um, across the whole die, so
 plan no wiring of your own across the slice on those layers.
@@ -126,19 +127,19 @@ the top's registers, its eight memories and the four banks' clock pins.
 =============================== ========== ========= ==========================
 figure at SS                    measured   limit     run
 =============================== ========== ========= ==========================
-insertion, clock pin to the     480.7 ps   595 ps    release-1.3
-latest of 53,352 sinks
-skew over all sinks             88.4 ps    100 ps    release-1.3
-mean latency of the top's       427.8 ps             release-1.3
+insertion, clock pin to the     456.6 ps   595 ps    release-1.4
+latest of 53,775 sinks
+skew over all sinks             84.4 ps    100 ps    release-1.4
+mean latency of the top's       403.4 ps             release-1.4
 registers
-port registers against that     35.6 ps    58.8 ps   release-1.3
+port registers against that     31.2 ps    58.8 ps   release-1.4
 mean
 =============================== ========== ========= ==========================
 
 The port budgets count from the mean latency, so a path from a register of
 the GPU crossbar or the home agent into the slice meets its budget when that
 register is clocked at about the same time as the slice's registers, about
-428 ps after the clock reaches the slice's pin at SS. Balance your clock to
+403 ps after the clock reaches the slice's pin at SS. Balance your clock to
 the neighbouring blocks to that arrival. At the fast corner the insertion is
 about half as long (estimate, Gorget-L2S specification, Clocks).
 
@@ -311,9 +312,10 @@ The SPEF comes from the flow's extraction, which splits each long wire into
 short pieces, each with its share of the capacitance. The sign-off's
 extraction gives a straight segment one resistor and puts its capacitance on
 one node, and so reads the bank crossings' landing slews higher. On the
-base of release 1.3 its worst landing pin is ``cross_land8560/A`` at
-286.7 ps at SS, under the 320 ps limit, where no pin reads over 246.7 ps on
-the hand-off SPEF (runs slice-route-5, slice-route-7, release-1.3).
+base of release 1.4 its worst landing pin is ``cross_land7014/A`` at
+283.7 ps at SS, under the 320 ps limit, where no pin reads over 238.5 ps on
+the flow's extraction, which the hand-off SPEF carries (runs slice-route-5,
+slice-route-7, release-1.4).
 An extraction of your own that lumps long segments will read the same
 difference on these wires.
 
@@ -333,24 +335,18 @@ LVS at chip level.
 Build the views of one revision with its run names, which the manifest
 records. For example::
 
-   make handoff-base HANDOFF_base_bank_RUN=release-1.3 HANDOFF_base_slice_RUN=release-1.3
+   make handoff-base HANDOFF_base_bank_RUN=release-1.4 HANDOFF_base_slice_RUN=release-1.4
 
 ``handoff-base`` first builds the routed base levels, their GDS and the bank's
 views (``make gds-bank views-bank gds-slice``). Give ``HANDOFF_base_BUILD=`` to
 collect from databases that stand already. ``handoff-eco`` builds the ECO
 layout's databases (``make eco``) and collects from them; it fails, naming
 each missing file, where one is absent. Both manifests, ``runs/handoff-base.rst``
-and ``runs/handoff-eco.rst``, were made from the layouts of run release-1.3.
-Against release 1.2 its tops carry one more step of the routed top's ECO
-stage: the two clock leaves that reached eight port registers of ports 2
-and 3 about 50 ps before the top's mean arrival now have a tree buffer
-(slice-route-8), which takes the core skew from 99.8 to 88.4 ps. Against
-release 1.1 the tops are laid anew: the bank crossings are routed first, the
-north crossings' buffers are held over their tracks (slice-route-6), and the
-south crossings' far launch buffers stand under their runs (slice-route-7);
-ECO 2's patch reads one input behind a bank crossing's landing buffer rather
-than ahead of the crossing (eco-slice-4). Both revisions' banks are byte for
-byte release 1.1's.
+and ``runs/handoff-eco.rst``, were made from the layouts of run release-1.4:
+the bank of make-signoff-4 and the top of make-signoff-5, byte for byte.
+Against release 1.3 both levels carry the RTL mends at the memory-side port
+and were laid out anew in the outline frozen at RTL freeze; compare the
+manifests' checksums to see which views changed.
 
 Typical-only memory models
 --------------------------

@@ -221,33 +221,20 @@ data macros, with six buffer levels of about 40 ps, one clock gate of about
 the clock-tree runs of each level replace them. The trunk is the tightest
 part, so keep its segments on M7 and its repeaters large.
 
-As built (run slice-flat-2, flat at SS on the signed-off data): the
-insertion from the top clock pin is 465.9 ps to the latest sink, and the
-skew over all 53,352 sinks is 84.4 ps. Each bank's flops arrive 424.6 to
-448.6 ps on average, which with the bank's own mean latency of 219.1 ps
-(bank-signoff-4) puts the bank clock pins at about 205 to 230 ps. The top's
-tree differs from the trunk planned above: the banks are hung on the
-register tree after it is built, at the tree net whose arrival best matches
-the registers' mean less the bank's view latency, so that the bank sinks
-and the top's registers arrive together.
-
-On the layout with the crossings routed first (run make-signoff-3) the
-insertion is 480.7 ps and the skew 99.8 ps, over the plan below and 0.2 ps
-inside the limit: each bank's flops still spread 30.1 ps, but the top's own
-flops now arrive from 380.9 to 471.8 ps (90.9 ps; make-signoff-2: 60.2 ps),
-the earliest in the north strip's port registers. Release 1.2, which moves
-24 crossing launch buffers on the routed layout with the clock tree held
-(slice-route-7), measures the same insertion and skew.
-
-Release 1.3 gives the two earliest leaves a tree buffer on the routed layout
-(slice-route-8). The ECO stage of the routed top buffers each clock leaf
-whose registers arrive more than 45 ps ahead of the top registers' mean,
-which moves the eight port registers of those leaves from 380.9 ps to after
-the next leaf's 392.2 ps. The insertion stays 480.7 ps and the skew falls to
-88.4 ps (release-1.3). The latest sinks are still bank 3's flops, because
-bank 3's clock branch is the longest of the four (283 um from its driver in
-the spine's middle to its pin, against 113 to 237 um for the others), so its
-pin is reached about 10 ps after those of banks 0 and 1.
+As built (release-1.4, ``make clock-insertion``, flat at SS on the
+signed-off data): the insertion from the top clock pin is 456.6 ps to the
+latest sink, and the skew over all 53,775 sinks is 84.4 ps. The top's own
+flops arrive from 372.2 to 437.2 ps (mean 403.4 ps), the earliest in port
+3's request registers of the north strip, and the SRAM clock pins from 385.9
+to 456.5 ps. Each bank's flops spread 30.3 ps, with means of 421.3 to
+425.2 ps in banks 0, 1 and 3 and 441.5 ps in bank 2, whose table registers
+are the latest sinks. The top's tree differs from the trunk planned above:
+the banks are hung on the register tree after it is built, at the tree net
+whose arrival best matches the registers' mean less the bank's view
+latency, so that the bank sinks and the top's registers arrive together.
+The ECO stage of the routed top gives each clock leaf whose registers
+arrive on average more than 45 ps ahead of the top registers' mean a tree
+buffer ahead of its sinks.
 
 Skew is planned at 70 ps against the limit of 100 ps.
 
@@ -422,15 +409,16 @@ and both clocks run at 100 MHz.
 level           scan ports       chains        flops                per chain
 =============== ================ ============= ==================== ==========
 bank            16 in, 16 out    16            8,910                556 to 557
-top, core_clk   chains 64 to 94  31            18,025               581 to 582
+top, core_clk   chains 64 to 94  31            18,073               583
 top, fabric_clk chain 95         1             217                  217
 =============== ================ ============= ==================== ==========
 
 The plan gave each bank 8 chains, which hold 5,600 flops at most. First
 synthesis counted 8,893 bank flops, so each bank has 16 chains and the slice
 96 (the interface specification numbers them). The flop counts are those of
-the stitched netlists of run make-signoff-4 (scan shift check, ``make
-scan-bank`` and ``make scan-slice``).
+the stitched netlists of release-1.4 (the stitching stage's chain lists,
+which the scan shift check, ``make scan-bank`` and ``make scan-slice``,
+reads).
 
 Bank floorplan
 --------------
@@ -970,30 +958,30 @@ cell power, bank and top            6 and 8 mW               workload power
 =================================== ======================== ===============
 
 Placed cells by kind, counted by ``scripts/cell_kinds.py`` from the routed
-DEF of each level of make-signoff-4. Fill and decap cells are not counted.
-Release 1.3, of the RTL before the memory-side mends, placed 43,825 cells a
-bank and 102,905 at the top.
+DEF of each level of release-1.4 (the bank's layout is make-signoff-4's, the
+top's make-signoff-5's). Fill and decap cells are not counted.
 
 ==================== ============== ==============
 kind                 bank           top
 ==================== ============== ==============
-synthesized cells    27,971         51,132
-logic                18,998         33,061
-flops                8,910          18,248
-taps                 6,186          8,635
-clock tree           427            797
-hold                 5,156          12,244
-repair               3,079          22,957
-crossing             0              8,146
+synthesized cells    27,971         51,380
+logic                18,998         33,273
+flops                8,910          18,296
+taps                 6,186          8,623
+clock tree           427            760
+hold                 5,156          14,195
+repair               3,079          19,790
+crossing             0              8,154
 port buffers         1,387          3,365
-**placed cells**     **44,143**     **107,453**
-fill and decap       617,296        428,873
+**placed cells**     **44,143**     **106,456**
+fill and decap       617,296        391,189
 ==================== ============== ==============
 
-With four banks the slice holds 284,025 placed cells, taps included, against
-the planned 127,000. Taps (33,379), hold cells (32,868) and repair and
-crossing buffers (about 43,400) make most of the difference, with the top's
-own logic at twice its estimate.
+With four banks the slice holds 283,028 placed cells, taps included, against
+the planned 127,000. Taps (33,367), hold cells (34,819) and repair and
+crossing buffers (about 40,300) make most of the difference, with the top's
+own logic at twice its estimate. The sign-off command's figure
+``placed_cells`` of the top reads 97,833, the count above without taps.
 
 ECO readiness
 -------------

@@ -366,18 +366,18 @@ arrival buffers     16        5,208  ``rsp_`` 2 x 267 and ``rsp_buf_`` 2 x 294
 ``l2s_req_xbar``    4         1,380  request register 345
 ``l2s_rsp_xbar``    1         1,656  port registers 4 x 267, merge write 296,
                                      writeback write 264
-``l2s_mem_port``    1         736    fill input 268, ``mem_wb`` beat 264
+``l2s_mem_port``    1         784    fill input 268, ``mem_wb`` beat 264
 ``l2s_merge_buf``   1         3,309  records 1,312, home registers 4 x 300,
                                      home queues 480, probe slots 220
 ``l2s_wb_buf``      1         464    slot full, drained and sent flags
                                      3 x 128
 ``l2s_counters``    1         181    counters 160
 ``l2s_status_sync`` 1         338    holding register and copy, 2 x 163
-other               3         55     AHB read register 32
-total                         18,247
+other               3         56     AHB read register 32
+total                         18,296
 =================== ========= ====== ==========================================
 
-Synthesis of this RTL gives 51,120 cells and 18,248 flops for the top,
+Synthesis of this RTL gives 51,380 cells and 18,296 flops for the top,
 against 39,380 cells and 12,933 flops before the arrival buffers and the
 port input registers. The cells beyond the flops are mostly the crossbar multiplexers
 and an inverter on each flop-to-flop data bit, because the scan flop has an
