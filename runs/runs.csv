@@ -85,3 +85,4 @@ make-signoff-4,both,"SIGNOFF_RECORD=--record make signoff steps on 9193f17 (ECO 
 slice-place-21,l2s_slice,"trial rows 3: RTL of 242d0f0, 5.4 um south strip with rows up to the south banks, die 504.36 um (c0d4d11); sign-off stopped after failing IR drop 19.4%",routed (flow's extraction),42.0,0.0,9.5,9,0,,,,slice-place-21.rst
 slice-place-21,l2s_slice,"trial: rows 4 grid (no supply-grid halo in y at the south banks), crossing buffers held through the shift-mode hold repair; one pair of north crossings on one M7 track",global route (SS estimate) and routed,-7.7,-7.7,9.2,8,153,,,,slice-place-21.rst
 make-signoff-5,both,"steps of make signoff by hand on 8cfa31a's flow (RTL of 242d0f0): top in the frozen outline SIGNOFF FAIL on levels alone (bank report predated two top RTL files); both banks then SIGNOFF PASS; ECO top's sign-off stopped unfinished",sign-off --record (extracted SS TT FF) and own checks,38.1,0.0,4.8,0,0,15033.7,,97833,make-signoff-5.rst
+release-1.4,both,"SIGNOFF_RELEASE=1 make signoff from a clean clone of e8216ae, every step to its end (38 passed, 0 failed)",sign-off --release (extracted SS TT FF) and own checks,38.1,0.0,4.8,0,0,15033.7,,106456,release-1.4.rst
